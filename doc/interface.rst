@@ -195,16 +195,16 @@ Each ring is sent as a header beat and then its beats, oldest first.
 When the last beat of ring 3 is taken, ``STATUS.DRAINED`` is set.
 A write to ``CTRL.ARM`` during a drain ends it, and ``trace_valid`` then falls in the next cycle whether or not the beat was taken.
 
-==========  ==============================================================================
-header bits  content
-==========  ==============================================================================
-7:0         0xA5
-9:8         ring (channel) number
-24:16       *N*, the number of beats that follow (0 to 256)
-40:32       trigger position: the number of those beats that were written before the trigger
-56:48       position of the oldest restart beat among them (0 to *N* - 1), or 0x1FF for none
-others      0
-==========  ==============================================================================
+============  ==============================================================================
+header bits    content
+============  ==============================================================================
+7:0           0xA5
+9:8           ring (channel) number
+24:16         *N*, the number of beats that follow (0 to 256)
+40:32         trigger position: the number of those beats that were written before the trigger
+56:48         position of the oldest restart beat among them (0 to *N* - 1), or 0x1FF for none
+others        0
+============  ==============================================================================
 
 Register port
 -------------
@@ -224,36 +224,36 @@ Top registers
 All top registers but ``PORT_STATUS`` are in the core domain.
 Settings marked *staged* are written to the staging copy and read back from it.
 
-================  =========  =====  ===================================================================
-address           name       kind   fields
-================  =========  =====  ===================================================================
-0x0000            ID         RO     0x54525531
-0x0001            CTRL       WO     0 ``EVENT_HOLD`` (RW), 1 ``SEED_START``, 2 ``ARM``, 3 ``COMMIT``,
-                                    4 ``PERF_CLEAR``; bits 1 to 4 act when written 1 and read 0
-0x0002            STATUS     RO/W1C 0 ``SHADOW_STALE``, 1 ``SEED_ACTIVE``, 2 ``SEED_FAILED`` (W1C),
-                                    3 ``ARMED``, 4 ``TRIGGERED``, 5 ``FROZEN``, 6 ``DRAINED``,
-                                    11:8 ``CH_RESET`` (W1C, a channel has been in reset),
-                                    15:12 ``CH_ERR`` (W1C, a channel register access failed),
-                                    19:16 ``CH_UNAVAILABLE``, 23:20 ``CH_DOWN`` (now in reset)
-0x0003            WINDOW     RW     31:14 ``WINDOW_BASE``
-0x0004            PERF_CYC   RO     cycles counted for the throughput figure
-0x0005            PERF_WR    RO     writes popped in those cycles
-0x0006            POST       RW     15:0 ``TRACE_POST``, in core cycles
-0x0010 + 8w       WATCH_RNG  RW st  10:0 ``LO``, 26:16 ``HI`` of watch *w* (0 to 3)
-0x0011 + 8w       WATCH_VLO  RW st  ``VALUE[31:0]``
-0x0012 + 8w       WATCH_VHI  RW st  ``VALUE[63:32]``
-0x0013 + 8w       WATCH_MLO  RW st  ``MASK[31:0]``
-0x0014 + 8w       WATCH_MHI  RW st  ``MASK[63:32]``
-0x0015 + 8w       WATCH_CTL  RW st  0 ``ENABLE``
-0x0040 + 4L       SEQ_WSEL   RW st  3:0 ``WATCH_SEL`` of level *L* (0 to 3)
-0x0041 + 4L       SEQ_HLO    RW st  ``HIT_SEL[31:0]``
-0x0042 + 4L       SEQ_HHI    RW st  ``HIT_SEL[4C-1:32]``
-0x0043 + 4L       SEQ_CNT    RW st  15:0 ``COUNT``
-0x0050            SEQ_CTRL   RW st  1:0 ``LAST``
-0x1000 to 0x1FFF  IMAGE      RO     shadow image read, above
-0x4000 + 256I     CHANNEL    RW     channel *I* register at ``reg_addr[7:0]``, below
-0xFFFF            PORT_STAT  RW     cfg domain: 0 ``CORE_DOWN_ERR`` (W1C), 1 ``CORE_DOWN`` (RO)
-================  =========  =====  ===================================================================
+================  =========  =======  ===================================================================
+address           name       kind     fields
+================  =========  =======  ===================================================================
+0x0000            ID         RO       0x54525531
+0x0001            CTRL       WO       0 ``EVENT_HOLD`` (RW), 1 ``SEED_START``, 2 ``ARM``, 3 ``COMMIT``,
+                                      4 ``PERF_CLEAR``; bits 1 to 4 act when written 1 and read 0
+0x0002            STATUS     RO/W1C   0 ``SHADOW_STALE``, 1 ``SEED_ACTIVE``, 2 ``SEED_FAILED`` (W1C),
+                                      3 ``ARMED``, 4 ``TRIGGERED``, 5 ``FROZEN``, 6 ``DRAINED``,
+                                      11:8 ``CH_RESET`` (W1C, a channel has been in reset),
+                                      15:12 ``CH_ERR`` (W1C, a channel register access failed),
+                                      19:16 ``CH_UNAVAILABLE``, 23:20 ``CH_DOWN`` (now in reset)
+0x0003            WINDOW     RW       31:14 ``WINDOW_BASE``
+0x0004            PERF_CYC   RO       cycles counted for the throughput figure
+0x0005            PERF_WR    RO       writes popped in those cycles
+0x0006            POST       RW       15:0 ``TRACE_POST``, in core cycles
+0x0010 + 8w       WATCH_RNG  RW st    10:0 ``LO``, 26:16 ``HI`` of watch *w* (0 to 3)
+0x0011 + 8w       WATCH_VLO  RW st    ``VALUE[31:0]``
+0x0012 + 8w       WATCH_VHI  RW st    ``VALUE[63:32]``
+0x0013 + 8w       WATCH_MLO  RW st    ``MASK[31:0]``
+0x0014 + 8w       WATCH_MHI  RW st    ``MASK[63:32]``
+0x0015 + 8w       WATCH_CTL  RW st    0 ``ENABLE``
+0x0040 + 4L       SEQ_WSEL   RW st    3:0 ``WATCH_SEL`` of level *L* (0 to 3)
+0x0041 + 4L       SEQ_HLO    RW st    ``HIT_SEL[31:0]``
+0x0042 + 4L       SEQ_HHI    RW st    ``HIT_SEL[4C-1:32]``
+0x0043 + 4L       SEQ_CNT    RW st    15:0 ``COUNT``
+0x0050            SEQ_CTRL   RW st    1:0 ``LAST``
+0x1000 to 0x1FFF  IMAGE      RO       shadow image read, above
+0x4000 + 256I     CHANNEL    RW       channel *I* register at ``reg_addr[7:0]``, below
+0xFFFF            PORT_STAT  RW       cfg domain: 0 ``CORE_DOWN_ERR`` (W1C), 1 ``CORE_DOWN`` (RO)
+================  =========  =======  ===================================================================
 
 After a core reset every core register is 0, except ``SHADOW_STALE``, which is 1.
 
@@ -269,22 +269,22 @@ Channel registers
 
 Channel registers are in that channel's ``ch_clk`` domain and are reached over its bridge.
 
-===============  ===========  =====  ===========================================================
-``reg_addr[7:0]``  name       kind   fields
-===============  ===========  =====  ===========================================================
-0x00             INFO         RO     7:0 *C*
-0x01             TRACE_FILT   RW     15:0 ``CMD_MASK``, 31 ``ALL``
-0x02             TRACE_HITS   RW     *C*-1:0 comparator hits that select a transaction for the trace
-0x03             EVT_LOST     RO/W   events lost to overflow (saturates; any write clears it)
-0x04             BEAT_LOST    RO/W   beats lost to a full beat FIFO (saturates; any write clears it)
-0x10 + 8k        CMP_LO       RW     comparator *k*: lowest address
-0x11 + 8k        CMP_HI       RW     highest address (inclusive)
-0x12 + 8k        CMP_VLO      RW     ``VALUE[31:0]``
-0x13 + 8k        CMP_VHI      RW     ``VALUE[63:32]``
-0x14 + 8k        CMP_MLO      RW     ``MASK[31:0]``
-0x15 + 8k        CMP_MHI      RW     ``MASK[63:32]``
-0x16 + 8k        CMP_CTL      RW     15:0 ``CMD_MASK``, 31 ``ENABLE``
-===============  ===========  =====  ===========================================================
+==================  ===========  =====  ===========================================================
+``reg_addr[7:0]``   name         kind   fields
+==================  ===========  =====  ===========================================================
+0x00                INFO         RO     7:0 *C*
+0x01                TRACE_FILT   RW     15:0 ``CMD_MASK``, 31 ``ALL``
+0x02                TRACE_HITS   RW     *C*-1:0 comparator hits that select a transaction for the trace
+0x03                EVT_LOST     RO/W   events lost to overflow (saturates; any write clears it)
+0x04                BEAT_LOST    RO/W   beats lost to a full beat FIFO (saturates; any write clears it)
+0x10 + 8k           CMP_LO       RW     comparator *k*: lowest address
+0x11 + 8k           CMP_HI       RW     highest address (inclusive)
+0x12 + 8k           CMP_VLO      RW     ``VALUE[31:0]``
+0x13 + 8k           CMP_VHI      RW     ``VALUE[63:32]``
+0x14 + 8k           CMP_MLO      RW     ``MASK[31:0]``
+0x15 + 8k           CMP_MHI      RW     ``MASK[63:32]``
+0x16 + 8k           CMP_CTL      RW     15:0 ``CMD_MASK``, 31 ``ENABLE``
+==================  ===========  =====  ===========================================================
 
 Comparator *k* hits on a transaction when it is enabled, ``CMP_LO <= addr <= CMP_HI``, ``((data ^ VALUE) & MASK) == 0`` and ``CMD_MASK[cmd]`` is 1.
 After a channel reset every channel register is 0.
@@ -334,44 +334,44 @@ Channel partition ports
 ``tru_channel`` is one channel.
 Its core-side ports are in the ``core_clk`` domain, and each is driven from or sampled by a register at the port on both sides.
 
-=================  =====  =======  ============  ===============================================
-port               dir    width    clock         meaning
-=================  =====  =======  ============  ===============================================
-``ch_clk``         in     1        -             channel clock
-``ch_rst_n``       in     1        async         channel reset
-``ch_valid``       in     1        ``ch_clk``    as ``chI_valid``
-``ch_cmd``         in     4        ``ch_clk``
-``ch_addr``        in     32       ``ch_clk``
-``ch_data``        in     64       ``ch_clk``
-``ch_be``          in     8        ``ch_clk``
-``core_clk``       in     1        -
-``core_rst_n``     in     1        async
-``evt_valid``      out    1        ``core_clk``  an event is at the head of the event FIFO
-``evt_ready``      in     1        ``core_clk``  the top takes it
-``evt_cmd``        out    4        ``core_clk``
-``evt_addr``       out    32       ``core_clk``
-``evt_data``       out    64       ``core_clk``
-``evt_be``         out    8        ``core_clk``
-``evt_hit``        out    *C*      ``core_clk``  comparator hits of the event
-``beat_valid``     out    1        ``core_clk``  a beat is at the head of the beat FIFO
-``beat_ready``     in     1        ``core_clk``  the top takes it
-``beat_data``      out    128      ``core_clk``
-``beat_restart``   out    1        ``core_clk``  the beat is a restart beat
-``csr_req``        in     1        ``core_clk``  one-cycle request with the fields below
-``csr_we``         in     1        ``core_clk``
-``csr_addr``       in     8        ``core_clk``
-``csr_wdata``      in     32       ``core_clk``
-``csr_ack``        out    1        ``core_clk``  one-cycle answer with the fields below
-``csr_rdata``      out    32       ``core_clk``
-``csr_err``        out    1        ``core_clk``  the access failed
-``ch_down``        out    1        ``core_clk``  the channel side is in reset
-``ch_unavailable`` out    1        ``core_clk``  an access has timed out since the last channel reset
-``evt_dropped``    out    1        ``core_clk``  one-cycle pulse: one or more events were lost
-``test_mode``      in     1        static
-``scan_en``        in     1        static
-``scan_in``        in     *P*      each chain's
-``scan_out``       out    *P*      each chain's
-=================  =====  =======  ============  ===============================================
+===================  =====  =======  ============  ===============================================
+port                 dir    width    clock         meaning
+===================  =====  =======  ============  ===============================================
+``ch_clk``           in     1        -             channel clock
+``ch_rst_n``         in     1        async         channel reset
+``ch_valid``         in     1        ``ch_clk``    as ``chI_valid``
+``ch_cmd``           in     4        ``ch_clk``
+``ch_addr``          in     32       ``ch_clk``
+``ch_data``          in     64       ``ch_clk``
+``ch_be``            in     8        ``ch_clk``
+``core_clk``         in     1        -
+``core_rst_n``       in     1        async
+``evt_valid``        out    1        ``core_clk``  an event is at the head of the event FIFO
+``evt_ready``        in     1        ``core_clk``  the top takes it
+``evt_cmd``          out    4        ``core_clk``
+``evt_addr``         out    32       ``core_clk``
+``evt_data``         out    64       ``core_clk``
+``evt_be``           out    8        ``core_clk``
+``evt_hit``          out    *C*      ``core_clk``  comparator hits of the event
+``beat_valid``       out    1        ``core_clk``  a beat is at the head of the beat FIFO
+``beat_ready``       in     1        ``core_clk``  the top takes it
+``beat_data``        out    128      ``core_clk``
+``beat_restart``     out    1        ``core_clk``  the beat is a restart beat
+``csr_req``          in     1        ``core_clk``  one-cycle request with the fields below
+``csr_we``           in     1        ``core_clk``
+``csr_addr``         in     8        ``core_clk``
+``csr_wdata``        in     32       ``core_clk``
+``csr_ack``          out    1        ``core_clk``  one-cycle answer with the fields below
+``csr_rdata``        out    32       ``core_clk``
+``csr_err``          out    1        ``core_clk``  the access failed
+``ch_down``          out    1        ``core_clk``  the channel side is in reset
+``ch_unavailable``   out    1        ``core_clk``  an access has timed out since the last channel reset
+``evt_dropped``      out    1        ``core_clk``  one-cycle pulse: one or more events were lost
+``test_mode``        in     1        static
+``scan_en``          in     1        static
+``scan_in``          in     *P*      each chain's
+``scan_out``         out    *P*      each chain's
+===================  =====  =======  ============  ===============================================
 
 *P* is ``tru_pkg::CH_SCAN_PORTS``.
 Every transaction captured with ``ch_valid`` 1 enters the event FIFO (16 events) with its hit vector, unless the FIFO is full, in which case it is lost and counted.
