@@ -1,0 +1,449 @@
+// Top register file
+module tru_regfile
+  import tru_pkg::*;
+(
+  input  logic                                        clk,
+  input  logic                                        rst_n,
+  input  logic                                        access_start,
+  input  logic                                        access_we,
+  input  logic [REG_ADDR_W-1:0]                       access_addr,
+  input  logic [REG_DATA_W-1:0]                       access_wdata,
+  output logic                                        access_busy,
+  output logic                                        access_done,
+  output logic [REG_DATA_W-1:0]                       access_rdata,
+  input  logic                                        armed,
+  input  logic                                        triggered,
+  input  logic                                        frozen,
+  input  logic                                        drained,
+  input  logic                                        seed_active,
+  input  logic                                        seed_done,
+  input  logic                                        seed_failed,
+  input  logic [CHANNELS-1:0]                         ch_down,
+  input  logic [CHANNELS-1:0]                         ch_unavailable,
+  input  logic [CHANNELS-1:0]                         evt_dropped,
+  input  logic                                        perf_cycle,
+  input  logic [2:0]                                  perf_writes,
+  output logic                                        event_hold,
+  output logic [31:14]                                window_base,
+  output logic                                        seed_start,
+  output logic                                        seed_abort,
+  output logic [WATCHES-1:0]                          watch_enable,
+  output logic [WATCHES-1:0][WORD_INDEX_W-1:0]        watch_lo,
+  output logic [WATCHES-1:0][WORD_INDEX_W-1:0]        watch_hi,
+  output logic [WATCHES-1:0][DATA_W-1:0]              watch_value,
+  output logic [WATCHES-1:0][DATA_W-1:0]              watch_mask,
+  output logic                                        img_req,
+  output logic [WORD_INDEX_W-1:0]                     img_index,
+  input  logic                                        img_ack,
+  input  logic [DATA_W-1:0]                           img_data,
+  output logic [LEVELS-1:0][WATCHES-1:0]              level_watch_sel,
+  output logic [LEVELS-1:0][CHANNELS*COMPARATORS-1:0] level_hit_sel,
+  output logic [LEVELS-1:0][15:0]                     level_count,
+  output logic [1:0]                                  last_level,
+  output logic [15:0]                                 trace_post,
+  output logic                                        arm,
+  output logic [CHANNELS-1:0]                         csr_req,
+  output logic                                        csr_we,
+  output logic [CSR_ADDR_W-1:0]                       csr_addr,
+  output logic [REG_DATA_W-1:0]                       csr_wdata,
+  input  logic [CHANNELS-1:0]                         csr_ack,
+  input  logic [CHANNELS-1:0][REG_DATA_W-1:0]         csr_rdata,
+  input  logic [CHANNELS-1:0]                         csr_err
+);
+
+  localparam int HIT_W = CHANNELS * COMPARATORS;
+  localparam logic [31:0] ID_VALUE = 32'h5452_5531;
+
+  typedef enum logic [1:0] {
+    FILE_IDLE,
+    FILE_EXEC,
+    FILE_CHANNEL,
+    FILE_IMAGE
+  } file_state_t;
+
+  file_state_t                        file_state;
+  logic                               top_hit;
+  logic                               image_hit;
+  logic                               channel_hit;
+  logic [7:0]                         index;
+  logic                               top_write;
+  logic [REG_DATA_W-1:0]              read_value;
+  logic [REG_DATA_W-1:0]              image_upper;
+
+  // channel answer port registers
+  logic [CHANNELS-1:0]                answer_ack;
+  logic                               answer_err;
+  logic [REG_DATA_W-1:0]              answer_rdata;
+  logic [REG_DATA_W-1:0]              answer_mux;
+
+  // partition status port registers
+  logic [CHANNELS-1:0]                down_seen;
+  logic [CHANNELS-1:0]                unavailable_seen;
+  logic [CHANNELS-1:0]                dropped_seen;
+
+  // control and status
+  logic                               arm_request;
+  logic                               commit;
+  logic                               perf_clear;
+  logic                               shadow_stale;
+  logic                               seed_failed_flag;
+  logic [CHANNELS-1:0]                ch_reset_flag;
+  logic [CHANNELS-1:0]                ch_err_flag;
+  logic [31:0]                        perf_cyc;
+  logic [31:0]                        perf_wr;
+
+  // staged settings
+  logic [WATCHES-1:0]                 stage_enable;
+  logic [WATCHES-1:0][WORD_INDEX_W-1:0] stage_lo;
+  logic [WATCHES-1:0][WORD_INDEX_W-1:0] stage_hi;
+  logic [WATCHES-1:0][DATA_W-1:0]     stage_value;
+  logic [WATCHES-1:0][DATA_W-1:0]     stage_mask;
+  logic [LEVELS-1:0][WATCHES-1:0]     stage_watch_sel;
+  logic [LEVELS-1:0][HIT_W-1:0]       stage_hit_sel;
+  logic [LEVELS-1:0][15:0]            stage_count;
+  logic [1:0]                         stage_last;
+  logic [LEVELS-1:0][63:0]            hit_sel_wide;
+
+  assign index = access_addr[7:0];
+  assign top_write = (file_state == FILE_EXEC) && top_hit && access_we;
+
+  // reuse the held access fields for the bridges and the image slot
+  assign csr_we = access_we;
+  assign csr_addr = access_addr[CSR_ADDR_W-1:0];
+  assign csr_wdata = access_wdata;
+  assign img_index = access_addr[WORD_INDEX_W:1];
+
+  // widen the hit selects to two 32-bit registers
+  always_comb begin
+    for (int level = 0; level < LEVELS; level++) begin
+      hit_sel_wide[level] = 64'(stage_hit_sel[level]);
+    end
+  end
+
+  // pick the answer of the channel that acknowledged
+  always_comb begin
+    answer_mux = '0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (csr_ack[channel]) begin
+        answer_mux = answer_mux | csr_rdata[channel];
+      end
+    end
+  end
+
+  // sample the partition outputs
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      answer_ack <= '0;
+      answer_err <= 1'b0;
+      answer_rdata <= '0;
+      down_seen <= '0;
+      unavailable_seen <= '0;
+      dropped_seen <= '0;
+    end else begin
+      answer_ack <= csr_ack;
+      answer_err <= |(csr_ack & csr_err);
+      answer_rdata <= answer_mux;
+      down_seen <= ch_down;
+      unavailable_seen <= ch_unavailable;
+      dropped_seen <= evt_dropped;
+    end
+  end
+
+  assign seed_abort = |down_seen || |dropped_seen;
+
+  // read the top registers
+  always_comb begin
+    read_value = '0;
+    case (index)
+      8'h00: read_value = ID_VALUE;
+      8'h01: read_value = {31'b0, event_hold};
+      8'h02: read_value = {8'b0, down_seen, unavailable_seen, ch_err_flag, ch_reset_flag,
+                           1'b0, drained, frozen, triggered, armed,
+                           seed_failed_flag, seed_active, shadow_stale};
+      8'h03: read_value = {window_base, 14'b0};
+      8'h04: read_value = perf_cyc;
+      8'h05: read_value = perf_wr;
+      8'h06: read_value = {16'b0, trace_post};
+      8'h50: read_value = {30'b0, stage_last};
+      default: read_value = '0;
+    endcase
+
+    for (int watch = 0; watch < WATCHES; watch++) begin
+      if (index == 8'(8'h10 + 8 * watch)) begin
+        read_value = {5'b0, stage_hi[watch], 5'b0, stage_lo[watch]};
+      end
+      if (index == 8'(8'h11 + 8 * watch)) begin
+        read_value = stage_value[watch][31:0];
+      end
+      if (index == 8'(8'h12 + 8 * watch)) begin
+        read_value = stage_value[watch][63:32];
+      end
+      if (index == 8'(8'h13 + 8 * watch)) begin
+        read_value = stage_mask[watch][31:0];
+      end
+      if (index == 8'(8'h14 + 8 * watch)) begin
+        read_value = stage_mask[watch][63:32];
+      end
+      if (index == 8'(8'h15 + 8 * watch)) begin
+        read_value = {31'b0, stage_enable[watch]};
+      end
+    end
+
+    for (int level = 0; level < LEVELS; level++) begin
+      if (index == 8'(8'h40 + 4 * level)) begin
+        read_value = {28'b0, stage_watch_sel[level]};
+      end
+      if (index == 8'(8'h41 + 4 * level)) begin
+        read_value = hit_sel_wide[level][31:0];
+      end
+      if (index == 8'(8'h42 + 4 * level)) begin
+        read_value = hit_sel_wide[level][63:32];
+      end
+      if (index == 8'(8'h43 + 4 * level)) begin
+        read_value = {16'b0, stage_count[level]};
+      end
+    end
+  end
+
+  // sequence each access
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      file_state <= FILE_IDLE;
+      access_busy <= 1'b0;
+      access_done <= 1'b0;
+      access_rdata <= '0;
+      top_hit <= 1'b0;
+      image_hit <= 1'b0;
+      channel_hit <= 1'b0;
+      csr_req <= '0;
+      img_req <= 1'b0;
+      image_upper <= '0;
+    end else begin
+      access_done <= 1'b0;
+      csr_req <= '0;
+      img_req <= 1'b0;
+
+      case (file_state)
+        FILE_IDLE: begin
+          if (access_start) begin
+            access_busy <= 1'b1;
+            top_hit <= access_addr[15:8] == 8'h00;
+            image_hit <= access_addr[15:12] == 4'h1;
+            channel_hit <= access_addr[15:10] == 6'b0100_00;
+            file_state <= FILE_EXEC;
+          end
+        end
+
+        FILE_EXEC: begin
+          if (channel_hit) begin
+            csr_req[access_addr[9:8]] <= 1'b1;
+            file_state <= FILE_CHANNEL;
+          end else if (image_hit && !access_we && !access_addr[0]) begin
+            img_req <= 1'b1;
+            file_state <= FILE_IMAGE;
+          end else begin
+            if (top_hit) begin
+              access_rdata <= read_value;
+            end else if (image_hit) begin
+              access_rdata <= image_upper;
+            end else begin
+              access_rdata <= '0;
+            end
+            access_done <= 1'b1;
+            access_busy <= 1'b0;
+            file_state <= FILE_IDLE;
+          end
+        end
+
+        FILE_CHANNEL: begin
+          if (|answer_ack) begin
+            access_rdata <= answer_rdata;
+            access_done <= 1'b1;
+            access_busy <= 1'b0;
+            file_state <= FILE_IDLE;
+          end
+        end
+
+        default: begin
+          if (img_ack) begin
+            access_rdata <= img_data[31:0];
+            image_upper <= img_data[63:32];
+            access_done <= 1'b1;
+            access_busy <= 1'b0;
+            file_state <= FILE_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // write CTRL, WINDOW and POST
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_hold <= 1'b0;
+      seed_start <= 1'b0;
+      arm_request <= 1'b0;
+      commit <= 1'b0;
+      perf_clear <= 1'b0;
+      arm <= 1'b0;
+      window_base <= '0;
+      trace_post <= '0;
+    end else begin
+      seed_start <= 1'b0;
+      arm_request <= 1'b0;
+      commit <= 1'b0;
+      perf_clear <= 1'b0;
+
+      // Arm one cycle after the other actions, so that a CTRL write with both
+      // COMMIT and ARM starts the sequencer from the new COUNT of level 0.
+      arm <= arm_request;
+
+      if (top_write && index == 8'h01) begin
+        event_hold <= access_wdata[0];
+        seed_start <= access_wdata[1];
+        arm_request <= access_wdata[2];
+        commit <= access_wdata[3];
+        perf_clear <= access_wdata[4];
+      end
+      if (top_write && index == 8'h03) begin
+        window_base <= access_wdata[31:14];
+      end
+      if (top_write && index == 8'h06) begin
+        trace_post <= access_wdata[15:0];
+      end
+    end
+  end
+
+  // keep the sticky status bits
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shadow_stale <= 1'b1;
+      seed_failed_flag <= 1'b0;
+      ch_reset_flag <= '0;
+      ch_err_flag <= '0;
+    end else begin
+      // clear on a write of 1, and let a new event win
+      if (top_write && index == 8'h02) begin
+        seed_failed_flag <= seed_failed_flag && !access_wdata[2];
+        ch_reset_flag <= ch_reset_flag & ~access_wdata[11:8];
+        ch_err_flag <= ch_err_flag & ~access_wdata[15:12];
+      end
+
+      if (seed_failed) begin
+        seed_failed_flag <= 1'b1;
+      end
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        if (down_seen[channel]) begin
+          ch_reset_flag[channel] <= 1'b1;
+        end
+      end
+      if (file_state == FILE_CHANNEL && answer_err) begin
+        ch_err_flag[access_addr[9:8]] <= 1'b1;
+      end
+
+      if (seed_abort) begin
+        shadow_stale <= 1'b1;
+      end else if (seed_done) begin
+        shadow_stale <= 1'b0;
+      end
+    end
+  end
+
+  // count the throughput figure
+  always_ff @(posedge clk) begin
+    if (!rst_n || perf_clear) begin
+      perf_cyc <= '0;
+      perf_wr <= '0;
+    end else begin
+      perf_cyc <= perf_cyc + 32'(perf_cycle);
+      perf_wr <= perf_wr + 32'(perf_writes);
+    end
+  end
+
+  // write the staged watch settings
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_enable <= '0;
+      stage_lo <= '0;
+      stage_hi <= '0;
+      stage_value <= '0;
+      stage_mask <= '0;
+    end else begin
+      for (int watch = 0; watch < WATCHES; watch++) begin
+        if (top_write && index == 8'(8'h10 + 8 * watch)) begin
+          stage_lo[watch] <= access_wdata[WORD_INDEX_W-1:0];
+          stage_hi[watch] <= access_wdata[16 +: WORD_INDEX_W];
+        end
+        if (top_write && index == 8'(8'h11 + 8 * watch)) begin
+          stage_value[watch][31:0] <= access_wdata;
+        end
+        if (top_write && index == 8'(8'h12 + 8 * watch)) begin
+          stage_value[watch][63:32] <= access_wdata;
+        end
+        if (top_write && index == 8'(8'h13 + 8 * watch)) begin
+          stage_mask[watch][31:0] <= access_wdata;
+        end
+        if (top_write && index == 8'(8'h14 + 8 * watch)) begin
+          stage_mask[watch][63:32] <= access_wdata;
+        end
+        if (top_write && index == 8'(8'h15 + 8 * watch)) begin
+          stage_enable[watch] <= access_wdata[0];
+        end
+      end
+    end
+  end
+
+  // write the staged sequencer settings
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_watch_sel <= '0;
+      stage_hit_sel <= '0;
+      stage_count <= '0;
+      stage_last <= '0;
+    end else begin
+      for (int level = 0; level < LEVELS; level++) begin
+        if (top_write && index == 8'(8'h40 + 4 * level)) begin
+          stage_watch_sel[level] <= access_wdata[WATCHES-1:0];
+        end
+        if (top_write && index == 8'(8'h41 + 4 * level)) begin
+          stage_hit_sel[level] <= HIT_W'({hit_sel_wide[level][63:32], access_wdata});
+        end
+        if (top_write && index == 8'(8'h42 + 4 * level)) begin
+          stage_hit_sel[level] <= HIT_W'({access_wdata, hit_sel_wide[level][31:0]});
+        end
+        if (top_write && index == 8'(8'h43 + 4 * level)) begin
+          stage_count[level] <= access_wdata[15:0];
+        end
+      end
+      if (top_write && index == 8'h50) begin
+        stage_last <= access_wdata[1:0];
+      end
+    end
+  end
+
+  // copy the staged set to the active set on COMMIT
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      watch_enable <= '0;
+      watch_lo <= '0;
+      watch_hi <= '0;
+      watch_value <= '0;
+      watch_mask <= '0;
+      level_watch_sel <= '0;
+      level_hit_sel <= '0;
+      level_count <= '0;
+      last_level <= '0;
+    end else if (commit) begin
+      watch_enable <= stage_enable;
+      watch_lo <= stage_lo;
+      watch_hi <= stage_hi;
+      watch_value <= stage_value;
+      watch_mask <= stage_mask;
+      level_watch_sel <= stage_watch_sel;
+      level_hit_sel <= stage_hit_sel;
+      level_count <= stage_count;
+      last_level <= stage_last;
+    end
+  end
+
+endmodule
