@@ -92,7 +92,7 @@ These outcomes are fixed:
 * Requests from one channel take effect in order.
 * A write or compare that follows a write to the same word sees that write's merged data, however close behind it is.
 * Two requests to one bank in one cycle are ordered by that bank's round-robin pointer over the channels, which moves past each channel that it grants.
-* When the channel at the pointer has a reading request that the read rule holds back, the bank grants nothing else until that request is granted, which is at most two cycles later.
+* When the channel at the pointer has a reading request that the read rule holds back, the pointer stays on it and the bank grants nothing else until that request is granted, which is at most two cycles later, or three when an image read comes first.
   Each requester ahead of a request at its bank takes at most three cycles, so a request is granted within 15 core cycles whatever the other channels send.
 * The order of two channels' writes to one word is free, because the channels are asynchronous and their FIFOs can hold different backlogs.
   The word ends with the value of whichever the bank grants last.
@@ -107,6 +107,7 @@ It is then the ``SEED`` commands of words 0 to 2047 of the window, in ascending 
 When the seed of word 2047 is granted, and no window ``WRITE`` on any channel has been granted since the start, no event has been lost and every seed came in order, ``SHADOW_STALE`` is cleared.
 Otherwise the seed fails: ``STATUS.SEED_FAILED`` is set, ``SHADOW_STALE`` stays 1, and you must start a new seed.
 A seed out of order, on a second channel, or while a channel is in reset fails.
+A grant or a lost event in the cycle of the write to ``SEED_START`` counts against the new seed, and a new ``SEED_START`` during a seed starts it again.
 The seed needs quiet channels because a write captured on one channel can be newer or older than a seed readback captured on another, and the unit cannot tell which.
 
 Register image read
@@ -132,6 +133,7 @@ In every core cycle it takes the watch vector ``W[3:0]`` and the channel hit vec
 At level *L* the condition is met when ``(W & WATCH_SEL_L) != 0`` or ``(H & HIT_SEL_L) != 0``.
 A cycle in which the condition is met counts once, whatever number of bits match.
 When level *L* has counted ``COUNT_L`` such cycles (0 counts as 1), ``trig_out[L]`` is 1 for one core cycle and the sequencer moves to level *L* + 1.
+A level takes its ``COUNT`` when it is entered, so a ``COMMIT`` changes the count of the current level only at its next entry.
 When the level is ``SEQ_CTRL.LAST``, the sequencer triggers instead: ``STATUS.TRIGGERED`` is set and the sequencer stops.
 
 Without contention, ``trig_out[L]`` rises seven core cycles after the rising edge at which the event that completes level *L* leaves its channel FIFO (``evt_valid`` and ``evt_ready`` both high), which is within the required eight.
@@ -176,8 +178,10 @@ The first beat of a group is a restart beat, has ``beat_restart`` high at the pa
 A record never continues from one group into the next: when it would, the rest of the group's last beat is padded.
 When a partly filled beat receives no record for 4 ``ch_clk`` cycles, its rest is padded and the beat is sent.
 A padded beat counts as one of its group's 32.
+A restart beat is opened by the first record of its group, so no beat carries the marker alone, and a record that would have crossed into the group is encoded against the cleared dictionary.
 After any reset of the channel or of the core, the first beat is a restart beat.
 So you can decode a ring from any restart beat onwards with no earlier beat.
+A beat lost to a full beat FIFO still counts in its group, so the records from it to the next restart beat cannot be decoded.
 
 A transaction is traced when ``TRACE_FILTER.CMD_MASK[cmd]`` is 1 and either ``TRACE_FILTER.ALL`` is 1 or one of its comparator hits is selected by ``TRACE_HITS``.
 
@@ -187,7 +191,11 @@ Rings, freeze and drain
 A write of 1 to ``CTRL.ARM`` clears every ring and the sequencer and starts recording.
 While armed and not frozen, each beat that a channel delivers is written into its ring of 256 beats, which overwrites its oldest beat once it is full.
 When the sequencer triggers, one timer counts ``TRACE_POST`` core cycles, and then every ring freezes in the same cycle, whether or not its channel is busy.
+Beats taken at the edge that sets ``TRIGGERED`` and up to ``TRACE_POST`` edges after it are recorded, and count as written after the trigger.
 Beats that arrive while a ring is not recording are taken and discarded.
+
+A ring keeps the positions of its eight newest restart beats.
+Restart beats are at least 32 beats apart while the channel runs, so these are all the restart beats in the ring, unless channel or core resets put more than eight in it, and the header then gives the oldest of the eight.
 
 After the freeze the drain sends rings 0 to 3 in order over the trace port.
 Each ring is sent as a header beat and then its beats, oldest first.
@@ -256,6 +264,10 @@ address           name       kind     fields
 ================  =========  =======  ===================================================================
 
 After a core reset every core register is 0, except ``SHADOW_STALE``, which is 1.
+``ARMED`` is set by ``ARM`` and cleared only by a core reset.
+A write to ``CTRL`` with both ``COMMIT`` and ``ARM`` commits first.
+With *C* = 8, ``SEQ_HHI`` has no bits, reads 0 and ignores writes.
+``PERF_CYC`` and ``PERF_WR`` are 32 bits wide and wrap.
 
 ``PERF_CYC`` counts the core cycles in which ``EVENT_HOLD`` is 0, the core is out of reset, and the four channels' event heads (``evt_valid`` 1) are all ``WRITE`` commands inside the window to four distinct banks.
 ``PERF_WR`` adds, in each such cycle, the number of those heads that leave their FIFOs.
@@ -289,8 +301,12 @@ Channel registers are in that channel's ``ch_clk`` domain and are reached over i
 Comparator *k* hits on a transaction when it is enabled, ``CMP_LO <= addr <= CMP_HI``, ``((data ^ VALUE) & MASK) == 0`` and ``CMD_MASK[cmd]`` is 1.
 After a channel reset every channel register is 0.
 
-A channel access completes at once, with zero read data, and sets ``CH_ERR``, when the channel is in reset (``CH_DOWN``) or unavailable.
-An access that has no answer within 256 core cycles (the channel clock has stopped) completes with zero data, sets ``CH_ERR`` and makes the channel unavailable until its next reset.
+``EVT_LOST`` and ``BEAT_LOST`` are 32 bits wide and saturate.
+Events that arrive while the core is in reset are dropped and not counted, because the FIFO is held in reset, not full.
+
+A channel access completes at once, in the core cycle after the request, with zero read data, and sets ``CH_ERR``, when the channel is in reset (``CH_DOWN``) or unavailable.
+A write answers with zero read data.
+An access that has no answer within 256 core cycles (the channel clock has stopped) completes with zero data, sets ``CH_ERR`` and makes the channel unavailable until the next reset of the channel or of the core, since either realigns both toggles of the bridge.
 If the channel clock starts again before that reset, a timed-out write can still take effect, once.
 
 Resets
@@ -314,7 +330,7 @@ A core reset alone:
 
 * returns every core register to its reset value, sets ``SHADOW_STALE``, clears the rings and the sequencer and stops a drain (``trace_valid`` 0);
 * empties every channel's FIFO read side; each write side drops its entries and takes nothing until it sees the core out of reset, and the channel's first beat afterwards is a restart beat;
-* resets the channel side of every bridge, but keeps the channel registers;
+* resets both sides of every bridge, which clears its unavailable flag, but keeps the channel registers;
 * makes the register port complete an open access once, with zero read data, and set ``PORT_STAT.CORE_DOWN_ERR``; while the core is in reset every new access does the same at once.
 
 A reset of channel *I* alone:
@@ -377,4 +393,5 @@ port                 dir    width    clock         meaning
 Every transaction captured with ``ch_valid`` 1 enters the event FIFO (16 events) with its hit vector, unless the FIFO is full, in which case it is lost and counted.
 ``evt_valid`` and ``evt_ready`` follow the valid/ready rule of the trace port, and so do the beat signals.
 The top issues a new ``csr_req`` only after the ``csr_ack`` of the last one.
+``evt_dropped`` pulses at most every other core cycle, and one pulse can stand for several lost events.
 ``ch_down``, ``evt_valid``, ``beat_valid`` and ``csr_ack`` are 0 while the partition's core side is in reset, and ``evt_valid`` and ``beat_valid`` are 0 while ``ch_down`` is 1.
