@@ -270,6 +270,7 @@ With *C* = 8, ``SEQ_HHI`` has no bits, reads 0 and ignores writes.
 ``PERF_CYC`` and ``PERF_WR`` are 32 bits wide and wrap.
 
 ``PERF_CYC`` counts the core cycles in which ``EVENT_HOLD`` is 0, the core is out of reset, and the four channels' event heads (``evt_valid`` 1) are all ``WRITE`` commands inside the window to four distinct banks.
+A change of ``EVENT_HOLD`` reaches ``evt_ready`` one core cycle after the register, and the counters follow it with the same delay.
 ``PERF_WR`` adds, in each such cycle, the number of those heads that leave their FIFOs.
 ``EVENT_HOLD`` stops the top taking events, for the throughput measurement.
 A channel's event FIFO holds 16 events, so at one transaction per ``ch_clk`` cycle it overflows about 20 ns after ``EVENT_HOLD`` is set, and you must not use the hold for setting changes in live traffic.

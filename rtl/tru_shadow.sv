@@ -66,6 +66,7 @@ module tru_shadow
   logic [CHANNELS-1:0][CHANNELS-1:0]            same_bank;
   logic                                         distinct_banks;
   logic                                         perf_count;
+  logic                                         hold_seen;
   logic [2:0]                                   taken_count;
 
   // receive stages
@@ -244,13 +245,16 @@ module tru_shadow
     end
   end
 
-  assign perf_count = ~event_hold & (&window_write) & distinct_banks;
+  // count from the cycle in which the hold reaches evt_ready, one cycle after the register
+  assign perf_count = ~hold_seen & (&window_write) & distinct_banks;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      hold_seen <= 1'b0;
       perf_cycle <= 1'b0;
       perf_writes <= '0;
     end else begin
+      hold_seen <= event_hold;
       perf_cycle <= perf_count;
       perf_writes <= perf_count ? taken_count : '0;
     end
