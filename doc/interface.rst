@@ -97,15 +97,19 @@ These outcomes are fixed:
 * The order of two channels' writes to one word is free, because the channels are asynchronous and their FIFOs can hold different backlogs.
   The word ends with the value of whichever the bank grants last.
 * A channel whose head waits for its bank holds back that channel's later events, so a channel's events leave its FIFO in order.
+  So four channels that each send one write per ``ch_clk`` cycle to random banks collide at the heads often enough to fill their FIFOs and lose events.
+  Full-rate traffic is carried without loss only while the channels' heads fall in distinct banks most of the time.
+* A compare needs no write slot, so a bank takes one compare per cycle.
 
 The shadow memory is current only when ``SHADOW_STALE`` is 0.
-``SHADOW_STALE`` is set by a core reset, by any reset of a channel, and by any event lost to an event FIFO overflow.
+``SHADOW_STALE`` is set by a core reset, by any reset of a channel, by any event lost to an event FIFO overflow, and by the start of a seed.
 Only a seed clears it.
 
 A seed starts with a write of 1 to ``CTRL.SEED_START``.
 It is then the ``SEED`` commands of words 0 to 2047 of the window, in ascending order, on one channel.
 When the seed of word 2047 is granted, and no window ``WRITE`` on any channel has been granted since the start, no event has been lost and every seed came in order, ``SHADOW_STALE`` is cleared.
-Otherwise the seed fails: ``STATUS.SEED_FAILED`` is set, ``SHADOW_STALE`` stays 1, and you must start a new seed.
+Otherwise the seed fails: ``STATUS.SEED_FAILED`` is set and ``SEED_ACTIVE`` falls in the cycle of the failing grant or loss, ``SHADOW_STALE`` stays 1, and you must start a new seed.
+A ``SEED`` command outside a seed still writes its word.
 A seed out of order, on a second channel, or while a channel is in reset fails.
 A grant or a lost event in the cycle of the write to ``SEED_START`` counts against the new seed, and a new ``SEED_START`` during a seed starts it again.
 The seed needs quiet channels because a write captured on one channel can be newer or older than a seed readback captured on another, and the unit cannot tell which.
@@ -130,12 +134,14 @@ Sequencer
 
 The sequencer has four levels, 0 to 3, and runs while the trace is armed and has not triggered.
 In every core cycle it takes the watch vector ``W[3:0]`` and the channel hit vector ``H[4C-1:0]``, in which bit ``I*C + k`` is comparator *k* of channel *I* on an event that the top took in that cycle.
+An event's comparator hits reach the sequencer in the same cycle as its watch hits when its bank grants it without waiting.
 At level *L* the condition is met when ``(W & WATCH_SEL_L) != 0`` or ``(H & HIT_SEL_L) != 0``.
 A cycle in which the condition is met counts once, whatever number of bits match.
 When level *L* has counted ``COUNT_L`` such cycles (0 counts as 1), ``trig_out[L]`` is 1 for one core cycle and the sequencer moves to level *L* + 1.
 A level takes its ``COUNT`` when it is entered, so a ``COMMIT`` changes the count of the current level only at its next entry.
-When the level is ``SEQ_CTRL.LAST``, the sequencer triggers instead: ``STATUS.TRIGGERED`` is set and the sequencer stops.
+When the level is ``SEQ_CTRL.LAST``, ``trig_out[LAST]`` pulses in the same way and the sequencer triggers: ``STATUS.TRIGGERED`` is set and the sequencer stops.
 
+Inside a channel an event reaches the head of an empty event FIFO at most 3 ``ch_clk`` cycles and 4 ``core_clk`` cycles after the edge that captures it.
 Without contention, ``trig_out[L]`` rises seven core cycles after the rising edge at which the event that completes level *L* leaves its channel FIFO (``evt_valid`` and ``evt_ready`` both high), which is within the required eight.
 
 Watch and sequencer settings are written to a staging copy.
@@ -161,7 +167,7 @@ bytes    content                            note
 then     the data bytes *k* with *Z[k]* 1   in ascending *k*; bytes that are zero are left out
 =======  =================================  =========================================================
 
-A byte 0x00 in the place of a record's byte 0 is padding, and the rest of that beat is padding.
+A byte 0x00 in the place of a record's byte 0 is padding, and the rest of that beat is padding, all bytes 0x00.
 The byte 0xC0 there is the restart marker, which stands only at byte 0 of a restart beat.
 
 The dictionary holds 16 entries of ``addr[31:8]``.
@@ -236,7 +242,7 @@ Settings marked *staged* are written to the staging copy and read back from it.
 address           name       kind     fields
 ================  =========  =======  ===================================================================
 0x0000            ID         RO       0x54525531
-0x0001            CTRL       WO       0 ``EVENT_HOLD`` (RW), 1 ``SEED_START``, 2 ``ARM``, 3 ``COMMIT``,
+0x0001            CTRL       RW       0 ``EVENT_HOLD`` (RW), 1 ``SEED_START``, 2 ``ARM``, 3 ``COMMIT``,
                                       4 ``PERF_CLEAR``; bits 1 to 4 act when written 1 and read 0
 0x0002            STATUS     RO/W1C   0 ``SHADOW_STALE``, 1 ``SEED_ACTIVE``, 2 ``SEED_FAILED`` (W1C),
                                       3 ``ARMED``, 4 ``TRIGGERED``, 5 ``FROZEN``, 6 ``DRAINED``,
@@ -266,7 +272,7 @@ address           name       kind     fields
 After a core reset every core register is 0, except ``SHADOW_STALE``, which is 1.
 ``ARMED`` is set by ``ARM`` and cleared only by a core reset.
 A write to ``CTRL`` with both ``COMMIT`` and ``ARM`` commits first.
-With *C* = 8, ``SEQ_HHI`` has no bits, reads 0 and ignores writes.
+``SEQ_HHI`` holds the hit selects above bit 31, which are 4 bits at *C* = 9, and its other bits read 0.
 ``PERF_CYC`` and ``PERF_WR`` are 32 bits wide and wrap.
 
 ``PERF_CYC`` counts the core cycles in which ``EVENT_HOLD`` is 0, the core is out of reset, and the four channels' event heads (``evt_valid`` 1) are all ``WRITE`` commands inside the window to four distinct banks.

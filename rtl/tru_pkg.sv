@@ -2,7 +2,7 @@
 package tru_pkg;
 
   // sizing
-  parameter int COMPARATORS = 8;
+  parameter int COMPARATORS = 9;
 
   // channel transaction
   parameter int CMD_W = 4;

@@ -341,7 +341,8 @@ module tru_regfile
         ch_err_flag[access_addr[9:8]] <= 1'b1;
       end
 
-      if (seed_abort) begin
+      // a seed overwrites the image, so the image is stale until the seed completes
+      if (seed_abort || seed_start) begin
         shadow_stale <= 1'b1;
       end else if (seed_done) begin
         shadow_stale <= 1'b0;
