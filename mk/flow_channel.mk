@@ -1,0 +1,78 @@
+# Channel partition flow
+
+CHANNEL_WORK := $(CURDIR)/build/flow/tru_channel
+CHANNEL_RESULTS := $(CHANNEL_WORK)/results/asap7/tru_channel/base
+CHANNEL_LOGS := $(CHANNEL_WORK)/logs/asap7/tru_channel/base
+CHANNEL_PLACED := $(CHANNEL_RESULTS)/3_6_place_repair_timing.odb
+CHANNEL_CHECKED ?= $(CHANNEL_RESULTS)/3_3_place_gp.odb
+CHANNEL_THREADS ?= 8
+
+# The platform sets DONT_USE_CELLS itself, so it is passed on the command
+# line. DFFHQx4 has no scan twin. Clock gates come only from synthesis and
+# scan flops only from the scan swap, but the SDFH flops stay free for the
+# repairs to size them.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
+
+CHANNEL_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/tru_channel/config.mk WORK_HOME=$(CHANNEL_WORK) \
+  NUM_CORES=$(CHANNEL_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+.PHONY: channel-synth channel-floorplan channel-place channel-abstract
+.PHONY: ci-flow-channel early-channel check-floorplan check-floorplan-channel check-cases-channel
+
+channel-synth:
+	$(CHANNEL_FLOW) synth
+
+channel-floorplan:
+	$(CHANNEL_FLOW) floorplan
+
+channel-place:
+	$(CHANNEL_FLOW) place place_repair_timing
+
+# write the views one corner a session, from the placed database
+channel-abstract: channel-place
+	$(CHANNEL_FLOW) run CORNERS=slow PARTITION_VIEWS=1 RUN_LOG_NAME_STEM=abstract_slow \
+	  RUN_SCRIPT=$(CURDIR)/flow/tru_channel/abstract.tcl
+	$(CHANNEL_FLOW) run CORNERS=fast PARTITION_VIEWS=1 RUN_LOG_NAME_STEM=abstract_fast \
+	  RUN_SCRIPT=$(CURDIR)/flow/tru_channel/abstract.tcl
+
+# run synthesis to global placement, then the flow's own checks
+ci-flow-channel:
+	$(CHANNEL_FLOW) 3_3_place_gp
+	$(CHANNEL_FLOW) run RUN_LOG_NAME_STEM=check_flow \
+	  CHECK_ODB=$(CHANNEL_RESULTS)/3_3_place_gp.odb RUN_SCRIPT=$(CURDIR)/flow/scripts/check_flow.tcl
+
+# CI places the partition only globally, so these judge that database unless
+# CHANNEL_CHECKED names another.
+early-channel:
+	signoff run signoff/tru_channel.toml --early $(CHANNEL_CHECKED) -j 4 --out build/signoff_early_channel
+
+check-floorplan: check-floorplan-channel check-cases-channel
+
+check-floorplan-channel:
+	$(CHANNEL_FLOW) run RUN_LOG_NAME_STEM=check_floorplan_start \
+	  CHECK_ODB=$(CHANNEL_RESULTS)/2_floorplan.odb CHECK_TARGETS=$(CURDIR)/flow/tru_channel/targets.tcl \
+	  RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl
+	$(CHANNEL_FLOW) run RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_ODB=$(CHANNEL_CHECKED) CHECK_TARGETS=$(CURDIR)/flow/tru_channel/targets.tcl \
+	  RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl
+
+# Both checks must reject a damaged copy of the placed partition and a
+# faulty SDC, each for the faults that were planted.
+CHANNEL_CASES := $(CHANNEL_WORK)/cases
+
+check-cases-channel:
+	mkdir -p $(CHANNEL_CASES)
+	$(CHANNEL_FLOW) run RUN_LOG_NAME_STEM=case_damage CHECK_ODB=$(CHANNEL_CHECKED) \
+	  CASE_ODB=$(CHANNEL_CASES)/damaged.odb RUN_SCRIPT=$(CURDIR)/tests/cases/floorplan_bad.tcl
+	! $(CHANNEL_FLOW) run RUN_LOG_NAME_STEM=case_floorplan CHECK_ODB=$(CHANNEL_CASES)/damaged.odb \
+	  CHECK_TARGETS=$(CURDIR)/flow/tru_channel/targets.tcl RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl
+	grep -q 'FAIL pin ch_valid on M4' $(CHANNEL_LOGS)/case_floorplan.log
+	grep -q 'FAIL cell .* lies outside the core' $(CHANNEL_LOGS)/case_floorplan.log
+	grep -q 'FAIL clock gate .* off scan_en' $(CHANNEL_LOGS)/case_floorplan.log
+	! $(CHANNEL_FLOW) run RUN_LOG_NAME_STEM=case_flow CHECK_ODB=$(CHANNEL_CASES)/damaged.odb \
+	  CHECK_SDC=$(CURDIR)/tests/cases/flow_bad.sdc RUN_SCRIPT=$(CURDIR)/flow/scripts/check_flow.tcl
+	grep -q "FAIL the SDC's get_ports ch_vaild matches nothing" $(CHANNEL_LOGS)/case_flow.log
+	grep -q 'FAIL Warning: There are .* unconstrained endpoints' $(CHANNEL_LOGS)/case_flow.log
+	grep -q 'FAIL supply pin .*/VDD is not on a POWER net' $(CHANNEL_LOGS)/case_flow.log
+	@echo "check-cases-channel: both checks rejected the planted faults"
