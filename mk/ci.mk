@@ -1,0 +1,8 @@
+# CI entry: the README's test command
+
+CI_CHANNEL_CHECKS ?= lock,design,bench
+CI_TOP_CHECKS ?= lock,design,bench
+export CI_CHANNEL_CHECKS CI_TOP_CHECKS
+
+ci:
+	scripts/ci_steps.sh
