@@ -1,0 +1,58 @@
+# TRU top flow
+
+TOP_CONFIG = $(CURDIR)/flow/tru_top/config.mk
+TOP_WORK = $(CURDIR)/build/flow/tru_top
+TOP_RESULTS = $(TOP_WORK)/results/asap7/tru_top/base
+TOP_THREADS ?= 8
+
+# The platform sets its own DONT_USE_CELLS, so the list goes on the command
+# line, as for the partition. DFFHQx4 has no scan twin, so the flops stay
+# DFFHQN for the swap, and the swapped SDFH flops may still be resized.
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ*
+TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
+  NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)"
+
+# The netlist alone needs no partition views, so CI can synthesize the top
+# before the partition is hardened.
+TOP_NETLIST = $(TOP_RESULTS)/1_2_yosys.v
+EARLY_TOP_INPUT ?= $(TOP_NETLIST)
+
+.PHONY: top-synth top-floorplan top-place early-top top-timing top-regions top-check-floorplan top-picture
+
+top-synth:
+	$(TOP_FLOW) $(TOP_NETLIST)
+
+top-floorplan:
+	$(TOP_FLOW) floorplan
+
+top-place:
+	$(TOP_FLOW) place
+
+early-top:
+	signoff run signoff/tru_top.toml --early $(EARLY_TOP_INPUT) -j $(TOP_THREADS) --out build/signoff_early_top
+
+# report timing of a placed database
+TIMING_STAGE ?= 3_place
+top-timing:
+	$(TOP_FLOW) run RUN_LOG_NAME_STEM=timing_$(TIMING_STAGE) \
+	  TIMING_ODB=$(TIMING_STAGE).odb TIMING_SDC=$(TIMING_STAGE).sdc RUN_SCRIPT=$(CURDIR)/flow/tru_top/timing.tcl
+
+# report the cell area by region of a placed or floorplanned database
+top-regions:
+	$(TOP_FLOW) run RUN_LOG_NAME_STEM=regions_$(TIMING_STAGE) \
+	  REGIONS_ODB=$(TOP_RESULTS)/$(TIMING_STAGE).odb RUN_SCRIPT=$(CURDIR)/flow/tru_top/regions.tcl
+
+# hold the floorplan and the placed top to their targets
+top-check-floorplan:
+	$(TOP_FLOW) run RUN_LOG_NAME_STEM=check_floorplan_start \
+	  CHECK_ODB=$(TOP_RESULTS)/2_floorplan.odb CHECK_TARGETS=$(CURDIR)/flow/tru_top/targets.tcl \
+	  RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl
+	$(TOP_FLOW) run RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_TARGETS=$(CURDIR)/flow/tru_top/targets.tcl \
+	  RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl
+
+# draw the placed top for runs/
+top-picture:
+	$(TOP_FLOW) run RUN_LOG_NAME_STEM=picture PICTURE_ODB=$(TOP_RESULTS)/3_place.odb \
+	  PICTURE_BOXES=$(TOP_WORK)/picture_boxes.txt RUN_SCRIPT=$(CURDIR)/flow/tru_top/picture.tcl
+	PICTURE_BOXES=$(TOP_WORK)/picture_boxes.txt PICTURE_PNG=runs/tru_top_placed.png $(PYTHON_EXE) flow/tru_top/picture.py

@@ -1,0 +1,114 @@
+Top runs
+========
+
+Each row is one run of the top's flow, in the columns of the project's run table.
+Setup slack is at the slow corner and hold at the fast corner, with ideal clocks and estimated wires, since no clock tree is built yet.
+Overflow is the global placer's final density overflow, and area is the standard-cell area with taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - top-scripts
+     - ``tru_top``, throw-away 68.04 x 86.13 um partition outline
+     - floorplan failed (MPL-0006, PDN-0179), then placement
+     - not judged, the partition had no arcs
+     - not judged
+     - not judged
+     - 0.10
+     - not routed
+     - not kept
+     - ``tru_top_scripts.rst``
+   * - top-place-1
+     - ``tru_top``, 567.54 x 93.15 um
+     - detailed placement failed (DPL-0036), then placement
+     - ``core_clk`` +35.6, ``ch_clk`` +473, ``cfg_clk`` +5,340
+     - 0
+     - -16.2
+     - 0.10
+     - not routed
+     - 4,976
+     - ``tru_top_place_1.rst``
+   * - top-place-2
+     - ``tru_top``, 567.54 x 93.15 um, edge strips held
+     - placement
+     - ``core_clk`` -8.7, ``ch_clk`` +473, ``cfg_clk`` +5,135
+     - -33.3
+     - -16.1
+     - 0.10
+     - not routed
+     - 4,982
+     - ``tru_top_place_2.rst``
+   * - top-place-3
+     - ``tru_top``, 567.54 x 93.15 um, SDFH resizable
+     - placement
+     - ``core_clk`` +20.7, ``ch_clk`` +473, ``cfg_clk`` +5,141
+     - 0
+     - -16.3
+     - 0.10
+     - not routed
+     - 4,977
+     - ``tru_top_place_2.rst``
+   * - top-place-4
+     - ``tru_top``, 567.54 x 93.15 um, test nets buffered
+     - placement
+     - ``core_clk`` +22.1, ``ch_clk`` +473, ``cfg_clk`` +5,140
+     - 0
+     - -16.5
+     - 0.10
+     - not routed
+     - 5,026
+     - ``tru_top_place_2.rst``
+   * - top-place-5
+     - ``tru_top``, 567.54 x 93.15 um, pins on tracks
+     - placement
+     - ``core_clk`` +77.8, ``ch_clk`` +473, ``cfg_clk`` +5,143
+     - 0
+     - -16.1
+     - 0.10
+     - not routed
+     - 5,028
+     - ``tru_top_place_2.rst``
+
+   * - top-place-6
+     - ``tru_top``, 566.73 x 93.15 um, sparse M8, newer RTL
+     - placement, then a trial global route (congested)
+     - ``core_clk`` +46.1, ``ch_clk`` +473, ``cfg_clk`` +5,066
+     - 0
+     - -16.8
+     - 0.10
+     - not routed
+     - 5,001
+     - ``tru_top_place_3.rst``
+   * - top-place-7
+     - ``tru_top``, 567.65 x 93.15 um, inclusive regions
+     - global placement failed (GPL-0301)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not routed
+     - not reached
+     - ``tru_top_place_3.rst``
+   * - top-place-8
+     - ``tru_top``, 567.65 x 93.15 um, sparse M8
+     - placement
+     - ``core_clk`` +26.0, ``ch_clk`` +473, ``cfg_clk`` +4,910
+     - 0
+     - -16.8
+     - 0.10
+     - not routed
+     - 5,093
+     - ``tru_top_place_3.rst``
+
+The synthesis and the outline that the first five placements start from are in ``tru_top_synth_1.rst``.
+The later ones start from newer RTL, whose sizes are given in ``tru_top_place_3.rst``.
