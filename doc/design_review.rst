@@ -5,9 +5,11 @@ The plan was worked through against the requirements with concrete cases: area a
 Each row below is a fault that a case showed, or a rule that a case made necessary, with its fix and the test or run that covers it.
 Rows 1 to 10 were fixed in the plan.
 Rows 11 to 15 held for the plan and are fixed in *Kepel-TRU interface* as it now stands.
+Rows 16 and 17 were found in the first runs of the testbench and of the flow.
 
 Testbench runs are named by their ``+test=`` argument, the Murphi models run with ``make model``, and flow runs are recorded in ``runs/``.
 An entry stays "planned" until its run has been made and has passed.
+The testbench figures are from ``signoff run signoff/tru_top.toml --only lock,design,bench`` on the commit that set ``COMPARATORS`` to 9.
 
 .. list-table::
    :header-rows: 1
@@ -25,21 +27,21 @@ An entry stays "planned" until its run has been made and has passed.
      - high
      - Every write (full, partial, seed) writes the SRAM two cycles after its access, from the merge register.
        The bank grants no reading request into a cycle in which an earlier grant writes.
-     - planned: ``make model`` (``model/tru_bank_pipeline.m``), ``test=ordering``, ``test=random``
+     - ``test=ordering`` and ``test=random`` pass; ``make model`` (``model/tru_bank_pipeline.m``)
    * - 2
      - A polling loop keeps hitting the 16-entry dictionary, so its records carry only indices.
        After the 256-beat ring wraps it holds no full address, and its oldest beat starts inside a record.
      - high
      - Every 32 beats the packer pads the beat, clears the dictionary and its pointer, and marks a restart beat.
        The ring keeps the position of its oldest restart, and the header reports it.
-     - planned: ``test=trace_wrap``
+     - ``test=trace_wrap`` passes
    * - 3
      - An image of 16 KB is 4,096 register reads, at least about 90 us over ``cfg_clk``.
        Holding the event FIFOs for it drops writes and hits within 20 ns, and the shadow is no longer current.
      - high
      - Image reads take a bank slot ahead of the channels and never hold the FIFOs.
        Any lost write sets ``SHADOW_STALE``, which only a seed clears.
-     - planned: ``test=image_stale``, ``test=resets``
+     - ``test=image_stale`` and ``test=resets`` pass
    * - 4
      - A write to a stopped channel times out with the request toggle at 1 and the acknowledge at 0.
        The next access toggles the request back and completes at once with stale data, or the timed-out write lands late when the clock restarts.
@@ -47,7 +49,7 @@ An entry stays "planned" until its run has been made and has passed.
      - high
      - The core side of the bridge is held in reset while the channel is in reset, and a core reset also resets the channel side.
        A time-out makes the channel unavailable, and later accesses fail at once until a channel reset.
-     - planned: ``test=bridge``, ``test=resets``
+     - ``test=bridge`` and ``test=resets`` pass
    * - 5
      - The post-trigger length counted beats, so a ring whose channel goes idle, stops or is held in reset after the trigger never freezes, and the drain stalls.
        Up to 15 bytes of the newest records, those nearest the trigger, stay in the packer.
@@ -55,14 +57,15 @@ An entry stays "planned" until its run has been made and has passed.
      - One timer counts the post-trigger window in core cycles, and all rings freeze in the same cycle.
        The packer pads and sends a partly filled beat after 4 idle ``ch_clk`` cycles.
        Headers give the actual beat count.
-     - planned: ``test=freeze``
+     - ``test=freeze`` passes
    * - 6
      - The throughput counters also counted held cycles, in which the heads are valid but nothing pops, and the release of the hold takes a ``cfg_clk`` register write.
        The figure then works out at about 1,400 against the goal of 4,000.
      - medium
      - ``PERF_CYC`` and ``PERF_WR`` count only while ``EVENT_HOLD`` is clear and the core is out of reset.
        The documents state that the figure is capacity over a backlog, because four channels at 800 MHz offer at most 3.2 writes per core cycle.
-     - planned: ``test=workload``
+       The first workload run then printed 3,764, because the counters saw the release one cycle before the registered ``evt_ready`` rose, so the counters now see ``EVENT_HOLD`` through the same register stage.
+     - ``test=workload`` passes and prints 4,000
    * - 7
      - The 1,144 SRAM inputs have a 50 ps hold check at every corner.
        At FF on a balanced tree each is about 28 ps short and needs about three buffers, roughly 250 um2, which is most of the top's 10% hold-buffer budget before scan and crossbar hold.
@@ -77,7 +80,7 @@ An entry stays "planned" until its run has been made and has passed.
      - The top's utilization is its cell area over the center region's placeable area, which excludes the SRAM footprints and pin keep-outs.
        The channels and edge strips hold only repeaters and clock buffers, and are reported apart.
        The center is widened to about 190 um, and the die to about 478 by 92 um.
-     - planned: utilization script at floorplan and placement, and the CI floorplan check (``runs/``)
+     - the floorplan check at floorplan and placement of both levels, and in CI (``runs/channel_synth_1.rst``, ``runs/tru_top_synth_1.rst``)
    * - 9
      - The plan gave no feed points, so the drop analysis fed every top strap and showed under 1%, which says nothing.
      - medium
@@ -89,33 +92,49 @@ An entry stays "planned" until its run has been made and has passed.
      - Not a fault.
        The order of the two writes is free, because the channels are asynchronous, and the word ends with the value of whichever the bank grants last.
        The interface specification states it.
-     - planned: ``make model`` (``model/tru_messages.m``), ``test=ordering``, ``test=random``
+     - ``test=ordering`` and ``test=random`` pass; ``make model`` (``model/tru_messages.m``)
    * - 11
      - Streams of full writes to one bank keep moving its round-robin turn past a partial write, a compare or an image read that the read rule holds back, so that request can be starved.
      - high
      - Bounded wait: while the reading request at the bank's round-robin turn waits for the read rule, the bank grants nothing else.
        That request is granted within two cycles, and any request within 15 core cycles.
-     - planned: ``make model`` (``model/tru_bank_pipeline.m``), ``test=bank_rates``, ``test=random``
+     - ``test=bank_rates`` and ``test=random`` pass; ``make model`` (``model/tru_bank_pipeline.m``)
    * - 12
      - Writes that arrive during a channel reset while its event FIFO is empty are dropped, and ``SHADOW_STALE`` was set only for events in flight.
      - high
      - Any channel reset or core reset sets ``SHADOW_STALE``.
-     - planned: ``test=resets``, ``test=reset_min``, ``test=image_stale``
+     - ``test=resets``, ``test=reset_min`` and ``test=image_stale`` pass
    * - 13
      - A seed readback on one channel can overwrite a newer write captured on another channel and still clear ``SHADOW_STALE``.
      - high
      - A seed starts with ``CTRL.SEED_START`` and ends with the seed of word 2047, in order, on one channel.
        It fails and sets ``SEED_FAILED`` on any window ``WRITE`` granted meanwhile, any lost event, a seed on a second channel or out of order, or a channel in reset.
-     - planned: ``make model`` (``model/tru_messages.m``), ``test=image_stale``
+     - ``test=image_stale`` passes; ``make model`` (``model/tru_messages.m``)
    * - 14
      - A core reset during a register access left the access with no defined outcome, so the register port could hang or repeat it.
      - high
      - The register port completes an open access once, with zero read data, and sets ``PORT_STAT.CORE_DOWN_ERR``.
        It takes no new access until the core is out of reset, and each access meanwhile completes the same way at once.
-     - planned: ``test=resets``, ``test=reset_min``
+     - ``test=resets`` and ``test=reset_min`` pass
    * - 15
      - Changing watch or sequencer settings under ``EVENT_HOLD`` in live traffic overflows the 16-entry event FIFOs in about 20 ns.
      - medium
      - Settings are written to a staging copy and copied to the active set by ``CTRL.COMMIT`` in one core cycle.
        ``EVENT_HOLD`` is kept only for the throughput measurement.
-     - planned: ``test=commit``
+     - ``test=commit`` passes
+   * - 16
+     - Four channels each send one write per ``ch_clk`` cycle to random banks.
+       Their heads collide at a bank often enough that the channels that wait fall behind 0.8 events per core cycle, and in 1,600 transactions per channel 46 to 79 events were lost.
+     - medium
+     - None in this architecture, since a channel's head must wait to keep its events in order.
+       The interface specification states the limit, and the requirement of four writes per cycle to distinct banks is met.
+       The testbench's sustained traffic keeps each channel on its own pair of banks.
+     - seen in a trial of ``test=workload`` with random banks; listed as a known limit
+   * - 17
+     - A trial global route of the placed top, before the clock tree, left 10,473 congested gcells, 83% of them over the SRAM columns, where only M6 runs across.
+       About 1,900 nets cross the middle bank columns, among them the four channels' write data, which every bank selects from, the watch settings, which every bank reads, and 324 per-bank registers that synthesis merged into one copy.
+     - high
+     - Open.
+       The per-bank registers must stay per bank in synthesis, and the broadcast settings and data need repeaters in the logic channels or a deeper south band.
+     - ``runs/tru_top_place_3.rst``; open
+

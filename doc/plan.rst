@@ -378,9 +378,12 @@ The average cell area is estimated from the kit's LEF (row height 0.27 um, site 
    * - standard-cell area (estimate)
      - 3,499 um2 (0.146 um2 a cell)
      - 3,062 um2 (0.170 um2 a cell)
-   * - standard-cell area (measured after synthesis)
-     - not yet measured
-     - not yet measured
+   * - cells (measured after synthesis)
+     - 24,027 at ``COMPARATORS`` = 9 (22,765 at 8)
+     - 29,347
+   * - standard-cell area (measured after the scan swap, at the floorplan)
+     - 4,071 um2
+     - 4,451 um2
    * - target utilization
      - 58%
      - 52%
@@ -411,6 +414,13 @@ The center's placeable area at the first cut is worked out as follows.
      - -672
    * - placeable
      - 5,572
+
+The measured outlines replace these estimates.
+The partition holds about 6,500 flops where 6,000 were allowed for, so at 9 comparators and 58% its die is 86.04 x 85.86 um (core 83.88 x 83.70 um).
+The top's center region is 222.4 um wide for 52% of its placeable area, and the strip is then about 584 x 93 um, or 6.3 to 1.
+The strip is longer than the plan's five to one because the measured partitions are wider, and its depth stays set by the SRAM columns.
+The top's cell count is 63% over the plan's 18,000, with the flops as planned, so the excess is combinational (the register file's decode and staging, the receive stages and the watches), which the sizes of its function call for.
+These figures are from the runs recorded in ``runs/channel_synth_1.rst`` and ``runs/tru_top_synth_1.rst``.
 
 With the estimated outlines the strip is 2 x 2 + 4 x 70.2 + 2 x 6 + 193.4 = 490 um long, against 478 um at the first cut.
 Its aspect ratio is 490 / 92 = 5.3 (5.2 at the first cut), which keeps the strip about five times as long as it is deep.

@@ -80,5 +80,15 @@ Area is the standard-cell area with taps.
      - not routed
      - 3,970
      - ``channel_place_2.rst``
+   * - channel-place-5
+     - ``tru_channel``, 9 comparators, 86.04 x 85.86 um
+     - placement and repair
+     - ``ch_clk`` +371, ``core_clk`` +216
+     - 0
+     - not read
+     - 0.100
+     - not routed
+     - 4,166
+     - ``channel_synth_1.rst``
 
 The synthesis that these placements start from, and the derivation of the partition's outline, are in ``channel_synth_1.rst``.

@@ -43,3 +43,37 @@ The core is held at 310 rows (83.70 um), which makes it 79.87 um wide, and the d
 The measured starting utilization is 58.0%.
 
 This outline is about 14 um wider than the 68 um of the first cut, because the partition has about 6,500 flops against the 6,000 that the first cut allowed for.
+
+Setting COMPARATORS
+-------------------
+
+The partition was synthesized again with ``COMPARATORS`` at 7, 8, 9 and 10 on the same RTL, each in a scratch build with its own copy of the package.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``COMPARATORS``
+     - cells after synthesis
+     - off 24,000
+   * - 8
+     - 22,765
+     - -1,235
+   * - 9
+     - 24,027
+     - +27
+   * - 10
+     - 24,980
+     - +980
+
+Nine comparators come nearest the planned 24,000, so the package sets 9.
+The partition was then rebuilt from synthesis to placement (``make channel-abstract``) with the die widened to 86.04 x 85.86 um for 58%::
+
+    24027 3.55E+03 cells
+     6771 1.97E+03   DFFHQNx1_ASAP7_75t_L
+      130   34.117   ICGx1_ASAP7_75t_L
+   Design area 4040 um^2 58% utilization.          (floorplan)
+   Design area 4166 um^2 59% utilization.          (after placement repair)
+   ch_clk period_min = 878.92 fmax = 1137.76
+   core_clk period_min = 784.05 fmax = 1275.43
+
+With ideal clocks and estimated wires at the slow corner, ``ch_clk`` has +371 ps and ``core_clk`` +216 ps of setup slack after placement (run channel-place-5).
