@@ -5,7 +5,7 @@ The plan was worked through against the requirements with concrete cases: area a
 Each row below is a fault that a case showed, or a rule that a case made necessary, with its fix and the test or run that covers it.
 Rows 1 to 10 were fixed in the plan.
 Rows 11 to 15 held for the plan and are fixed in *Kepel-TRU interface* as it now stands.
-Rows 16 and 17 were found in the first runs of the testbench and of the flow.
+Rows 16 and 17 were found in the first runs of the testbench and of the flow, and rows 18 and 19 by the Murphi models.
 
 Testbench runs are named by their ``+test=`` argument, the Murphi models run with ``make model``, and flow runs are recorded in ``runs/``.
 An entry stays "planned" until its run has been made and has passed.
@@ -27,7 +27,7 @@ The testbench figures are from ``signoff run signoff/tru_top.toml --only lock,de
      - high
      - Every write (full, partial, seed) writes the SRAM two cycles after its access, from the merge register.
        The bank grants no reading request into a cycle in which an earlier grant writes.
-     - ``test=ordering`` and ``test=random`` pass; ``make model`` (``model/tru_bank_pipeline.m``)
+     - ``test=ordering`` and ``test=random`` pass; ``make model`` passes (``model/tru_bank_pipeline.m``)
    * - 2
      - A polling loop keeps hitting the 16-entry dictionary, so its records carry only indices.
        After the 256-beat ring wraps it holds no full address, and its oldest beat starts inside a record.
@@ -92,13 +92,13 @@ The testbench figures are from ``signoff run signoff/tru_top.toml --only lock,de
      - Not a fault.
        The order of the two writes is free, because the channels are asynchronous, and the word ends with the value of whichever the bank grants last.
        The interface specification states it.
-     - ``test=ordering`` and ``test=random`` pass; ``make model`` (``model/tru_messages.m``)
+     - ``test=ordering`` and ``test=random`` pass; ``make model`` passes (``model/tru_messages.m``)
    * - 11
      - Streams of full writes to one bank keep moving its round-robin turn past a partial write, a compare or an image read that the read rule holds back, so that request can be starved.
      - high
      - Bounded wait: while the reading request at the bank's round-robin turn waits for the read rule, the bank grants nothing else.
        That request is granted within two cycles, and any request within 15 core cycles.
-     - ``test=bank_rates`` and ``test=random`` pass; ``make model`` (``model/tru_bank_pipeline.m``)
+     - ``test=bank_rates`` and ``test=random`` pass; ``make model`` passes (``model/tru_bank_pipeline.m``)
    * - 12
      - Writes that arrive during a channel reset while its event FIFO is empty are dropped, and ``SHADOW_STALE`` was set only for events in flight.
      - high
@@ -109,7 +109,7 @@ The testbench figures are from ``signoff run signoff/tru_top.toml --only lock,de
      - high
      - A seed starts with ``CTRL.SEED_START`` and ends with the seed of word 2047, in order, on one channel.
        It fails and sets ``SEED_FAILED`` on any window ``WRITE`` granted meanwhile, any lost event, a seed on a second channel or out of order, or a channel in reset.
-     - ``test=image_stale`` passes; ``make model`` (``model/tru_messages.m``)
+     - ``test=image_stale`` passes; ``make model`` passes (``model/tru_messages.m``)
    * - 14
      - A core reset during a register access left the access with no defined outcome, so the register port could hang or repeat it.
      - high
@@ -137,4 +137,16 @@ The testbench figures are from ``signoff run signoff/tru_top.toml --only lock,de
      - Open.
        The per-bank registers must stay per bank in synthesis, and the broadcast settings and data need repeaters in the logic channels or a deeper south band.
      - ``runs/tru_top_place_3.rst``; open
+   * - 18
+     - A partial write to word A is held by the read rule while an image read waits at its bank.
+       The bank did not move its round-robin pointer onto the held channel while the image read was asked, so a full write from another channel that arrived later passed the held write, which then waited four cycles instead of three.
+     - medium
+     - The pointer now moves onto a held channel also while the image read goes first.
+     - ``make model`` passes (``model/tru_messages.m``); the sequence is case M1 of the model
+   * - 19
+     - After a clean seed, a stray ``SEED`` of word A with an old value is granted after a newer ``WRITE`` of A from another channel.
+       The word keeps the old value and ``SHADOW_STALE`` stays 0.
+     - high
+     - A ``SEED`` granted outside a seed now fails like a stray seed and sets ``SEED_FAILED`` and ``SHADOW_STALE``.
+     - ``make model`` passes (``model/tru_messages.m``, and the planted fault ``tests/cases/model_seed_ignores_writes.patch`` is caught); ``test=random`` passes with ``SEED`` commands in its traffic
 

@@ -100,16 +100,21 @@ These outcomes are fixed:
   So four channels that each send one write per ``ch_clk`` cycle to random banks collide at the heads often enough to fill their FIFOs and lose events.
   Full-rate traffic is carried without loss only while the channels' heads fall in distinct banks most of the time.
 * A compare needs no write slot, so a bank takes one compare per cycle.
+  An image read needs no write slot either, and a ``SEED`` always takes one.
+* Forwarding takes the merged word of the request granted one cycle earlier, of any kind, when it is to the same row, and never an older one.
+* Events that left their FIFO before a channel reset are still applied.
 
 The shadow memory is current only when ``SHADOW_STALE`` is 0.
-``SHADOW_STALE`` is set by a core reset, by any reset of a channel, by any event lost to an event FIFO overflow, and by the start of a seed.
+``SHADOW_STALE`` is set by a core reset, by any reset of a channel, by any event lost to an event FIFO overflow, by the start of a seed and by a failed seed.
 Only a seed clears it.
 
 A seed starts with a write of 1 to ``CTRL.SEED_START``.
 It is then the ``SEED`` commands of words 0 to 2047 of the window, in ascending order, on one channel.
 When the seed of word 2047 is granted, and no window ``WRITE`` on any channel has been granted since the start, no event has been lost and every seed came in order, ``SHADOW_STALE`` is cleared.
 Otherwise the seed fails: ``STATUS.SEED_FAILED`` is set and ``SEED_ACTIVE`` falls in the cycle of the failing grant or loss, ``SHADOW_STALE`` stays 1, and you must start a new seed.
-A ``SEED`` command outside a seed still writes its word.
+A ``SEED`` command granted outside a seed still writes its word, but it fails like a stray seed: it sets ``SEED_FAILED`` and ``SHADOW_STALE``, because it may have overwritten a newer write.
+You must write ``SEED_START`` only when no ``SEED`` or ``WRITE`` of earlier traffic is still in flight, because a seed readback still in flight is taken as the new seed's word 0.
+A lost event reaches the core a few cycles after its capture, so ``SHADOW_STALE`` can read 0 for a few cycles after a seed completes before it rises again.
 A seed out of order, on a second channel, or while a channel is in reset fails.
 A grant or a lost event in the cycle of the write to ``SEED_START`` counts against the new seed, and a new ``SEED_START`` during a seed starts it again.
 The seed needs quiet channels because a write captured on one channel can be newer or older than a seed readback captured on another, and the unit cannot tell which.

@@ -39,12 +39,12 @@ module tru_arbiter
     end
   end
 
-  // A held request keeps the pointer on its channel, so no channel that
-  // requests later can pass it while the bank waits out the write slot.
+  // A held request keeps the pointer on its channel, also while the image read
+  // goes first, so no channel that requests later can pass it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       after <= '1;
-    end else if (|first & ~image_request) begin
+    end else if ((|first & ~image_request) | channel_held) begin
       after <= channel_held ? (above | first) : above;
     end
   end

@@ -342,7 +342,7 @@ module tru_regfile
       end
 
       // a seed overwrites the image, so the image is stale until the seed completes
-      if (seed_abort || seed_start) begin
+      if (seed_abort || seed_start || seed_failed) begin
         shadow_stale <= 1'b1;
       end else if (seed_done) begin
         shadow_stale <= 1'b0;

@@ -45,7 +45,9 @@ module tru_seed
   assign seed_bad = (|(granted_seed & ~next_mask)) | (next_seed & ~seed_good);
 
   // fail on a lost event, a down channel, a window write or a stray seed
-  assign fail = armed & (seed_abort | seed_bad | (|granted_write));
+  // A seed granted outside a seed may have overwritten a newer write, so it
+  // fails too and leaves the image stale.
+  assign fail = (armed & (seed_abort | seed_bad | (|granted_write))) | (~armed & (|granted_seed));
   assign finish = armed & ~fail & seed_good & (&next_index);
 
   always_ff @(posedge clk) begin
