@@ -76,3 +76,11 @@ check-cases-channel:
 	grep -q 'FAIL Warning: There are .* unconstrained endpoints' $(CHANNEL_LOGS)/case_flow.log
 	grep -q 'FAIL supply pin .*/VDD is not on a POWER net' $(CHANNEL_LOGS)/case_flow.log
 	@echo "check-cases-channel: both checks rejected the planted faults"
+
+# draw the placed partition for runs/, with the top's picture scripts
+.PHONY: channel-picture
+channel-picture:
+	PICTURE_ODB=$(CHANNEL_PLACED) PICTURE_BOXES=$(CHANNEL_WORK)/picture_boxes.txt \
+	  openroad -exit -no_splash -threads 1 flow/tru_top/picture.tcl
+	PICTURE_BOXES=$(CHANNEL_WORK)/picture_boxes.txt PICTURE_PNG=runs/tru_channel_placed.png PICTURE_WIDTH=360 \
+	  $(PYTHON_EXE) flow/tru_top/picture.py
