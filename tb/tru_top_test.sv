@@ -348,6 +348,48 @@ class tru_top_test;
     reg_expect(REG_CHANNEL + 16'(256 * ch) + 16'(addr), model.channel_readback(ch, addr), what);
   endtask
 
+  // distinct value for every channel register, unique in its low byte
+  function logic [31:0] fill_value(int ch, logic [7:0] addr);
+    return {8'h8C ^ 8'(ch * 37), 8'h5A ^ addr, 8'h30 + 8'(ch), addr};
+  endfunction
+
+  // channel register addresses in ascending order
+  function void channel_addresses(bit writable, ref logic [7:0] list[$]);
+    list.delete();
+    if (!writable) begin
+      list.push_back(CH_INFO);
+    end
+    list.push_back(CH_TRACE_FILT);
+    list.push_back(CH_TRACE_HITS);
+    if (!writable) begin
+      list.push_back(CH_EVT_LOST);
+      list.push_back(CH_BEAT_LOST);
+    end
+    for (int k = 0; k < C; k++) begin
+      for (int field = CMP_LO; field <= CMP_CTL; field++) begin
+        list.push_back(CH_CMP + 8'(8 * k + field));
+      end
+    end
+  endfunction
+
+  // write every setting of a channel
+  task ch_fill(int ch);
+    logic [7:0] list[$];
+    channel_addresses(1'b1, list);
+    foreach (list[n]) begin
+      ch_write(ch, list[n], fill_value(ch, list[n]));
+    end
+  endtask
+
+  // read back every register of a channel
+  task ch_file_expect(int ch, string what);
+    logic [7:0] list[$];
+    channel_addresses(1'b0, list);
+    foreach (list[n]) begin
+      ch_expect(ch, list[n], what);
+    end
+  endtask
+
   task status_read(output logic [31:0] value);
     reg_read(REG_STATUS, value);
   endtask
@@ -1618,12 +1660,13 @@ class tru_top_test;
     reg_write(REG_IMAGE + 16'(2 * quiet_words[0] + 1), 32'hDEAD_BEEF);
     check_word(quiet_words[0]);
 
-    // overflow under EVENT_HOLD loses the newest four of twenty on every channel
+    // Overflow under EVENT_HOLD loses the newest four of twenty on every channel
+    // but channel 0, which loses five, because an odd count shows a bad carry.
     note("image_stale: overflow under EVENT_HOLD");
     overflow_words.delete();
     set_hold(1);
     for (int ch = 0; ch < 4; ch++) begin
-      for (int n = 0; n < 20; n++) begin
+      for (int n = 0; n < ((ch == 0) ? 21 : 20); n++) begin
         index = 8 * (220 + n) + 2 * ch + (n % 2);
         if (n == 0 || n >= 15) begin
           overflow_words.push_back(index);
@@ -1634,7 +1677,7 @@ class tru_top_test;
     wait_all_sent();
     #30.0;
     for (int ch = 0; ch < 4; ch++) begin
-      model.drop_newest(ch, 4);
+      model.drop_newest(ch, (ch == 0) ? 5 : 4);
     end
     set_hold(0);
     settle(100.0);
@@ -1643,16 +1686,36 @@ class tru_top_test;
 
     // only a write to EVT_LOST clears it
     for (int ch = 0; ch < 4; ch++) begin
-      reg_expect(REG_CHANNEL + 16'(256 * ch) + CH_EVT_LOST, 32'd4, "EVT_LOST after 20 events into 16 places");
+      logic [31:0] lost;
+      lost = (ch == 0) ? 32'd5 : 32'd4;
+      reg_expect(REG_CHANNEL + 16'(256 * ch) + CH_EVT_LOST, lost, "EVT_LOST after an overflow of the 16 places");
       ch_write(ch, CH_TRACE_HITS, 32'h0);
       ch_write(ch, CH_BEAT_LOST, 32'h0);
-      reg_expect(REG_CHANNEL + 16'(256 * ch) + CH_EVT_LOST, 32'd4, "EVT_LOST after writes to its neighbours");
+      reg_expect(REG_CHANNEL + 16'(256 * ch) + CH_EVT_LOST, lost, "EVT_LOST after writes to its neighbours");
       ch_write(ch, CH_EVT_LOST, 32'h0);
       ch_expect(ch, CH_EVT_LOST, "EVT_LOST after a write");
     end
 
     // a clean seed clears SHADOW_STALE
     seed(2, 32);
+
+    // SEED_START marks a current shadow stale, and a failed seed leaves it so
+    note("image_stale: seed out of order from a current shadow");
+    ctrl(CTRL_SEED_START);
+    status_read(value);
+    if (value[ST_SHADOW_STALE] !== 1'b1 || value[ST_SEED_ACTIVE] !== 1'b1) begin
+      error($sformatf("SEED_START from a current shadow leaves STATUS %08h", value));
+    end
+    send_seed(2, 34, 0, 63);
+    send_seed(2, 34, 65, 80);
+    settle(100.0);
+    status_read(value);
+    if (value[ST_SHADOW_STALE] !== 1'b1 || value[ST_SEED_ACTIVE] !== 1'b0 || value[ST_SEED_FAILED] !== 1'b1) begin
+      error($sformatf("seed that skips word 64 leaves STATUS %08h", value));
+    end
+    reg_write(REG_STATUS, 32'h1 << ST_SEED_FAILED);
+    listed = {63, 64, 65, 80};
+    check_words(listed);
 
     // a reset of a quiet channel makes the shadow stale
     note("image_stale: reset of a quiet channel");
@@ -1794,10 +1857,29 @@ class tru_top_test;
   task test_bridge();
     logic [31:0] value;
     int status;
+
+    // every write decode of channel 0, then every reset value
+    note("bridge: write and read back every register of channel 0");
+    ch_fill(0);
+    ch_file_expect(0, "channel 0 after writing every register");
+    pulse_channel_reset(0, 20.0);
+    #30.0;
+    ch_file_expect(0, "channel 0 after its reset");
+    reg_write(REG_STATUS, 32'h1 << ST_CH_RESET);
+
+    // Every value and mask register must still read its reset value after a
+    // write to CMP_LO and after reads that carry random write data.
     note("bridge: every channel answers");
     for (int ch = 0; ch < 4; ch++) begin
       ch_write(ch, CH_CMP + CMP_LO, 32'h1000_0000 * 32'(ch + 1));
       ch_expect(ch, CH_CMP + CMP_LO, "CMP_LO");
+      if (ch != 0) begin
+        for (int k = 0; k < C; k++) begin
+          for (int field = CMP_VLO; field <= CMP_MHI; field++) begin
+            ch_expect(ch, CH_CMP + 8'(8 * k + field), "value or mask register after a write to CMP_LO");
+          end
+        end
+      end
     end
     reg_read(REG_ID, value);
     top_access_ns = access_ns;
@@ -1859,6 +1941,35 @@ class tru_top_test;
     pulse_channel_reset(2, 20.0);
     #30.0;
     ch_expect(2, CH_CMP + CMP_HI, "register after a timed-out write and a reset");
+
+    // The core side still waits on the abandoned access, so the next access
+    // must be answered after it and with its own data.
+    note("bridge: cfg reset during a timed-out access, then the next access");
+    reg_write(REG_POST, 32'h0000_2468);
+    vif.ch_run[3] = 0;
+    #20.0;
+    fork
+      begin
+        reg_access(1'b0, REG_CHANNEL + 16'(256 * 3) + 16'(CH_CMP + CMP_LO), 32'h0, value, status);
+      end
+      begin
+        #30.0;
+        pulse_cfg_reset(40.0);
+      end
+    join
+    if (status != 1) begin
+      error("access to a stopped channel was not abandoned by the cfg reset");
+    end
+    reg_expect(REG_ID, ID_VALUE, "first access after a cfg reset during a timed-out access");
+    reg_expect(REG_POST, 32'h0000_2468, "second access after a cfg reset during a timed-out access");
+    reg_expect(REG_ID, ID_VALUE, "third access after a cfg reset during a timed-out access");
+    status_bit(ST_CH_UNAVAILABLE + 3, 1'b1, "abandoned access that timed out");
+    vif.ch_run[3] = 1;
+    #50.0;
+    pulse_channel_reset(3, 20.0);
+    #30.0;
+    ch_expect(3, CH_INFO, "INFO after the reset of channel 3");
+    status_bit(ST_CH_UNAVAILABLE + 3, 1'b0, "after the reset of channel 3");
 
     // each reset alone after an odd and an even number of accesses
     for (int count = 3; count <= 4; count++) begin
@@ -2493,12 +2604,14 @@ class tru_top_test;
     set_level(2, 4'b0010, hit_bit(3, 1), 3);
     set_level(3, 4'b0001, '0, 1);
     reg_write(REG_SEQ_CTRL, 32'd3);
-    for (int addr = REG_WATCH; addr < REG_WATCH + 16'h10; addr++) begin
+    for (int addr = REG_WATCH; addr < REG_WATCH + 16'h20; addr++) begin
       if (addr % 8 < 6) begin
         reg_expect(16'(addr), model.top_readback(16'(addr)), "staged watch");
       end
     end
-    reg_expect(REG_SEQ + 4 + SEQ_HLO, model.top_readback(REG_SEQ + 4 + SEQ_HLO), "staged level");
+    for (int addr = REG_SEQ; addr < REG_SEQ + 16'h10; addr++) begin
+      reg_expect(16'(addr), model.top_readback(16'(addr)), "staged level");
+    end
     reg_expect(REG_SEQ_CTRL, 32'd3, "staged LAST");
     arm();
     probe(0, CMD_WRITE, 300, v0 | 64'h1, "probe before COMMIT");
@@ -2532,6 +2645,24 @@ class tru_top_test;
     end
     probe(1, CMD_READ, 1500, 64'h0, "every hit bit, comparator 0 of channel 1");
 
+    // hit selects above bit 31 sit in SEQ_HHI
+    note("commit: hit selects in SEQ_HHI");
+    set_comparator(3, 5, word_addr(1800), word_addr(1801), 64'h0, 64'h0, 16'h0004, 1'b1);
+    set_comparator(3, C - 1, word_addr(1801), word_addr(1802), 64'h0, 64'h0, 16'h0004, 1'b1);
+    set_level(0, 4'b0000, hit_bit(3, C - 1), 1);
+    set_level(1, 4'b0000, hit_bit(3, 5), 1);
+    reg_write(REG_SEQ + 4 * 2 + SEQ_HHI, 32'hFFFF_FFFF);
+    reg_expect(REG_SEQ + 4 * 2 + SEQ_HHI, model.top_readback(REG_SEQ + 4 * 2 + SEQ_HHI), "SEQ_HHI of level 2");
+    reg_write(REG_SEQ + 4 * 2 + SEQ_HHI, 32'h0);
+    reg_write(REG_SEQ_CTRL, 32'd1);
+    commit();
+    arm();
+    probe(3, CMD_WRITE, 1800, 64'h0, "level 0 waits for comparator 8 of channel 3");
+    probe(3, CMD_WRITE, 1802, 64'h0, "level 0, comparator 8 of channel 3");
+    probe(3, CMD_WRITE, 1802, 64'h0, "level 1 waits for comparator 5 of channel 3");
+    probe(3, CMD_WRITE, 1801, 64'h0, "level 1, comparators 5 and 8 of channel 3");
+    status_bit(ST_TRIGGERED, 1'b1, "after the SEQ_HHI levels");
+
     // a staged change acts only from COMMIT on
     note("commit: staged watch value");
     set_level(0, 4'b0001, '0, 2);
@@ -2554,6 +2685,13 @@ class tru_top_test;
       set_level(w, 4'(1 << w), '0, 8);
     end
     reg_write(REG_SEQ_CTRL, 32'd3);
+
+    // accesses whose low address byte names a staged mask leave it alone
+    for (int w = 0; w < 4; w++) begin
+      ch_write(2, 8'h13 + 8'(8 * w), 32'h0F0F_0000 + 32'(w));
+      reg_expect(REG_WATCH + 16'(8 * w) + WATCH_MLO, model.top_readback(REG_WATCH + 16'(8 * w) + WATCH_MLO),
+                 "staged WATCH_MLO after a channel write");
+    end
     commit();
     arm();
     for (int w = 0; w < 4; w++) begin
@@ -2624,7 +2762,9 @@ class tru_top_test;
     logic [31:0] addr;
     logic [31:0] value;
     int checked[$];
+    bit stray_seed;
     phases = 4;
+    stray_seed = 0;
     set_drift();
     value = rand32();
     set_window({value[31:14], 14'b0});
@@ -2713,6 +2853,7 @@ class tru_top_test;
             be = 8'hFF;
           end
           send(ch, cmd, addr, sparse64(), be);
+          stray_seed |= (cmd == CMD_SEED) && model.in_window(addr);
           if (pick(5) == 0) begin
             idle(ch, 1 + int'(pick(3)));
           end
@@ -2732,7 +2873,13 @@ class tru_top_test;
     for (int ch = 0; ch < 4; ch++) begin
       reg_expect(REG_CHANNEL + 16'(256 * ch) + CH_EVT_LOST, 32'h0, "EVT_LOST after random traffic");
     end
-    status_bit(ST_SHADOW_STALE, 1'b0, "after random traffic");
+
+    // a SEED outside a seed fails like a stray seed and leaves the image stale
+    status_read(value);
+    if (value[ST_SHADOW_STALE] !== stray_seed || value[ST_SEED_FAILED] !== stray_seed) begin
+      error($sformatf("random traffic %s SEED commands in the window leaves STATUS %08h",
+                      stray_seed ? "with" : "without", value));
+    end
 
     // trigger and compare every ring with its channel's filter
     note("random: trigger and drain");
