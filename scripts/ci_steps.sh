@@ -40,6 +40,10 @@ step early-top make early-top
 # floorplan and scan targets
 step floorplan make check-floorplan
 
+# no unknown control output after reset, and its planted fault
+step xcheck make xcheck
+step xcheck-fault make xcheck-fault
+
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
