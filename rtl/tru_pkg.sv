@@ -1,4 +1,4 @@
-// TRU shared parameters
+// TRU parameters
 package tru_pkg;
 
   // sizing
