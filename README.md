@@ -42,12 +42,14 @@ Closed:
 - The specification (`doc/interface.rst`), the plan with its derived sizes and margins (`doc/plan.rst`) and the review table (`doc/design_review.rst`).
 - The RTL of both levels at full size, the self-checking testbench with its reference model, and mutants in CI.
 - The two Murphi models of the shadow memory's ordering (`make model`, outside CI), and the two faults that they found.
+- The four-state check that no control output is unknown after reset (`make xcheck`, in CI).
+- Scan stitching of the partition by the project's odb script and the shift simulation of every chain, on a copy of the placed partition (`make channel-scan-stitch channel-scan-shift`).
 - Constraints for both modes at both levels, both floorplans, and placement within the timing targets.
 
 Open:
 - The top's global route is congested over the SRAM columns (review row 17, `runs/tru_top_place_3.rst`).
 - Hold at the SRAM inputs before the early SRAM clock is built (-17 ps at FF with ideal clocks, 278 endpoints).
-- Scan stitching, clock trees and the skew schedule, routing, GDS, `signoff` of both levels, flat timing, power and IR drop.
+- Scan stitching inside the flow (the script is not yet called by it, and its ch_clk chains hold 530 flops against about 500), the top's chains, clock trees and the skew schedule, routing, GDS, `signoff` of both levels, flat timing, power and IR drop.
 - Coverage is not yet in CI; RTL freeze is not declared.
 - Four channels writing at full rate to random banks lose events to head-of-line blocking (review row 16), a limit of the architecture.
 
@@ -61,7 +63,7 @@ The test command is
     make ci
 
 which `.ci/run` calls with an empty home.
-It runs `signoff run --only lock,design,bench` on both levels, with the mutants at the top, the partition's flow through global placement with the flow's own checks, `signoff run --early` on the placed partition and on the synthesized top, and the floorplan and scan check with its planted faults.
+It runs `signoff run --only lock,design,bench` on both levels, with the mutants at the top, the partition's flow through global placement with the flow's own checks, `signoff run --early` on the placed partition and on the synthesized top, the floorplan and scan check with its planted faults, and the four-state reset check with its planted fault.
 
 | target | does |
 |---|---|
@@ -71,6 +73,8 @@ It runs `signoff run --only lock,design,bench` on both levels, with the mutants 
 | `make early-channel`, `make early-top` | `signoff run --early` on each level |
 | `make check-floorplan` | the floorplan, pin, layer and scan check |
 | `make model` | the two Murphi models of the shadow memory's ordering |
+| `make xcheck`, `make xcheck-fault` | no control output unknown after reset, in Icarus |
+| `make channel-scan-stitch`, `channel-scan-shift`, `channel-scan-cases` | the partition's chains on a copy of its placed database, and their shift simulation |
 
 Build output goes to `build/`, which is not committed.
 
