@@ -28,7 +28,8 @@ Setup slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, the SRAMs' 10
 | top setup slack, placed | no worse than -50 ps (`core_clk`) | +38.2 ps | top-place-6 |
 | shadow writes per 1,000 core cycles (`bench_shadow_writes_per_kcycle`) | at least 4,000 | 4,000 | `signoff --only bench`, run `test=workload` |
 | testbench runs | all pass | 11 of 11 | `signoff --only lock,design,bench` |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 (top) | `signoff --only mutants` |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (top); 30 of 30, 18 of 20 (partition) | `signoff --only mutants` |
+| coverage | 90% of lines and of branches | 99.8% and 99.2% (top); 99.4% and 98.4% (partition) | `signoff --only coverage` |
 | `trig_out` after a write leaves its FIFO | at most 8 core cycles | 7 by construction; 12.8 ns from the channel capture edge in `test=freeze` | `doc/plan.rst` |
 | setup and hold in both modes, routed | met | not yet run | |
 | skew, insertion delay, scheduled offsets | 80/100 ps, 350/600 ps, 150 ps | not yet run | |
@@ -50,7 +51,8 @@ Open:
 - The top's global route is congested over the SRAM columns (review row 17, `runs/tru_top_place_3.rst`).
 - Hold at the SRAM inputs before the early SRAM clock is built (-17 ps at FF with ideal clocks, 278 endpoints).
 - Scan stitching inside the flow (the script is not yet called by it, and its ch_clk chains hold 530 flops against about 500), the top's chains, clock trees and the skew schedule, routing, GDS, `signoff` of both levels, flat timing, power and IR drop.
-- Coverage is not yet in CI; RTL freeze is not declared.
+- RTL freeze is not declared.
+- Four mutants survive that the testbench cannot see at the ports, as recorded in `runs/bench_1.rst`.
 - Four channels writing at full rate to random banks lose events to head-of-line blocking (review row 16), a limit of the architecture.
 
 ## Using the repository
@@ -63,7 +65,7 @@ The test command is
     make ci
 
 which `.ci/run` calls with an empty home.
-It runs `signoff run --only lock,design,bench` on both levels, with the mutants at the top, the partition's flow through global placement with the flow's own checks, `signoff run --early` on the placed partition and on the synthesized top, the floorplan and scan check with its planted faults, and the four-state reset check with its planted fault.
+It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the partition's flow through global placement with the flow's own checks, `signoff run --early` on the placed partition and on the synthesized top, the floorplan and scan check with its planted faults, and the four-state reset check with its planted fault.
 
 | target | does |
 |---|---|
