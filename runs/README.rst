@@ -80,7 +80,7 @@ Area is the standard-cell area with taps.
      - not routed
      - 3,970
      - ``channel_place_2.rst``
-   * - channel-place-5
+   * - channel-place-6
      - ``tru_channel``, 9 comparators, 86.04 x 85.86 um
      - placement and repair
      - ``ch_clk`` +371, ``core_clk`` +216

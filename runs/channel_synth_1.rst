@@ -76,4 +76,4 @@ The partition was then rebuilt from synthesis to placement (``make channel-abstr
    ch_clk period_min = 878.92 fmax = 1137.76
    core_clk period_min = 784.05 fmax = 1275.43
 
-With ideal clocks and estimated wires at the slow corner, ``ch_clk`` has +371 ps and ``core_clk`` +216 ps of setup slack after placement (run channel-place-5).
+With ideal clocks and estimated wires at the slow corner, ``ch_clk`` has +371 ps and ``core_clk`` +216 ps of setup slack after placement (run channel-place-6).

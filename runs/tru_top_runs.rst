@@ -109,7 +109,7 @@ Overflow is the global placer's final density overflow, and area is the standard
      - not routed
      - 5,093
      - ``tru_top_place_3.rst``
-   * - top-place-6
+   * - top-place-7
      - ``tru_top``, 583.58 x 93.15 um, 9-comparator partition abstract
      - placement
      - ``core_clk`` +38.2, ``ch_clk`` +465, ``cfg_clk`` +5,117
@@ -123,6 +123,6 @@ Overflow is the global placer's final density overflow, and area is the standard
 The synthesis and the outline that the first five placements start from are in ``tru_top_synth_1.rst``.
 The later ones start from newer RTL, whose sizes are given in ``tru_top_place_3.rst``.
 
-Run top-place-6 repeats top-place-5's scripts on the partition rebuilt with 9 comparators (86.04 x 85.86 um).
+Run top-place-7 repeats top-place-6's scripts on the partition rebuilt with 9 comparators (86.04 x 85.86 um).
 ``outline.tcl`` widened the strip to 583.58 x 93.15 um, with the center region 222.32 um wide and 52.0% of its placeable area used at the start (53.1% with taps, 56.2% after placement, by ``make top-check-floorplan``).
 Setup at the slow corner is met on every clock (``timing: slow  core_clk  setup wns     38.2 ps``), and the only hold misses at the fast corner are the 50 ps hold checks of the SRAM inputs (``timing: fast  core_clk  hold  wns    -17.0 ps  tns    -2439.4 ps    278 failing``), which the planned early SRAM clock is to meet after the clock tree.

@@ -29,7 +29,7 @@ The netlist holds 29,363 instances, of which 16 are macros (twelve SRAMs and fou
 The top has 63% more cells than the plan's 18,000, and the flops match the plan's estimate, so the excess is combinational.
 Only flops keep their module's name in the flat netlist.
 By flops, the register file holds 1,597, the four receive stages 1,440, the eight banks 1,236, the four rings 874, the drain 277 and the hit delay line 160.
-The size check allows 1.5 times the locked 36,000 cells, so the count is well inside it.
+The size check allows 1.5 times the locked 36,000 cells, so the count passes it, but the requirements plan 18,000 cells for the top, and against that figure the count is 1.62 times the plan (``limits_planned_cells`` in ``signoff/pending``).
 
 Outline
 -------

@@ -9,8 +9,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # lay the rails and straps
 # The M5 straps are the partition's supply pins. The top joins them from its
-# own M6 straps, so they run the full core height at the pitch of the top's
-# standard-cell grid.
+# M8 straps with vias that leave M6 and M7 free, so they run the full core
+# height.
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -12,20 +12,20 @@ No clock tree, routing, GDS or full `signoff` run exists yet.
 
 ## Targets and measured results
 
-The flow figures are from the RTL of commit `2f17172` (runs channel-place-5 and top-place-6 in `runs/`), and the testbench and mutant figures from commit `cf5e99e`.
+The flow figures are from the RTL of commit `2f17172` (runs channel-place-6 and top-place-7 in `runs/`), and the testbench and mutant figures from commit `cf5e99e`.
 The two small RTL fixes between them (`cf9ce6d`, found by the Murphi models) have not been placed yet.
 Setup slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, the SRAMs' 10% derate and the clock uncertainty, after placement with ideal clocks and estimated wires.
 
 | target | required | measured | run |
 |---|---|---|---|
 | partition cells, `COMPARATORS` 4 to 12 | nearest 24,000 | 24,027 at 9 | `runs/channel_synth_1.rst` |
-| top cells | about 18,000 | 29,188 (flops 6,536 as planned; combinational logic over) | top-place-6 |
-| partition starting utilization | 58% | 58% (86.04 x 85.86 um die) | channel-place-5 |
-| top starting utilization (center region, plan's definition) | 52% | 52.0% (53.1% with taps) | top-place-6 |
-| strip outline | about 5 : 1 | 583.58 x 93.15 um, 6.3 : 1, because the measured partitions are 86 um wide | top-place-6 |
-| channels between partitions | at most 12 um | 6.0 um | top-place-6 |
-| partition setup slack, placed | no worse than -62 ps (`ch_clk`), -50 ps (`core_clk`) | +371 ps, +216 ps | channel-place-5 |
-| top setup slack, placed | no worse than -50 ps (`core_clk`) | +38.2 ps | top-place-6 |
+| top cells | about 18,000 | 29,188 (flops 6,536 as planned; combinational logic over) | top-place-7 |
+| partition starting utilization | 58% | 58% (86.04 x 85.86 um die) | channel-place-6 |
+| top starting utilization (center region, plan's definition) | 52% | 52.0% (53.1% with taps) | top-place-7 |
+| strip outline | about 5 : 1 | 583.58 x 93.15 um, 6.3 : 1, because the measured partitions are 86 um wide | top-place-7 |
+| channels between partitions | at most 12 um | 6.0 um | top-place-7 |
+| partition setup slack, placed | no worse than -62 ps (`ch_clk`), -50 ps (`core_clk`) | +371 ps, +216 ps | channel-place-6 |
+| top setup slack, placed | no worse than -50 ps (`core_clk`) | +38.2 ps | top-place-7 |
 | shadow writes per 1,000 core cycles (`bench_shadow_writes_per_kcycle`) | at least 4,000 | 4,000 | `signoff --only bench`, run `test=workload` |
 | testbench runs | all pass | 11 of 11 | `signoff --only lock,design,bench` |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (top); 30 of 30, 18 of 20 (partition) | `signoff --only mutants` |
@@ -34,7 +34,7 @@ Setup slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, the SRAMs' 10
 | setup and hold in both modes, routed | met | not yet run | |
 | skew, insertion delay, scheduled offsets | 80/100 ps, 350/600 ps, 150 ps | not yet run | |
 | hold buffers | under 10% (top), 8% (partition) | not yet run | |
-| SLVT share | at most 35% of cells | 0% in the placed partition | channel-place-5 |
+| SLVT share | at most 35% of cells | 0% in the placed partition | channel-place-6 |
 | static IR drop | 2% top, 1% partition | not yet run | |
 
 ## What is closed and what is open
