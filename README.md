@@ -50,7 +50,7 @@ Closed:
 Open:
 - The top's global route is congested over the SRAM columns (review row 17, `runs/tru_top_place_3.rst`).
 - Hold at the SRAM inputs before the early SRAM clock is built (-17 ps at FF with ideal clocks, 278 endpoints).
-- Scan stitching inside the flow (the script is not yet called by it, and its ch_clk chains hold 530 flops against about 500), the top's chains, clock trees and the skew schedule, routing, GDS, `signoff` of both levels, flat timing, power and IR drop.
+- Scan stitching inside the flow (the script is not yet called by it, and its ch_clk chains hold 530 flops against about 500, `runs/channel_scan_1.rst`), the top's chains, clock trees and the skew schedule, routing, GDS, `signoff` of both levels, flat timing, power and IR drop.
 - RTL freeze is not declared.
 - The locked planned sizes (48,000 cells per partition, 36,000 at the top) are twice the requirements' 24,000 and 18,000. Against the requirements' figure the top's 29,188 cells are 1.62 times its plan, over the 1.5 that the size check allows. The item stands in `signoff/pending`, with the other open items of the project's own.
 - Four mutants survive that the testbench cannot see at the ports, as recorded in `runs/bench_1.rst`.
