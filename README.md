@@ -66,6 +66,7 @@ The test command is
     make ci
 
 which `.ci/run` calls with an empty home.
+On a clean clone of commit `e296fb0` it passed all nine steps in 27 minutes on this machine.
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the partition's flow through global placement with the flow's own checks, `signoff run --early` on the placed partition and on the synthesized top, the floorplan and scan check with its planted faults, and the four-state reset check with its planted fault.
 
 | target | does |
