@@ -54,7 +54,7 @@ set_input_delay {*}$core_outside -min 0 [get_ports {test_mode scan_en}]
 
 # scan chains
 # The ch_clk chains come first and the core_clk chain last, as in tru_pkg.
-set ch_chains 12
+set ch_chains 13
 foreach port [get_ports {scan_in[*] scan_out[*]}] {
   regexp {\[([0-9]+)\]} [get_full_name $port] -> chain
   set outside [expr {$chain < $ch_chains ? $ch_outside : $core_outside}]
@@ -66,6 +66,13 @@ foreach port [get_ports {scan_in[*] scan_out[*]}] {
     set_output_delay {*}$outside -min 0 $port
   }
 }
+
+# The scan ports carry no functional data while scan_en is 0, and the tester
+# strobes them only in the scan mode. Their 4 ns budget is kept as in that
+# mode, but the functional clocks are too short for it, so the paths to and
+# from them are timed by the scan constraints alone.
+set_false_path -from [get_ports scan_in[*]]
+set_false_path -to [get_ports scan_out[*]]
 
 # asynchronous resets
 # Both resets assert asynchronously and are released through a two-stage

@@ -48,7 +48,7 @@ set_output_delay {*}$core_outside -min 0 $core_outputs
 
 # scan chains
 # The ch_clk chains come first and the core_clk chain last, as in tru_pkg.
-set ch_chains 12
+set ch_chains 13
 foreach port [get_ports {scan_in[*] scan_out[*]}] {
   regexp {\[([0-9]+)\]} [get_full_name $port] -> chain
   set outside [expr {$chain < $ch_chains ? $ch_outside : $core_outside}]

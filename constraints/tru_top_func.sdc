@@ -72,9 +72,9 @@ set_input_delay {*}$core_outside -min 0 [get_ports {test_mode scan_en}]
 # scan chains
 # The top's own chains come first (core_clk, then cfg_clk), then each
 # channel's chains (its ch_clk chains, then its core_clk chain).
-set top_core_chains 12
+set top_core_chains 14
 set top_cfg_chains 1
-set channel_clk_chains 12
+set channel_clk_chains 13
 set channel_core_chains 1
 set channel_chains [expr {$channel_clk_chains + $channel_core_chains}]
 set top_chains [expr {$top_core_chains + $top_cfg_chains}]

@@ -129,7 +129,7 @@ The east edge has no pins.
    * - west
      - M4
      - 0.21 to 92.94
-     - ``core_clk``, ``core_rst_n``, ``cfg_clk``, ``cfg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr[15:0]``, ``reg_wdata[31:0]``, ``reg_ack``, ``reg_rdata[31:0]``, ``test_mode``, ``scan_en``, ``scan_in[64:0]``, ``scan_out[64:0]``
+     - ``core_clk``, ``core_rst_n``, ``cfg_clk``, ``cfg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr[15:0]``, ``reg_wdata[31:0]``, ``reg_ack``, ``reg_rdata[31:0]``, ``test_mode``, ``scan_en``, ``scan_in[70:0]``, ``scan_out[70:0]``
      - 219
    * - east
      -
@@ -146,7 +146,7 @@ On the south edge the pins are spread evenly over the center region.
 From west to east they are ``trace_data[63:0]``, ``trig_out[3:0]``, ``trace_valid``, ``trace_ready`` and ``trace_data[127:64]``.
 
 On the west edge the pins are spread evenly over the die height.
-From south to north they are the scan pairs (``scan_in[0]``, ``scan_out[0]`` and so on up to bit 64), ``test_mode``, ``scan_en``, ``core_rst_n``, ``core_clk``, ``cfg_clk``, ``cfg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack`` and ``reg_rdata``.
+From south to north they are the scan pairs (``scan_in[0]``, ``scan_out[0]`` and so on up to bit 70), ``test_mode``, ``scan_en``, ``core_rst_n``, ``core_clk``, ``cfg_clk``, ``cfg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack`` and ``reg_rdata``.
 The scan pins take the south part of the edge because the partitions' scan pins are on their south edges.
 
 Layers
@@ -306,8 +306,8 @@ The minimum time low of each reset, the clocks that must run while it is low and
 Scan
 ----
 
-The strip has 65 scan inputs and 65 scan outputs (``TOP_SCAN_PORTS`` in ``tru_pkg``).
-They are the top's 13 chains (``TOP_OWN_SCAN_PORTS``) followed by 13 chains for each partition (``CH_SCAN_PORTS``).
+The strip has 71 scan inputs and 71 scan outputs (``TOP_SCAN_PORTS`` in ``tru_pkg``).
+They are the top's 15 chains (``TOP_OWN_SCAN_PORTS``) followed by 14 chains for each partition (``CH_SCAN_PORTS``).
 No chain crosses a clock domain.
 
 .. list-table::

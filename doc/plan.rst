@@ -434,7 +434,7 @@ Pins and edges
 ^^^^^^^^^^^^^^
 
 Pins on a vertical edge use M4 and pins on a horizontal edge use M5, both on a 0.048 um track pitch in the kit's technology LEF.
-The counts come from the port lists of *Kepel-TRU interface* at ``COMPARATORS`` = 8 and from the scan port counts of ``tru_pkg`` (``CH_SCAN_PORTS`` = 13, ``TOP_SCAN_PORTS`` = 65).
+The counts come from the port lists of *Kepel-TRU interface* at ``COMPARATORS`` = 8 and from the scan port counts of ``tru_pkg`` (``CH_SCAN_PORTS`` = 14, ``TOP_SCAN_PORTS`` = 71; the package had 13 and 65 until the ch_clk chains were split into 13 to keep them near 500 flops).
 
 .. list-table::
    :header-rows: 1
@@ -462,11 +462,11 @@ The counts come from the port lists of *Kepel-TRU interface* at ``COMPARATORS`` 
      - 5.4 (M4)
    * - partition
      - south
-     - ``test_mode``, ``scan_en``, ``scan_in[12:0]``, ``scan_out[12:0]``
-     - 28
+     - ``test_mode``, ``scan_en``, ``scan_in[13:0]``, ``scan_out[13:0]``
+     - 30
      - 68 um
-     - 2.43
-     - 50 (M5)
+     - 2.27
+     - 47 (M5)
    * - partition
      - outer side
      - none
@@ -490,11 +490,11 @@ The counts come from the port lists of *Kepel-TRU interface* at ``COMPARATORS`` 
      - 29.5 (M5)
    * - top
      - west
-     - ``core_clk``, ``core_rst_n`` (2), register port (85), ``test_mode``, ``scan_en``, ``scan_in[64:0]``, ``scan_out[64:0]`` (132)
-     - 219
+     - ``core_clk``, ``core_rst_n`` (2), register port (85), ``test_mode``, ``scan_en``, ``scan_in[70:0]``, ``scan_out[70:0]`` (144)
+     - 231
      - 92 um
-     - 0.42
-     - 8.8 (M4)
+     - 0.40
+     - 8.3 (M4)
    * - top
      - east
      - none

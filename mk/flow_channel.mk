@@ -10,14 +10,17 @@ CHANNEL_THREADS ?= 8
 # The platform sets DONT_USE_CELLS itself, so it is passed on the command
 # line. DFFHQx4 has no scan twin. Clock gates come only from synthesis and
 # scan flops only from the scan swap, but the SDFH flops stay free for the
-# repairs to size them.
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
+# repairs to size them. Of the platform's barred xp cells, the HB delay cells
+# are let through, because hold repair needs a third as many of them as of
+# BUFx2 on the port and shift paths.
+FLOW_DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
+  O*xp*_ASAP7* X*xp*_ASAP7* SDFL* ICG* DFFHQx4*
 
 CHANNEL_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/tru_channel/config.mk WORK_HOME=$(CHANNEL_WORK) \
   NUM_CORES=$(CHANNEL_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: channel-synth channel-floorplan channel-place channel-abstract
+.PHONY: channel-synth channel-floorplan channel-place channel-cts channel-grt channel-route channel-final channel-abstract
 .PHONY: ci-flow-channel early-channel check-floorplan check-floorplan-channel check-cases-channel
 
 channel-synth:
@@ -29,12 +32,27 @@ channel-floorplan:
 channel-place:
 	$(CHANNEL_FLOW) place place_repair_timing
 
-# write the views one corner a session, from the placed database
-channel-abstract: channel-place
-	$(CHANNEL_FLOW) run CORNERS=slow PARTITION_VIEWS=1 RUN_LOG_NAME_STEM=abstract_slow \
-	  RUN_SCRIPT=$(CURDIR)/flow/tru_channel/abstract.tcl
-	$(CHANNEL_FLOW) run CORNERS=fast PARTITION_VIEWS=1 RUN_LOG_NAME_STEM=abstract_fast \
-	  RUN_SCRIPT=$(CURDIR)/flow/tru_channel/abstract.tcl
+channel-cts:
+	$(CHANNEL_FLOW) cts
+
+channel-grt:
+	$(CHANNEL_FLOW) grt
+
+channel-route:
+	$(CHANNEL_FLOW) route
+
+# fill, the final report and the GDS
+channel-final:
+	$(CHANNEL_FLOW) finish
+
+# Write the views one corner a session, from the final database and its
+# SPEF, or from the placed one with ABSTRACT_STAGE=placed.
+ABSTRACT_STAGE ?= final
+channel-abstract:
+	for corner in slow typical fast; do \
+	  $(CHANNEL_FLOW) run CORNERS=$$corner PARTITION_VIEWS=1 ABSTRACT_STAGE=$(ABSTRACT_STAGE) \
+	    RUN_LOG_NAME_STEM=abstract_$$corner RUN_SCRIPT=$(CURDIR)/flow/tru_channel/abstract.tcl || exit 1; \
+	done
 
 # run synthesis to global placement, then the flow's own checks
 ci-flow-channel:
@@ -50,10 +68,10 @@ early-channel:
 check-floorplan: check-floorplan-channel check-cases-channel
 
 check-floorplan-channel:
-	$(CHANNEL_FLOW) run RUN_LOG_NAME_STEM=check_floorplan_start \
+	$(CHANNEL_FLOW) run RUN_LOG_NAME_STEM=check_floorplan_start CHECK_STAGE=floorplan \
 	  CHECK_ODB=$(CHANNEL_RESULTS)/2_floorplan.odb CHECK_TARGETS=$(CURDIR)/flow/tru_channel/targets.tcl \
 	  RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl
-	$(CHANNEL_FLOW) run RUN_LOG_NAME_STEM=check_floorplan \
+	$(CHANNEL_FLOW) run RUN_LOG_NAME_STEM=check_floorplan CHECK_STAGE=placed \
 	  CHECK_ODB=$(CHANNEL_CHECKED) CHECK_TARGETS=$(CURDIR)/flow/tru_channel/targets.tcl \
 	  RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl
 
@@ -65,7 +83,7 @@ check-cases-channel:
 	mkdir -p $(CHANNEL_CASES)
 	$(CHANNEL_FLOW) run RUN_LOG_NAME_STEM=case_damage CHECK_ODB=$(CHANNEL_CHECKED) \
 	  CASE_ODB=$(CHANNEL_CASES)/damaged.odb RUN_SCRIPT=$(CURDIR)/tests/cases/floorplan_bad.tcl
-	! $(CHANNEL_FLOW) run RUN_LOG_NAME_STEM=case_floorplan CHECK_ODB=$(CHANNEL_CASES)/damaged.odb \
+	! $(CHANNEL_FLOW) run RUN_LOG_NAME_STEM=case_floorplan CHECK_STAGE=placed CHECK_ODB=$(CHANNEL_CASES)/damaged.odb \
 	  CHECK_TARGETS=$(CURDIR)/flow/tru_channel/targets.tcl RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl
 	grep -q 'FAIL pin ch_valid on M4' $(CHANNEL_LOGS)/case_floorplan.log
 	grep -q 'FAIL cell .* lies outside the core' $(CHANNEL_LOGS)/case_floorplan.log

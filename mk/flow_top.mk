@@ -17,7 +17,8 @@ TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOM
 TOP_NETLIST = $(TOP_RESULTS)/1_2_yosys.v
 EARLY_TOP_INPUT ?= $(TOP_NETLIST)
 
-.PHONY: top-synth top-floorplan top-place early-top top-timing top-regions top-check-floorplan top-picture
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final
+.PHONY: early-top top-timing top-regions top-check-floorplan top-picture
 
 top-synth:
 	$(TOP_FLOW) $(TOP_NETLIST)
@@ -27,6 +28,19 @@ top-floorplan:
 
 top-place:
 	$(TOP_FLOW) place
+
+top-cts:
+	$(TOP_FLOW) cts
+
+top-grt:
+	$(TOP_FLOW) grt
+
+top-route:
+	$(TOP_FLOW) route
+
+# fill, the final report and the GDS
+top-final:
+	$(TOP_FLOW) finish
 
 early-top:
 	signoff run signoff/tru_top.toml --early $(EARLY_TOP_INPUT) -j $(TOP_THREADS) --out build/signoff_early_top
@@ -44,15 +58,17 @@ top-regions:
 
 # hold the floorplan and the placed top to their targets
 top-check-floorplan:
-	$(TOP_FLOW) run RUN_LOG_NAME_STEM=check_floorplan_start \
+	$(TOP_FLOW) run RUN_LOG_NAME_STEM=check_floorplan_start CHECK_STAGE=floorplan \
 	  CHECK_ODB=$(TOP_RESULTS)/2_floorplan.odb CHECK_TARGETS=$(CURDIR)/flow/tru_top/targets.tcl \
 	  RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl
-	$(TOP_FLOW) run RUN_LOG_NAME_STEM=check_floorplan \
+	$(TOP_FLOW) run RUN_LOG_NAME_STEM=check_floorplan CHECK_STAGE=placed \
 	  CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_TARGETS=$(CURDIR)/flow/tru_top/targets.tcl \
 	  RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl
 
-# draw the placed top for runs/
+# draw the placed top for runs/, or the routed one with PICTURE_STAGE=6_final
+PICTURE_STAGE ?= 3_place
+PICTURE_PNG ?= runs/tru_top_$(if $(filter 3_place,$(PICTURE_STAGE)),placed,routed).png
 top-picture:
-	$(TOP_FLOW) run RUN_LOG_NAME_STEM=picture PICTURE_ODB=$(TOP_RESULTS)/3_place.odb \
+	$(TOP_FLOW) run RUN_LOG_NAME_STEM=picture_$(PICTURE_STAGE) PICTURE_ODB=$(TOP_RESULTS)/$(PICTURE_STAGE).odb \
 	  PICTURE_BOXES=$(TOP_WORK)/picture_boxes.txt RUN_SCRIPT=$(CURDIR)/flow/tru_top/picture.tcl
-	PICTURE_BOXES=$(TOP_WORK)/picture_boxes.txt PICTURE_PNG=runs/tru_top_placed.png $(PYTHON_EXE) flow/tru_top/picture.py
+	PICTURE_BOXES=$(TOP_WORK)/picture_boxes.txt PICTURE_PNG=$(PICTURE_PNG) $(PYTHON_EXE) flow/tru_top/picture.py

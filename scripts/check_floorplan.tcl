@@ -477,7 +477,16 @@ foreach inst $flops {
     incr placeholders
   }
 }
-if {!$targets(chains_stitched)} {
+# The chains are stitched after global placement, so the target gives the
+# state that each stage must show.
+if {![info exists ::env(CHECK_STAGE)]} {
+  error "check_floorplan: CHECK_STAGE is not set (floorplan or placed)"
+}
+if {![dict exists $targets(chains_stitched) $::env(CHECK_STAGE)]} {
+  error "check_floorplan: the chains_stitched target gives no state for stage $::env(CHECK_STAGE)"
+}
+set stitched [dict get $targets(chains_stitched) $::env(CHECK_STAGE)]
+if {!$stitched} {
   if {$placeholders == [llength $flops]} {
     pass "chains not stitched yet, every scan input driven by its own flop"
   } else {

@@ -10,15 +10,28 @@ if {[llength $::env(CORNERS)] != 1} {
 }
 set view_corner $::env(CORNERS)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_6_place_repair_timing.odb
+if {![info exists ::env(ABSTRACT_STAGE)] || $::env(ABSTRACT_STAGE) ni {final placed}} {
+  error "abstract: set ABSTRACT_STAGE to final or placed"
+}
+set final [expr {$::env(ABSTRACT_STAGE) eq "final"}]
+read_db $::env(RESULTS_DIR)/[expr {$final ? "6_final.odb" : "3_6_place_repair_timing.odb"}]
 
 # read the functional constraints without input drivers
 if {![info exists ::env(PARTITION_VIEWS)]} {
   error "abstract: set PARTITION_VIEWS, so that the SDC leaves out the drivers"
 }
-read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$final} {
+  # the routed partition, with the extracted parasitics and the built tree,
+  # from which the SDC takes the port budgets' reference pins
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+} else {
+  read_sdc $::env(SDC_FILE)
+  estimate_parasitics -placement
+}
 
 # write the views
 # write_timing_model counts any source latency into the arcs, so it is set

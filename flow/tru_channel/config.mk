@@ -48,7 +48,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M5
 
 # placement
-export POST_GLOBAL_PLACE_TCL = $(REPO_DIR)/flow/scripts/connect_supplies.tcl
+
 export PRE_RESIZE_TCL = $(REPO_DIR)/flow/scripts/buffer_test_nets.tcl
 export POST_RESIZE_TCL = $(REPO_DIR)/flow/scripts/connect_supplies.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(REPO_DIR)/flow/scripts/connect_supplies.tcl
@@ -56,3 +56,42 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(REPO_DIR)/flow/scripts/connect_supp
 # Spread the cells nearly evenly, just above the density that they need, so
 # that the free space is not left in one lump away from the pins.
 export PLACE_DENSITY_LB_ADDON = 0.02
+
+# The typical corner is loaded only to write the partition's typical view.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
+
+# scan chains
+# The flops become scan flops before the floorplan, and the chains are
+# stitched by location after global placement, per clock domain, with the
+# number of chains of each domain taken from tru_pkg.
+tru_scan_param = $(shell sed -n 's/^ *parameter int $(1) = \([0-9]*\);.*/\1/p' $(REPO_DIR)/rtl/tru_pkg.sv)
+export SCAN_CHAINS = ch_clk $(call tru_scan_param,CH_SCAN_CH_CHAINS) core_clk $(call tru_scan_param,CH_SCAN_CORE_CHAINS)
+export POST_GLOBAL_PLACE_TCL = $(REPO_DIR)/flow/scripts/scan_place.tcl
+
+# clock tree
+# The clock wires are estimated on M5, where the tree is routed, not at the
+# platform's average of 51 ohm/um. Timing is repaired after the tree in both
+# modes by post_cts.tcl, once the port budgets can follow the tree.
+export PRE_CTS_TCL = $(REPO_DIR)/flow/scripts/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(REPO_DIR)/flow/scripts/post_cts.tcl
+export TRU_FUNC_SDC = $(REPO_DIR)/constraints/tru_channel_func.sdc
+export TRU_SCAN_SDC = $(REPO_DIR)/constraints/tru_channel_scan.sdc
+
+# Hold is repaired with a margin for the 4 to 6 ps that flat timing reads
+# worse inside a block than alone.
+export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 0
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(REPO_DIR)/flow/scripts/connect_supplies.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# fill
+# Decap cells fill the gaps first and filler cells the rest.
+export FILL_CELLS = DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+
+export SKIP_REPORT_METRICS = 1

@@ -17,8 +17,8 @@ set targets(pins) {
 set targets(macros) {}
 set targets(macro_keepout) 0.0
 
-# scan chains
-set targets(chains_stitched) 0
+# scan chains, unstitched at the floorplan and stitched after global placement
+set targets(chains_stitched) {floorplan 0 placed 1}
 set targets(chain_length) 500
 
 # share of SLVT cells, in percent
