@@ -32,8 +32,16 @@ channel-floorplan:
 channel-place:
 	$(CHANNEL_FLOW) place place_repair_timing
 
+# The tree step repairs the functional mode, and scan_hold.tcl then repairs
+# hold in the scan mode on its database, in a session of its own.
 channel-cts:
 	$(CHANNEL_FLOW) cts
+	test $(CHANNEL_RESULTS)/4_2_scan_hold.odb -nt $(CHANNEL_RESULTS)/4_1_cts.odb || \
+	  $(CHANNEL_FLOW) run RUN_LOG_NAME_STEM=4_2_scan_hold RUN_SCRIPT=$(CURDIR)/flow/scripts/scan_hold.tcl
+
+channel-grt: channel-cts
+channel-route: channel-cts
+channel-final: channel-cts
 
 channel-grt:
 	$(CHANNEL_FLOW) grt

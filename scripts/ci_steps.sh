@@ -4,28 +4,9 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 
-passed=0
-failed=0
-failures=()
-
-# run one named step, keep its log, count the outcome
-step() {
-  local name="$1"
-  shift
-  local log="build/ci/$name.log"
-  local start=$SECONDS
-  echo "ci: $name: $*"
-  if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "ci: $name passed in $((SECONDS - start)) s"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "ci: $name FAILED in $((SECONDS - start)) s; last lines of $log:"
-    tail -n 30 "$log" | sed 's/^/    /'
-  fi
-  grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$log" | tail -n 1 | sed 's/^/    /' || true
-}
+STEP_LOGS=build/ci
+STEP_PREFIX=ci
+source scripts/steps.sh
 
 # function checks of both levels
 step function-channel signoff run signoff/tru_channel.toml --only "$CI_CHANNEL_CHECKS" -j 8 --out build/ci/signoff_channel
@@ -44,6 +25,4 @@ step floorplan make check-floorplan
 step xcheck make xcheck
 step xcheck-fault make xcheck-fault
 
-echo "ci: failed steps: ${failures[*]:-none}"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary

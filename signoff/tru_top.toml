@@ -22,10 +22,13 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
+# The partition's views are written from its routed database, one corner a
+# session (make channel-abstract).
 [[macro]]
 name = "tru_channel"
 lef = "build/flow/tru_channel/results/asap7/tru_channel/base/tru_channel.lef"
 gds = "build/flow/tru_channel/results/asap7/tru_channel/base/6_final.gds"
+lib = { slow = "build/flow/tru_channel/results/asap7/tru_channel/base/tru_channel_slow.lib", typical = "build/flow/tru_channel/results/asap7/tru_channel/base/tru_channel_typical.lib", fast = "build/flow/tru_channel/results/asap7/tru_channel/base/tru_channel_fast.lib" }
 
 # register port crossing
 [[crossing]]

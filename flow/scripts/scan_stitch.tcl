@@ -164,13 +164,15 @@ proc scan_edge_coordinates {edge point} {
   }
 }
 
-# Order flops by bands parallel to the edge, in a serpentine, with the bands
-# taken from the edge outward or, for the way back, inward.
-proc scan_serpentine {flops edge band direction} {
+# Order items by bands parallel to the edge, in a serpentine, with the bands
+# taken from the edge outward or, for the way back, inward. Each item is a
+# list of its centre and itself.
+proc scan_serpentine_points {items edge band direction} {
   set bands [dict create]
-  foreach inst $flops {
-    lassign [scan_edge_coordinates $edge [scan_centre $inst]] along depth
-    dict lappend bands [expr {int($depth / $band)}] [list $along $inst]
+  foreach item $items {
+    lassign $item point payload
+    lassign [scan_edge_coordinates $edge $point] along depth
+    dict lappend bands [expr {int($depth / $band)}] [list $along $payload]
   }
   set order [expr {$direction eq "out" ? "-increasing" : "-decreasing"}]
   set result {}
@@ -180,10 +182,48 @@ proc scan_serpentine {flops edge band direction} {
     if {$turn % 2} {
       set row [lreverse $row]
     }
-    foreach item $row {
-      lappend result [lindex $item 1]
+    foreach entry $row {
+      lappend result [lindex $entry 1]
     }
     incr turn
+  }
+  return $result
+}
+
+proc scan_serpentine {flops edge band direction} {
+  set items {}
+  foreach inst $flops {
+    lappend items [list [scan_centre $inst] $inst]
+  }
+  return [scan_serpentine_points $items $edge $band $direction]
+}
+
+# Order flops by clock net first, so that neighbours on a chain share their
+# clock path down to the clock gate. A shift path between two branches of the
+# tree loses the pessimism credit of the common path and needs a hold buffer,
+# which cost 3,600 buffers in the partition when the chain followed location
+# alone. The groups follow each other by their centres, in the same
+# serpentine as the flops within each group.
+proc scan_grouped_order {flops edge band direction} {
+  set groups [dict create]
+  foreach inst $flops {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set items {}
+  dict for {net members} $groups {
+    set x 0.0
+    set y 0.0
+    foreach inst $members {
+      lassign [scan_centre $inst] px py
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+    }
+    set count [llength $members]
+    lappend items [list [list [expr {$x / $count}] [expr {$y / $count}]] $net]
+  }
+  set result {}
+  foreach net [scan_serpentine_points $items $edge $band $direction] {
+    lappend result {*}[scan_serpentine [dict get $groups $net] $edge $band $direction]
   }
   return $result
 }
@@ -197,6 +237,17 @@ set ::scan_die [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / do
 # step of a chain is short in both directions.
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
 set band [expr {4 * $row_height}]
+
+# Order each strip by location alone, or by clock net first where
+# SCAN_ORDER is clock.
+set order_proc scan_serpentine
+if {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) ne "location"} {
+  if {$::env(SCAN_ORDER) ne "clock"} {
+    error "scan_stitch: SCAN_ORDER is $::env(SCAN_ORDER), neither location nor clock"
+  }
+  set order_proc scan_grouped_order
+}
+puts "scan_stitch: ordering by [expr {$order_proc eq "scan_serpentine" ? "location" : "clock net, then location"}]"
 
 # split each domain into strips and order each strip
 # Each strip runs away from its scan pins on one half and back on the other,
@@ -239,8 +290,8 @@ dict for {clock members} $domains {
     set end [expr {($k + 1) * $total / $count - 1}]
     set strip [lrange $sorted $start $end]
     set half [expr {([llength $strip] + 1) / 2}]
-    set outward [scan_serpentine [lrange $strip 0 $half-1] $edge $band out]
-    set inward [scan_serpentine [lrange $strip $half end] $edge $band in]
+    set outward [$order_proc [lrange $strip 0 $half-1] $edge $band out]
+    set inward [$order_proc [lrange $strip $half end] $edge $band in]
     set port [lindex $ports $k 0]
     dict set chains $port [list $clock [concat $outward $inward]]
   }

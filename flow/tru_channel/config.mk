@@ -68,6 +68,11 @@ tru_scan_param = $(shell sed -n 's/^ *parameter int $(1) = \([0-9]*\);.*/\1/p' $
 export SCAN_CHAINS = ch_clk $(call tru_scan_param,CH_SCAN_CH_CHAINS) core_clk $(call tru_scan_param,CH_SCAN_CORE_CHAINS)
 export POST_GLOBAL_PLACE_TCL = $(REPO_DIR)/flow/scripts/scan_place.tcl
 
+# Order each chain by clock net before location. Most flops sit behind clock
+# gates, and the FIFO entries place bit by bit, so a chain by location alone
+# changed clock branch at nearly every step and took 3,600 hold buffers.
+export SCAN_ORDER = clock
+
 # clock tree
 # The clock wires are estimated on M5, where the tree is routed, not at the
 # platform's average of 51 ohm/um. Timing is repaired after the tree in both

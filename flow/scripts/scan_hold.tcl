@@ -1,0 +1,35 @@
+# Scan-mode hold repair after the clock tree
+#
+# Port delays with a reference pin can be neither replaced nor taken off
+# within one session, so the scan constraints are read in a session of their
+# own, on the database that the clock tree step wrote with the functional
+# constraints. Hold is repaired in the scan mode here, which covers the
+# shift paths from the scan inputs and the reset bypass of test mode. The
+# database is copied over the tree step's result, so that global routing
+# starts from it with the functional SDC.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/4_1_cts.odb
+
+# read the scan constraints on the built tree
+set ::clock_tree_built 1
+read_sdc $::env(TRU_SCAN_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts "scan_hold: [sta::endpoint_violation_count min] hold misses in the scan mode"
+
+# repair hold in the scan mode
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+repair_timing_helper -hold
+detailed_placement
+global_connect
+estimate_parasitics -placement
+puts "scan_hold: [sta::endpoint_violation_count min] hold misses left in the scan mode"
+report_worst_slack -min
+
+write_db $::env(RESULTS_DIR)/4_2_scan_hold.odb
+file copy -force $::env(RESULTS_DIR)/4_2_scan_hold.odb $::env(RESULTS_DIR)/4_cts.odb

@@ -1,0 +1,29 @@
+#!/bin/bash
+# Rebuild and sign-off steps
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/signoff_steps
+
+STEP_LOGS=build/signoff_steps
+STEP_PREFIX=signoff
+source scripts/steps.sh
+threads="${SIGNOFF_THREADS:-8}"
+
+# partition to GDS, its views one corner a session, and its sign-off
+step channel-flow make channel-final CHANNEL_THREADS="$threads"
+step channel-views make channel-abstract CHANNEL_THREADS="$threads"
+step channel-signoff signoff run signoff/tru_channel.toml -j "$threads"
+
+# top to GDS on the partition's views, and its sign-off
+step top-flow make top-final TOP_THREADS="$threads"
+step top-signoff signoff run signoff/tru_top.toml -j "$threads"
+
+# the project's own checks on the final databases
+for target in $SIGNOFF_OWN_CHECKS; do
+  step "$target" make "$target"
+done
+
+# hand-off views
+step handoff make handoff
+
+summary
