@@ -30,3 +30,14 @@ handoff:
 	cp $(TOP_FINAL)/6_final.spef $(HANDOFF)/tru_top/tru_top.spef
 	cp constraints/tru_top_func.sdc constraints/tru_top_scan.sdc $(HANDOFF)/tru_top/
 	@echo "handoff: views of both levels in $(HANDOFF)"
+
+# Write the bump feed points of the top's outline into its sign-off
+# configuration, from the floorplan's die.
+FEED_DIR := $(CURDIR)/build/feed_points
+
+.PHONY: feed-points
+feed-points:
+	mkdir -p $(FEED_DIR)
+	echo 'read_db $(TOP_FINAL)/2_floorplan.odb; write_def $(FEED_DIR)/tru_top.def' > $(FEED_DIR)/write_def.tcl
+	openroad -exit -no_splash -threads 1 $(FEED_DIR)/write_def.tcl > $(FEED_DIR)/write_def.log 2>&1
+	python3 scripts/feed_points.py signoff/tru_top.toml --def $(FEED_DIR)/tru_top.def

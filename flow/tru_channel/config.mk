@@ -90,7 +90,7 @@ export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 
 # routing
-export PRE_GLOBAL_ROUTE_TCL = $(REPO_DIR)/flow/scripts/connect_supplies.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(CHANNEL_DIR)/global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
