@@ -99,7 +99,7 @@ check-cases-channel:
 	! $(CHANNEL_FLOW) run RUN_LOG_NAME_STEM=case_flow CHECK_ODB=$(CHANNEL_CASES)/damaged.odb \
 	  CHECK_SDC=$(CURDIR)/tests/cases/flow_bad.sdc RUN_SCRIPT=$(CURDIR)/flow/scripts/check_flow.tcl
 	grep -q "FAIL the SDC's get_ports ch_vaild matches nothing" $(CHANNEL_LOGS)/case_flow.log
-	grep -q 'FAIL Warning: There are .* unconstrained endpoints' $(CHANNEL_LOGS)/case_flow.log
+	grep -q 'FAIL unconstrained endpoint ' $(CHANNEL_LOGS)/case_flow.log
 	grep -q 'FAIL supply pin .*/VDD is not on a POWER net' $(CHANNEL_LOGS)/case_flow.log
 	@echo "check-cases-channel: both checks rejected the planted faults"
 

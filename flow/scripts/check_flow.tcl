@@ -64,19 +64,74 @@ if {![llength $unmatched]} {
   puts "check_flow: ok   every name in the SDC matches"
 }
 
+# Find the ports that a false path of their own starts from, in the
+# constraints as the tool holds them, so that an endpoint fed only by such
+# ports counts as excepted rather than unconstrained.
+set written [file join [file dirname $::env(CHECK_ODB)] check_flow_written.sdc]
+write_sdc $written
+set stream [open $written]
+set text [string map [list "\\\n" " "] [read $stream]]
+close $stream
+file delete $written
+set false_from {}
+foreach command [split $text "\n"] {
+  if {[regexp {^set_false_path\s+-from\s+(.*)$} [string trim $command] -> rest]
+      && ![regexp -- {-(to|through|setup|hold|rise|fall)\M} $rest]} {
+    foreach {match port} [regexp -all -inline {get_ports \{([^\}]+)\}} $rest] {
+      lappend false_from $port
+    }
+  }
+}
+
 # check for unconstrained endpoints and other gaps
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 set report [sta::redirect_string_end]
 set gaps 0
+set excepted 0
+set section ""
 foreach line [split $report "\n"] {
   if {[string match Warning* $line]} {
-    fail [string trim $line]
-    incr gaps
+    set section [expr {[string match "*unconstrained endpoints*" $line] ? "endpoints" : "other"}]
+    if {$section eq "other"} {
+      fail [string trim $line]
+      incr gaps
+    }
+  } elseif {$section eq "endpoints" && [string trim $line] ne ""} {
+    # An endpoint passes only if every start point of its fan-in is a port
+    # that an explicit false path starts from.
+    set endpoint [string trim $line]
+    set object [get_pins -quiet $endpoint]
+    if {![llength $object]} {
+      set object [get_ports -quiet $endpoint]
+    }
+    if {![llength $object]} {
+      fail "unconstrained endpoint $endpoint, which the check cannot find"
+      incr gaps
+      continue
+    }
+    set starts [get_fanin -to $object -startpoints_only -flat]
+    set outside {}
+    foreach start $starts {
+      if {[get_full_name $start] ni $false_from} {
+        lappend outside [get_full_name $start]
+      }
+    }
+    if {[llength $starts] && ![llength $outside]} {
+      incr excepted
+    } else {
+      incr gaps
+      if {$gaps <= 20} {
+        fail "unconstrained endpoint $endpoint"
+      }
+    }
   }
 }
+if {$gaps > 20} {
+  fail "[expr {$gaps - 20}] more unconstrained endpoints"
+}
 if {$gaps == 0} {
-  puts "check_flow: ok   no unconstrained endpoint, unclocked register or loop"
+  puts "check_flow: ok   no unconstrained endpoint, unclocked register or loop ($excepted endpoints fed only by false-path ports)"
 }
 
 # check the macros
