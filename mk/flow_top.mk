@@ -18,7 +18,7 @@ TOP_NETLIST = $(TOP_RESULTS)/1_2_yosys.v
 EARLY_TOP_INPUT ?= $(TOP_NETLIST)
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final
-.PHONY: early-top top-timing top-regions top-check-floorplan top-picture
+.PHONY: early-top top-timing top-regions top-check-floorplan top-picture top-picture-routed
 
 top-synth:
 	$(TOP_FLOW) $(TOP_NETLIST)
@@ -29,8 +29,12 @@ top-floorplan:
 top-place:
 	$(TOP_FLOW) place
 
+# The tree step repairs the functional mode, and scan_hold.tcl then repairs
+# hold in the scan mode on its database, in a session of its own.
 top-cts:
 	$(TOP_FLOW) cts
+	test $(TOP_RESULTS)/4_2_scan_hold.odb -nt $(TOP_RESULTS)/4_1_cts.odb || \
+	  $(TOP_FLOW) run RUN_LOG_NAME_STEM=4_2_scan_hold RUN_SCRIPT=$(CURDIR)/flow/scripts/scan_hold.tcl
 
 top-grt:
 	$(TOP_FLOW) grt
@@ -65,10 +69,15 @@ top-check-floorplan:
 	  CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_TARGETS=$(CURDIR)/flow/tru_top/targets.tcl \
 	  RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl
 
-# draw the placed top for runs/, or the routed one with PICTURE_STAGE=6_final
+# draw the cells of the placed top for runs/, or of another stage
 PICTURE_STAGE ?= 3_place
-PICTURE_PNG ?= runs/tru_top_$(if $(filter 3_place,$(PICTURE_STAGE)),placed,routed).png
+PICTURE_PNG ?= runs/tru_top_placed.png
 top-picture:
 	$(TOP_FLOW) run RUN_LOG_NAME_STEM=picture_$(PICTURE_STAGE) PICTURE_ODB=$(TOP_RESULTS)/$(PICTURE_STAGE).odb \
 	  PICTURE_BOXES=$(TOP_WORK)/picture_boxes.txt RUN_SCRIPT=$(CURDIR)/flow/tru_top/picture.tcl
 	PICTURE_BOXES=$(TOP_WORK)/picture_boxes.txt PICTURE_PNG=$(PICTURE_PNG) $(PYTHON_EXE) flow/tru_top/picture.py
+
+# draw the wires of the streamed top
+top-picture-routed:
+	PICTURE_GDS=$(TOP_RESULTS)/6_final.gds PICTURE_LYP=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	  PICTURE_PNG=runs/tru_top_routed.png $(PYTHON_EXE) flow/tru_top/picture_routed.py

@@ -120,6 +120,41 @@ Overflow is the global placer's final density overflow, and area is the standard
      - 4,848
      - ``tru_top_place_3.rst``
 
+   * - top-place-9
+     - ``tru_top``, 583.74 x 93.15 um, 14-pair partition abstract, unit regions, top chains stitched
+     - placement, then a trial global route (congested)
+     - ``core_clk`` +34.3, ``ch_clk`` +473, ``cfg_clk`` +5,138
+     - 0
+     - -16.7 (276 endpoints)
+     - 0.10
+     - not routed
+     - 4,876
+     - ``tru_top_place_4.rst``
+   * - top-place-10
+     - ``tru_top``, 557.82 x 105.30 um, 20 um south band, image register region
+     - placement, then a trial global route (congested)
+     - ``core_clk`` -12.4, ``ch_clk`` +473, ``cfg_clk`` +5,120
+     - -15.4
+     - -16.9 (381 endpoints)
+     - 0.10
+     - not routed
+     - 4,883
+     - ``tru_top_place_4.rst``
+   * - top-route-1
+     - top-place-10 on the placed partition abstract, hold left unrepaired, M6 fully kept in global routing
+     - global routing (overflow 28,444), detailed routing started
+     - -1.0 after the tree, -122.1 after global routing (all clocks)
+     - not recorded
+     - -549.8, unrepaired
+     - 0.10
+     - not finished
+     - not reported
+     - ``tru_top_route_1.rst``
+
+Runs top-place-9 and top-place-10 place the top on the partition abstract with 14 scan pairs and stitch the top's own 15 chains after global placement.
+Top-place-10 has a 20 um band under the SRAM columns, which made the die 557.82 x 105.30 um, and it roughly halved the overflow of a trial global route (``tru_top_place_4.rst``).
+Top-route-1 takes it through the clock tree and routing on the placed partition abstract (``tru_top_route_1.rst``).
+
 The synthesis and the outline that the first five placements start from are in ``tru_top_synth_1.rst``.
 The later ones start from newer RTL, whose sizes are given in ``tru_top_place_3.rst``.
 

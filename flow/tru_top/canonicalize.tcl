@@ -17,3 +17,12 @@ foreach name [lsort -unique $names] {
   setparam -unset $name t:tru_channel
 }
 puts "canonicalize: removed [llength [lsort -unique $names]] parameters from the partition instances"
+
+# keep the ring registers apart
+# Every ring registers beat_ready and capture_post alike, so flat synthesis
+# would merge the four copies into one flop that drives both ends of the strip
+# (beat_ready also goes to each partition). keep stops opt_merge there and
+# adds no logic.
+setattr -set keep 1 {tru_ring$*/w:beat_ready} {%ci1:+[Q]} {tru_ring$*/w:capture_post} {%ci1:+[Q]} %u {t:$*dff*} %i
+select -assert-count 8 {tru_ring$*/a:keep}
+puts "canonicalize: kept the beat_ready and capture_post registers of each ring"

@@ -16,6 +16,7 @@ CHANNEL_VIEWS ?= $(TRU_ROOT)/build/flow/tru_channel/results/asap7/tru_channel/ba
 CHANNEL_LEF = $(wildcard $(CHANNEL_VIEWS)/tru_channel.lef)
 CHANNEL_SLOW_LIB = $(wildcard $(CHANNEL_VIEWS)/tru_channel_slow.lib)
 CHANNEL_FAST_LIB = $(wildcard $(CHANNEL_VIEWS)/tru_channel_fast.lib)
+CHANNEL_GDS = $(wildcard $(CHANNEL_VIEWS)/6_final.gds)
 
 # memories
 SRAM_NAMES = fakeram_256x64 fakeram_256x128
@@ -30,6 +31,7 @@ export SYNTH_BLACKBOXES = tru_channel
 export SYNTH_CANONICALIZE_TCL = $(TRU_TOP_FLOW)/canonicalize.tcl
 export ADDITIONAL_LEFS = $(SRAM_LEFS) $(CHANNEL_LEF)
 export ADDITIONAL_LIBS = $(SRAM_LIBS)
+export ADDITIONAL_GDS = $(CHANNEL_GDS)
 export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
 export SYNTH_SCRIPT = $(TRU_ROOT)/flow/scripts/synth.tcl
@@ -52,13 +54,21 @@ export SCAN_SWAP_TCL = $(TRU_ROOT)/flow/scripts/scan_swap.tcl
 export PRE_FLOORPLAN_TCL = $(TRU_TOP_FLOW)/outline.tcl
 export MACRO_PLACEMENT_TCL = $(TRU_TOP_FLOW)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(TRU_TOP_FLOW)/pins.tcl
-export MACRO_ROWS_HALO_X = 1.0
-export MACRO_ROWS_HALO_Y = 1.0
-export MACRO_PLACE_HALO = 1.0 1.0
+export SRAM_KEEPOUT = 1.0
+export MACRO_ROWS_HALO_X = $(SRAM_KEEPOUT)
+export MACRO_ROWS_HALO_Y = $(SRAM_KEEPOUT)
+export MACRO_PLACE_HALO = $(SRAM_KEEPOUT) $(SRAM_KEEPOUT)
 export PDN_TCL = $(TRU_TOP_FLOW)/pdn.tcl
 
+# About 2,200 nets cross each bank column, over which M6 alone runs across
+# with about 1,300 tracks, so the band under the columns is made deep enough
+# to take the rest.
+export SOUTH_BAND = 20.0
+
 # placement
-export POST_GLOBAL_PLACE_TCL = $(TRU_TOP_FLOW)/ports.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TRU_TOP_FLOW)/units.tcl
+export UNIT_REGION_DENSITY = 0.45
+export POST_GLOBAL_PLACE_TCL = $(TRU_TOP_FLOW)/global_place.tcl
 export PRE_RESIZE_TCL = $(TRU_TOP_FLOW)/resize.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
@@ -70,9 +80,49 @@ export TNS_END_PERCENT = 100
 # the channels or edge strips beside it.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {50 50}
 
+# scan chains
+# The top's own chains are stitched by location after global placement, per
+# clock domain, with the number of chains of each domain taken from tru_pkg.
+# The partitions' scan ports are wired to the instances in the RTL.
+tru_scan_param = $(shell sed -n 's/^ *parameter int $(1) = \([0-9]*\);.*/\1/p' $(TRU_ROOT)/rtl/tru_pkg.sv)
+export SCAN_CHAINS = core_clk $(call tru_scan_param,TOP_SCAN_CORE_CHAINS) cfg_clk $(call tru_scan_param,TOP_SCAN_CFG_CHAINS)
+
+# clock tree
+# The clock wires are estimated on M5. The SRAM clock pins come off the net
+# before the tree and go back on it early after it. Timing is repaired once
+# the port budgets can follow the tree, and scan_hold.tcl repairs the scan
+# mode's hold in a session of its own (make top-cts).
+export MIN_CLK_ROUTING_LAYER = M4
+export PRE_CTS_TCL = $(TRU_TOP_FLOW)/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TRU_TOP_FLOW)/post_cts.tcl
+export TRU_FUNC_SDC = $(TRU_ROOT)/constraints/tru_top_func.sdc
+export TRU_SCAN_SDC = $(TRU_ROOT)/constraints/tru_top_scan.sdc
+export SRAM_CLOCK_OFFSET = 60
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(TRU_TOP_FLOW)/fastroute.tcl
+
+# Global routing goes on with congestion left after five rounds, which take
+# about two minutes each at this overflow, and leaves the rest to the
+# detailed router.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -verbose -allow_congestion
+export PRE_GLOBAL_ROUTE_TCL = $(TRU_TOP_FLOW)/pre_grt.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# fill
+# Decap cells fill the gaps first and filler cells the rest.
+export FILL_CELLS = DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(TRU_TOP_FLOW)/final_rc.tcl
 
 # reports
 export SKIP_REPORT_METRICS = 1

@@ -16,9 +16,11 @@ puts [format "outline: %d standard cells, %.1f um2" $cell_count $cell_area]
 
 # size the core height
 # Partitions sit between the north and south edge strips. The SRAM columns
-# stand at the north edge, and the band below them must be at least one edge
-# strip deep for the register file, sequencer and drain.
-set core_height [expr {max($::strip_partition_height + 2 * $::strip_edge, $::strip_column_height + $::strip_edge)}]
+# stand at the north edge, and the band below them holds the register file,
+# sequencer and drain. Over the columns only M6 runs across, so the band is
+# also where the rest of the nets across the bank columns go, and its depth
+# (SOUTH_BAND) is set by them rather than by its cells.
+set core_height [expr {max($::strip_partition_height + 2 * $::strip_edge, $::strip_column_height + $::strip_south_band)}]
 set core_height [strip_snap $core_height $::strip_row_height ceil]
 
 # size the center region

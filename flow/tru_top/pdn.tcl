@@ -22,7 +22,7 @@ set core_left [expr {double([$core xMin]) / $dbu}]
 set bump_pitch 40.0
 set bump_first 10.0
 set m9_pitch [expr {$bump_pitch / 5}]
-set m9_width 2.0
+set m9_width 1.6
 set m9_spacing [expr {$m9_pitch / 2 - $m9_width}]
 set first_vdd [expr {$bump_first - $m9_pitch * floor(($bump_first - $core_left) / $m9_pitch)}]
 set m9_offset [expr {$first_vdd - $core_left}]
@@ -63,11 +63,13 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset -starts_with POWER
 
-# pdngen's default cut pitch between M8 and M9 breaks the deck, so the
-# arrays there take a wider one.
+# pdngen's default cut pitches break the deck in the V6 arrays of the stacks
+# from M5 to M8 (34 nm apart where 45 are needed) and between M8 and M9, so
+# those connections take wider ones.
+set stack_pitch 0.078
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_pitch
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM straps
@@ -84,11 +86,11 @@ define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE \
   -halo {0.5 0.5 0.5 0.5} -grid_over_boundary
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $stack_pitch
 
 # partition ties
 # Each partition brings its supply out on M5 straps over its whole height,
 # and the mesh above drops onto them.
 define_pdn_grid -name partition -macro -cells tru_channel -voltage_domains CORE \
   -halo {0.5 0.5 0.5 0.5} -grid_over_pg_pins
-add_pdn_connect -grid partition -layers {M5 M8}
+add_pdn_connect -grid partition -layers {M5 M8} -cut_pitch $stack_pitch

@@ -5,9 +5,10 @@
 # the die are 2 um wide and the channels between partitions 6 um, as planned.
 # The top starts at 52% of the center region's placeable area.
 set ::strip_edge 3.0
+set ::strip_south_band $::env(SOUTH_BAND)
 set ::strip_end 2.0
 set ::strip_partition_gap 6.0
-set ::strip_keepout $::env(MACRO_ROWS_HALO_X)
+set ::strip_keepout $::env(SRAM_KEEPOUT)
 set ::strip_core_margin 0.54
 set ::strip_utilization 0.52
 
@@ -79,9 +80,15 @@ set ::strip_partition_width [strip_um [$::strip_partition_master getWidth]]
 set ::strip_partition_height [strip_um [$::strip_partition_master getHeight]]
 
 # placement grid
-foreach lib [[ord::get_db] getLibs] {
-  set site [$lib findSite $::env(PLACE_SITE)]
-  if {$site ne "NULL"} break
+# Later stages have rows but no longer the PLACE_SITE setting.
+set rows [$::strip_block getRows]
+if {[llength $rows]} {
+  set site [[lindex $rows 0] getSite]
+} else {
+  foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $::env(PLACE_SITE)]
+    if {$site ne "NULL"} break
+  }
 }
 set ::strip_site_width [strip_um [$site getWidth]]
 set ::strip_row_height [strip_um [$site getHeight]]

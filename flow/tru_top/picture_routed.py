@@ -1,0 +1,26 @@
+# TRU top routed picture
+
+import os
+import klayout.db as db
+import klayout.lay as lay
+
+# show the signal layers of the streamed layout
+view = lay.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.load_layout(os.environ["PICTURE_GDS"], False)
+view.load_layer_props(os.environ["PICTURE_LYP"])
+shown = set(os.environ.get("PICTURE_LAYERS", "M2 M3 M4 M5 M6 M7").split())
+node = view.begin_layers()
+while not node.at_end():
+    props = node.current()
+    words = props.name.split()
+    props.visible = len(words) >= 5 and words[3] in shown and words[4] == "drawing"
+    node.next()
+view.max_hier()
+view.zoom_fit()
+
+width = int(os.environ.get("PICTURE_WIDTH", "1600"))
+box = view.box()
+view.save_image(os.environ["PICTURE_PNG"], width, int(width * box.height() / box.width()) + 8)
+print("picture:", os.environ["PICTURE_PNG"])

@@ -1,0 +1,255 @@
+# TRU top after the clock tree
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Return the clock port that drives a net through buffers, or an empty
+# string if the way up passes any other cell. With gates set, the way may
+# pass clock gates too.
+proc tru_clock_root {net {gates 0}} {
+  for {set hops 0} {$hops < 64 && $net ne "NULL"} {incr hops} {
+    foreach term [$net getBTerms] {
+      return [$term getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|CLKBUF)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {$gates && [string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc tru_arrival {pin_name} {
+  return [get_property [get_pins $pin_name] arrival_max_rise]
+}
+
+proc tru_location {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# find the mean arrival of each clock at the top's registers
+# Only the slow corner's late arrival is used, as for the port budgets.
+report_worst_slack -max
+set register_sum [dict create]
+set register_count [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(SDFH|DFF)} $master]} continue
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  if {$net eq "NULL"} continue
+  set root [tru_clock_root $net 1]
+  if {$root eq ""} continue
+  dict incr register_count $root
+  set arrival [tru_arrival "[$inst getName]/CLK"]
+  if {![dict exists $register_sum $root]} {
+    dict set register_sum $root 0.0
+  }
+  dict set register_sum $root [expr {[dict get $register_sum $root] + $arrival}]
+}
+
+# collect the ungated tree nets of each clock
+set tree_nets [dict create]
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  if {![regexp {^(BUF|CLKBUF)} [[[$driver getInst] getMaster] getName]]} continue
+  set root [tru_clock_root $net]
+  if {$root eq ""} continue
+  dict lappend tree_nets $root $net
+}
+
+# Return the tree net among nets that has a load within reach of a point
+# and whose load arrival comes closest to a target, or an empty string.
+proc tru_pick_net {nets x y reach target} {
+  set best ""
+  set best_miss 1e12
+  foreach net $nets {
+    set near 0
+    set load ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [tru_location $iterm] load_x load_y
+      if {abs($load_x - $x) + abs($load_y - $y) < $reach} {
+        set near 1
+      }
+      set load $iterm
+    }
+    if {!$near || $load eq ""} continue
+    set arrival [tru_arrival "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+    set miss [expr {abs($arrival - $target)}]
+    if {$miss < $best_miss} {
+      set best $net
+      set best_miss $miss
+    }
+  }
+  return $best
+}
+
+# hang each SRAM on the register tree, early
+# Each SRAM's clock pin gets a buffer of its own on the tree net whose
+# arrival, with that buffer, comes closest to SRAM_CLOCK_OFFSET ps before the
+# mean register arrival of its clock, among the nets that pass within 40 um
+# of the pin (or 80, and so on, if none does). The buffer stands beside the
+# pin.
+set offset $::env(SRAM_CLOCK_OFFSET)
+set sram_buffer BUFx4_ASAP7_75t_$::env(PRIMARY_VT_TAG)
+set buffer_master [[ord::get_db] findMaster $sram_buffer]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set buffer_delay 20.0
+set number 0
+set sram_buffers [dict create]
+foreach {name clock_net} $::tru_sram_clocks {
+  set inst [$block findInst $name]
+  set clock_pin [$inst findITerm clk]
+  set root [tru_clock_root [$block findNet $clock_net]]
+  if {$root eq "" || ![dict exists $register_count $root]} {
+    error "post_cts: the clock of $name comes from no register tree"
+  }
+  set mean [expr {[dict get $register_sum $root] / [dict get $register_count $root]}]
+  set target [expr {$mean - $offset - $buffer_delay}]
+  lassign [tru_location $clock_pin] x y
+
+  set best ""
+  for {set reach 40} {$best eq "" && $reach <= 320} {set reach [expr {2 * $reach}]} {
+    set best [tru_pick_net [dict get $tree_nets $root] $x $y [expr {$reach * $dbu}] $target]
+  }
+  if {$best eq ""} {
+    error "post_cts: no tree net of $root passes within reach of $name"
+  }
+
+  # The buffer is made in the database, since insert_buffer stops here on
+  # the parasitics state (EST-0104).
+  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$number]
+  set net [odb::dbNet_create $block sram_clock_$number]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $net
+  $clock_pin connect $net
+  set box [$inst getBBox]
+  set clearance [expr {round(1.2 * $dbu)}]
+  if {$x < ([$box xMin] + [$box xMax]) / 2} {
+    set buffer_x [expr {[$box xMin] - $clearance - [$buffer_master getWidth]}]
+  } else {
+    set buffer_x [expr {[$box xMax] + $clearance}]
+  }
+  $buffer setLocation $buffer_x [expr {$y - $y % $row_height}]
+  $buffer setPlacementStatus PLACED
+  dict set sram_buffers $name [list $buffer $root $x $y $target]
+  incr number
+}
+estimate_parasitics -placement
+
+# move the buffers that missed the offset
+# The buffer's own delay differs from the estimate with its load and input
+# slew, so a buffer that missed by more than 10 ps goes onto the tree net
+# that makes up for the miss, twice at most.
+for {set round 0} {$round < 2} {incr round} {
+  set moved 0
+  dict for {name entry} $sram_buffers {
+    lassign $entry buffer root x y target
+    set mean [expr {[dict get $register_sum $root] / [dict get $register_count $root]}]
+    set miss [expr {[tru_arrival "$name/clk"] - ($mean - $offset)}]
+    if {abs($miss) <= 10} continue
+    set target [expr {$target - $miss}]
+    set best ""
+    for {set reach 40} {$best eq "" && $reach <= 320} {set reach [expr {2 * $reach}]} {
+      set best [tru_pick_net [dict get $tree_nets $root] $x $y [expr {$reach * $dbu}] $target]
+    }
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $best
+    dict set sram_buffers $name [list $buffer $root $x $y $target]
+    incr moved
+  }
+  estimate_parasitics -placement
+  puts "post_cts: round $round moved $moved SRAM clock buffers"
+  if {!$moved} break
+}
+
+# report the spread of the register arrivals and the partition clock pins
+set spread [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} continue
+  set root [tru_clock_root $net 1]
+  if {$root eq ""} continue
+  set arrival [tru_arrival "[$inst getName]/CLK"]
+  if {![dict exists $spread $root]} {
+    dict set spread $root [list $arrival $arrival]
+  }
+  lassign [dict get $spread $root] low high
+  dict set spread $root [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}]]
+}
+dict for {root range} $spread {
+  puts [format "post_cts: %-8s registers clocked from %6.1f to %6.1f ps, mean %6.1f ps" $root {*}$range \
+    [expr {[dict get $register_sum $root] / [dict get $register_count $root]}]]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "tru_channel"} continue
+  foreach pin {core_clk ch_clk} {
+    puts [format "post_cts: %-10s %-8s pin at %6.1f ps" [$inst getName] $pin [tru_arrival "[$inst getName]/$pin"]]
+  }
+}
+
+# report the offsets that were reached
+foreach {name clock_net} $::tru_sram_clocks {
+  set root [tru_clock_root [$block findNet $clock_net]]
+  set mean [expr {[dict get $register_sum $root] / [dict get $register_count $root]}]
+  set arrival [tru_arrival "$name/clk"]
+  puts [format "post_cts: %-44s clock at %6.1f ps, %6.1f ps before the mean of %d registers on %s" \
+    $name $arrival [expr {$mean - $arrival}] [dict get $register_count $root] $root]
+}
+
+# repair setup and hold in the functional mode
+source [file join $::env(TRU_TOP_FLOW) .. scripts post_cts.tcl]
+
+# count the hold buffers by what they feed
+# A hold buffer chain ends at an SRAM input, a partition pin, a scan input or
+# another register input.
+set counts [dict create]
+foreach inst [$block getInsts] {
+  if {![string match hold* [$inst getName]]} continue
+  set net [[lindex [lmap iterm [$inst getITerms] {if {[$iterm isOutputSignal]} {set iterm} else continue}] 0] getNet]
+  set kind other
+  for {set hops 0} {$hops < 64 && $net ne "NULL"} {incr hops} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[string match hold* [$load getName]]} {
+        set next $load
+        continue
+      }
+      if {[string match fakeram_* $master]} {
+        set kind sram
+      } elseif {$master eq "tru_channel"} {
+        set kind partition
+      } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+        set kind scan
+      } elseif {[regexp {^(SDFH|DFF)} $master]} {
+        set kind register
+      }
+    }
+    if {$next eq "" || $kind ne "other"} break
+    set net [[lindex [lmap iterm [$next getITerms] {if {[$iterm isOutputSignal]} {set iterm} else continue}] 0] getNet]
+  }
+  dict incr counts $kind
+}
+dict for {kind count} $counts {
+  puts "post_cts: $count hold buffers ending at $kind inputs"
+}

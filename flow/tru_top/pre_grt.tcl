@@ -1,0 +1,43 @@
+# TRU top before global routing
+
+# connect the supplies of the cells added since the grid
+source [file join $::env(TRU_TOP_FLOW) .. scripts connect_supplies.tcl]
+
+# take the tree's non-default rules off
+# With the double spacing of the tree's rule, the router gave up the rule net
+# by net, four nets for each round of its congestion iterations, and kept
+# starting the rounds again. The clock nets are routed with the default rule.
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+puts "pre_grt: non-default rule taken off $cleared nets"
+
+# set the routing resources again
+# The floorplan step stored the adjustments of its time in the database, so
+# the current ones are applied here.
+source $::env(FASTROUTE_TCL)
+
+# let every global route of the step end with congestion
+# The step's incremental routes take no arguments from the flow, and the
+# first one with congestion left stopped the step (GRT-0116). With
+# SKIP_INCREMENTAL_REPAIR set nothing changes between the start and the end
+# of an incremental route, and an end with congestion left no routes for the
+# parasitics (EST-0005), so the pair is left out then.
+if {[info commands ::tru_global_route] eq ""} {
+  rename ::global_route ::tru_global_route
+  proc ::global_route {args} {
+    set incremental [expr {"-start_incremental" in $args || "-end_incremental" in $args}]
+    if {$incremental && $::env(SKIP_INCREMENTAL_REPAIR)} {
+      puts "pre_grt: incremental route left out"
+      return
+    }
+    if {!$incremental && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    ::tru_global_route {*}$args
+  }
+}
