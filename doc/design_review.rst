@@ -132,11 +132,13 @@ The testbench figures are from ``signoff run signoff/tru_top.toml --only lock,de
      - seen in a trial of ``test=workload`` with random banks; listed as a known limit
    * - 17
      - A trial global route of the placed top, before the clock tree, left 10,473 congested gcells, 83% of them over the SRAM columns, where only M6 runs across.
-       About 1,900 nets cross the middle bank columns, among them the four channels' write data, which every bank selects from, the watch settings, which every bank reads, and 324 per-bank registers that synthesis merged into one copy.
+       About 1,900 nets cross the middle bank columns, among them the four channels' write data, which every bank selects from, and the watch settings, which every bank reads.
+       The 324 registers first taken for per-bank copies merged by synthesis (``write_data``, ``write_take``, ``head_row`` and the watch enables) are one copy each in the RTL and are named after bank 0's ports, so keeping the banks apart cannot remove the broadcast.
      - high
      - Open.
-       The per-bank registers must stay per bank in synthesis, and the broadcast settings and data need repeaters in the logic channels or a deeper south band.
-     - ``runs/tru_top_place_3.rst``; open
+       Unit regions on the SRAM pin faces and a 20 um south band under the columns roughly halved the overflow, which stays over the bank columns (top-place-10).
+       Cutting it further needs a narrower broadcast to the banks.
+     - ``runs/tru_top_place_3.rst``, ``runs/tru_top_place_4.rst``; open
    * - 18
      - A partial write to word A is held by the read rule while an image read waits at its bank.
        The bank did not move its round-robin pointer onto the held channel while the image read was asked, so a full write from another channel that arrived later passed the held write, which then waited four cycles instead of three.

@@ -10,30 +10,26 @@ The behaviour at the ports and registers is specified in *Kepel-TRU interface*.
 Outline
 -------
 
-The die is 583.58 by 93.15 um, as placed in run top-place-7.
+The die is 557.82 by 105.30 um, as placed in run top-place-10.
 The outline is not a fixed number in the scripts.
 It is computed at each floorplan from the measured partition size and the top's measured cell area, so that the partitions start at 58% and the center region at 52% utilization.
-The strip is 6.3 times as long as it is deep, against about 5 in the first cut, because the measured partitions are wider than planned.
+A 20 um band under the SRAM columns takes the nets that cannot cross the columns, which makes the strip deeper than the first cut and 5.3 times as long as it is deep.
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
-     - value in top-place-7
+     - value in top-place-10
    * - partition at 9 comparators and 58% utilization
      - 86.04 x 85.86 um
    * - top standard-cell area after the scan swap
-     - 4,451.3 um2 (29,188 cells)
-   * - center region placeable area, for 52%
-     - 8,561.0 um2
-   * - center region width (placeable area, SRAM footprints and pin keep-outs over the core height)
-     - 222.32 um
-   * - core height (partition and two 3 um edge strips, on the row grid)
-     - 92.07 um (341 rows)
-   * - core width (two 2 um end strips, four partitions, two 6 um channels and the center region, on the site grid)
-     - 582.50 um
-   * - die, with a 0.54 um margin on each side
-     - 583.58 x 93.15 um
+     - 4,458.3 um2 (29,276 cells)
+   * - center region width, for 52% of its placeable area
+     - 196.56 um
+   * - core, with a 0.54 um margin on each side of the die
+     - 556.74 x 104.22 um
+   * - die
+     - 557.82 x 105.30 um
 
 From west to east the strip holds partition 0, a channel, partition 1, the center region, partition 2, a channel and partition 3.
 Coordinates below are from the die origin at its south-west corner.
@@ -47,39 +43,39 @@ Coordinates below are from the die origin at its south-west corner.
      - orientation
    * - west end strip
      - 0 to 2.59
-     - 0 to 93.15
+     - 0 to 105.30
      -
    * - partition 0 (``u_channel0``)
      - 2.59 to 88.63
-     - 3.55 to 89.41
+     - 9.74 to 95.60
      - ``R0``
    * - channel
      - 88.63 to 94.61
-     - 3.55 to 89.41
+     - 9.74 to 95.60
      -
    * - partition 1 (``u_channel1``)
      - 94.61 to 180.65
-     - 3.55 to 89.41
+     - 9.74 to 95.60
      - ``R0``
    * - center region
-     - 180.65 to 403.01
-     - 0 to 93.15
+     - 180.65 to 377.28
+     - 0 to 105.30
      -
    * - partition 2 (``u_channel2``)
-     - 403.01 to 489.05
-     - 3.55 to 89.41
+     - 377.28 to 463.32
+     - 9.74 to 95.60
      - ``MY``
    * - channel
-     - 489.05 to 495.02
-     - 3.55 to 89.41
+     - 463.32 to 469.30
+     - 9.74 to 95.60
      -
    * - partition 3 (``u_channel3``)
-     - 495.02 to 581.06
-     - 3.55 to 89.41
+     - 469.30 to 555.34
+     - 9.74 to 95.60
      - ``MY``
    * - east end strip
-     - 581.06 to 583.58
-     - 0 to 93.15
+     - 555.34 to 557.82
+     - 0 to 105.30
      -
 
 Partitions 2 and 3 are mirrored about the y axis, so the core-side edge of each partition faces the center region and each channel's inputs stay above its own partition.
@@ -113,31 +109,31 @@ The east edge has no pins.
      - 111
    * - north, above partition 2
      - M5
-     - 405.80 to 485.87
+     - 380.08 to 460.14
      - the same for channel 2
      - 111
    * - north, above partition 3
      - M5
-     - 497.82 to 577.88
+     - 472.09 to 552.16
      - the same for channel 3
      - 111
    * - south, center region
      - M5
-     - 181.48 to 402.20
+     - 181.40 to 376.57
      - ``trace_valid``, ``trace_data[127:0]``, ``trace_ready``, ``trig_out[3:0]``
      - 134
    * - west
      - M4
-     - 0.21 to 92.94
+     - 0.25 to 105.08
      - ``core_clk``, ``core_rst_n``, ``cfg_clk``, ``cfg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr[15:0]``, ``reg_wdata[31:0]``, ``reg_ack``, ``reg_rdata[31:0]``, ``test_mode``, ``scan_en``, ``scan_in[70:0]``, ``scan_out[70:0]``
-     - 219
+     - 231
    * - east
      -
      -
      - none
      - 0
 
-The strip has 797 signal pins.
+The strip has 809 signal pins.
 Each channel pin stands directly above the partition pin that it drives, so the order of a channel group follows the partition's north edge.
 From west to east on partitions 0 and 1 that order is ``valid``, ``cmd``, ``addr``, ``be`` and ``data``, each bus in ascending bit order, with ``clk`` and ``rst_n`` inserted in the middle of the group (between ``data[8]`` and ``data[9]``).
 Partitions 2 and 3 are mirrored, so their groups run in the reverse order from west to east.
@@ -316,21 +312,21 @@ No chain crosses a clock domain.
    * - ``scan_in`` and ``scan_out`` bits
      - clock
      - logic
-   * - 11 to 0
+   * - 13 to 0
      - ``core_clk``
      - top
-   * - 12
+   * - 14
      - ``cfg_clk``
      - top
-   * - 13 + 13 *I* to 13 + 13 *I* + 11
+   * - 15 + 14 *I* to 15 + 14 *I* + 12
      - ``chI_clk``
      - partition *I*
-   * - 13 + 13 *I* + 12
+   * - 15 + 14 *I* + 13
      - ``core_clk``
      - partition *I*
 
 Chains are planned at up to about 500 flops, which shift in about 5 us at 100 MHz.
-A trial stitch of the partition gives 530 or 531 flops on each ``ch_clk`` chain.
+The flow stitches 489 or 490 flops on each partition ``ch_clk`` chain, 386 on its ``core_clk`` chain, 465 or 466 on each of the top's ``core_clk`` chains and 89 on its ``cfg_clk`` chain.
 Note that the chains invert, because the ASAP7 scan flop has only a QN output.
 
 Status
@@ -352,5 +348,4 @@ The outline can still change.
 A trial global route of the placed top ended congested over the SRAM columns, and a deeper die is one of the remedies not yet tried.
 Any later change of the partition or of the top's cell area also moves the outline, because it is computed from them.
 
-The feed points in the top's sign-off configuration stop at x = 530 um for VDD and 550 um for VSS.
-They were set for an earlier, narrower die, and the VDD column at x = 570 um, which lies inside the 583.58 um die, is not listed yet.
+The feed points in the top's sign-off configuration are generated from the floorplan's die by ``make feed-points`` (``scripts/feed_points.py``), and must be generated again whenever the outline changes.
