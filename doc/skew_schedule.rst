@@ -1,0 +1,121 @@
+Kepel-TRU clock skew schedule
+=============================
+
+Every register of a clock domain is clocked at its domain's nominal arrival, which is the mean arrival of that domain's registers across the hierarchy.
+The only sinks that are clocked apart on purpose are the clock pins of the twelve SRAMs at the top.
+They are scheduled about 60 ps early (``SRAM_CLOCK_OFFSET`` in ``flow/tru_top/config.mk``), so that their 50 ps input hold checks are met by the clock rather than by buffers, and the read paths out of them gain the same time.
+The SRAMs are on no scan chain, so the offsets move no shift path.
+
+How the offsets are built
+-------------------------
+
+The SRAM clock pins are taken off the clock net before the tree is built, so the tree builder balances only the registers.
+After the tree, ``flow/tru_top/post_cts.tcl`` gives each SRAM clock pin a BUFx4 of its own beside the pin, fed from the register-tree net within reach whose arrival comes closest to the offset before the mean register arrival (the top's own registers), and moves a buffer that missed by more than 10 ps up to twice, ahead of timing repair.
+The partitions have no scheduled offset.
+Their registers are balanced by the stock tree within each domain, and the top's tree allows for the partition's own ``core_clk`` latency, which its timing views carry.
+
+Limits
+------
+
+Each offset is at most 150 ps from its domain's nominal arrival.
+Skew is at most 80 ps for each domain inside a partition and 100 ps for ``core_clk`` across the hierarchy, offsets apart.
+Insertion delay is at most 350 ps on ``ch_clk`` and 600 ps on ``core_clk`` at any sink, a partition's own tree included.
+``make clock-report`` measures all of these and writes the list of offsets with their paths.
+
+Offsets as built
+----------------
+
+The table gives the offsets after the first clock tree of the top (run top-route-1), from ``make clock-report`` with flat timing across the hierarchy at SS for setup and FF for hold.
+These figures are estimates: the wires are estimated from placement and the partition is read at its clock tree stage.
+An offset below zero is an early clock.
+Slack is given at nominal arrival (the offset taken out) and as built, in ps.
+*Into* paths run from the top's request and merge registers to the SRAM's address, data and enable pins, and *out of* paths from the SRAM's read data to the registers that take it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - offset (ps)
+     - into, setup at nominal / as built
+     - into, hold at nominal / as built
+     - out of, setup as built
+     - out of, hold as built
+   * - ring 0
+     - +39.6
+     - 320.5 / 360.1
+     - 24.6 / -15.0
+     - 210.0
+     - 212.5
+   * - ring 1
+     - +34.2
+     - 325.3 / 359.5
+     - 0.8 / -33.4
+     - 194.3
+     - 211.0
+   * - ring 2
+     - -10.8
+     - 384.6 / 373.8
+     - -19.3 / -8.5
+     - 343.1
+     - 154.8
+   * - ring 3
+     - -2.3
+     - 336.6 / 334.3
+     - -37.2 / -34.8
+     - 286.9
+     - 176.5
+   * - bank 0
+     - -14.8
+     - 432.1 / 417.2
+     - -39.8 / -25.0
+     - 591.2
+     - 146.3
+   * - bank 1
+     - +29.6
+     - 467.3 / 496.9
+     - -25.9 / -55.4
+     - 590.3
+     - 156.1
+   * - bank 2
+     - -50.4
+     - 360.6 / 310.2
+     - -29.1 / 21.3
+     - 608.9
+     - 67.2
+   * - bank 3
+     - +35.5
+     - 492.7 / 528.1
+     - -45.0 / -80.5
+     - 583.0
+     - 163.7
+   * - bank 4
+     - -28.4
+     - 483.9 / 455.5
+     - -51.4 / -23.0
+     - 617.7
+     - 111.0
+   * - bank 5
+     - -39.9
+     - 479.3 / 439.4
+     - -19.1 / 20.7
+     - 666.1
+     - 65.9
+   * - bank 6
+     - -31.8
+     - 451.5 / 419.7
+     - -68.4 / -36.6
+     - 680.2
+     - 82.9
+   * - bank 7
+     - -74.4
+     - 488.8 / 414.4
+     - -63.3 / 11.1
+     - 687.6
+     - 98.6
+
+The offsets spread from 74 ps early to 40 ps late, against the planned 60 ps early for all twelve.
+The buffers aim at the mean of the top's own registers, which came out 37 ps later than the mean across the hierarchy that the table counts from.
+Against the top's own mean they reached from 2 ps late (ring 0) to 112 ps early (bank 7), and rings 0 and 1 and banks 1 and 3 ended within 8 ps of it, so the buffer placement missed its aim there by more than its 10 ps tolerance.
+Input hold at the SRAMs is met at four of them and misses by up to 80.5 ps (bank 3, which is clocked 35.5 ps late).
+Every offset is within the 150 ps limit.
+The same run measured ``core_clk`` insertion delay at up to 939 ps and skew across the hierarchy at 425 ps, against 600 and 100 ps, so the schedule cannot be judged apart from the top's tree, whose trunk is not yet built as planned.
