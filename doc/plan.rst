@@ -830,27 +830,29 @@ Each domain has separate chains of at most about 500 flops, and no chain crosses
      - scan port bits
    * - partition
      - ``ch_clk``
-     - 12
-     - ``[11:0]``
+     - 13
+     - ``[12:0]``
    * - partition
      - ``core_clk``
      - 1
-     - ``[12]``
+     - ``[13]``
    * - top
      - ``core_clk``
-     - 12
-     - ``[11:0]``
+     - 14
+     - ``[13:0]``
    * - top
      - ``cfg_clk``
      - 1
-     - ``[12]``
+     - ``[14]``
    * - top, partition *I*
      - as in the partition
-     - 13
-     - ``[13 + 13I + 12 : 13 + 13I]``
+     - 14
+     - ``[15 + 14I + 13 : 15 + 14I]``
 
 A chain of 500 flops shifts in 5 us at 100 MHz.
-Flops are swapped to the ASAP7 scan flop (SDFH, with QN only, so the chains invert) by the project's odb script, and stitched by location after placement.
+Flops are swapped to the ASAP7 scan flop (SDFH, with QN only, so the chains invert) by the project's odb script, and stitched after global placement.
+In the partition each chain is ordered by clock net first and by location within each net, so that neighbours on a chain share their clock path down to the clock gate and shift hold needs few buffers (``runs/channel_cts_1.rst``).
+At the top the chains are ordered by location alone.
 The stages of reset synchronizers and the first stage of each ``tru_sync`` are left as plain flops and stay off the chains, so no chain ends on a synchronizer's first stage.
 Within a domain, chains are stitched from later-clocked to earlier-clocked groups where the schedule offsets them, which keeps shift hold off the budget.
 The first schedule offsets only the SRAMs, which are on no chain.
