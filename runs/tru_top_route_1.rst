@@ -94,9 +94,34 @@ Detailed routing
 ----------------
 
 Detailed routing started from that global route with ``DETAILED_ROUTE_END_ITERATION=1`` on the command line, to bound its time.
-Its first iteration began at 13:41 and had covered 30% of the die at 14:07 with 24,333 violations, on four threads of a machine that was running the partition's detailed route at the same time.
-It was still running when this record was written, so no violation count, final area or sign-off timing is recorded here.
-Fill, the final report and the GDS follow it in the same chain of commands (``build/flow/tru_top/chain.sh``), with ``GDS_ALLOW_EMPTY`` extended to ``tru_channel``, since the placed abstract has no GDS.
+Its first iteration began at 13:41 and had covered 30% of the die at 14:07 with 24,333 violations, on four threads beside the partition's detailed route.
+It stopped there without writing a database, when the chain of commands that ran it ended, so no violation count is recorded.
+
+The flow's own global-route step then ran again from the committed scripts (``make top-grt`` with ``SKIP_INCREMENTAL_REPAIR=1``, the global route in top-route-1 having come from a script outside the repository).
+It first stopped after the antenna step, whose repair has no diode cell in the kit and left the routes unusable for the parasitics (``[ERROR EST-0005] Run global_route before estimating parasitics``), and passed with ``MAX_REPAIR_ANTENNAS_ITER_GRT`` left empty.
+Its overflow is the same as before (28,361, M6 16,557 and M4 6,514).
+Fill, the final report and the GDS then ran with ``SKIP_DETAILED_ROUTE=1`` (run top-route-2), so that every check of ``signoff`` that does not need routed wires has a first figure.
+The database and GDS of that run hold placement, the clock tree, fill and decap, and no signal wire.
+
+``signoff run signoff/tru_top.toml`` on it, leaving out the function checks that CI runs, ``rtl``, ``drc`` and ``lvs``:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 45 s
+   PASS  grid         7 of 7 items passed, 53 s
+   PASS  structure    6 of 6 items passed, 60 s
+   PASS  equiv        6 of 6 items passed, 66 s
+   PASS  macros       15 of 15 items passed, 70 s
+   FAIL  routing      4 of 6 items passed, 91 s
+   FAIL  crossings    8 of 9 items passed, 226 s
+           fail reset/core_rst_n: core_rst_n reaches u_channel0.core_rst_n, which is no flip-flop, ...
+   ERROR parasitics   0 of 1 items passed, 10 s
+           error run: extraction found no routed net
+
+Placement, the grid, the macros, equivalence of the final netlist to the synthesized one and the netlist structure pass.
+Routing fails on the 37,357 open nets, and every timing check and power and IR drop cannot run without wires.
+The crossing check fails because ``core_rst_n`` also goes straight to the partitions' ``core_rst_n`` pins, which the configuration's reset entry does not name.
+The check ``levels`` cannot run until the partition's GDS exists.
 
 Not settled
 -----------
