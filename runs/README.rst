@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of a level's flow.
 Setup slack is at the slow corner and hold at the fast corner, with ideal clocks and estimated wires until the clock tree is built.
-Overflow is the global placer's final density overflow.
+Overflow is the global placer's final density overflow until routing, and the global router's overflow after it.
 Area is the standard-cell area with taps.
 
 .. list-table::
@@ -90,5 +90,35 @@ Area is the standard-cell area with taps.
      - not routed
      - 4,166
      - ``channel_synth_1.rst``
+   * - channel-cts-3
+     - ``tru_channel``, 13 ``ch_clk`` chains by location, hold margin 5 ps
+     - clock tree and repair
+     - +16.9
+     - 0
+     - +4.9 (3,838 hold buffers)
+     - 
+     - not routed
+     - not read
+     - ``channel_cts_1.rst``
+   * - channel-route-1
+     - ``tru_channel``, chains by clock net, stock layer adjustment
+     - detailed routing, stopped in its second pass
+     - +53.4 after the tree
+     - 0
+     - +5.0 (354 hold buffers)
+     - 0 (global route)
+     - 13,910 after the first pass
+     - not read
+     - ``channel_route_1.rst``
+   * - channel-route-2
+     - as channel-route-1, M2 to M5 adjusted 0.50, 0.40, 0.20, 0.15 before global routing
+     - detailed routing, still running at the time of this record
+     - no setup miss in the global route's repair
+     - 0
+     - 437 hold buffers after the global route
+     - 0 (global route)
+     - 90 after the fourth pass
+     - 4,483
+     - ``channel_route_1.rst``
 
 The synthesis that these placements start from, and the derivation of the partition's outline, are in ``channel_synth_1.rst``.
