@@ -122,3 +122,38 @@ Area is the standard-cell area with taps.
      - ``channel_route_1.rst``
 
 The synthesis that these placements start from, and the derivation of the partition's outline, are in ``channel_synth_1.rst``.
+
+CI steps since the flow stitches the chains
+-------------------------------------------
+
+The steps of ``make ci`` were each run on a clean clone, one or two at a time beside the routing runs, with ``../shared`` beside the clone for the lock check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - commit
+     - outcome
+   * - function-channel (lock, design, bench, coverage, mutants)
+     - ``73dc6bc``
+     - passed, mutants in 527 s at 4 jobs
+   * - function-top
+     - ``ed0e59e``
+     - passed, mutants in 1,052 s at 3 jobs
+   * - flow-channel
+     - ``73dc6bc``
+     - passed, 14 endpoints fed only by false-path ports
+   * - early-channel
+     - ``73dc6bc``
+     - passed
+   * - synth-top, early-top
+     - ``f0a7849``
+     - passed
+   * - floorplan
+     - ``73dc6bc``
+     - passed, planted faults rejected
+   * - xcheck, xcheck-fault
+     - ``f0a7849``
+     - passed
+
+The commits after these change no RTL, constraint or flow script that CI runs, except the top's sign-off configuration, whose new crossing entry ``signoff validate`` accepts.
