@@ -36,6 +36,10 @@ top-cts:
 	test $(TOP_RESULTS)/4_2_scan_hold.odb -nt $(TOP_RESULTS)/4_1_cts.odb || \
 	  $(TOP_FLOW) run RUN_LOG_NAME_STEM=4_2_scan_hold RUN_SCRIPT=$(CURDIR)/flow/scripts/scan_hold.tcl
 
+top-grt: top-cts
+top-route: top-cts
+top-final: top-cts
+
 top-grt:
 	$(TOP_FLOW) grt
 

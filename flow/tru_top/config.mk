@@ -113,7 +113,13 @@ export FASTROUTE_TCL = $(TRU_TOP_FLOW)/fastroute.tcl
 # detailed router.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(TRU_TOP_FLOW)/pre_grt.tcl
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# The kit has no antenna diode, and the global route step's antenna repair
+# left its routes unusable for the parasitics (EST-0005), so it is left out
+# there. The repairs between the step's incremental routes are left out too,
+# because an incremental route with congestion left stops the step.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export SKIP_INCREMENTAL_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # fill
