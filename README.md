@@ -12,7 +12,7 @@ Neither level has a routed database or GDS yet, so no full `signoff` run exists.
 
 ## Targets and measured results
 
-The figures come from the RTL and scripts of this commit's parent line, in the runs named in the table (records in `runs/`).
+The flow figures come from the RTL of commit `03098a9`, the last RTL change (the scan chain counts in `tru_pkg`), with the partition's scripts of commit `ed0e59e` (channel-route-2) and the top's of commit `72af0d5` (top-route-1 and top-route-2, whose command-line settings commit `83ef4fa` moved into the configuration); the testbench, coverage and mutant figures are from the CI steps listed at the end of `runs/README.rst`. Records of the runs named in the table are in `runs/`.
 Flat timing, clock and offset figures are from `make flat-timing` and `make clock-report` on the databases after each level's first clock tree, with wires estimated from placement and the partition read at its clock-tree stage, and are estimates.
 Setup is at the slow corner (SS) and hold at the fast corner (FF), with 5% OCV and the clock uncertainty.
 
@@ -57,6 +57,7 @@ Open:
 - The top's global route overflows over the SRAM columns (28,361, review row 17).
 - The top's `core_clk` tree: insertion delay and skew across the hierarchy are far over their targets, the planned trunk is not built, and the SRAM offsets are not at their plan. Flat hold fails by 275 ps before the top's hold repair.
 - Power and IR drop, which need routed databases. The top's feed points are generated from its outline (`make feed-points`).
+- `make signoff` has not been run from a clean checkout, and the top's scan-mode hold step (`scan_hold.tcl` after `top-cts`) has not been run at the top.
 - RTL freeze is not declared: the top's congestion may still call for a narrower broadcast to the banks.
 - The locked planned sizes (48,000 cells per partition, 36,000 at the top) are twice the requirements' 24,000 and 18,000; against the requirements' figure the top's 29,276 cells are 1.63 times its plan. This and every other open item with its figure stands in `signoff/pending`.
 - The floorplan check does not follow repair buffers on the top's chains or skip the partitions' scan ports, so `make top-check-floorplan` fails on the top's stitched chains.
