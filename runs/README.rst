@@ -126,7 +126,7 @@ The synthesis that these placements start from, and the derivation of the partit
 CI steps since the flow stitches the chains
 -------------------------------------------
 
-The steps of ``make ci`` were each run on a clean clone, one or two at a time beside the routing runs, with ``../shared`` beside the clone for the lock check:
+The steps of ``make ci`` were each run on a clean clone, one or two at a time beside the routing runs:
 
 .. list-table::
    :header-rows: 1
