@@ -54,7 +54,7 @@ channel-final:
 	$(CHANNEL_FLOW) finish
 
 # Write the views one corner a session, from the final database and its
-# SPEF, or from the placed one with ABSTRACT_STAGE=placed.
+# SPEF, or with ABSTRACT_STAGE=grt or placed from an earlier one.
 ABSTRACT_STAGE ?= final
 channel-abstract:
 	for corner in slow typical fast; do \

@@ -100,6 +100,40 @@ proc port_of {net} {
   return ""
 }
 
+# Find what a chain net leads to, through the repair buffers on it: the next
+# scan flop, a scan output port or a partition's scan pin.
+proc chain_step {net} {
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach out [$net getBTerms] {
+      if {[string match scan_out* [$out getName]]} {
+        return [list port [$out getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return [list flop $inst]
+      } elseif {[$master isBlock] && [string match scan_in* [[$iterm getMTerm] getName]]} {
+        return [list partition "[$inst getName]/[[$iterm getMTerm] getName]"]
+      } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return {none ""}
+}
+
 # check the flow's settings
 set limits [open $targets(limits)]
 set text [read $limits]
@@ -167,7 +201,8 @@ puts "check_floorplan: die [microns [$die dx]] x [microns [$die dy]] um, core [m
 # measure the utilization
 # A partition counts its cells, taps and macros over its core. The top counts
 # the cells and taps of its center region over the region's placeable area,
-# which leaves out the macros and a keep-out along each macro's pin face, and
+# which leaves out the macros, a keep-out along each macro's pin face and any
+# hard placement blockage (the routing channels between stacked banks), and
 # it reports the cells outside the region apart.
 proc area_of {inst} {
   set master [$inst getMaster]
@@ -224,6 +259,20 @@ if {$scope eq "core"} {
       set free [expr {$free - double($keepout) * [$box getDY]}]
       set face [expr {$pin_x / $pins < ([$box xMin] + [$box xMax]) / 2.0 ? "west" : "east"}]
       puts "check_floorplan: macro [$macro getName] faces its pins $face"
+    }
+  }
+
+  # leave out the routing channels, which are hard placement blockages
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+      continue
+    }
+    set box [$blockage getBBox]
+    set dx [expr {min([$box xMax], $x_high) - max([$box xMin], $x_low)}]
+    set dy [expr {min([$box yMax], $y_high) - max([$box yMin], $y_low)}]
+    if {$dx > 0 && $dy > 0} {
+      set free [expr {$free - double($dx) * $dy}]
+      puts "check_floorplan: routing channel of [expr {$dx / double($dbu)}] x [expr {$dy / double($dbu)}] um left out"
     }
   }
   foreach inst [concat $cells $taps] {
@@ -502,21 +551,19 @@ if {!$stitched} {
     set length 0
     set root ""
     set ending ""
+    set partition ""
     while {$net ne "NULL" && $ending eq ""} {
-      set next ""
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-          set next [$iterm getInst]
-        }
-      }
-      foreach out [$net getBTerms] {
-        if {[string match scan_out* [$out getName]]} {
-          set ending [$out getName]
-        }
-      }
-      if {$next eq "" || $ending ne ""} {
+      lassign [chain_step $net] kind found
+      if {$kind eq "port"} {
+        set ending $found
+        break
+      } elseif {$kind eq "partition"} {
+        set partition $found
+        break
+      } elseif {$kind ne "flop"} {
         break
       }
+      set next $found
       incr length
       dict set on_chain [$next getName] 1
       set clock [clock_root [$next findITerm CLK]]
@@ -527,7 +574,13 @@ if {!$stitched} {
       }
       set net [[$next findITerm QN] getNet]
     }
-    if {$ending eq ""} {
+    if {$partition ne ""} {
+      if {$length == 0} {
+        pass "scan input [$term getName] runs to partition pin $partition"
+      } else {
+        fail "chain from [$term getName] passes $length flops of this level before partition pin $partition"
+      }
+    } elseif {$ending eq ""} {
       fail "chain from [$term getName] reaches no scan output"
     } elseif {$length > $targets(chain_length)} {
       fail "chain from [$term getName] has $length flops, more than $targets(chain_length)"

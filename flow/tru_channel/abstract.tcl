@@ -10,24 +10,32 @@ if {[llength $::env(CORNERS)] != 1} {
 }
 set view_corner $::env(CORNERS)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-if {![info exists ::env(ABSTRACT_STAGE)] || $::env(ABSTRACT_STAGE) ni {final placed}} {
-  error "abstract: set ABSTRACT_STAGE to final or placed"
+set stage_databases {final 6_final.odb grt 5_1_grt.odb placed 3_6_place_repair_timing.odb}
+if {![info exists ::env(ABSTRACT_STAGE)] || ![dict exists $stage_databases $::env(ABSTRACT_STAGE)]} {
+  error "abstract: set ABSTRACT_STAGE to one of [dict keys $stage_databases]"
 }
-set final [expr {$::env(ABSTRACT_STAGE) eq "final"}]
-read_db $::env(RESULTS_DIR)/[expr {$final ? "6_final.odb" : "3_6_place_repair_timing.odb"}]
+set stage $::env(ABSTRACT_STAGE)
+read_db $::env(RESULTS_DIR)/[dict get $stage_databases $stage]
 
 # read the functional constraints without input drivers
 if {![info exists ::env(PARTITION_VIEWS)]} {
   error "abstract: set PARTITION_VIEWS, so that the SDC leaves out the drivers"
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {$final} {
+if {$stage eq "final"} {
   # the routed partition, with the extracted parasitics and the built tree,
   # from which the SDC takes the port budgets' reference pins
   read_spef $::env(RESULTS_DIR)/6_final.spef
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
+} elseif {$stage eq "grt"} {
+  # the built tree with wires estimated from placement, so that the top can
+  # start before the partition is routed
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
 } else {
   read_sdc $::env(SDC_FILE)
   estimate_parasitics -placement
