@@ -10,26 +10,26 @@ The behaviour at the ports and registers is specified in *Kepel-TRU interface*.
 Outline
 -------
 
-The die is 557.82 by 105.30 um, as placed in run top-place-10.
+The die is 535.41 by 127.17 um, as placed in run top-place-13.
 The outline is not a fixed number in the scripts.
 It is computed at each floorplan from the measured partition size and the top's measured cell area, so that the partitions start at 58% and the center region at 52% utilization.
-A 20 um band under the SRAM columns takes the nets that cannot cross the columns, which makes the strip deeper than the first cut and 5.3 times as long as it is deep.
+A 20 um band under the SRAM columns and two routing channels without cells at each bank column, 14 um between its two banks and 8 um beside the band, take the nets that cannot cross the columns. They make the strip deeper than the first cut and 4.2 times as long as it is deep.
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
-     - value in top-place-10
+     - value in top-place-13
    * - partition at 9 comparators and 58% utilization
      - 86.04 x 85.86 um
    * - top standard-cell area after the scan swap
      - 4,458.3 um2 (29,276 cells)
    * - center region width, for 52% of its placeable area
-     - 196.56 um
+     - 174.15 um
    * - core, with a 0.54 um margin on each side of the die
-     - 556.74 x 104.22 um
+     - 534.33 x 126.09 um
    * - die
-     - 557.82 x 105.30 um
+     - 535.41 x 127.17 um
 
 From west to east the strip holds partition 0, a channel, partition 1, the center region, partition 2, a channel and partition 3.
 Coordinates below are from the die origin at its south-west corner.
@@ -43,43 +43,44 @@ Coordinates below are from the die origin at its south-west corner.
      - orientation
    * - west end strip
      - 0 to 2.59
-     - 0 to 105.30
+     - 0 to 127.17
      -
    * - partition 0 (``u_channel0``)
      - 2.59 to 88.63
-     - 9.74 to 95.60
+     - 20.54 to 106.40
      - ``R0``
    * - channel
      - 88.63 to 94.61
-     - 9.74 to 95.60
+     - 20.54 to 106.40
      -
    * - partition 1 (``u_channel1``)
      - 94.61 to 180.65
-     - 9.74 to 95.60
+     - 20.54 to 106.40
      - ``R0``
    * - center region
-     - 180.65 to 377.28
-     - 0 to 105.30
+     - 180.65 to 354.86
+     - 0 to 127.17
      -
    * - partition 2 (``u_channel2``)
-     - 377.28 to 463.32
-     - 9.74 to 95.60
+     - 354.86 to 440.90
+     - 20.54 to 106.40
      - ``MY``
    * - channel
-     - 463.32 to 469.30
-     - 9.74 to 95.60
+     - 440.90 to 446.88
+     - 20.54 to 106.40
      -
    * - partition 3 (``u_channel3``)
-     - 469.30 to 555.34
-     - 9.74 to 95.60
+     - 446.88 to 532.92
+     - 20.54 to 106.40
      - ``MY``
    * - east end strip
-     - 555.34 to 557.82
-     - 0 to 105.30
+     - 532.92 to 535.41
+     - 0 to 127.17
      -
 
 Partitions 2 and 3 are mirrored about the y axis, so the core-side edge of each partition faces the center region and each channel's inputs stay above its own partition.
 The center region holds the eight SRAM columns against its north edge, with the register file, sequencer and drain in the band below them beside the trace and trigger pins.
+At each of the four bank columns, two routing channels have no rows and no cells, from 20.37 to 28.37 um and from 70.37 to 84.53 um.
 The channels and the edge strips hold only repeaters and clock buffers.
 
 Edges and pins
@@ -109,22 +110,22 @@ The east edge has no pins.
      - 111
    * - north, above partition 2
      - M5
-     - 380.08 to 460.14
+     - 357.66 to 437.72
      - the same for channel 2
      - 111
    * - north, above partition 3
      - M5
-     - 472.09 to 552.16
+     - 449.68 to 529.74
      - the same for channel 3
      - 111
    * - south, center region
      - M5
-     - 181.40 to 376.57
+     - 181.31 to 354.25
      - ``trace_valid``, ``trace_data[127:0]``, ``trace_ready``, ``trig_out[3:0]``
      - 134
    * - west
      - M4
-     - 0.25 to 105.08
+     - 0.30 to 126.92
      - ``core_clk``, ``core_rst_n``, ``cfg_clk``, ``cfg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr[15:0]``, ``reg_wdata[31:0]``, ``reg_ack``, ``reg_rdata[31:0]``, ``test_mode``, ``scan_en``, ``scan_in[70:0]``, ``scan_out[70:0]``
      - 231
    * - east

@@ -20,7 +20,7 @@ CHANNEL_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/tru_channel/config.mk WORK_HOME=$(CHANNEL_WORK) \
   NUM_CORES=$(CHANNEL_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: channel-synth channel-floorplan channel-place channel-cts channel-grt channel-route channel-final channel-abstract
+.PHONY: channel-synth channel-floorplan channel-place channel-cts channel-grt channel-route channel-final channel-abstract channel-picture-routed
 .PHONY: ci-flow-channel early-channel check-floorplan check-floorplan-channel check-cases-channel
 
 channel-synth:
@@ -110,3 +110,9 @@ channel-picture:
 	  openroad -exit -no_splash -threads 1 flow/tru_top/picture.tcl
 	PICTURE_BOXES=$(CHANNEL_WORK)/picture_boxes.txt PICTURE_PNG=runs/tru_channel_placed.png PICTURE_WIDTH=360 \
 	  $(PYTHON_EXE) flow/tru_top/picture.py
+
+# draw the wires of the streamed partition
+channel-picture-routed:
+	PICTURE_GDS=$(CHANNEL_RESULTS)/6_final.gds PICTURE_LYP=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	  PICTURE_LAYERS="M2 M3 M4 M5" PICTURE_WIDTH=900 PICTURE_PNG=runs/tru_channel_routed.png \
+	  $(PYTHON_EXE) flow/tru_top/picture_routed.py

@@ -18,7 +18,7 @@ TOP_NETLIST = $(TOP_RESULTS)/1_2_yosys.v
 EARLY_TOP_INPUT ?= $(TOP_NETLIST)
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final
-.PHONY: early-top top-timing top-regions top-check-floorplan top-picture top-picture-routed
+.PHONY: early-top top-trial-route top-timing top-regions top-check-floorplan top-picture top-picture-routed
 
 top-synth:
 	$(TOP_FLOW) $(TOP_NETLIST)
@@ -58,6 +58,11 @@ TIMING_STAGE ?= 3_place
 top-timing:
 	$(TOP_FLOW) run RUN_LOG_NAME_STEM=timing_$(TIMING_STAGE) \
 	  TIMING_ODB=$(TIMING_STAGE).odb TIMING_SDC=$(TIMING_STAGE).sdc RUN_SCRIPT=$(CURDIR)/flow/tru_top/timing.tcl
+
+# judge a placement by a global route in a session of its own
+TRIAL_ITERATIONS ?= 2
+top-trial-route:
+	$(TOP_FLOW) run RUN_LOG_NAME_STEM=trial_route_$(TRIAL_ITERATIONS) TRIAL_ITERATIONS=$(TRIAL_ITERATIONS) RUN_SCRIPT=$(CURDIR)/flow/tru_top/trial_route.tcl
 
 # report the cell area by region of a placed or floorplanned database
 top-regions:

@@ -60,10 +60,14 @@ export MACRO_ROWS_HALO_Y = $(SRAM_KEEPOUT)
 export MACRO_PLACE_HALO = $(SRAM_KEEPOUT) $(SRAM_KEEPOUT)
 export PDN_TCL = $(TRU_TOP_FLOW)/pdn.tcl
 
-# About 2,200 nets cross each bank column, over which M6 alone runs across
-# with about 1,300 tracks, so the band under the columns is made deep enough
-# to take the rest.
+# About 2,600 nets cross each pair of bank columns, over which M6 alone runs
+# across with about 1,800 tracks. The band under the columns and two
+# channels kept free of cells at each bank column take the rest, one between
+# its banks for the nets at the banks' height and one beside the band for
+# those at the band's.
 export SOUTH_BAND = 20.0
+export BANK_GAP = 14.0
+export BAND_GAP = 8.0
 
 # placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TRU_TOP_FLOW)/units.tcl
@@ -75,10 +79,12 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 
-# Repair buffers on the long scan and bus nets can land over a partition,
-# where there are no rows, and must be free to move half a partition away to
-# the channels or edge strips beside it.
-export DETAIL_PLACEMENT_ARGS = -max_displacement {50 50}
+# Repair buffers on the long scan and bus nets, and the tree's buffers on the
+# clock wires from the west pins, can land over a partition, where there are
+# no rows, and must be free to move half a partition away to the channels or
+# edge strips beside it. At 50 a cfg_clk buffer 21 um inside partition 0
+# found no place (DPL-0036).
+export DETAIL_PLACEMENT_ARGS = -max_displacement {100 100}
 
 # scan chains
 # The top's own chains are stitched by location after global placement, per
@@ -108,10 +114,11 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(TRU_TOP_FLOW)/fastroute.tcl
 
-# Global routing goes on with congestion left after five rounds, which take
-# about two minutes each at this overflow, and leaves the rest to the
-# detailed router.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -verbose -allow_congestion
+# Global routing goes on with congestion left after 15 rounds, which take
+# about a minute and a half each at this overflow, and leaves the rest to the
+# detailed router. A trial of top-place-11 fell from 29,531 after two rounds
+# to 5,694 after 15.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(TRU_TOP_FLOW)/pre_grt.tcl
 
 # The kit has no antenna diode, and the global route step's antenna repair

@@ -17,10 +17,12 @@ puts [format "outline: %d standard cells, %.1f um2" $cell_count $cell_area]
 # size the core height
 # Partitions sit between the north and south edge strips. The SRAM columns
 # stand at the north edge, and the band below them holds the register file,
-# sequencer and drain. Over the columns only M6 runs across, so the band is
-# also where the rest of the nets across the bank columns go, and its depth
-# (SOUTH_BAND) is set by them rather than by its cells.
-set core_height [expr {max($::strip_partition_height + 2 * $::strip_edge, $::strip_column_height + $::strip_south_band)}]
+# sequencer and drain. Over the SRAMs only M6 runs across, so the nets across
+# the bank columns also take the band and two routing channels at each bank
+# column, one between its banks (BANK_GAP) and one under them (BAND_GAP).
+# These depths are set by those nets rather than by cells.
+set column_depth [expr {$::strip_column_height + $::strip_bank_gap + $::strip_band_gap}]
+set core_height [expr {max($::strip_partition_height + 2 * $::strip_edge, $column_depth + $::strip_south_band)}]
 set core_height [strip_snap $core_height $::strip_row_height ceil]
 
 # size the center region
@@ -32,6 +34,8 @@ foreach {number inst} [concat $::strip_banks $::strip_rings] {
   set sram_area [expr {$sram_area + [strip_um [$master getWidth]] * [strip_um [$master getHeight]]}]
 }
 set keepout_area [expr {$::strip_columns * $::strip_keepout * $::strip_column_height}]
+set gap_area [expr {[dict size $::strip_banks] / 2 * $::strip_column_width * ($::strip_bank_gap + $::strip_band_gap)}]
+set keepout_area [expr {$keepout_area + $gap_area}]
 set placeable_area [expr {$cell_area / $::strip_utilization}]
 set center_width [expr {($placeable_area + $sram_area + $keepout_area) / $core_height}]
 set center_width [strip_snap $center_width $::strip_site_width ceil]

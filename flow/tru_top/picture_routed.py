@@ -1,4 +1,4 @@
-# TRU top routed picture
+# Routed layout picture
 
 import os
 import klayout.db as db

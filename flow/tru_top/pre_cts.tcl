@@ -19,3 +19,18 @@ foreach inst [[ord::get_db_block] getInsts] {
   $pin disconnect
 }
 puts "pre_cts: [expr {[llength $::tru_sram_clocks] / 2}] SRAM clock pins taken off the clock net"
+
+# let the tree step's legalization move buffers off the partitions
+# The step calls detailed_placement without the flow's arguments, and a
+# cfg_clk buffer that the tree builder put 1 um inside partition 0 found no
+# site within the default reach (DPL-0036). The reach is that of
+# DETAIL_PLACEMENT_ARGS, which the step does not keep.
+if {[info commands ::tru_detailed_placement] eq ""} {
+  rename ::detailed_placement ::tru_detailed_placement
+  proc ::detailed_placement {args} {
+    if {"-max_displacement" ni $args} {
+      lappend args -max_displacement {100 100}
+    }
+    ::tru_detailed_placement {*}$args
+  }
+}

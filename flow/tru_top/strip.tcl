@@ -6,6 +6,8 @@
 # The top starts at 52% of the center region's placeable area.
 set ::strip_edge 3.0
 set ::strip_south_band $::env(SOUTH_BAND)
+set ::strip_bank_gap $::env(BANK_GAP)
+set ::strip_band_gap $::env(BAND_GAP)
 set ::strip_end 2.0
 set ::strip_partition_gap 6.0
 set ::strip_keepout $::env(SRAM_KEEPOUT)

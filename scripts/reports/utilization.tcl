@@ -19,8 +19,9 @@ set input "$::env(REPORT_LEVEL) [file tail $::env(REPORT_ODB)]"
 # The definitions are those of the floorplan check. A partition counts its
 # cells, taps and macros over its core. The top counts the cells and taps in
 # its center region, between the two inner partitions, over the region's
-# placeable area, which is its core area less the macros in it and a
-# keep-out along each macro's pin face. Cells outside the center are
+# placeable area, which is its core area less the macros in it, a keep-out
+# along each macro's pin face and the routing channels at the bank
+# columns, which are hard placement blockages. Cells outside the center are
 # reported apart, by region.
 proc centre_in {inst x_low x_high y_low y_high} {
   set box [$inst getBBox]
@@ -71,8 +72,19 @@ if {$scope eq "core"} {
       set keepout_area [expr {$keepout_area + $targets(sram_pin_keepout) * [um [[$macro getBBox] getDY]]}]
     }
   }
-  set free [expr {$free - $macro_area - $keepout_area}]
-  say [format "less %.1f um2 of macros and %.1f um2 of pin keep-outs" $macro_area $keepout_area]
+  set channel_area 0.0
+  foreach blockage [$::block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    set dx [expr {min([$box xMax], $x_high) - max([$box xMin], $x_low)}]
+    set dy [expr {min([$box yMax], $y_high) - max([$box yMin], $y_low)}]
+    if {$dx > 0 && $dy > 0} {
+      set channel_area [expr {$channel_area + [um $dx] * [um $dy]}]
+    }
+  }
+  set free [expr {$free - $macro_area - $keepout_area - $channel_area}]
+  say [format "less %.1f um2 of macros, %.1f um2 of pin keep-outs and %.1f um2 of routing channels" \
+    $macro_area $keepout_area $channel_area]
 
   set area 0.0
   set outside {}
