@@ -20,7 +20,7 @@ CHANNEL_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/tru_channel/config.mk WORK_HOME=$(CHANNEL_WORK) \
   NUM_CORES=$(CHANNEL_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: channel-synth channel-floorplan channel-place channel-cts channel-grt channel-route channel-final channel-abstract channel-picture-routed
+.PHONY: channel-synth channel-floorplan channel-place channel-cts channel-grt channel-route channel-final channel-eco channel-abstract channel-picture-routed
 .PHONY: ci-flow-channel early-channel check-floorplan check-floorplan-channel check-cases-channel
 
 channel-synth:
@@ -52,6 +52,12 @@ channel-route:
 # fill, the final report and the GDS
 channel-final:
 	$(CHANNEL_FLOW) finish
+
+# buffer the scan ports of the routed partition, and write its final
+# database and GDS again
+channel-eco:
+	$(CHANNEL_FLOW) run RUN_LOG_NAME_STEM=6_0_eco_scan_ports RUN_SCRIPT=$(CURDIR)/flow/tru_channel/eco_scan_ports.tcl
+	$(CHANNEL_FLOW) do-6_report do-gds
 
 # Write the views one corner a session, from the final database and its
 # SPEF, or with ABSTRACT_STAGE=grt or placed from an earlier one.

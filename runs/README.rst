@@ -120,6 +120,16 @@ Area is the standard-cell area with taps.
      - 90 after the fourth pass
      - 4,483
      - ``channel_route_1.rst``
+   * - channel-route-3
+     - as channel-route-2, routed again from its global route on twelve threads
+     - GDS, views, first sign-off run (channel-signoff-1)
+     - met in every mode and corner at sign-off but scan-mode hold
+     - 0
+     - -80.5 at SS in the scan mode (14 scan inputs), met in the functional mode
+     - 0 (global route)
+     - 0 after the seventh pass; the sign-off deck clean on 36 of 81 windows
+     - 4,483 (63.9% of the core)
+     - ``channel_route_1.rst``
 
 The synthesis that these placements start from, and the derivation of the partition's outline, are in ``channel_synth_1.rst``.
 

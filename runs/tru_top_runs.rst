@@ -150,6 +150,46 @@ Overflow is the global placer's final density overflow, and area is the standard
      - not finished
      - not reported
      - ``tru_top_route_1.rst``
+   * - top-place-11
+     - 16 um routing channel between the banks, 540.65 x 121.23 um
+     - placement, trial global route
+     - not reported
+     - not reported
+     - not reported
+     - trial 5,694 (15 rounds)
+     - not routed
+     - not reported
+     - ``tru_top_place_5.rst``
+   * - top-place-12
+     - 16 um routing channel beside the band, 540.65 x 121.23 um
+     - clock tree (top-cts-12), trial global route
+     - not reported
+     - not reported
+     - -139 after the tree (``u_channel1/ch_addr[14]``)
+     - trial 12,369 (20 rounds)
+     - not routed
+     - not reported
+     - ``tru_top_place_5.rst``
+   * - top-place-13
+     - channels of 14 um between and 8 um beside the band, 535.41 x 127.17 um
+     - placement, trial global route
+     - not reported
+     - not reported
+     - not reported
+     - trial 1,597 (15 rounds)
+     - not routed
+     - 5,297.5 in the center after the tree
+     - ``tru_top_place_5.rst``
+   * - top-route-3
+     - top-place-13 on the partition views of its global route, hold left unrepaired (``HOLD_SLACK_MARGIN=-600``), detailed route bounded to three passes
+     - detailed routing, still running at the time of this record
+     - -295.7 before the repair after the tree, setup repair unfinished (206 endpoints)
+     - -14,160 before that repair
+     - -167 after the tree, unrepaired
+     - 2,353 (global route, 15 rounds)
+     - 50,624 after the first pass
+     - not reported
+     - ``tru_top_place_5.rst``
 
 Runs top-place-9 and top-place-10 place the top on the partition abstract with 14 scan pairs and stitch the top's own 15 chains after global placement.
 Top-place-10 has a 20 um band under the SRAM columns, which made the die 557.82 x 105.30 um, and it roughly halved the overflow of a trial global route (``tru_top_place_4.rst``).

@@ -9,8 +9,9 @@ STEP_PREFIX=signoff
 source scripts/steps.sh
 threads="${SIGNOFF_THREADS:-8}"
 
-# partition to GDS, its views one corner a session, and its sign-off
+# partition to GDS, its ECO, its views one corner a session, and its sign-off
 step channel-flow make channel-final CHANNEL_THREADS="$threads"
+step channel-eco make channel-eco CHANNEL_THREADS="$threads"
 step channel-views make channel-abstract CHANNEL_THREADS="$threads"
 step channel-signoff signoff run signoff/tru_channel.toml -j "$threads"
 

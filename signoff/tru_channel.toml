@@ -96,16 +96,6 @@ scheme = "static"
 from = ["test_mode", "scan_en"]
 reason = "test controls, held by case analysis in every mode"
 
-[[allow]]
-what = "unread_input"
-names = ["scan_in"]
-reason = "the scan inputs reach the chains only once they are stitched after placement"
-
-[[allow]]
-what = "constant_output"
-names = ["scan_out"]
-reason = "the scan outputs are tied low in the RTL until the chains are stitched after placement"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

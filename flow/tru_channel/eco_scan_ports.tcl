@@ -1,0 +1,106 @@
+# Partition ECO on the scan ports
+
+# The chains are stitched after the flow buffers its ports, so the scan
+# ports met their flops with no buffer, and the first flop of each chain
+# missed hold in the scan mode at sign-off by up to 81 ps (SS). This stage
+# puts a buffer on every scan port of the routed partition, and three delay
+# cells behind each scan input, then routes the changed nets again. A scan
+# input is timed only in the scan mode, at 10 ns, so the extra delay costs
+# no setup slack that matters.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
+set delay_master [$db findMaster HB4xp67_ASAP7_75t_L]
+
+# free the sites and start the incremental route
+remove_fillers
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
+
+# Put a cell on a net, between its driver side and its loads, at a point.
+proc eco_insert {master name net x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  set out_net [odb::dbNet_create $block ${name}_net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $out_net
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    if {[$mterm getIoType] eq "INPUT"} {
+      $iterm connect $net
+    } else {
+      $iterm connect $out_net
+    }
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $out_net
+}
+
+# buffer the scan ports
+set core [$block getCoreArea]
+set changed {}
+set count 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match scan_in* $name] && ![string match scan_out* $name]} continue
+  set net [$bterm getNet]
+  set first [lindex [$net getITerms] 0]
+  if {$first ne "" && [string match eco_* [[$first getInst] getName]]} continue
+  set box [$bterm getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - 2000, [$box xMin]))}]
+  set y [expr {max([$core yMin], min([$core yMax] - 1000, [$box yMin]))}]
+  regsub -all {[^A-Za-z0-9]+} $name _ label
+  lappend changed $net
+  if {[string match scan_in* $name]} {
+    set next [eco_insert $buffer_master eco_${label}_buffer $net $x $y]
+    foreach stage {1 2 3} {
+      lappend changed $next
+      set next [eco_insert $delay_master eco_${label}_delay$stage $next $x $y]
+    }
+    lappend changed $next
+  } else {
+    # the flop drives the buffer, and the buffer the port
+    set driver_net [odb::dbNet_create $block eco_${label}_in]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $driver_net
+    }
+    set inst [odb::dbInst_create $block $buffer_master eco_${label}_buffer]
+    [$inst findITerm A] connect $driver_net
+    [$inst findITerm Y] connect $net
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend changed $driver_net
+  }
+  incr count
+}
+puts "eco: buffered $count scan ports"
+
+# legalize the new cells and route the changed nets again
+source [file join [file dirname $::env(PRE_GLOBAL_ROUTE_TCL)] .. scripts connect_supplies.tcl]
+detailed_placement
+foreach net $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+# fill and connect the supplies again
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_antennas
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+puts "eco: wrote $::env(RESULTS_DIR)/6_1_fill.odb"

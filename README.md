@@ -4,63 +4,68 @@ Kepel-TRU is the memory trigger-and-rebuild unit of an FPGA prototyping debug ch
 Four channel partitions (`tru_channel`, hardened once and placed four times) each take one memory-port transaction per 800 MHz `ch_clk` cycle, compare and compress it, and pass events and trace beats to the 1 GHz `core_clk` through asynchronous FIFOs.
 The top (`tru_top`) keeps a shadow copy of a 16 KB window of the prototype's memory in eight SRAM banks, checks four content watches on every merged word, runs the trigger sequencer, and records each channel's trace in an SRAM ring that is frozen around the trigger and drained over the trace port.
 
+![Routed partition: M2 blue, M3 red, M4 green, M5 orange](runs/tru_channel_routed.png)
+
 ![Placed top: partitions red, SRAMs green](runs/tru_top_placed.png)
 
 The design is **not signed off**.
-Both levels have been through scan stitching and the clock tree; the partition is globally routed with no overflow and its detailed route was converging (90 violations after its fourth pass), and the top is globally routed with overflow over the SRAM columns.
-Neither level has a routed database or GDS yet, so no full `signoff` run exists.
+The partition is routed with no violation, streamed to GDS, and its first whole `signoff` run (channel-signoff-1) passes every check but three: two stale structure allowances in its configuration, 28 scan ports without a buffer and scan-mode hold at the 14 scan inputs (-80.5 ps at SS).
+A scripted ECO on the routed partition (`make channel-eco`) buffers the scan ports and delays the scan inputs.
+The top is placed with routing channels at the bank columns, which cut its global-route overflow to 2,353, and its bounded detailed route (top-route-3) was running when these figures were recorded, so the top has no routed database, GDS or timing yet.
+
+**RTL freeze** is declared at commit `03098a9`, the last RTL change (the scan chain counts in `tru_pkg`); the congestion at the top was met in the floorplan, not the RTL. From here an RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and measured results
 
-The flow figures come from the RTL of commit `03098a9`, the last RTL change (the scan chain counts in `tru_pkg`), with the partition's scripts of commit `ed0e59e` (channel-route-2) and the top's of commit `72af0d5` (top-route-1 and top-route-2, whose command-line settings commit `83ef4fa` moved into the configuration); the testbench, coverage and mutant figures are from the CI steps listed at the end of `runs/README.rst`. Records of the runs named in the table are in `runs/`.
-Flat timing, clock and offset figures are from `make flat-timing` and `make clock-report` on the databases after each level's first clock tree, with wires estimated from placement and the partition read at its clock-tree stage, and are estimates.
-Setup is at the slow corner (SS) and hold at the fast corner (FF), with 5% OCV and the clock uncertainty.
+The partition's figures come from the RTL of commit `03098a9` with the partition's scripts of commit `ed0e59e` (channel-route-3 repeats channel-route-2) and `signoff run signoff/tru_channel.toml` on its final database (channel-signoff-1, before the ECO).
+The top's figures come from the scripts of commit `9d3e2be` (top-place-13, top-cts-13, top-route-3).
+Clock figures of the top are from the report of `post_cts.tcl` at the slow corner with wires estimated from placement, and are estimates; the flat timing figures are from the earlier top's tree (top-route-1) and were not repeated on top-place-13.
+Setup is at the slow corner (SS) and hold at the fast corner (FF), with 5% OCV and the clock uncertainty, unless stated.
 
 | target | required | measured | run |
 |---|---|---|---|
 | partition cells, `COMPARATORS` 4 to 12 | nearest 24,000 | 24,027 at 9 | `runs/channel_synth_1.rst` |
-| top cells | about 18,000 | 29,276 (flops 6,613 as planned; combinational logic over) | top-place-10 |
-| partition starting utilization | 58% | 57.7% (86.04 x 85.86 um die) | `make utilization` |
-| top starting utilization (center region, plan's definition) | 52% | 53.1% | `make utilization`, top-place-10 |
-| strip outline | about 5 : 1 | 557.82 x 105.30 um, 5.3 : 1, with a 20 um band under the SRAM columns | top-place-10 |
+| top cells | about 18,000 | 29,276 (flops 6,613 as planned; combinational logic over) | top-place-13 |
+| partition starting utilization | 58% | 57.7% (86.04 x 85.86 um die), 63.9% routed | `make utilization` |
+| top starting utilization (center region, plan's definition) | 52% | 53.3% with taps | `make utilization`, top-place-13 |
+| strip outline | about 5 : 1 | 535.41 x 127.17 um, 4.2 : 1, with routing channels at the bank columns (missed) | top-place-13 |
 | channels between partitions | at most 12 um | 5.98 um | `make channel-widths` |
-| scan chains | about 500 flops, per domain | 489 or 490 (partition `ch_clk`), 386 (partition `core_clk`), 465 or 466 (top `core_clk`), 89 (`cfg_clk`); all 71 flushed | `make channel-scan-shift top-scan-shift` on the global-route netlists |
-| partition setup after the tree | met | +53.4 ps | channel-cts-4 |
-| partition `ch_clk` insertion and skew | 350 ps, 80 ps | 266.5 ps, 39.0 ps | `make clock-report`, tree stage |
-| partition `core_clk` skew | 80 ps | 23.3 ps | `make clock-report`, tree stage |
-| `core_clk` insertion, any sink | 600 ps | 939.2 ps (missed) | `make clock-report`, tree stage |
-| `core_clk` skew across the hierarchy | 100 ps | 424.9 ps (missed) | `make clock-report`, tree stage |
-| scheduled offsets (SRAM clocks, 60 ps early planned) | at most 150 ps | 74 ps early to 40 ps late | `doc/skew_schedule.rst` |
-| hold buffers, partition | under 8% of cell area | 437 HB4xp67, 0.99% after global route (3,838, 8.4%, with chains by location) | channel-route-2, `runs/channel_cts_1.rst` |
-| hold buffers, top | under 10% of cell area | none yet: hold was not repaired on the placed partition views | top-route-1 |
-| flat timing across the hierarchy | met | setup -112.6 ps (`core_clk`), hold -275.2 ps before the top's hold repair | `make flat-timing`, tree stage |
-| SLVT share | at most 35% of cells | 0.7% at both levels | `make slvt-share` |
+| scan chains | about 500 flops, per domain | 489 or 490 (partition `ch_clk`), 386 (partition `core_clk`), 465 or 466 (top `core_clk`), 89 (`cfg_clk`) | partition chains flushed on the final netlist (`make channel-scan-shift`); top chains on the earlier top's netlists |
+| partition setup and hold | met in both modes at SS, TT, FF | met but scan-mode hold at the scan inputs (-80.5 ps SS, -52.3 ps FF) | channel-signoff-1 |
+| partition `ch_clk` insertion and skew | 350 ps, 80 ps | 266.5 ps, 39.0 ps (tree stage); `clocks` passes at sign-off | `make clock-report`, channel-signoff-1 |
+| partition `core_clk` skew | 80 ps | 23.3 ps (tree stage) | `make clock-report` |
+| `core_clk` insertion, any sink | 600 ps | 602.5 ps at the latest top register (missed) | top-cts-13 |
+| `core_clk` skew across the hierarchy | 100 ps | about 168 ps (missed) | top-cts-13 |
+| scheduled offsets (SRAM clocks, 60 ps early planned) | at most 150 ps | 18 to 113 ps early, banks 4 to 7 about 20 ps | top-cts-13, `doc/skew_schedule.rst` |
+| hold buffers, partition | under 8% of cell area | 437, 44.6 um2, 0.99% (269 on scan inputs) | `make hold-buffers`, final database |
+| hold buffers, top | under 10% of cell area | none: repair stopped on the buffer limit after 8,807 (RSZ-0060), and top-route-3 runs without it | top-cts-13 |
+| flat timing across the hierarchy | met | setup -112.6 ps, hold -275.2 ps (earlier top, before hold repair) | `make flat-timing`, top-route-1 tree |
+| SLVT share | at most 35% of cells | 0.7% (partition), 2.5% (top) | `make slvt-share` |
+| static IR drop | 2% top, 1% partition | partition passes `ir` at sign-off; the top is not routed | channel-signoff-1 |
 | shadow writes per 1,000 core cycles | at least 4,000 | 4,000 | `signoff --only bench`, `test=workload` |
-| testbench runs | all pass | 11 of 11 | `signoff --only lock,design,bench` |
+| testbench runs | all pass | all pass | `signoff --only lock,design,bench`, in CI |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (top); 30 of 30, 18 of 20 (partition) | `signoff --only mutants` |
 | coverage | 90% of lines and of branches | 99.8% and 99.2% (top); 99.4% and 98.4% (partition) | `signoff --only coverage`, in CI |
-| static IR drop | 2% top, 1% partition | not yet run (needs routed databases) | |
 
 ## What is closed and what is open
 
 Closed:
 - The specification (`doc/interface.rst`), the plan with its derived sizes and margins (`doc/plan.rst`), the review table (`doc/design_review.rst`), the integration notes (`doc/integration.rst`) and the start of the skew schedule (`doc/skew_schedule.rst`).
-- The RTL of both levels at full size, the self-checking testbench with its reference model, mutants and coverage in CI.
+- The RTL of both levels at full size, frozen at commit `03098a9`, with the self-checking testbench, its reference model, mutants and coverage in CI.
 - The two Murphi models of the shadow memory's ordering (`make model`, outside CI).
-- Scan: both levels' flows stitch their chains after global placement with the project's odb script, no chain over 490 flops, and the shift simulation flushes all 71 chains of the strip from its ports (`make channel-scan-shift top-scan-shift`, each seen to fail on planted faults).
+- The partition to GDS: routed with no violation and no antenna fault (`runs/channel_route_1.rst`), its views written one corner a session from the final database and SPEF, its 14 chains flushed on the final netlist, and at sign-off placement, grid, routing, LVS, DRC (on the windows drawn), equivalence, RTL, structure apart from two stale allowances, crossings, corners, parasitics, clocks, SDC, constraints, exceptions, power, IR drop, bench, coverage and gate simulation pass.
+- Scan: both levels stitch their chains after global placement with the project's odb script, and the floorplan check follows the chains through repair buffers to the partitions' scan pins.
 - The four-state check that no control output is unknown after reset (`make xcheck`, in CI).
-- The project's own reports as make targets, each seen to fail on a bad input (`make reports-cases`): flat timing, clock skew, insertion and offsets, hold buffers by source, SLVT share, utilization and channel widths.
-- The partition's clock tree: balanced within 39 ps per domain, its scan chains ordered by clock net so that shift hold takes a tenth of the buffers (`runs/channel_cts_1.rst`).
+- The project's own reports as make targets, each seen to fail on a bad input (`make reports-cases`).
 
 Open:
-- No routed database or GDS of either level, and so no full `signoff` run. The partition's detailed route is slow (23 to 35 minutes a pass on eight threads) and was converging; the top's first sign-off run, on a database without detailed routing, passes size, grid, structure, equivalence, macros, placement and crossings, and cannot time anything (`runs/tru_top_route_1.rst`).
-- The top's global route overflows over the SRAM columns (28,361, review row 17).
-- The top's `core_clk` tree: insertion delay and skew across the hierarchy are far over their targets, the planned trunk is not built, and the SRAM offsets are not at their plan. Flat hold fails by 275 ps before the top's hold repair.
-- Power and IR drop, which need routed databases. The top's feed points are generated from its outline (`make feed-points`).
-- `make signoff` has not been run from a clean checkout, and the top's scan-mode hold step (`scan_hold.tcl` after `top-cts`) has not been run at the top.
-- RTL freeze is not declared: the top's congestion may still call for a narrower broadcast to the banks.
+- The partition's scan ports and scan-input hold: the ECO (`make channel-eco`) was written for them, and its result and a second whole sign-off run are not recorded here.
+- The top: detailed routing (top-route-3, bounded to three passes, 50,624 violations after the first), GDS, and every timing, power and IR check of `signoff`, whose last run on the top was on the database without detailed routing (top-route-2). Hold at the top is not repaired: the partitions' north inputs need about 200 ps each, because the partition's own `ch_clk` tree comes after its pins, and repair ran out of buffers.
+- The top's `core_clk` tree: insertion 602.5 ps against 600 and 168 ps of skew across the hierarchy against 100; the planned trunk is not built, and the SRAM offsets of banks 4 to 7 are short of their plan.
+- The strip is 4.2 times as long as it is deep, against about five.
+- Flat timing, the clock report and IR drop on the final top.
+- `make signoff` has not been run from a clean checkout, and the top's scan-mode hold step has not been run at the top.
 - The locked planned sizes (48,000 cells per partition, 36,000 at the top) are twice the requirements' 24,000 and 18,000; against the requirements' figure the top's 29,276 cells are 1.63 times its plan. This and every other open item with its figure stands in `signoff/pending`.
-- The floorplan check does not follow repair buffers on the top's chains or skip the partitions' scan ports, so `make top-check-floorplan` fails on the top's stitched chains.
 - Four mutants survive that the testbench cannot see at the ports (`runs/bench_1.rst`), and four channels writing at full rate to random banks lose events to head-of-line blocking (review row 16), a limit of the architecture.
 
 ## Using the repository
@@ -73,14 +78,14 @@ The test command is
     make ci
 
 which `.ci/run` calls with an empty home.
-On a clean clone of commit `e296fb0` it passed all nine steps in 27 minutes on this machine. Since the flow began to stitch the chains, each step has been run on clean clones of later commits, one at a time beside the routing runs, rather than as one `.ci/run`; their outcomes are in the closing lines of `runs/README.rst`.
+On a clean clone of commit `9d3e2be`, `.ci/run` passed all nine steps in 29 minutes on this machine, beside the routing runs.
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the partition's flow through global placement with the flow's own checks, `signoff run --early` on the placed partition and on the synthesized top, the floorplan and scan check with its planted faults, and the four-state reset check with its planted fault.
 
 | target | does |
 |---|---|
 | `make bench-top`, `make bench-channel` | `signoff` lock, design and bench checks |
-| `make channel-synth`, `channel-floorplan`, `channel-place`, `channel-cts`, `channel-grt`, `channel-route`, `channel-final`, `channel-abstract` | the partition's flow stages to GDS, and its LEF and Liberty views from the routed database, one corner a session |
-| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-timing`, `top-picture` | the top's flow stages and reports |
+| `make channel-synth`, `channel-floorplan`, `channel-place`, `channel-cts`, `channel-grt`, `channel-route`, `channel-final`, `channel-eco`, `channel-abstract`, `channel-picture-routed` | the partition's flow stages to GDS, the ECO on its scan ports, its LEF and Liberty views from the routed database (one corner a session), and its routed picture |
+| `make top-synth`, `top-floorplan`, `top-place`, `top-trial-route`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-timing`, `top-picture` | the top's flow stages and reports, and a trial global route of its placement |
 | `make early-channel`, `make early-top` | `signoff run --early` on each level |
 | `make check-floorplan` | the floorplan, pin, layer and scan check |
 | `make channel-scan-shift`, `top-scan-shift`, `channel-scan-cases`, `top-scan-cases` | the shift simulation of every chain on the flow's netlists, and its planted faults |
