@@ -119,3 +119,56 @@ Against the top's own mean they reached from 2 ps late (ring 0) to 112 ps early 
 Input hold at the SRAMs is met at four of them and misses by up to 80.5 ps (bank 3, which is clocked 35.5 ps late).
 Every offset is within the 150 ps limit.
 The same run measured ``core_clk`` insertion delay at up to 939 ps and skew across the hierarchy at 425 ps, against 600 and 100 ps, so the schedule cannot be judged apart from the top's tree, whose trunk is not yet built as planned.
+
+Offsets on the placement with routing channels
+----------------------------------------------
+
+The tree of top-place-13 (run top-cts-13), built on the partition views of the partition's global route, gives the SRAM clocks below, from the report of ``post_cts.tcl`` at SS with wires estimated from placement.
+The mean arrival of the top's 6,519 ``core_clk`` registers is 503.7 ps.
+``make clock-report`` and flat timing were not run on this tree, so the slack of the paths that each offset serves is not given for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - clock (ps)
+     - early by (ps)
+   * - ring 0
+     - 456.5
+     - 47.3
+   * - ring 1
+     - 453.7
+     - 50.1
+   * - ring 2
+     - 483.7
+     - 20.1
+   * - ring 3
+     - 486.6
+     - 17.2
+   * - bank 0
+     - 448.5
+     - 55.2
+   * - bank 1
+     - 456.0
+     - 47.8
+   * - bank 2
+     - 447.8
+     - 55.9
+   * - bank 3
+     - 471.9
+     - 31.8
+   * - bank 4
+     - 437.2
+     - 66.5
+   * - bank 5
+     - 473.5
+     - 30.2
+   * - bank 6
+     - 445.2
+     - 58.5
+   * - bank 7
+     - 482.9
+     - 20.9
+
+Every offset is within the 150 ps limit, and seven of the twelve are within 15 ps of the planned 60 ps.
+Rings 2 and 3 and banks 3, 5 and 7 are 17 to 32 ps early, since after the script's two moves no register-tree net within reach of their pins arrived earlier.

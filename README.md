@@ -36,7 +36,7 @@ Setup is at the slow corner (SS) and hold at the fast corner (FF), with 5% OCV a
 | partition `core_clk` skew | 80 ps | 23.3 ps (tree stage) | `make clock-report` |
 | `core_clk` insertion, any sink | 600 ps | 602.5 ps at the latest top register (missed) | top-cts-13 |
 | `core_clk` skew across the hierarchy | 100 ps | about 168 ps (missed) | top-cts-13 |
-| scheduled offsets (SRAM clocks, 60 ps early planned) | at most 150 ps | 18 to 113 ps early, banks 4 to 7 about 20 ps | top-cts-13, `doc/skew_schedule.rst` |
+| scheduled offsets (SRAM clocks, 60 ps early planned) | at most 150 ps | 17 to 67 ps early, seven of twelve within 15 ps of plan | top-cts-13, `doc/skew_schedule.rst` |
 | hold buffers, partition | under 8% of cell area | 437, 44.6 um2, 0.99% (269 on scan inputs) | `make hold-buffers`, final database |
 | hold buffers, top | under 10% of cell area | none: repair stopped on the buffer limit after 8,807 (RSZ-0060), and top-route-3 runs without it | top-cts-13 |
 | flat timing across the hierarchy | met | setup -112.6 ps, hold -275.2 ps (earlier top, before hold repair) | `make flat-timing`, top-route-1 tree |
@@ -61,7 +61,7 @@ Closed:
 Open:
 - The partition's scan ports and scan-input hold: the ECO (`make channel-eco`) was written for them, and its result and a second whole sign-off run are not recorded here.
 - The top: detailed routing (top-route-3, bounded to three passes, 50,624 violations after the first), GDS, and every timing, power and IR check of `signoff`, whose last run on the top was on the database without detailed routing (top-route-2). Hold at the top is not repaired: the partitions' north inputs need about 200 ps each, because the partition's own `ch_clk` tree comes after its pins, and repair ran out of buffers.
-- The top's `core_clk` tree: insertion 602.5 ps against 600 and 168 ps of skew across the hierarchy against 100; the planned trunk is not built, and the SRAM offsets of banks 4 to 7 are short of their plan.
+- The top's `core_clk` tree: insertion 602.5 ps against 600 and 168 ps of skew across the hierarchy against 100; the planned trunk is not built, and five SRAM offsets are 28 to 43 ps short of their plan.
 - The strip is 4.2 times as long as it is deep, against about five.
 - Flat timing, the clock report and IR drop on the final top.
 - `make signoff` has not been run from a clean checkout, and the top's scan-mode hold step has not been run at the top.
