@@ -333,20 +333,17 @@ Note that the chains invert, because the ASAP7 scan flop has only a QN output.
 Status
 ------
 
-The strip is not signed off, and its RTL is not frozen.
+The strip is not signed off. Its RTL is frozen at commit ``03098a9``.
+The partition is routed and streamed to GDS, and its LEF, its Liberty views (one corner a session) and its SPEF are written from its final database.
+Its first sign-off run failed on its scan ports and on scan-mode hold at its scan inputs, and ``make channel-eco`` buffers and delays those ports on the routed database.
 These are not yet available to integration:
 
-* a routed database or GDS of the top
+* a routed database or GDS of the top, whose detailed route does not yet converge over the bank columns
 * LEF and Liberty views of the top
-* SPEF of either level
-* a clock tree, so insertion delay and skew are not measured
-* an IR drop analysis
-* the top's scan chains, whose ``scan_out`` bits are tied low until the chains are stitched
+* an IR drop analysis of the strip
+* hold repair at the top, which must delay the partitions' north inputs by about 200 ps each
 
-The partition's LEF and Liberty views exist only as an abstract written from its placed database, before its clock tree, so the arcs at its pins will change.
-
-The outline can still change.
-A trial global route of the placed top ended congested over the SRAM columns, and a deeper die is one of the remedies not yet tried.
-Any later change of the partition or of the top's cell area also moves the outline, because it is computed from them.
+The outline can still change, because any change of the partition or of the top's cell area moves it, and the top may need more routing room at the bank columns.
+The clock tree figures of the top are estimates from placement (``doc/skew_schedule.rst``).
 
 The feed points in the top's sign-off configuration are generated from the floorplan's die by ``make feed-points`` (``scripts/feed_points.py``), and must be generated again whenever the outline changes.

@@ -92,3 +92,39 @@ With the placed views, each partition's clock pins carried the whole unbuffered 
 
 The top's latest register is still 33 ps over the 600 ps insertion target, and the top's registers spread over 193 ps.
 The tree step also stopped once on a ``cfg_clk`` buffer that the builder put 1 um inside partition 0 (``DPL-0036``), because the step legalizes without the flow's displacement, so ``pre_cts.tcl`` now passes it.
+
+Route
+-----
+
+Top-place-13 went through the tree (run top-cts-13) and the flow's global and detailed routing (run top-route-3) on the partition views of the partition's global route.
+The tree step's hold repair found 4,901 hold endpoints and stopped on the buffer limit:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 4901 endpoints with hold violations.
+           0 |       0 |       0 |            0 |    +0.0% | -167.111 | -131829.516 | u_shadow.u_hit_delay.stage[25]$_DFF_P_/SI
+   [INFO RSZ-0032] Inserted 8807 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+The worst of them are scan inputs of the top's chains and the partitions' ``ch_*`` pins, whose registers inside the partition are clocked 193 to 251 ps after the pin by the partition's own tree, while the ports' minimum input delay counts from the pin.
+The step was therefore run again with ``HOLD_SLACK_MARGIN=-600`` on the command line, which leaves hold unrepaired, and the scan-mode hold step was left out.
+The tree put the top's ``core_clk`` registers at 434.1 to 602.5 ps and the partitions' ``core_clk`` pins at 321.7 to 357.9 ps; setup repair after the tree left 206 endpoints from a start of -295.7 ps.
+
+The flow's global route, with 15 rounds, ended with 2,353 of overflow (M6 and M4 most), in 980.4 mm of wire.
+Its detailed route was bounded to three passes (``DETAILED_ROUTE_END_ITERATION=3``) with antenna repair left out, on twelve threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations
+     - time
+   * - first
+     - 50,624
+     - about 35 minutes
+   * - second
+     - 37,563
+     - about 35 minutes
+
+The run was stopped early in its third pass, to give the machine to the partition's ECO, so the top has no routed database, GDS or sign-off run from it.
+The overflow left by the global route and the count after two passes show that the top needs more routing room, or fewer nets across the bank columns, before a detailed route can converge.

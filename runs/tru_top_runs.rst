@@ -182,12 +182,12 @@ Overflow is the global placer's final density overflow, and area is the standard
      - ``tru_top_place_5.rst``
    * - top-route-3
      - top-place-13 on the partition views of its global route, hold left unrepaired (``HOLD_SLACK_MARGIN=-600``), detailed route bounded to three passes
-     - detailed routing, still running at the time of this record
+     - detailed routing, stopped in its third pass to free the machine for the partition's ECO
      - -295.7 before the repair after the tree, setup repair unfinished (206 endpoints)
      - -14,160 before that repair
      - -167 after the tree, unrepaired
      - 2,353 (global route, 15 rounds)
-     - 50,624 after the first pass
+     - 50,624 after the first pass, 37,563 after the second
      - not reported
      - ``tru_top_place_5.rst``
 
