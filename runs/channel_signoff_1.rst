@@ -50,7 +50,21 @@ The flow's scan-mode hold step found one such miss at the tree stage with wires 
 
 ``make channel-eco`` (``flow/tru_channel/eco_scan_ports.tcl``) works on the routed database: it puts a BUFx4 on each of the 28 scan ports and three HB4xp67 delay cells behind each scan input, legalizes them, destroys the wires of the changed nets, routes them again incrementally, fills and writes ``6_1_fill.odb``, from which the flow's final report and GDS steps run again.
 A scan input is timed only in the scan mode, at 10 ns, so the added delay costs no slack that matters.
-The ECO's result and a second whole run are not recorded here.
+
+Its first run (channel-eco-1, three threads) was stopped in its detailed route to be run again on fourteen threads once the top's route was stopped (channel-eco-2).
+Channel-eco-2 buffered the 28 ports, and the legalization moved the new cells and some neighbours (25.5 um in all, 1.1 um at most).
+Its detailed route then had 789 violations after the first pass and 732 at 70% of the second, when this record was written:
+
+.. code-block:: text
+
+   eco: buffered 28 scan ports
+   [INFO DRT-0199]   Number of violations = 789.
+   [INFO DRT-0195] Start 1st optimization iteration.
+       Completing 70% with 732 violations.
+
+The unchanged cells were not locked around the legalization, so the neighbours that it moved kept wires that no longer meet their pins, and the router must mend those nets too.
+Locking the unchanged cells (and placing them again after the legalization) is the next change to the ECO, and has not been run.
+The ECO's routed database and a second whole run are not recorded here.
 
 Not run
 -------

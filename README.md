@@ -10,7 +10,7 @@ The top (`tru_top`) keeps a shadow copy of a 16 KB window of the prototype's mem
 
 The design is **not signed off**.
 The partition is routed with no violation, streamed to GDS, and its first whole `signoff` run (channel-signoff-1) passes every check but three: two stale structure allowances in its configuration, 28 scan ports without a buffer and scan-mode hold at the 14 scan inputs (-80.5 ps at SS).
-A scripted ECO on the routed partition (`make channel-eco`) buffers the scan ports and delays the scan inputs.
+A scripted ECO on the routed partition (`make channel-eco`) buffers the scan ports and delays the scan inputs; its route had not converged when these figures were recorded.
 The top is placed with routing channels at the bank columns, which cut its global-route overflow to 2,353, but its detailed route (top-route-3) still had 37,563 violations after two passes when it was stopped, so the top has no routed database, GDS or timing yet.
 
 **RTL freeze** is declared at commit `03098a9`, the last RTL change (the scan chain counts in `tru_pkg`); the congestion at the top was met in the floorplan, not the RTL. From here an RTL change needs a reason from a report, a review or a failing test.
@@ -59,7 +59,7 @@ Closed:
 - The project's own reports as make targets, each seen to fail on a bad input (`make reports-cases`).
 
 Open:
-- The partition's scan ports and scan-input hold: the ECO (`make channel-eco`) was written for them, and its result and a second whole sign-off run are not recorded here.
+- The partition's scan ports and scan-input hold: the ECO (`make channel-eco`) was written for them, and its detailed route still had 732 violations in its second pass when these figures were recorded, because it does not lock the unchanged cells around its legalization (`runs/channel_signoff_1.rst`). Its result and a second whole sign-off run are not recorded here.
 - The top: detailed routing (top-route-3: 50,624 violations after the first pass, 37,563 after the second, then stopped), GDS, and every timing, power and IR check of `signoff`, whose last run on the top was on the database without detailed routing (top-route-2). Hold at the top is not repaired: the partitions' north inputs need about 200 ps each, because the partition's own `ch_clk` tree comes after its pins, and repair ran out of buffers.
 - The top's `core_clk` tree: insertion 602.5 ps against 600 and 168 ps of skew across the hierarchy against 100; the planned trunk is not built, and five SRAM offsets are 28 to 43 ps short of their plan.
 - The strip is 4.2 times as long as it is deep, against about five.
