@@ -167,3 +167,13 @@ The steps of ``make ci`` were each run on a clean clone, one or two at a time be
      - passed
 
 The commits after these change no RTL, constraint or flow script that CI runs, except the top's sign-off configuration, whose new crossing entry ``signoff validate`` accepts.
+
+On a clean clone of ``9d3e2be``, the whole ``.ci/run`` passed all nine steps in 1,739 s (function-channel 431 s, function-top 564 s, flow-channel 375 s, early-channel 89 s, synth-top 68 s, early-top 124 s, floorplan 58 s, xcheck and xcheck-fault 15 s each), beside the routing runs.
+The later commits change the partition's sign-off configuration (two allowances taken out), the pending list, the ECO and its make target, the rebuild steps of ``make signoff`` and the documents; ``signoff run --only lock,design`` passes on both levels with them.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``03098a9``, its last change (the scan chain counts in ``tru_pkg``).
+The congestion at the top was met by the floorplan (``tru_top_place_5.rst``), not by the RTL, so no RTL change was made for it.
+From here an RTL change needs a reason from a report, a review or a failing test.
