@@ -62,8 +62,9 @@ Its detailed route then had 789 violations after the first pass and 732 at 70% o
    [INFO DRT-0195] Start 1st optimization iteration.
        Completing 70% with 732 violations.
 
-The unchanged cells were not locked around the legalization, so the neighbours that it moved kept wires that no longer meet their pins, and the router must mend those nets too.
-Locking the unchanged cells (and placing them again after the legalization) is the next change to the ECO, and has not been run.
+The unchanged cells were not locked around the legalization, so channel-eco-2 was stopped, and the ECO now locks them and places them again after it.
+Its run with the lock (channel-eco-3, fourteen threads) moved only the 98 new cells (26.6 um in all, 1.3 um at most), and still had 294 violations at half of its first pass, so the moved neighbours were not their main cause.
+The violations were not read, and the run was still in its first pass when this record was written.
 The ECO's routed database and a second whole run are not recorded here.
 
 Not run

@@ -88,8 +88,20 @@ foreach bterm [$block getBTerms] {
 puts "eco: buffered $count scan ports"
 
 # legalize the new cells and route the changed nets again
+# The other cells are locked meanwhile, since a neighbour that moved would
+# keep wires that no longer meet its pins.
 source [file join [file dirname $::env(PRE_GLOBAL_ROUTE_TCL)] .. scripts connect_supplies.tcl]
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_* [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 foreach net $changed {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

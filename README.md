@@ -59,7 +59,7 @@ Closed:
 - The project's own reports as make targets, each seen to fail on a bad input (`make reports-cases`).
 
 Open:
-- The partition's scan ports and scan-input hold: the ECO (`make channel-eco`) was written for them, and its detailed route still had 732 violations in its second pass when these figures were recorded, because it does not lock the unchanged cells around its legalization (`runs/channel_signoff_1.rst`). Its result and a second whole sign-off run are not recorded here.
+- The partition's scan ports and scan-input hold: the ECO (`make channel-eco`) was written for them, and its detailed route still had 732 violations in its second pass, and 294 in the first pass of a run that locks the unchanged cells, when these figures were recorded (`runs/channel_signoff_1.rst`); their cause was not read. Its result and a second whole sign-off run are not recorded here.
 - The top: detailed routing (top-route-3: 50,624 violations after the first pass, 37,563 after the second, then stopped), GDS, and every timing, power and IR check of `signoff`, whose last run on the top was on the database without detailed routing (top-route-2). Hold at the top is not repaired: the partitions' north inputs need about 200 ps each, because the partition's own `ch_clk` tree comes after its pins, and repair ran out of buffers.
 - The top's `core_clk` tree: insertion 602.5 ps against 600 and 168 ps of skew across the hierarchy against 100; the planned trunk is not built, and five SRAM offsets are 28 to 43 ps short of their plan.
 - The strip is 4.2 times as long as it is deep, against about five.
