@@ -63,7 +63,7 @@ Its detailed route then had 789 violations after the first pass and 732 at 70% o
        Completing 70% with 732 violations.
 
 The unchanged cells were not locked around the legalization, so channel-eco-2 was stopped, and the ECO now locks them and places them again after it.
-Its run with the lock (channel-eco-3, fourteen threads) moved only the 98 new cells (26.6 um in all, 1.3 um at most), and still had 294 violations at half of its first pass, so the moved neighbours were not their main cause.
+Its run with the lock (channel-eco-3, fourteen threads) moved only the 70 new cells (26.6 um in all, 1.3 um at most), and still had 294 violations at half of its first pass, so the moved neighbours were not their main cause.
 The violations were not read, and the run was still in its first pass when this record was written.
 The ECO's routed database and a second whole run are not recorded here.
 
