@@ -64,8 +64,35 @@ Its detailed route then had 789 violations after the first pass and 732 at 70% o
 
 The unchanged cells were not locked around the legalization, so channel-eco-2 was stopped, and the ECO now locks them and places them again after it.
 Its run with the lock (channel-eco-3, fourteen threads) moved only the 70 new cells (26.6 um in all, 1.3 um at most), and still had 294 violations at half of its first pass, so the moved neighbours were not their main cause.
-The violations were not read, and the run was still in its first pass when this record was written.
-The ECO's routed database and a second whole run are not recorded here.
+Channel-eco-3 was stopped at the end of that session, and its violations were read in a run of its own (channel-eco-4, five threads), which writes the router's report after each pass:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 734.
+   Viol/Layer          M1     M2     M3     V3     M4
+   Metal Spacing      152    526      9      0      1
+   violation type: Metal Spacing
+           srcs: net:VDD net:clknet_0_u_regs.gen_cmp\[0\].u_low.gated_clk
+           bbox = (8.2660, 48.8340) - (8.3030, 48.8610) on Layer M2
+
+Of the 688 violations left after the second pass, 651 were spacing between a clock net and a supply rail, spread over the whole partition, and the second pass had cleared only 46.
+280 nets carry a non-default rule of the tree (``CTS_NDR_*``), and in the ECO's session the router judged the routed clock wires by those rules against the rails.
+Why the first route's last pass counted none of them was not found.
+The router's own check of the database before the ECO (``drt::check_drc`` on a 12 x 36 um window of 6_1_fill.odb) found none of them there.
+The ECO therefore clears the rules of those nets before its detailed route: the rules only ask the router for more room, and the kit's rules still hold for every wire.
+With that, run channel-eco-5 (five threads) routed with no violation after its first pass in 15 minutes, and with no antenna violation:
+
+.. code-block:: text
+
+   eco: buffered 28 scan ports
+   total displacement         26.6 u
+   max displacement            1.3 u
+   eco: cleared the non-default rule of 280 nets
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+
+The flow's final report and GDS steps then ran on its ``6_1_fill.odb``, the views were written again one corner a session (``make channel-abstract``), and the shift simulation flushed all 14 chains of the ECO's final netlist (``make channel-scan-shift``, 28 s).
+The second whole run on this database is in ``channel_signoff_2.rst``.
 
 Not run
 -------
