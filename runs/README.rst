@@ -130,6 +130,16 @@ Area is the standard-cell area with taps.
      - 0 after the seventh pass; the sign-off deck clean on 36 of 81 windows
      - 4,483 (63.9% of the core)
      - ``channel_route_1.rst``
+   * - channel-eco-5
+     - channel-route-3 with a buffer on each of the 28 scan ports and three delay cells behind each scan input, routed again
+     - GDS, views, sign-off runs channel-signoff-2 and channel-signoff-3 (SIGNOFF PASS)
+     - +55.7 at SS
+     - 0
+     - +0.4 at FF, both modes
+     - 0 (global route)
+     - 0 after the first pass; the sign-off deck clean on 36 of 81 windows
+     - 4,459 (sign-off's cell area)
+     - ``channel_signoff_1.rst``, ``channel_signoff_2.rst``
 
 The synthesis that these placements start from, and the derivation of the partition's outline, are in ``channel_synth_1.rst``.
 

@@ -51,6 +51,20 @@ The run wrote the partition's row of ``runs/signoff.csv``, against which later r
      - 4.39 mW
      - 4.39 mW
 
+Run channel-signoff-3 repeated the whole run on the same database without ``--record``, after the three rows were removed, and signed the partition off:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 748 s
+   PASS  slack        39 of 39 items passed, 750 s
+   PASS  drc          3 of 3 items passed, 2104 s
+   PASS  mutants      2 of 2 items passed, 2848 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS tru_channel: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+Its figures equal channel-signoff-2's within the 2% that ``record`` allows.
+The run took 48 minutes on four jobs, beside the top's detailed route.
+
 Not settled
 -----------
 
