@@ -27,7 +27,8 @@ while not node.at_end():
 view.max_hier()
 view.zoom_fit()
 
+# size the picture to the die
 width = int(os.environ.get("PICTURE_WIDTH", "1600"))
-box = view.box()
+box = view.active_cellview().cell.dbbox()
 view.save_image(os.environ["PICTURE_PNG"], width, int(width * box.height() / box.width()) + 8)
 print("picture:", os.environ["PICTURE_PNG"])
