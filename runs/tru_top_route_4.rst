@@ -54,3 +54,65 @@ The bank columns and the partitions route with few violations.
 So the top's next floorplan must give the middle of the band more room (a deeper band, or the band's logic spread along the center's width at a lower density) before the route can converge; more passes on this placement did not help.
 
 Routed picture (``make top-picture-routed``, M2 to M7): ``tru_top_routed.png``.
+
+Sign-off and the project's reports
+----------------------------------
+
+Run top-signoff-4 is ``signoff run signoff/tru_top.toml -j 6 --only ...`` on the final database and GDS, leaving out the function checks that CI runs, ``rtl``, ``drc`` and ``lvs``:
+
+.. code-block:: text
+
+   PASS  placement, size, structure, grid, equiv
+   FAIL  crossings    static/scan_in: matches no crossing that an earlier entry has not taken
+   FAIL  macros       lef/tru_channel: 9 differences from the LEF that the layout was made with
+   open  routing      9,076 shorts; 30,279 violations of the technology LEF's rules
+   open  slack        setup/func/SS -1.0736 ns; hold/func/FF -0.47148 ns, 3,636 of 15,088 endpoints
+   open  clocks       slew/func/TT 1229.3 ps at u_regfile.stage_lo[3]/CLK; port skew 63.6 to 66.4 ps
+   open  electrical   2,001 pins over the slew limit at SS; 11 scan ports without a buffer
+   open  ir           drop/VSS 5.4694 %, drop/VDD 4.4574 % (at most 2)
+   open  sdc          scan-mode port budgets [-0.5224, 3.478] ns against 0 and 4
+   ERROR goals        bench_shadow_writes_per_kcycle not measured (bench left out by --only)
+
+Corners, parasitics, power (153.1 mW), constraints, exceptions and ``levels`` passed their items and failed only on the pending rows of the earlier top, which were removed.
+The crossing entry for the scan inputs matched nothing, because the functional SDC times them from ``core_clk`` and ``cfg_clk``, and was removed from the configuration after this run.
+``macros`` fails because the top was placed and routed on the partition views from its global-route database, whose LEF has other obstructions than the final one that sign-off reads.
+
+The project's reports (``make -k reports``) on the final databases of both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - report
+     - figure
+   * - flat setup, SS, functional
+     - ``core_clk`` -1,708.1 ps (770 endpoints), ``ch*_clk`` +239.0 ps, ``cfg_clk`` met
+   * - flat hold, FF, functional
+     - ``core_clk`` -471.5 ps (3,195 endpoints), ``cfg_clk`` -5.9 ps, ``ch*_clk`` +0.4 ps
+   * - flat hold, FF, scan
+     - ``core_clk`` -110.8 ps (665 endpoints), ``ch*_clk`` +5.9 ps
+   * - ``core_clk`` insertion and skew across the hierarchy, SS
+     - 925.4 ps, 473.2 ps (latest sink behind a shorted clock wire)
+   * - partition trees, SS
+     - ``ch_clk`` 265.6 ps and 52.5 ps, ``core_clk`` skew 24.5 ps
+   * - SRAM clock offsets, SS
+     - 9.7 to 71.4 ps early against the mean of 518.2 ps
+   * - hold buffers
+     - partition 437 (0.99%), top none
+   * - SLVT share
+     - partition 0.7%, top 2.5%
+   * - utilization
+     - partition 64.0% routed, top center 61.8% routed (53.3% at the start)
+   * - channels between partitions
+     - 5.98 um
+   * - shift simulation (``make top-scan-shift``)
+     - all 71 chains flushed on the final netlists, 126 s
+
+The partitions' north inputs read -87 ps of hold with the top alone on the partition's views and +0.4 ps in flat timing.
+The views count hold from the partition's clock pin, while the partition's own port budgets count from its registers' mean clock arrival, about 230 ps later at SS, so the top alone sees a miss that the flat netlist does not.
+The hold repair at the top must therefore be judged in flat timing, or on views that carry the partition's clock latency.
+
+Not run
+-------
+
+``drc``, ``lvs`` and ``rtl`` were left out, since the route is not clean, and the function checks ran in CI only.
+The top's scan-mode hold step was not run.

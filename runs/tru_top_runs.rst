@@ -190,6 +190,16 @@ Overflow is the global placer's final density overflow, and area is the standard
      - 50,624 after the first pass, 37,563 after the second
      - not reported
      - ``tru_top_place_5.rst``
+   * - top-route-4
+     - top-route-3's global route, detailed route bounded to three passes, fill, final report and GDS with the partition's ECO'd GDS
+     - GDS with violations, sign-off without ``drc``, ``lvs`` and ``rtl`` (top-signoff-4)
+     - -1,073.6 at SS on the unclean route
+     - -103,478 (top alone)
+     - -471.5 at FF, unrepaired
+     - 2,353 (global route, 15 rounds)
+     - 50,624, 37,563 and 38,524 after the three passes
+     - 5,409.6 (sign-off's cell area)
+     - ``tru_top_route_4.rst``
 
 Runs top-place-9 and top-place-10 place the top on the partition abstract with 14 scan pairs and stitch the top's own 15 chains after global placement.
 Top-place-10 has a 20 um band under the SRAM columns, which made the die 557.82 x 105.30 um, and it roughly halved the overflow of a trial global route (``tru_top_place_4.rst``).

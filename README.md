@@ -6,20 +6,19 @@ The top (`tru_top`) keeps a shadow copy of a 16 KB window of the prototype's mem
 
 ![Routed partition: M2 blue, M3 red, M4 green, M5 orange](runs/tru_channel_routed.png)
 
-![Placed top: partitions red, SRAMs green](runs/tru_top_placed.png)
+![Routed top, with violations: M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 teal](runs/tru_top_routed.png)
 
 The design is **not signed off**.
-The partition is routed with no violation, streamed to GDS, and its first whole `signoff` run (channel-signoff-1) passes every check but three: two stale structure allowances in its configuration, 28 scan ports without a buffer and scan-mode hold at the 14 scan inputs (-80.5 ps at SS).
-A scripted ECO on the routed partition (`make channel-eco`) buffers the scan ports and delays the scan inputs; its route had not converged when these figures were recorded.
-The top is placed with routing channels at the bank columns, which cut its global-route overflow to 2,353, but its detailed route (top-route-3) still had 37,563 violations after two passes when it was stopped, so the top has no routed database, GDS or timing yet.
+The partition is signed off: `signoff run signoff/tru_channel.toml` gives SIGNOFF PASS (run channel-signoff-3) on its routed database after a scripted ECO (`make channel-eco`) that buffers its scan ports and delays its scan inputs.
+The top is routed to GDS with violations: its detailed route (top-route-4) was bounded to three passes and ended with 38,524 violations, nine tenths of them in an 80 x 30 um patch of the south band under the middle of the center region, so its timing, clock, electrical and IR figures are those of an unclean route.
 
 **RTL freeze** is declared at commit `03098a9`, the last RTL change (the scan chain counts in `tru_pkg`); the congestion at the top was met in the floorplan, not the RTL. From here an RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and measured results
 
-The partition's figures come from the RTL of commit `03098a9` with the partition's scripts of commit `ed0e59e` (channel-route-3 repeats channel-route-2) and `signoff run signoff/tru_channel.toml` on its final database (channel-signoff-1, before the ECO).
-The top's figures come from the scripts of commit `9d3e2be` (top-place-13, top-cts-13, top-route-3).
-Clock figures of the top are from the report of `post_cts.tcl` at the slow corner with wires estimated from placement, and are estimates; the flat timing figures are from the earlier top's tree (top-route-1) and were not repeated on top-place-13.
+The partition's figures come from the RTL of commit `03098a9` with the partition's scripts of commit `fef83ba` (channel-route-3, then the ECO channel-eco-5) and `signoff run signoff/tru_channel.toml` on its final database (channel-signoff-2 and channel-signoff-3).
+The top's figures come from the scripts of commit `9d3e2be` (top-place-13, top-cts-13) routed by top-route-4 and judged by `signoff run signoff/tru_top.toml --only ...` (top-signoff-4) and the project's own reports at commit `17a57ce`, all on a route with 38,524 violations.
+Clock figures of the top's tree are from the report of `post_cts.tcl` at the slow corner with wires estimated from placement.
 Setup is at the slow corner (SS) and hold at the fast corner (FF), with 5% OCV and the clock uncertainty, unless stated.
 
 | target | required | measured | run |
@@ -30,18 +29,20 @@ Setup is at the slow corner (SS) and hold at the fast corner (FF), with 5% OCV a
 | top starting utilization (center region, plan's definition) | 52% | 53.3% with taps | `make utilization`, top-place-13 |
 | strip outline | about 5 : 1 | 535.41 x 127.17 um, 4.2 : 1, with routing channels at the bank columns (missed) | top-place-13 |
 | channels between partitions | at most 12 um | 5.98 um | `make channel-widths` |
-| scan chains | about 500 flops, per domain | 489 or 490 (partition `ch_clk`), 386 (partition `core_clk`), 465 or 466 (top `core_clk`), 89 (`cfg_clk`) | partition chains flushed on the final netlist (`make channel-scan-shift`); top chains on the earlier top's netlists |
-| partition setup and hold | met in both modes at SS, TT, FF | met but scan-mode hold at the scan inputs (-80.5 ps SS, -52.3 ps FF) | channel-signoff-1 |
-| partition `ch_clk` insertion and skew | 350 ps, 80 ps | 266.5 ps, 39.0 ps (tree stage); `clocks` passes at sign-off | `make clock-report`, channel-signoff-1 |
-| partition `core_clk` skew | 80 ps | 23.3 ps (tree stage) | `make clock-report` |
-| `core_clk` insertion, any sink | 600 ps | 602.5 ps at the latest top register (missed) | top-cts-13 |
-| `core_clk` skew across the hierarchy | 100 ps | about 168 ps (missed) | top-cts-13 |
-| scheduled offsets (SRAM clocks, 60 ps early planned) | at most 150 ps | 17 to 67 ps early, seven of twelve within 15 ps of plan | top-cts-13, `doc/skew_schedule.rst` |
-| hold buffers, partition | under 8% of cell area | 437, 44.6 um2, 0.99% (269 on scan inputs) | `make hold-buffers`, final database |
-| hold buffers, top | under 10% of cell area | none: repair stopped on the buffer limit after 8,807 (RSZ-0060), and top-route-3 runs without it | top-cts-13 |
-| flat timing across the hierarchy | met | setup -112.6 ps, hold -275.2 ps (earlier top, before hold repair) | `make flat-timing`, top-route-1 tree |
-| SLVT share | at most 35% of cells | 0.7% (partition), 2.5% (top) | `make slvt-share` |
-| static IR drop | 2% top, 1% partition | partition passes `ir` at sign-off; the top is not routed | channel-signoff-1 |
+| scan chains | about 500 flops, per domain | 489 or 490 (partition `ch_clk`), 386 (partition `core_clk`), 465 or 466 (top `core_clk`), 89 (`cfg_clk`) | all 71 chains flushed on the final netlists of both levels (`make top-scan-shift`, `make channel-scan-shift`) |
+| partition setup and hold | met in both modes at SS, TT, FF | met: setup +55.7 ps (SS), hold +0.4 ps (FF) | channel-signoff-3 |
+| top setup and hold | met in both modes at SS, TT, FF | setup -1,073.6 ps (SS), hold -526.5 ps (SS) and -471.5 ps (FF), hold unrepaired, on the unclean route | top-signoff-4 |
+| detailed route | no violation | partition 0 (channel-eco-5); top 38,524 after three passes | top-route-4 |
+| partition `ch_clk` insertion and skew | 350 ps, 80 ps | 265.6 ps, 52.5 ps (final, SS) | `make clock-report` at `17a57ce` |
+| partition `core_clk` skew | 80 ps | 24.5 ps (final, SS) | `make clock-report` at `17a57ce` |
+| `core_clk` insertion, any sink | 600 ps | 925.4 ps at a top register behind a shorted clock wire (missed); 602.5 ps at the latest top register after the tree | `make clock-report` on top-route-4; top-cts-13 |
+| `core_clk` skew across the hierarchy | 100 ps | 473.2 ps on the unclean route, about 168 ps after the tree (missed) | `make clock-report` on top-route-4; top-cts-13 |
+| scheduled offsets (SRAM clocks, 60 ps early planned) | at most 150 ps | 9.7 to 71.4 ps early at SS against the mean of 518.2 ps | `make clock-report` on top-route-4, `doc/skew_schedule.rst` |
+| hold buffers, partition | under 8% of cell area | 437, 44.6 um2, 0.99% (269 on scan inputs), not counting the ECO's 42 delay cells (about 4.3 um2 more) | `make hold-buffers`, channel-eco-5 |
+| hold buffers, top | under 10% of cell area | none: repair stopped on the buffer limit after 8,807 (RSZ-0060), and top-route-4 runs without it | top-cts-13 |
+| flat timing across the hierarchy | met | setup -1,708.1 ps (SS, `core_clk`), hold -471.5 ps (FF, `core_clk`) and -5.9 ps (FF, `cfg_clk`); `ch*_clk` met (hold +0.4 ps) | `make flat-timing` on top-route-4 |
+| SLVT share | at most 35% of cells | 0.7% (partition), 2.5% (top) | `make slvt-share` at `17a57ce` |
+| static IR drop | 2% top, 1% partition | 0.18% partition; 4.46% VDD and 5.47% VSS at the top on the unclean route (missed) | channel-signoff-3, top-signoff-4 |
 | shadow writes per 1,000 core cycles | at least 4,000 | 4,000 | `signoff --only bench`, `test=workload` |
 | testbench runs | all pass | all pass | `signoff --only lock,design,bench`, in CI |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (top); 30 of 30, 18 of 20 (partition) | `signoff --only mutants` |
@@ -53,19 +54,24 @@ Closed:
 - The specification (`doc/interface.rst`), the plan with its derived sizes and margins (`doc/plan.rst`), the review table (`doc/design_review.rst`), the integration notes (`doc/integration.rst`) and the start of the skew schedule (`doc/skew_schedule.rst`).
 - The RTL of both levels at full size, frozen at commit `03098a9`, with the self-checking testbench, its reference model, mutants and coverage in CI.
 - The two Murphi models of the shadow memory's ordering (`make model`, outside CI).
-- The partition to GDS: routed with no violation and no antenna fault (`runs/channel_route_1.rst`), its views written one corner a session from the final database and SPEF, its 14 chains flushed on the final netlist, and at sign-off placement, grid, routing, LVS, DRC (on the windows drawn), equivalence, RTL, structure apart from two stale allowances, crossings, corners, parasitics, clocks, SDC, constraints, exceptions, power, IR drop, bench, coverage and gate simulation pass.
+- The partition, signed off: SIGNOFF PASS in channel-signoff-3 on the database of the scan-port ECO (`make channel-eco`, `runs/channel_signoff_1.rst`, `runs/channel_signoff_2.rst`), with its GDS, LEF, Liberty views (one corner a session), netlist and SPEF.
+- Both levels to GDS, the top with violations (`runs/tru_top_route_4.rst`), and all 71 chains of both levels flushed on the final netlists.
 - Scan: both levels stitch their chains after global placement with the project's odb script, and the floorplan check follows the chains through repair buffers to the partitions' scan pins.
 - The four-state check that no control output is unknown after reset (`make xcheck`, in CI).
 - The project's own reports as make targets, each seen to fail on a bad input (`make reports-cases`).
 
 Open:
-- The partition's scan ports and scan-input hold: the ECO (`make channel-eco`) was written for them, and its detailed route still had 732 violations in its second pass, and 294 in the first pass of a run that locks the unchanged cells, when these figures were recorded (`runs/channel_signoff_1.rst`); their cause was not read. Its result and a second whole sign-off run are not recorded here.
-- The top: detailed routing (top-route-3: 50,624 violations after the first pass, 37,563 after the second, then stopped), GDS, and every timing, power and IR check of `signoff`, whose last run on the top was on the database without detailed routing (top-route-2). Hold at the top is not repaired: the partitions' north inputs need about 200 ps each, because the partition's own `ch_clk` tree comes after its pins, and repair ran out of buffers.
-- The top's `core_clk` tree: insertion 602.5 ps against 600 and 168 ps of skew across the hierarchy against 100; the planned trunk is not built, and five SRAM offsets are 28 to 43 ps short of their plan.
+- The top's route: 38,524 violations after three passes of top-route-4, nine tenths of them in an 80 x 30 um patch of the south band under the middle of the center region, where the register file, sequencer and drain sit and the nets across the bank columns pass at the band's height. More passes on this placement did not help, so the next top floorplan must give the middle of the band more room. Every timing, clock, electrical and IR figure of the top is from this unclean route.
+- Hold at the top is not repaired: the tree's repair ran out of buffers (RSZ-0060 after 8,807), and top-route-4 runs without it. At FF, 3,636 top endpoints miss (worst -471.5 ps). The partitions' north inputs read -87 ps at the top against the partition's views, and are met (+0.4 ps) in flat timing, because the views count hold from the pin and the partition's own budgets from its registers' mean clock arrival.
+- The top's `core_clk` tree: 602.5 ps of insertion and about 168 ps of skew across the hierarchy after the tree (473.2 ps on the unclean route) against 600 and 100; the planned trunk is not built, and the SRAM clocks stand 9.7 to 71.4 ps early against the planned 60.
+- The top was placed and routed on the partition's views from its global-route database, whose LEF differs from the final one (`macros` fails); the next top run must start from the final views.
+- Static IR drop at the top: 4.46% on VDD and 5.47% on VSS against 2%, on the unclean route.
+- The scan-mode port budgets of the top (`sdc`, 492 inputs and 52 outputs at [-0.52, 3.48] ns against 0 and 4 ns), cause not read.
 - The strip is 4.2 times as long as it is deep, against about five.
-- Flat timing, the clock report and IR drop on the final top.
 - `make signoff` has not been run from a clean checkout, and the top's scan-mode hold step has not been run at the top.
+- The top's deck checks (`drc`, `lvs`) and `rtl` were not run on top-route-4, and its function checks ran in CI only.
 - The locked planned sizes (48,000 cells per partition, 36,000 at the top) are twice the requirements' 24,000 and 18,000; against the requirements' figure the top's 29,276 cells are 1.63 times its plan. This and every other open item with its figure stands in `signoff/pending`.
+- Own-check weaknesses: the flow buffers ports before the chains are stitched (the partition's ECO is the workaround, and the top's 11 scan ports still have no buffer); the flow's scan-mode hold step saw none of the 14 scan-input misses that sign-off found; the hold-buffer report counts only cells named `hold*`, so the ECO's 42 delay cells are not in its figure; and the partition's functional hold at FF has only 0.4 ps of margin.
 - Four mutants survive that the testbench cannot see at the ports (`runs/bench_1.rst`), and four channels writing at full rate to random banks lose events to head-of-line blocking (review row 16), a limit of the architecture.
 
 ## Using the repository
