@@ -172,3 +172,6 @@ The mean arrival of the top's 6,519 ``core_clk`` registers is 503.7 ps.
 
 Every offset is within the 150 ps limit, and seven of the twelve are within 15 ps of the planned 60 ps.
 Rings 2 and 3 and banks 3, 5 and 7 are 17 to 32 ps early, since after the script's two moves no register-tree net within reach of their pins arrived earlier.
+
+On the route of top-route-4, ``make clock-report`` reads the same SRAM clocks at 9.7 to 71.4 ps before the mean of 518.2 ps at SS (3.0 to 58.1 ps at FF), every one within the 150 ps limit.
+That route ended with 38,524 violations, and shorted clock wires put one register's clock at 925.4 ps, so its slack figures are not taken as the offsets' before-and-after slack.

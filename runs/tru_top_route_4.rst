@@ -108,7 +108,7 @@ The project's reports (``make -k reports``) on the final databases of both level
      - all 71 chains flushed on the final netlists, 126 s
 
 The partitions' north inputs read -87 ps of hold with the top alone on the partition's views and +0.4 ps in flat timing.
-The views count hold from the partition's clock pin, while the partition's own port budgets count from its registers' mean clock arrival, about 230 ps later at SS, so the top alone sees a miss that the flat netlist does not.
+A likely reading, not yet tested: the views count hold from the partition's clock pin, while the partition's own port budgets count from its registers' mean clock arrival, about 230 ps later at SS, so the top alone sees a miss that the flat netlist does not.
 The hold repair at the top must therefore be judged in flat timing, or on views that carry the partition's clock latency.
 
 Not run

@@ -62,7 +62,7 @@ Closed:
 
 Open:
 - The top's route: 38,524 violations after three passes of top-route-4, nine tenths of them in an 80 x 30 um patch of the south band under the middle of the center region, where the register file, sequencer and drain sit and the nets across the bank columns pass at the band's height. More passes on this placement did not help, so the next top floorplan must give the middle of the band more room. Every timing, clock, electrical and IR figure of the top is from this unclean route.
-- Hold at the top is not repaired: the tree's repair ran out of buffers (RSZ-0060 after 8,807), and top-route-4 runs without it. At FF, 3,636 top endpoints miss (worst -471.5 ps). The partitions' north inputs read -87 ps at the top against the partition's views, and are met (+0.4 ps) in flat timing, because the views count hold from the pin and the partition's own budgets from its registers' mean clock arrival.
+- Hold at the top is not repaired: the tree's repair ran out of buffers (RSZ-0060 after 8,807), and top-route-4 runs without it. At FF, 3,636 top endpoints miss (worst -471.5 ps). The partitions' north inputs read -87 ps at the top against the partition's views, and are met (+0.4 ps) in flat timing, probably because the views count hold from the pin and the partition's own budgets from its registers' mean clock arrival (not yet tested).
 - The top's `core_clk` tree: 602.5 ps of insertion and about 168 ps of skew across the hierarchy after the tree (473.2 ps on the unclean route) against 600 and 100; the planned trunk is not built, and the SRAM clocks stand 9.7 to 71.4 ps early against the planned 60.
 - The top was placed and routed on the partition's views from its global-route database, whose LEF differs from the final one (`macros` fails); the next top run must start from the final views.
 - Static IR drop at the top: 4.46% on VDD and 5.47% on VSS against 2%, on the unclean route.
