@@ -179,7 +179,8 @@ The steps of ``make ci`` were each run on a clean clone, one or two at a time be
 The commits after these change no RTL, constraint or flow script that CI runs, except the top's sign-off configuration, whose new crossing entry ``signoff validate`` accepts.
 
 On a clean clone of ``9d3e2be``, the whole ``.ci/run`` passed all nine steps in 1,739 s (function-channel 431 s, function-top 564 s, flow-channel 375 s, early-channel 89 s, synth-top 68 s, early-top 124 s, floorplan 58 s, xcheck and xcheck-fault 15 s each), beside the routing runs.
-The later commits change the partition's sign-off configuration (two allowances taken out), the pending list, the ECO and its make target, the rebuild steps of ``make signoff`` and the documents; ``signoff run --only lock,design`` passes on both levels with them.
+On a clean clone of ``17a57ce``, the whole ``.ci/run`` passed all nine steps in 1,776 s with an empty home (function-channel 484 s, function-top 519 s, flow-channel 459 s, early-channel 88 s, synth-top 63 s, early-top 89 s, floorplan 45 s, xcheck 15 s, xcheck-fault 14 s), beside sign-off runs of the top.
+Before that clone, the later commits of ``9d3e2be`` changed the partition's sign-off configuration (two allowances taken out), the pending list, the ECO and its make target, the rebuild steps of ``make signoff`` and the documents; ``signoff run --only lock,design`` passes on both levels with them.
 
 RTL freeze
 ----------

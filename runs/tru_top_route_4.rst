@@ -74,7 +74,7 @@ Run top-signoff-4 is ``signoff run signoff/tru_top.toml -j 6 --only ...`` on the
    ERROR goals        bench_shadow_writes_per_kcycle not measured (bench left out by --only)
 
 Corners, parasitics, power (153.1 mW), constraints, exceptions and ``levels`` passed their items and failed only on the pending rows of the earlier top, which were removed.
-The crossing entry for the scan inputs matched nothing, because the functional SDC times them from ``core_clk`` and ``cfg_clk``, and was removed from the configuration after this run.
+The crossing entry for the scan inputs matched nothing, because the functional SDC times them from ``core_clk`` and ``cfg_clk``, and was removed from the configuration after this run; ``crossings`` then passed on the same database (``--only crossings``, 9 of 9 items).
 ``macros`` fails because the top was placed and routed on the partition views from its global-route database, whose LEF has other obstructions than the final one that sign-off reads.
 
 The project's reports (``make -k reports``) on the final databases of both levels:
@@ -111,8 +111,16 @@ The partitions' north inputs read -87 ps of hold with the top alone on the parti
 A likely reading, not yet tested: the views count hold from the partition's clock pin, while the partition's own port budgets count from its registers' mean clock arrival, about 230 ps later at SS, so the top alone sees a miss that the flat netlist does not.
 The hold repair at the top must therefore be judged in flat timing, or on views that carry the partition's clock latency.
 
+``rtl`` and ``lvs`` then ran on the same database (``--only drc,lvs,rtl``, four jobs): ``rtl`` passed its 6 items, and ``lvs`` failed on 273 shorts in the extracted layout, VDD to VSS among them, as the route's shorts lead one to expect.
+
+.. code-block:: text
+
+   PASS  rtl          6 of 6 items passed, 132 s
+   FAIL  lvs          6 of 7 items passed, 810 s
+           fail shorts: 273 shorts: VDD to VSS to _00021_ to _00023_, net2380 to net518 to scan_in[66] to scan_in[70], ...
+
 Not run
 -------
 
-``drc``, ``lvs`` and ``rtl`` were left out, since the route is not clean, and the function checks ran in CI only.
+The function checks of the top ran in CI only.
 The top's scan-mode hold step was not run.
