@@ -123,4 +123,5 @@ Not run
 -------
 
 The function checks of the top ran in CI only.
+``drc`` was started in the same run, and was stopped after 51 of its 141 windows to land the session, so it gives no figure.
 The top's scan-mode hold step was not run.
