@@ -25,7 +25,7 @@ Setup is at the slow corner (SS) and hold at the fast corner (FF), with 5% OCV a
 |---|---|---|---|
 | partition cells, `COMPARATORS` 4 to 12 | nearest 24,000 | 24,027 at 9 | `runs/channel_synth_1.rst` |
 | top cells | about 18,000 | 29,276 (flops 6,613 as planned; combinational logic over) | top-place-13 |
-| partition starting utilization | 58% | 57.7% (86.04 x 85.86 um die), 63.9% routed | `make utilization` |
+| partition starting utilization | 58% | 57.7% (86.04 x 85.86 um die), 64.0% routed after the ECO | `make utilization` |
 | top starting utilization (center region, plan's definition) | 52% | 53.3% with taps | `make utilization`, top-place-13 |
 | strip outline | about 5 : 1 | 535.41 x 127.17 um, 4.2 : 1, with routing channels at the bank columns (missed) | top-place-13 |
 | channels between partitions | at most 12 um | 5.98 um | `make channel-widths` |
