@@ -123,5 +123,14 @@ Not run
 -------
 
 The function checks of the top ran in CI only.
-``drc`` was started in the same run, and was stopped after 51 of its 141 windows to land the session, so it gives no figure.
+``drc`` was started in the same run and stopped after 51 of its 141 windows, then run alone on twelve jobs (``--only drc``, 20 minutes).
+It fails 18 of its 21 items, every marker shown lying at x 233 to 271 um and y 8 to 27 um, the patch of the south band where the route ended with violations:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 21 items passed, 1182 s
+           fail rule/M4.S.2: 1810 of 'Min. horizontal spacing between M4 : 40nm' at (257.12, 18.35) in tru_top ...
+           fail rule/M5.S.2: 628 of 'Min. vertical spacing between M5 : 40nm' at (257.29, 17.01) in tru_top ...
+           fail rule/M4.AUX.3: 598 of 'M4 may not bend' at (249.38, 9.98) in tru_top ...
+           note: the deck ran on 141 of the die's 702 windows; --seed draws others
 The top's scan-mode hold step was not run.

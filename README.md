@@ -69,7 +69,7 @@ Open:
 - The scan-mode port budgets of the top (`sdc`, 492 inputs and 52 outputs at [-0.52, 3.48] ns against 0 and 4 ns), cause not read.
 - The strip is 4.2 times as long as it is deep, against about five.
 - `make signoff` has not been run from a clean checkout, and the top's scan-mode hold step has not been run at the top.
-- The top's LVS fails on 273 shorts of the unclean route (VDD to VSS among them); its `rtl` check passes; its `drc` was stopped after 51 of 141 windows and gives no figure; its function checks ran in CI only.
+- The top's LVS fails on 273 shorts of the unclean route (VDD to VSS among them); its `rtl` check passes; its `drc` fails 18 of 21 rule items on 141 of 702 windows, all in the south band's patch; its function checks ran in CI only.
 - The locked planned sizes (48,000 cells per partition, 36,000 at the top) are twice the requirements' 24,000 and 18,000; against the requirements' figure the top's 29,276 cells are 1.63 times its plan. This and every other open item with its figure stands in `signoff/pending`.
 - Own-check weaknesses: the flow buffers ports before the chains are stitched (the partition's ECO is the workaround, and the top's 11 scan ports still have no buffer); the flow's scan-mode hold step saw none of the 14 scan-input misses that sign-off found; the hold-buffer report counts only cells named `hold*`, so the ECO's 42 delay cells are not in its figure; and the partition's functional hold at FF has only 0.4 ps of margin.
 - Four mutants survive that the testbench cannot see at the ports (`runs/bench_1.rst`), and four channels writing at full rate to random banks lose events to head-of-line blocking (review row 16), a limit of the architecture.
