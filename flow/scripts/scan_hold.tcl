@@ -24,8 +24,15 @@ puts "scan_hold: [sta::endpoint_violation_count min] hold misses in the scan mod
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
+if {[env_var_exists_and_non_empty HOLD_DELAY_CELLS]} {
+  unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+}
 repair_timing_helper -hold
-detailed_placement
+if {[env_var_exists_and_non_empty DETAIL_PLACEMENT_ARGS]} {
+  detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+} else {
+  detailed_placement
+}
 global_connect
 estimate_parasitics -placement
 puts "scan_hold: [sta::endpoint_violation_count min] hold misses left in the scan mode"

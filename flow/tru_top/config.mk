@@ -70,11 +70,14 @@ export BANK_GAP = 14.0
 export BAND_GAP = 8.0
 
 # placement
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TRU_TOP_FLOW)/units.tcl
-export UNIT_REGION_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = $(TRU_TOP_FLOW)/global_place.tcl
 export PRE_RESIZE_TCL = $(TRU_TOP_FLOW)/resize.tcl
-export PLACE_DENSITY = 0.62
+# The band held up to 1,846 signal pins in 100 um2 where top-route-4 failed,
+# against 1,114 in the median bin. The placer spreads the cells to a lower
+# density and keeps a site free on each side of every cell for pin access.
+export PLACE_DENSITY = 0.58
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
@@ -87,10 +90,16 @@ export TNS_END_PERCENT = 100
 export DETAIL_PLACEMENT_ARGS = -max_displacement {100 100}
 
 # scan chains
-# The top's own chains are stitched by location after global placement, per
-# clock domain, with the number of chains of each domain taken from tru_pkg.
-# The partitions' scan ports are wired to the instances in the RTL.
+# The top's own chains are stitched after global placement, per clock
+# domain, with the number of chains of each domain taken from tru_pkg. The
+# partitions' scan ports are wired to the instances in the RTL. Each chain
+# takes its flops clock net by clock net, then by location, so that
+# neighbours share their clock path. Ordered by location alone, the shift
+# paths of top-cts-14 took 4,180 delay cells of hold repair, more than half
+# of the top's hold cells (692.7 um2, 10.9% of the cell area), and 1,018
+# ordered by clock net (top-cts-16).
 tru_scan_param = $(shell sed -n 's/^ *parameter int $(1) = \([0-9]*\);.*/\1/p' $(TRU_ROOT)/rtl/tru_pkg.sv)
+export SCAN_ORDER = clock
 export SCAN_CHAINS = core_clk $(call tru_scan_param,TOP_SCAN_CORE_CHAINS) cfg_clk $(call tru_scan_param,TOP_SCAN_CFG_CHAINS)
 
 # clock tree
@@ -106,6 +115,7 @@ export POST_CTS_TCL = $(TRU_TOP_FLOW)/post_cts.tcl
 export TRU_FUNC_SDC = $(TRU_ROOT)/constraints/tru_top_func.sdc
 export TRU_SCAN_SDC = $(TRU_ROOT)/constraints/tru_top_scan.sdc
 export SRAM_CLOCK_OFFSET = 60
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 

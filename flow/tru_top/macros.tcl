@@ -69,10 +69,8 @@ foreach inst [lrange $ring_list $half end] {
 # left in proportion to the rings, banks and receive stages at their pins:
 # L0 and L4 a ring and two receive stages, L1 and L3 a ring and two banks, L2
 # four banks. The outer channels get more than the plan's first cut
-# (Kepel-TRU implementation plan, Floorplan), because the routing channels
-# at the banks deepen the core and narrow the center, and a ring's
-# registers, in a region two cells wide at least, must still fit in half of
-# L0 or L4.
+# (Kepel-TRU implementation plan, Floorplan), because they also take the
+# partitions' core-side buses.
 set channel_weights {12.0 11.0 11.0 11.0 12.0}
 if {[llength $channel_weights] != $::strip_columns / 2 + 1} {
   error "macros: [llength $channel_weights] channel weights for $::strip_columns columns"
@@ -146,9 +144,19 @@ foreach {west east} {0 1 2 3} {
   set west_box [[dict get $::strip_partitions $west] getBBox]
   set east_box [[dict get $::strip_partitions $east] getBBox]
   strip_soft_blockage [strip_um [$west_box xMax]] $partition_bottom [strip_um [$east_box xMin]] $partition_top
-  strip_soft_blockage [strip_um [$west_box xMin]] $core_bottom [strip_um [$east_box xMax]] $partition_bottom
   strip_soft_blockage [strip_um [$west_box xMin]] $partition_top [strip_um [$east_box xMax]] $core_top
 }
+
+# The south strips under the inner partitions are left open to the band's
+# logic. The SRAM columns set the core's depth, so these strips are 20 um
+# deep, and top-route-4 failed in the band beside them.
+set outer_west [[dict get $::strip_partitions 0] getBBox]
+set inner_west [[dict get $::strip_partitions 1] getBBox]
+set inner_east [[dict get $::strip_partitions 2] getBBox]
+set outer_east [[dict get $::strip_partitions 3] getBBox]
+strip_soft_blockage [strip_um [$outer_west xMin]] $core_bottom [strip_um [$inner_west xMin]] $partition_bottom
+strip_soft_blockage [strip_um [$inner_east xMax]] $core_bottom [strip_um [$outer_east xMax]] $partition_bottom
+
 # keep the routing channels at the bank columns free of cells
 # The rows are cut there as well, since the tap cells would otherwise stand
 # in the channel, where detailed placement finds no row for them.

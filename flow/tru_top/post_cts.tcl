@@ -214,6 +214,13 @@ foreach {name clock_net} $::tru_sram_clocks {
     $name $arrival [expr {$mean - $arrival}] [dict get $register_count $root] $root]
 }
 
+# free the delay cells for hold repair
+# The platform's *xp* pattern bars the HB delay cells (HOLD_DELAY_CELLS).
+# With buffers alone the repair of top-cts-13 stopped on the buffer limit
+# (RSZ-0060 after 8,807), because the partitions' channel inputs need about
+# 90 ps each at the fast corner, behind the partition's own clock tree.
+unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+
 # repair setup and hold in the functional mode
 source [file join $::env(TRU_TOP_FLOW) .. scripts post_cts.tcl]
 
