@@ -6,6 +6,7 @@ Each row below is a fault that a case showed, or a rule that a case made necessa
 Rows 1 to 10 were fixed in the plan.
 Rows 11 to 15 held for the plan and are fixed in *Kepel-TRU interface* as it now stands.
 Rows 16 and 17 were found in the first runs of the testbench and of the flow, and rows 18 and 19 by the Murphi models.
+Rows 20 to 24 come from working the floorplan change of top-place-17 (``runs/tru_top_place_6.rst``) through the same cases, on its placed database.
 
 Testbench runs are named by their ``+test=`` argument, the Murphi models run with ``make model``, and flow runs are recorded in ``runs/``.
 An entry stays "planned" until its run has been made and has passed.
@@ -151,4 +152,31 @@ The testbench figures are from ``signoff run signoff/tru_top.toml --only lock,de
      - high
      - A ``SEED`` granted outside a seed now fails like a stray seed and sets ``SEED_FAILED`` and ``SHADOW_STALE``.
      - ``make model`` passes (``model/tru_messages.m``, and the planted fault ``tests/cases/model_seed_ignores_writes.patch`` is caught); ``test=random`` passes with ``SEED`` commands in its traffic
-
+   * - 20
+     - Top-place-17 opens the south strips under partitions 1 and 2 to the band's logic, and 1,221 um2 of cells (23% of the top's 5,255 um2, 2,087 of them flops) are placed there.
+       The starting utilization by the plan's definition, over the center region alone, stays 52%, but over the area open to logic (the center and the two strips) it is about 39%, and the placed center reads 43.9% where top-place-13 read 57.6%.
+     - medium
+     - Open. The band under the bank columns did not route at the center's density, and counting the strips in the outline would narrow the center by about 24 um.
+       The strips' cells are reported apart, and the figure stands in ``signoff/pending``.
+     - ``make top-check-floorplan``; open
+   * - 21
+     - The performance counter ``PERF_WR`` (``u_regfile.perf_wr[0]`` to ``perf_wr[30]``) had +152.6 ps of setup slack at SS in top-place-13 and -113.3 ps in top-place-17, because its carry chain, once 9 by 6 um, stretches from x = 260 um into the west strip at x = 142 um.
+       Failing endpoints at placement rose from 4 to 10 and TNS from -107 to -572 ps.
+     - medium
+     - The tree step's repair left -12.1 ps on all endpoints (top-cts-17); the routed figure decides.
+     - ``runs/tru_top_place_6.rst``; open
+   * - 22
+     - The plan said that the edge strips hold only repeaters and that the top's chains are ordered by location alone.
+     - low
+     - The Floorplan and Scan sections now describe the open strips and the chains ordered by clock net.
+     - this table
+   * - 23
+     - The 30 scan-port buffers made after stitching had their supply pins unconnected in ``3_place.odb``, since they were made after the stitch's ``global_connect``.
+     - low
+     - ``global_place.tcl`` connects the supplies again after making them. In top-place-17 the tree step's ``global_connect`` connected them.
+     - ``pre_grt.tcl`` and the final netlist's LVS
+   * - 24
+     - The hold repair is freed to use the HB delay cells because the partitions' channel inputs miss hold by about 90 ps at FF with the top alone on the partition's views, while flat timing of top-route-4 met them at +0.4 ps.
+     - low
+     - Kept, since sign-off times the top with the partition's Liberty view, and the 436 cells at those inputs take 44.5 um2.
+     - flat timing and sign-off of top-route-5

@@ -294,6 +294,10 @@ They and the two channels hold only repeaters and clock buffers, and their area 
 The north strip holds the buffers between the top's channel pins and the partition pins below them.
 The south strip carries the scan and test nets to the partitions' south edges.
 
+In the built floorplan the SRAM columns, the routing channels at the bank columns and the band set the core's depth (126.09 um), so the strips north and south of the partitions are about 20 um deep.
+The south strips under partitions 1 and 2 are open to the band's logic, because the band under the bank columns was too crowded to route (``runs/tru_top_place_6.rst``).
+Their cells are reported apart from the center region's, and the starting utilization by the definition above leaves them out.
+
 The center region holds the SRAMs in eight columns, each 16.72 um wide and 84 um high, flush with the north edge.
 A bank column is two ``fakeram_256x64`` (16.72 x 42 um) stacked, the lower one even, and a ring column is one ``fakeram_256x128`` (16.72 x 84 um).
 All signal pins of these macros lie on one side edge on M4, so neighbouring columns stand back to back and face their pins outward, and each logic channel serves the pins of the columns on both of its sides.
@@ -771,7 +775,7 @@ On a balanced tree the SRAM inputs alone would need about three BUFx2 each, 1,14
 With the early SRAM clock they need none.
 In each partition the 153 data inputs (109 on the north edge and 44 on the core side) have a minimum input delay of 0, so a pin register clocked late within the port registers' spread can need up to three BUFx2, about 33 um2 in all, or 1% of the partition.
 The core-side paths between the levels tolerate about 40 ps of skew between the partition's port registers and the top's before they need buffers.
-Scan shift paths are stitched by location, so most neighbours share a leaf.
+Scan shift paths are stitched clock net by clock net, then by location, so most neighbours share a leaf.
 
 SLVT cells stay at or under 35% of the cells at each level.
 LVT is the base flavour, and flops and clock buffers are LVT.
@@ -852,7 +856,7 @@ Each domain has separate chains of at most about 500 flops, and no chain crosses
 A chain of 500 flops shifts in 5 us at 100 MHz.
 Flops are swapped to the ASAP7 scan flop (SDFH, with QN only, so the chains invert) by the project's odb script, and stitched after global placement.
 In the partition each chain is ordered by clock net first and by location within each net, so that neighbours on a chain share their clock path down to the clock gate and shift hold needs few buffers (``runs/channel_cts_1.rst``).
-At the top the chains are ordered by location alone.
+At the top the chains are ordered the same way since top-place-17, which took the shift paths' share of the hold repair from 4,180 delay cells (by location, top-cts-14) to 1,018 (top-cts-16).
 The stages of reset synchronizers and the first stage of each ``tru_sync`` are left as plain flops and stay off the chains, so no chain ends on a synchronizer's first stage.
 Within a domain, chains are stitched from later-clocked to earlier-clocked groups where the schedule offsets them, which keeps shift hold off the budget.
 The first schedule offsets only the SRAMs, which are on no chain.

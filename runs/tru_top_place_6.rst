@@ -94,3 +94,74 @@ Top-place-17 leaves the units to the global placer, as top-place-13 did, and giv
    top-place-17: legalized HPWL 724,556 um, average displacement 0.7 um
 
 The band's logic spread into the open strips (the register port's and register file's cells to the west, the drain's to the east), and the hottest bin fell by 17%.
+
+Clock tree and global route (top-cts-17)
+----------------------------------------
+
+The tree step (``make top-cts``, eight threads) built the trees of top-place-17 and repaired setup and hold in the functional mode, and ``scan_hold.tcl`` then repaired hold in the scan mode.
+
+.. code-block:: text
+
+   post_cts: core_clk registers clocked from  456.8 to  581.1 ps, mean  518.1 ps
+   post_cts: u_channel0 core_clk pin at  345.4 ps
+   worst slack max -374.56    (before the repair)
+   [INFO RSZ-0046] Found 3024 endpoints with hold violations.
+   worst slack max -12.12
+   worst slack min 5.24
+   scan_hold: 101 hold misses in the scan mode
+   scan_hold: 0 hold misses left in the scan mode
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-cts-13
+     - top-cts-17
+   * - ``core_clk`` registers of the top, SS
+     - 434.1 to 602.5 ps
+     - 456.8 to 581.1 ps
+   * - worst setup after the repair, SS
+     - 206 endpoints left
+     - -12.1 ps
+   * - worst hold after the repair, FF
+     - not repaired (``RSZ-0060``)
+     - +5.2 ps, and none left in the scan mode
+   * - hold cells (``hold*``)
+     - none kept
+     - 4,639 HB4xp67, 473.5 um2, 7.8% of the top's 6,081.7 um2 of cells
+   * - hold cells by what they end on (functional step)
+     - 
+     - 2,184 other inputs, 1,270 scan inputs, 436 partition pins, 237 register inputs, 159 SRAM inputs
+
+The SRAM clocks came out 89.2 ps early to 33.0 ps late against the planned 60 ps early (``doc/skew_schedule.rst``): the upper banks and the rings found no tree net within reach that arrived early enough.
+
+The flow's global route (15 rounds, eight threads, 24.8 minutes) ended with 1,846 of overflow, against 2,353 for top-place-13, 886 of it on M6, 476 on M4 and 397 on M2.
+Binned by place, nine tenths of it lies at x 250 to 280 um and y 0 to 40 um, at the foot of the middle logic channel L2 and in the band under the bank columns beside it, where L2's merge words of banks 2 to 5 come down to the watches and meet the band's nets across the columns.
+
+A wider middle channel (top-place-18)
+-------------------------------------
+
+Top-place-18 tried the cure that the global route of top-place-17 pointed at, on three threads beside top-route-5: the middle channel L2 took the largest share of the logic channels' width (weights 9, 11, 17, 11 and 9, so L2 12.1 um and L0 and L4 6.4 um), and the cell-free channel beside the band was carried across the foot of L2.
+It was worse on every count, and was not routed further:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-place-17
+     - top-place-18
+   * - legalized HPWL
+     - 724,556 um
+     - 821,376 um
+   * - ``core_clk`` registers after the tree, SS
+     - 456.8 to 581.1 ps
+     - 519.2 to 669.9 ps
+   * - worst setup after the tree's repair
+     - -12.1 ps
+     - -58.2 ps
+   * - global route overflow, 15 rounds
+     - 1,846 (M6 886)
+     - 3,576 (M6 1,825)
+
+Its overflow still lay in the band under the bank columns (x 240 to 280 um, y 0 to 40 um), and the narrower outer channels lengthened the partitions' buses into the center, which raised the demand on M6 over the SRAMs.
+The scripts keep top-place-17's shares.

@@ -200,6 +200,56 @@ Overflow is the global placer's final density overflow, and area is the standard
      - 50,624, 37,563 and 38,524 after the three passes
      - 5,409.6 (sign-off's cell area)
      - ``tru_top_route_4.rst``
+   * - top-place-14
+     - partition views from the final database, each bank's watches added to its unit region, channel weights 4.2, 9.8, 12.4, 9.8 and 4.2
+     - tree (top-cts-14)
+     - -311.7 after the tree, -19.4 after its repair
+     - not reported
+     - -19.1 after the repair, 6,787 HB4xp67 cells (4,180 on scan inputs)
+     - not routed
+     - not routed
+     - 6,355.8 after the tree
+     - ``tru_top_place_6.rst``
+   * - top-place-15
+     - top-place-14 with the regions given groups
+     - global placement diverged (``GPL-0304``), then detailed placement failed (``DPL-0017``)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not routed
+     - not kept
+     - ``tru_top_place_6.rst``
+   * - top-place-16
+     - each unit's cells spread over its region after global placement, chains stitched by clock net
+     - tree (top-cts-16), scan-mode hold step failed (``DPL-0036``)
+     - -532.3 after the tree, -243.3 after its repair
+     - not reported
+     - -8.9 after the repair, 4,258 HB4xp67 cells (1,018 on scan inputs)
+     - not routed
+     - not routed
+     - not reported
+     - ``tru_top_place_6.rst``
+   * - top-place-17
+     - no unit regions, inner south strips open, density 0.58 with one site of padding, chains by clock net, channel weights 12, 11, 11, 11 and 12
+     - global route (top-cts-17, top-route-5)
+     - -374.6 after the tree, -12.1 after its repair
+     - not reported
+     - +5.2 after the repair, none left in the scan mode, 4,639 HB4xp67 cells
+     - 1,846 (global route, 15 rounds); trial 1,643
+     - see top-route-5
+     - 5,029.6 placed (3,761.7 in the center), 6,081.7 after the tree
+     - ``tru_top_place_6.rst``
+   * - top-place-18
+     - top-place-17 with the middle logic channel widened (weights 9, 11, 17, 11 and 9) and the channel beside the band carried across its foot
+     - global route (top-cts-18), on three threads
+     - -549.3 after the tree, -58.2 after its repair
+     - not reported
+     - +6.2 after the repair
+     - 3,576 (global route, 15 rounds)
+     - not routed
+     - not reported
+     - ``tru_top_place_6.rst``
 
 Runs top-place-9 and top-place-10 place the top on the partition abstract with 14 scan pairs and stitch the top's own 15 chains after global placement.
 Top-place-10 has a 20 um band under the SRAM columns, which made the die 557.82 x 105.30 um, and it roughly halved the overflow of a trial global route (``tru_top_place_4.rst``).

@@ -40,6 +40,7 @@ foreach bterm [$block getBTerms] {
   $buffer setPlacementStatus PLACED
   incr scan_buffers
 }
+global_connect
 puts "global_place: $scan_buffers scan ports buffered"
 
 # put the port buffers back beside their pins
