@@ -240,6 +240,16 @@ Overflow is the global placer's final density overflow, and area is the standard
      - see top-route-5
      - 5,029.6 placed (3,761.7 in the center), 6,081.7 after the tree
      - ``tru_top_place_6.rst``
+   * - top-route-5
+     - top-place-17's global route, detailed route bounded to five passes, fill, final report and GDS
+     - GDS with violations, sign-off without ``drc`` and ``lvs`` (top-signoff-5)
+     - -575.9 at SS on the unclean route
+     - not reported
+     - -77.8 at FF, 176 endpoints
+     - 1,846 (global route, 15 rounds)
+     - 35,516, 19,187, 19,680, 11,157 and 9,610 after the five passes
+     - 5,856.1 (sign-off's cell area)
+     - ``tru_top_route_5.rst``
    * - top-place-18
      - top-place-17 with the middle logic channel widened (weights 9, 11, 17, 11 and 9) and the channel beside the band carried across its foot
      - global route (top-cts-18), on three threads

@@ -1,0 +1,125 @@
+Top route of top-place-17
+=========================
+
+Run top-route-5 takes top-place-17 (``tru_top_place_6.rst``) from the global route of top-cts-17 through a detailed route bounded to five passes, fill, the final report and the GDS, on the partition views from the partition's final database.
+Hold was repaired after the tree in both modes, and antenna repair after the route was left out.
+
+.. code-block:: text
+
+   make -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/tru_top/config.mk NUM_CORES=12 \
+     DETAILED_ROUTE_END_ITERATION=4 MAX_REPAIR_ANTENNAS_ITER_DRT=0 \
+     do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+   make ... do-finish
+   make ... do-gds
+
+The stages after placement were run by their ``do-`` targets, since the flow's own targets would have placed the top again after a comment in ``config.mk`` changed.
+Placement ran on seven threads and the tree, the scan-mode hold step and the global route on eight, so a rebuild at the Makefile's default of eight threads for placement need not repeat these figures exactly.
+
+Detailed route
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - top-route-4
+     - top-route-5
+     - time on twelve threads
+   * - first
+     - 50,624
+     - 35,516
+     - 30 minutes
+   * - second
+     - 37,563
+     - 19,187
+     - 19 minutes
+   * - third
+     - 38,524
+     - 19,680
+     - 19 minutes
+   * - fourth
+     - not run
+     - 11,157
+     - 20 minutes
+   * - fifth
+     - not run
+     - 9,610
+     - 19 minutes
+
+The route had not converged when its bound ended it, but it was still falling, and it peaked at 27.9 GB.
+Binned by place, 78% of the last pass's violations lie at x 260 to 280 um and y 10 to 30 um, at the foot of the middle logic channel L2 and in the band beside it, where the global route had left most of its overflow:
+
+.. code-block:: text
+
+   x 220-240 um:   521      y  0-10 um:    931
+   x 240-260 um: 1,089      y 10-20 um:  4,644
+   x 260-280 um: 7,474      y 20-30 um:  2,630
+   x 280-300 um:   446      y 30-40 um:    896
+   layers: M2 2,964, M3 2,157, M4 1,914, M6 1,171, M5 601
+   kinds: end-of-line keep-out 3,895, short 2,965, metal spacing 1,109
+
+Routed picture (``make top-picture-routed``, M2 to M7): ``tru_top_routed.png``.
+
+Sign-off
+--------
+
+Run top-signoff-5 is ``signoff run signoff/tru_top.toml -j 6 --only ...`` on the final database and GDS, with every layout, logic and timing check but ``drc`` and ``lvs``, and without the function checks that CI runs:
+
+.. code-block:: text
+
+   PASS  placement, size, grid, structure, crossings, equiv, rtl, parasitics,
+         corners, power, constrained, exceptions, levels
+   FAIL  macros       15 of 16 items passed
+           fail pending/*: nothing fails under the pending row tru_top:macros: remove the row
+   OPEN  routing      2798 shorts; 4 of 39 items passed
+   OPEN  slack        setup/func/SS -0.5759 ns, u_channel3/csr_ack to u_regfile.answer_rdata[9]; 262 of 15149 endpoints miss
+                      hold/func/FF -0.077823 ns, u_shadow.g_channel[1].u_receive.receive_data[47] to head_data[47]; 176 of 15088 miss
+   OPEN  clocks       slew/func/TT 400.74 ps (at most 60); 467 of 6613 pins over
+   OPEN  electrical   slew/func/SS 2188 pins over, worst 1.978 ns; capacitance 26 pins over, worst 135.2 fF
+   OPEN  ir           drop/VDD 4.3503 %, drop/VSS 5.3216 % (at most 2)
+   OPEN  sdc          scan-mode port budgets [-0.5102, 3.49] ns and [0.5102, 4.51] ns against 0 and 4
+   SIGNOFF FAIL tru_top (not signed off): 13 passed; failed: macros; open: routing, ir, slack, clocks, electrical, sdc
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - top-signoff-4 (top-route-4)
+     - top-signoff-5 (top-route-5)
+   * - shorts
+     - 9,076
+     - 2,798
+   * - worst setup, SS
+     - -1,073.6 ps, 757 endpoints
+     - -575.9 ps, 262 endpoints
+   * - worst hold, FF
+     - -471.5 ps, 3,636 endpoints, unrepaired
+     - -77.8 ps, 176 endpoints
+   * - clock slew at TT
+     - 1,229 ps, 260 pins over
+     - 400.7 ps, 467 pins over
+   * - port skew
+     - 63.6 to 66.4 ps against 50
+     - met
+   * - scan ports without a buffer
+     - 11
+     - none
+   * - macros
+     - 9 LEF differences (views of the global route)
+     - met; the pending row is stale
+   * - static IR drop, VDD and VSS
+     - 4.46%, 5.47%
+     - 4.35%, 5.32%
+   * - power
+     - 153.1 mW
+     - 153.0 mW
+
+The worst setup paths cross the die: the register file's cells went into the opened strip under partition 1, and the register bridge to partitions 2 and 3 (``csr_ack`` in, ``csr_wdata`` out) now runs about 350 um, as the working of review row 21 through the placement foretold for the performance counter.
+The hold misses left after the route are at the receive stages of channel 1 and at the scan inputs, within 80 ps.
+The scan-mode port budgets read 0.51 ns off against the mean ``core_clk`` arrival, as on top-route-4, and their cause is not read.
+
+Not run
+-------
+
+``drc`` and ``lvs`` were not run on this GDS, whose route ended with violations.
+The project's own reports (``make -k reports``) and the top's shift simulation were started on the final databases after sign-off; the figures that they had given at the time of writing are named with their session in the README.

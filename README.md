@@ -10,39 +10,39 @@ The top (`tru_top`) keeps a shadow copy of a 16 KB window of the prototype's mem
 
 The design is **not signed off**.
 The partition is signed off: `signoff run signoff/tru_channel.toml` gives SIGNOFF PASS (run channel-signoff-3) on its routed database after a scripted ECO (`make channel-eco`) that buffers its scan ports and delays its scan inputs.
-The top is routed to GDS with violations: its detailed route (top-route-4) was bounded to three passes and ended with 38,524 violations, nine tenths of them in an 80 x 30 um patch of the south band under the middle of the center region, so its timing, clock, electrical and IR figures are those of an unclean route.
+The top is routed to GDS with violations: its latest detailed route (top-route-5, on the floorplan of top-place-17) was bounded to five passes and ended with 9,610 violations, 78% of them at the foot of the middle logic channel between the bank columns, so its timing, clock, electrical and IR figures are those of an unclean route.
 
-**RTL freeze** is declared at commit `03098a9`, the last RTL change (the scan chain counts in `tru_pkg`); the congestion at the top was met in the floorplan, not the RTL. From here an RTL change needs a reason from a report, a review or a failing test.
+**RTL freeze** is declared at commit `03098a9`, the last RTL change (the scan chain counts in `tru_pkg`); the congestion at the top is met in the floorplan, not the RTL. From here an RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and measured results
 
 The partition's figures come from the RTL of commit `03098a9` with the partition's scripts of commit `fef83ba` (channel-route-3, then the ECO channel-eco-5) and `signoff run signoff/tru_channel.toml` on its final database (channel-signoff-2 and channel-signoff-3).
-The top's figures come from the scripts of commit `9d3e2be` (top-place-13, top-cts-13) routed by top-route-4 and judged by `signoff run signoff/tru_top.toml --only ...` (top-signoff-4) and the project's own reports at commit `17a57ce`, all on a route with 38,524 violations.
+The top's figures come from the scripts of commit `744f655` (top-place-17, top-cts-17) routed by top-route-5 and judged by `signoff run signoff/tru_top.toml --only ...` (top-signoff-5), on a route with 9,610 violations; the project's own reports on it are named where they were read.
 Clock figures of the top's tree are from the report of `post_cts.tcl` at the slow corner with wires estimated from placement.
 Setup is at the slow corner (SS) and hold at the fast corner (FF), with 5% OCV and the clock uncertainty, unless stated.
 
 | target | required | measured | run |
 |---|---|---|---|
 | partition cells, `COMPARATORS` 4 to 12 | nearest 24,000 | 24,027 at 9 | `runs/channel_synth_1.rst` |
-| top cells | about 18,000 | 29,276 (flops 6,613 as planned; combinational logic over) | top-place-13 |
+| top cells | about 18,000 | 29,276 after synthesis (flops 6,613 as planned; combinational logic over) | top-place-17 |
 | partition starting utilization | 58% | 57.7% (86.04 x 85.86 um die), 64.0% routed after the ECO | `make utilization` |
-| top starting utilization (center region, plan's definition) | 52% | 53.3% with taps | `make utilization`, top-place-13 |
-| strip outline | about 5 : 1 | 535.41 x 127.17 um, 4.2 : 1, with routing channels at the bank columns (missed) | top-place-13 |
+| top starting utilization (center region, plan's definition) | 52% | 53.3% with taps; about 39% over the center and the two south strips that top-place-17 opens to logic (missed, review row 20) | `make top-check-floorplan`, top-place-17 |
+| strip outline | about 5 : 1 | 535.41 x 127.17 um, 4.2 : 1, with routing channels at the bank columns (missed) | top-place-17 |
 | channels between partitions | at most 12 um | 5.98 um | `make channel-widths` |
-| scan chains | about 500 flops, per domain | 489 or 490 (partition `ch_clk`), 386 (partition `core_clk`), 465 or 466 (top `core_clk`), 89 (`cfg_clk`) | all 71 chains flushed on the final netlists of both levels (`make top-scan-shift`, `make channel-scan-shift`) |
+| scan chains | about 500 flops, per domain | 489 or 490 (partition `ch_clk`), 386 (partition `core_clk`), 465 or 466 (top `core_clk`), 89 (`cfg_clk`) | partition chains flushed on its final netlist (`make channel-scan-shift`); top-place-17's chains are ordered by clock net |
 | partition setup and hold | met in both modes at SS, TT, FF | met: setup +55.7 ps (SS), hold +0.4 ps (FF) | channel-signoff-3 |
-| top setup and hold | met in both modes at SS, TT, FF | setup -1,073.6 ps (SS), hold -526.5 ps (SS) and -471.5 ps (FF), hold unrepaired, on the unclean route | top-signoff-4 |
-| detailed route | no violation | partition 0 (channel-eco-5); top 38,524 after three passes | top-route-4 |
+| top setup and hold | met in both modes at SS, TT, FF | setup -575.9 ps (SS, 262 endpoints), hold -77.8 ps (FF, 176 endpoints), on the unclean route; -12.1 ps and +5.2 ps after the tree | top-signoff-5, top-cts-17 |
+| detailed route | no violation | partition 0 (channel-eco-5); top 9,610 after five passes (38,524 after three in top-route-4) | top-route-5 |
 | partition `ch_clk` insertion and skew | 350 ps, 80 ps | 265.6 ps, 52.5 ps (final, SS) | `make clock-report` at `17a57ce` |
 | partition `core_clk` skew | 80 ps | 24.5 ps (final, SS) | `make clock-report` at `17a57ce` |
-| `core_clk` insertion, any sink | 600 ps | 925.4 ps at a top register behind a shorted clock wire (missed); 602.5 ps at the latest top register after the tree | `make clock-report` on top-route-4; top-cts-13 |
-| `core_clk` skew across the hierarchy | 100 ps | 473.2 ps on the unclean route, about 168 ps after the tree (missed) | `make clock-report` on top-route-4; top-cts-13 |
-| scheduled offsets (SRAM clocks, 60 ps early planned) | at most 150 ps | 9.7 to 71.4 ps early at SS against the mean of 518.2 ps | `make clock-report` on top-route-4, `doc/skew_schedule.rst` |
+| `core_clk` insertion, any sink | 600 ps | 581.1 ps at the latest top register after the tree | top-cts-17 |
+| `core_clk` skew across the hierarchy | 100 ps | the top's registers spread 124.3 ps after the tree (missed) | top-cts-17 |
+| scheduled offsets (SRAM clocks, 60 ps early planned) | at most 150 ps | 89.2 ps early to 33.0 ps late against the top's mean of 518.1 ps | top-cts-17, `doc/skew_schedule.rst` |
 | hold buffers, partition | under 8% of cell area | 437, 44.6 um2, 0.99% (269 on scan inputs), not counting the ECO's 42 delay cells (about 4.3 um2 more) | `make hold-buffers`, channel-eco-5 |
-| hold buffers, top | under 10% of cell area | none: repair stopped on the buffer limit after 8,807 (RSZ-0060), and top-route-4 runs without it | top-cts-13 |
-| flat timing across the hierarchy | met | setup -1,708.1 ps (SS, `core_clk`), hold -471.5 ps (FF, `core_clk`) and -5.9 ps (FF, `cfg_clk`); `ch*_clk` met (hold +0.4 ps) | `make flat-timing` on top-route-4 |
-| SLVT share | at most 35% of cells | 0.7% (partition), 2.5% (top) | `make slvt-share` at `17a57ce` |
-| static IR drop | 2% top, 1% partition | 0.18% partition; 4.46% VDD and 5.47% VSS at the top on the unclean route (missed) | channel-signoff-3, top-signoff-4 |
+| hold buffers, top | under 10% of cell area | 4,639 HB4xp67, 473.5 um2, 7.8% of 6,081.7 um2 after the tree | top-cts-17 |
+| flat timing across the hierarchy | met | setup -910.4 ps (SS, `core_clk`, register bridge to partition 3) | `make flat-timing` session flat_SS_func on top-route-5 |
+| SLVT share | at most 35% of cells | 0.7% (partition), 2.5% (top on top-route-4) | `make slvt-share` at `17a57ce` |
+| static IR drop | 2% top, 1% partition | 0.18% partition; 4.35% VDD and 5.32% VSS at the top (missed) | channel-signoff-3, top-signoff-5 |
 | shadow writes per 1,000 core cycles | at least 4,000 | 4,000 | `signoff --only bench`, `test=workload` |
 | testbench runs | all pass | all pass | `signoff --only lock,design,bench`, in CI |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (top); 30 of 30, 18 of 20 (partition) | `signoff --only mutants` |
@@ -55,23 +55,22 @@ Closed:
 - The RTL of both levels at full size, frozen at commit `03098a9`, with the self-checking testbench, its reference model, mutants and coverage in CI.
 - The two Murphi models of the shadow memory's ordering (`make model`, outside CI).
 - The partition, signed off: SIGNOFF PASS in channel-signoff-3 on the database of the scan-port ECO (`make channel-eco`, `runs/channel_signoff_1.rst`, `runs/channel_signoff_2.rst`), with its GDS, LEF, Liberty views (one corner a session), netlist and SPEF.
-- Both levels to GDS, the top with violations (`runs/tru_top_route_4.rst`), and all 71 chains of both levels flushed on the final netlists.
-- Scan: both levels stitch their chains after global placement with the project's odb script, and the floorplan check follows the chains through repair buffers to the partitions' scan pins.
+- Both levels to GDS, the top with violations (`runs/tru_top_route_5.rst`), the top on the partition's final views (`macros` passes).
+- At the top, hold is repaired after the tree in both modes with the HB delay cells, inside the 10% budget, and every port, the stitched scan ports too, has its buffer.
+- Scan: both levels stitch their chains after global placement with the project's odb script, clock net by clock net, and the floorplan check follows the chains through repair buffers to the partitions' scan pins.
 - The four-state check that no control output is unknown after reset (`make xcheck`, in CI).
 - The project's own reports as make targets, each seen to fail on a bad input (`make reports-cases`).
 
 Open:
-- The top's route: 38,524 violations after three passes of top-route-4, nine tenths of them in an 80 x 30 um patch of the south band under the middle of the center region, where the register file, sequencer and drain sit and the nets across the bank columns pass at the band's height. More passes on this placement did not help, so the next top floorplan must give the middle of the band more room. Every timing, clock, electrical and IR figure of the top is from this unclean route.
-- Hold at the top is not repaired: the tree's repair ran out of buffers (RSZ-0060 after 8,807), and top-route-4 runs without it. At FF, 3,636 top endpoints miss (worst -471.5 ps). The partitions' north inputs read -87 ps at the top against the partition's views, and are met (+0.4 ps) in flat timing, probably because the views count hold from the pin and the partition's own budgets from its registers' mean clock arrival (not yet tested).
-- The top's `core_clk` tree: 602.5 ps of insertion and about 168 ps of skew across the hierarchy after the tree (473.2 ps on the unclean route) against 600 and 100; the planned trunk is not built, and the SRAM clocks stand 9.7 to 71.4 ps early against the planned 60.
-- The top was placed and routed on the partition's views from its global-route database, whose LEF differs from the final one (`macros` fails); the next top run must start from the final views.
-- Static IR drop at the top: 4.46% on VDD and 5.47% on VSS against 2%, on the unclean route.
-- The scan-mode port budgets of the top (`sdc`, 492 inputs and 52 outputs at [-0.52, 3.48] ns against 0 and 4 ns), cause not read.
+- The top's route: 9,610 violations after five passes of top-route-5, 78% of them at x 260 to 280 um, the foot of the middle logic channel, where the four middle banks' merge words come down to the watches in the band and meet the band's nets across the bank columns. The route was still falling when its bound ended it. A wider middle channel (top-place-18) doubled the global route's overflow, and binding the watches to their banks' channels (top-place-14 to 16) made the channels hotter (`runs/tru_top_place_6.rst`). Every timing, clock, electrical and IR figure of the top is from this unclean route.
+- Top-place-17 opens the south strips under partitions 1 and 2 to the band's logic, so the top's starting utilization over the area open to logic is about 39% against the required 52% (review row 20), and the register file, placed in the west strip, reaches partitions 2 and 3 over about 350 um: the worst setup paths (-575.9 ps at sign-off, -910.4 ps flat) are that register bridge.
+- The top's `core_clk` tree: its registers spread 124.3 ps after the tree against 100 across the hierarchy; the planned trunk is not built, and the SRAM clocks stand 89.2 ps early to 33.0 ps late against the planned 60 ps early.
+- Static IR drop at the top: 4.35% on VDD and 5.32% on VSS against 2%, worst at the bank SRAMs.
+- The scan-mode port budgets of the top (`sdc`, 492 inputs and 52 outputs at [-0.51, 3.49] ns against 0 and 4 ns), cause not read.
 - The strip is 4.2 times as long as it is deep, against about five.
-- `make signoff` has not been run from a clean checkout, and the top's scan-mode hold step has not been run at the top.
-- The top's LVS fails on 273 shorts of the unclean route (VDD to VSS among them); its `rtl` check passes; its `drc` fails 18 of 21 rule items on 141 of 702 windows, all in the south band's patch; its function checks ran in CI only.
+- `make signoff` has not been run from a clean checkout. The top's `drc` and `lvs` were not run on top-route-5 (on top-route-4 they failed on its unclean patch), and its function checks ran in CI only.
 - The locked planned sizes (48,000 cells per partition, 36,000 at the top) are twice the requirements' 24,000 and 18,000; against the requirements' figure the top's 29,276 cells are 1.63 times its plan. This and every other open item with its figure stands in `signoff/pending`.
-- Own-check weaknesses: the flow buffers ports before the chains are stitched (the partition's ECO is the workaround, and the top's 11 scan ports still have no buffer); the flow's scan-mode hold step saw none of the 14 scan-input misses that sign-off found; the hold-buffer report counts only cells named `hold*`, so the ECO's 42 delay cells are not in its figure; and the partition's functional hold at FF has only 0.4 ps of margin.
+- Own-check weaknesses: the flow buffers the partition's ports before its chains are stitched (the partition's ECO is the workaround); the flow's scan-mode hold step saw none of the 14 scan-input misses that sign-off found in the partition; the hold-buffer report counts only cells named `hold*`, so the ECO's 42 delay cells are not in its figure; and the partition's functional hold at FF has only 0.4 ps of margin.
 - Four mutants survive that the testbench cannot see at the ports (`runs/bench_1.rst`), and four channels writing at full rate to random banks lose events to head-of-line blocking (review row 16), a limit of the architecture.
 
 ## Using the repository
