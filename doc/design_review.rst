@@ -138,7 +138,7 @@ The testbench figures are from ``signoff run signoff/tru_top.toml --only lock,de
      - high
      - Unit regions on the SRAM pin faces and a 20 um south band under the columns roughly halved the overflow (top-place-10).
        Two routing channels without cells at each bank column, 14 um between its banks and 8 um beside the band, took a trial route's overflow after 15 rounds from 5,694 with one channel to 1,597 (top-place-13), for a die 4.2 times as long as it is deep.
-       The overflow left and a detailed route are open: top-route-4 ended with 38,524 violations after three passes, nine tenths of them in the middle of the south band.
+       The overflow left and a detailed route are open: top-route-4 ended with 38,524 violations after three passes, nine tenths of them in the middle of the south band, and top-route-5, on the floorplan of top-place-17 (rows 20 to 24), with 9,610 after five, 78% of them at the foot of the middle logic channel.
      - ``runs/tru_top_place_3.rst``, ``runs/tru_top_place_4.rst``, ``runs/tru_top_place_5.rst``, ``runs/tru_top_route_4.rst``; open
    * - 18
      - A partial write to word A is held by the read rule while an image read waits at its bank.

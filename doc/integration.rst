@@ -335,14 +335,14 @@ Status
 
 The strip is not signed off. Its RTL is frozen at commit ``03098a9``.
 The partition is signed off (SIGNOFF PASS in run channel-signoff-3, on the database of its scan-port ECO), and its GDS, LEF, Liberty views (one corner a session), netlist and SPEF are written from that database.
-The top has a GDS from a detailed route that ended with 38,524 violations (run top-route-4), so these are not yet available to integration:
+The top has a GDS from a detailed route that ended with 9,610 violations (run top-route-5), so these are not yet available to integration:
 
-* a clean routed database or GDS of the top, whose route fails in the middle of the south band
+* a clean routed database or GDS of the top, whose route fails at the foot of the middle logic channel
 * LEF and Liberty views of the top
 * an IR drop analysis of the strip from a clean route
-* hold repair at the top, which must delay the partitions' north inputs, whose hold at the pins in the partition's fast view is 40 to 87 ps after ``ch_clk``
+* timing of the top on a clean route (hold is repaired after the tree, with delay cells on the partitions' north inputs, whose hold at the pins in the partition's fast view is 40 to 87 ps after ``ch_clk``)
 
-The outline can still change, because any change of the partition or of the top's cell area moves it, and the top needs more routing room in the middle of its south band.
+The outline can still change, because any change of the partition or of the top's cell area moves it, and the top needs more routing room where the middle banks' merge words meet the south band.
 The clock tree figures of the top are estimates from placement (``doc/skew_schedule.rst``).
 
 The feed points in the top's sign-off configuration are generated from the floorplan's die by ``make feed-points`` (``scripts/feed_points.py``), and must be generated again whenever the outline changes.

@@ -175,3 +175,7 @@ Rings 2 and 3 and banks 3, 5 and 7 are 17 to 32 ps early, since after the script
 
 On the route of top-route-4, ``make clock-report`` reads the same SRAM clocks at 9.7 to 71.4 ps before the mean of 518.2 ps at SS (3.0 to 58.1 ps at FF), every one within the 150 ps limit.
 That route ended with 38,524 violations, and shorted clock wires put one register's clock at 925.4 ps, so its slack figures are not taken as the offsets' before-and-after slack.
+
+After the tree of top-place-17 (top-cts-17), ``post_cts.tcl`` reads the SRAM clocks from 89.2 ps early (bank 4) to 33.0 ps late (banks 3 and 5) against the mean of the top's registers, 518.1 ps at SS.
+The lower banks 0, 2, 4 and 6 reached 56.7 to 89.2 ps early, while the upper banks 1, 3 and 5 and the rings 0 and 1 found no tree net within reach that arrived before the mean, and stand 29.0 to 33.0 ps late.
+Every offset is within the 150 ps limit, and hold repair put 159 delay cells on SRAM inputs.
