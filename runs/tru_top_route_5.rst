@@ -122,4 +122,24 @@ Not run
 -------
 
 ``drc`` and ``lvs`` were not run on this GDS, whose route ended with violations.
-The project's own reports (``make -k reports``) and the top's shift simulation were started on the final databases after sign-off; the figures that they had given at the time of writing are named with their session in the README.
+The project's own reports (``make -k reports``) were started on the final databases of both levels after sign-off.
+Their flat sessions, each level's netlist with its SPEF and a SPEF read for each copy of the partition, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - top-route-4
+     - top-route-5
+   * - flat setup, SS, functional
+     - ``core_clk`` -1,708.1 ps (770 endpoints)
+     - ``core_clk`` -910.4 ps at ``u_channel3/hold_wdata[17]`` (285 endpoints)
+   * - flat hold, FF, functional
+     - ``core_clk`` -471.5 ps, ``cfg_clk`` -5.9 ps
+     - ``core_clk`` -78.1 ps (190 endpoints), ``cfg_clk`` -3.9 ps (2), ``ch*_clk`` met
+   * - flat hold, FF, scan
+     - ``core_clk`` -110.8 ps (665 endpoints)
+     - ``core_clk`` -29.2 ps (15 endpoints)
+
+The worst flat setup paths are the register bridge from the register file, in the west strip, to the ``csr`` registers of partitions 2 and 3.
+The reports' other figures (clock report, hold buffers, SLVT share, utilization, channels) and the top's shift simulation had not finished when this record was written.

@@ -40,7 +40,7 @@ Setup is at the slow corner (SS) and hold at the fast corner (FF), with 5% OCV a
 | scheduled offsets (SRAM clocks, 60 ps early planned) | at most 150 ps | 89.2 ps early to 33.0 ps late against the top's mean of 518.1 ps | top-cts-17, `doc/skew_schedule.rst` |
 | hold buffers, partition | under 8% of cell area | 437, 44.6 um2, 0.99% (269 on scan inputs), not counting the ECO's 42 delay cells (about 4.3 um2 more) | `make hold-buffers`, channel-eco-5 |
 | hold buffers, top | under 10% of cell area | 4,639 HB4xp67, 473.5 um2, 7.8% of 6,081.7 um2 after the tree | top-cts-17 |
-| flat timing across the hierarchy | met | setup -910.4 ps (SS, `core_clk`, register bridge to partition 3) | `make flat-timing` session flat_SS_func on top-route-5 |
+| flat timing across the hierarchy | met | setup -910.4 ps (SS, `core_clk`, register bridge to partition 3), hold -78.1 ps (FF, `core_clk`, 190 endpoints) and -3.9 ps (FF, `cfg_clk`); `ch*_clk` hold met | `make flat-timing` sessions on top-route-5 |
 | SLVT share | at most 35% of cells | 0.7% (partition), 2.5% (top on top-route-4) | `make slvt-share` at `17a57ce` |
 | static IR drop | 2% top, 1% partition | 0.18% partition; 4.35% VDD and 5.32% VSS at the top (missed) | channel-signoff-3, top-signoff-5 |
 | shadow writes per 1,000 core cycles | at least 4,000 | 4,000 | `signoff --only bench`, `test=workload` |
