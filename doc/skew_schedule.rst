@@ -179,3 +179,4 @@ That route ended with 38,524 violations, and shorted clock wires put one registe
 After the tree of top-place-17 (top-cts-17), ``post_cts.tcl`` reads the SRAM clocks from 89.2 ps early (bank 4) to 33.0 ps late (banks 3 and 5) against the mean of the top's registers, 518.1 ps at SS.
 The lower banks 0, 2, 4 and 6 reached 56.7 to 89.2 ps early, while the upper banks 1, 3 and 5 and the rings 0 and 1 found no tree net within reach that arrived before the mean, and stand 29.0 to 33.0 ps late.
 Every offset is within the 150 ps limit, and hold repair put 159 delay cells on SRAM inputs.
+On the route of top-route-5 (9,610 violations), ``make clock-report`` reads them from 65.6 ps early (bank 4) to 50.0 ps late (ring 0) against the domain's mean of 503.8 ps at SS across the hierarchy.

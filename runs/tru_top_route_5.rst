@@ -142,4 +142,18 @@ Their flat sessions, each level's netlist with its SPEF and a SPEF read for each
      - ``core_clk`` -29.2 ps (15 endpoints)
 
 The worst flat setup paths are the register bridge from the register file, in the west strip, to the ``csr`` registers of partitions 2 and 3.
-The reports' other figures (clock report, hold buffers, SLVT share, utilization, channels) and the top's shift simulation had not finished when this record was written.
+The reports' other figures on the same databases:
+
+.. code-block:: text
+
+   report: ok insertion core_clk SS 593.0 ps at u_shadow.g_channel[1].u_receive.head_take[1]$_SDFF_PP1_/CLK over 8147 sinks, target at most 600 ps
+   report: FAIL skew core_clk across the hierarchy SS 152.1 ps over 8135 registers, offsets apart, target at most 100 ps
+   report: ok offset u_shadow.g_bank[4].u_bank.u_sram.u_ram/clk (fakeram_256x64) core_clk SS -65.6 ps against the domain's mean 503.8 ps
+   report: ok offset u_ring0.u_sram.u_ram/clk (fakeram_256x128) core_clk SS +50.0 ps against the domain's mean 503.8 ps
+   report: ok hold buffers tru_top 4639, 473.46 um2, 7.78% of 6081.7 um2, target under 10% (6_final.odb)
+   report: ok slvt tru_top by count 1.7%, target at most 35% (tru_top 6_final.odb)
+   report: ok starting utilization tru_top 53.3% (4570.0 um2 over 8577.0 um2, center), target 50.0 to 54.0% (tru_top 2_floorplan.odb)
+   report: ok routed utilization tru_top 49.2% (4218.9 um2 over 8577.0 um2, center), no target after routing
+   report: ok channel u_channel0 to u_channel1 5.98 um, target at most 12 um, planned 6 um (6_final.odb)
+
+The routed utilization of the center counts only the center's cells; 1,782.3 um2 of cells stand in the edge strips and partition margins, most of them in the two opened south strips.

@@ -35,13 +35,13 @@ Setup is at the slow corner (SS) and hold at the fast corner (FF), with 5% OCV a
 | detailed route | no violation | partition 0 (channel-eco-5); top 9,610 after five passes (38,524 after three in top-route-4) | top-route-5 |
 | partition `ch_clk` insertion and skew | 350 ps, 80 ps | 265.6 ps, 52.5 ps (final, SS) | `make clock-report` at `17a57ce` |
 | partition `core_clk` skew | 80 ps | 24.5 ps (final, SS) | `make clock-report` at `17a57ce` |
-| `core_clk` insertion, any sink | 600 ps | 581.1 ps at the latest top register after the tree | top-cts-17 |
-| `core_clk` skew across the hierarchy | 100 ps | the top's registers spread 124.3 ps after the tree (missed) | top-cts-17 |
-| scheduled offsets (SRAM clocks, 60 ps early planned) | at most 150 ps | 89.2 ps early to 33.0 ps late against the top's mean of 518.1 ps | top-cts-17, `doc/skew_schedule.rst` |
+| `core_clk` insertion, any sink | 600 ps | 593.0 ps at SS over 8,147 sinks, the partitions' trees included (581.1 ps at the latest top register after the tree) | `make clock-report` on top-route-5 |
+| `core_clk` skew across the hierarchy | 100 ps | 152.1 ps at SS over 8,135 registers, offsets apart (missed); the top's registers spread 124.3 ps after the tree | `make clock-report` on top-route-5 |
+| scheduled offsets (SRAM clocks, 60 ps early planned) | at most 150 ps | 65.6 ps early to 50.0 ps late against the domain's mean of 503.8 ps at SS | `make clock-report` on top-route-5, `doc/skew_schedule.rst` |
 | hold buffers, partition | under 8% of cell area | 437, 44.6 um2, 0.99% (269 on scan inputs), not counting the ECO's 42 delay cells (about 4.3 um2 more) | `make hold-buffers`, channel-eco-5 |
-| hold buffers, top | under 10% of cell area | 4,639 HB4xp67, 473.5 um2, 7.8% of 6,081.7 um2 after the tree | top-cts-17 |
+| hold buffers, top | under 10% of cell area | 4,639 HB4xp67, 473.5 um2, 7.78% of 6,081.7 um2 | `make hold-buffers` on top-route-5 |
 | flat timing across the hierarchy | met | setup -910.4 ps (SS, `core_clk`, register bridge to partition 3), hold -78.1 ps (FF, `core_clk`, 190 endpoints) and -3.9 ps (FF, `cfg_clk`); `ch*_clk` hold met | `make flat-timing` sessions on top-route-5 |
-| SLVT share | at most 35% of cells | 0.7% (partition), 2.5% (top on top-route-4) | `make slvt-share` at `17a57ce` |
+| SLVT share | at most 35% of cells | 0.7% (partition), 1.7% (top) | `make slvt-share` on top-route-5 |
 | static IR drop | 2% top, 1% partition | 0.18% partition; 4.35% VDD and 5.32% VSS at the top (missed) | channel-signoff-3, top-signoff-5 |
 | shadow writes per 1,000 core cycles | at least 4,000 | 4,000 | `signoff --only bench`, `test=workload` |
 | testbench runs | all pass | all pass | `signoff --only lock,design,bench`, in CI |
@@ -64,7 +64,7 @@ Closed:
 Open:
 - The top's route: 9,610 violations after five passes of top-route-5, 78% of them at x 260 to 280 um, the foot of the middle logic channel, where the four middle banks' merge words come down to the watches in the band and meet the band's nets across the bank columns. The route was still falling when its bound ended it. A wider middle channel (top-place-18) doubled the global route's overflow, and binding the watches to their banks' channels (top-place-14 to 16) made the channels hotter (`runs/tru_top_place_6.rst`). Every timing, clock, electrical and IR figure of the top is from this unclean route.
 - Top-place-17 opens the south strips under partitions 1 and 2 to the band's logic, so the top's starting utilization over the area open to logic is about 39% against the required 52% (review row 20), and the register file, placed in the west strip, reaches partitions 2 and 3 over about 350 um: the worst setup paths (-575.9 ps at sign-off, -910.4 ps flat) are that register bridge.
-- The top's `core_clk` tree: its registers spread 124.3 ps after the tree against 100 across the hierarchy; the planned trunk is not built, and the SRAM clocks stand 89.2 ps early to 33.0 ps late against the planned 60 ps early.
+- The top's `core_clk` tree: 152.1 ps of skew across the hierarchy against 100 (insertion 593.0 ps, met); the planned trunk is not built, and the SRAM clocks stand 65.6 ps early to 50.0 ps late against the planned 60 ps early.
 - Static IR drop at the top: 4.35% on VDD and 5.32% on VSS against 2%, worst at the bank SRAMs.
 - The scan-mode port budgets of the top (`sdc`, 492 inputs and 52 outputs at [-0.51, 3.49] ns against 0 and 4 ns), cause not read.
 - The strip is 4.2 times as long as it is deep, against about five.
