@@ -156,4 +156,5 @@ The reports' other figures on the same databases:
    report: ok routed utilization tru_top 49.2% (4218.9 um2 over 8577.0 um2, center), no target after routing
    report: ok channel u_channel0 to u_channel1 5.98 um, target at most 12 um, planned 6 um (6_final.odb)
 
+The shift simulation (``make top-scan-shift``, 152 s) flushed all 71 chains of both levels on the final netlists, with the top's chains now ordered by clock net.
 The routed utilization of the center counts only the center's cells; 1,782.3 um2 of cells stand in the edge strips and partition margins, most of them in the two opened south strips.

@@ -29,7 +29,7 @@ Setup is at the slow corner (SS) and hold at the fast corner (FF), with 5% OCV a
 | top starting utilization (center region, plan's definition) | 52% | 53.3% with taps; about 39% over the center and the two south strips that top-place-17 opens to logic (missed, review row 20) | `make top-check-floorplan`, top-place-17 |
 | strip outline | about 5 : 1 | 535.41 x 127.17 um, 4.2 : 1, with routing channels at the bank columns (missed) | top-place-17 |
 | channels between partitions | at most 12 um | 5.98 um | `make channel-widths` |
-| scan chains | about 500 flops, per domain | 489 or 490 (partition `ch_clk`), 386 (partition `core_clk`), 465 or 466 (top `core_clk`), 89 (`cfg_clk`) | partition chains flushed on its final netlist (`make channel-scan-shift`); top-place-17's chains are ordered by clock net |
+| scan chains | about 500 flops, per domain | 489 or 490 (partition `ch_clk`), 386 (partition `core_clk`), 465 or 466 (top `core_clk`), 89 (`cfg_clk`) | all 71 chains flushed on the final netlists of both levels (`make top-scan-shift` on top-route-5, `make channel-scan-shift`) |
 | partition setup and hold | met in both modes at SS, TT, FF | met: setup +55.7 ps (SS), hold +0.4 ps (FF) | channel-signoff-3 |
 | top setup and hold | met in both modes at SS, TT, FF | setup -575.9 ps (SS, 262 endpoints), hold -77.8 ps (FF, 176 endpoints), on the unclean route; -12.1 ps and +5.2 ps after the tree | top-signoff-5, top-cts-17 |
 | detailed route | no violation | partition 0 (channel-eco-5); top 9,610 after five passes (38,524 after three in top-route-4) | top-route-5 |
