@@ -73,7 +73,7 @@ Top-place-16 made the channels the hottest bins instead of the band, and its wir
 
 The watches need their care masks from the settings of all four watches, 512 bits that reach every bank, so in the channels the settings' nets ran up each channel to every bank's height, and the channels, 10 to 12 um wide, held both the compare gates and those nets.
 The approach was dropped and ``units.tcl`` removed, since its regions never bound and binding them made the placement worse.
-A trial global route of top-place-15 after its detailed placement (15 rounds) had not finished its twelfth round after 35 minutes and was stopped.
+A trial global route (15 rounds) of the same spread placement, legalized without groups, had not finished its twelfth round after 35 minutes and was stopped.
 
 Fix (top-place-17)
 ------------------

@@ -83,7 +83,7 @@ The test command is
     make ci
 
 which `.ci/run` calls with an empty home.
-On a clean clone of commit `17a57ce`, `.ci/run` passed all nine steps in 30 minutes on this machine, with an empty home, beside sign-off runs of the top; the later commits change only documents and `signoff/pending`.
+On a clean clone of commit `4982284`, `.ci/run` passed all nine steps in 27 minutes on this machine, with an empty home, beside sign-off and report runs of the top; the later commits change only documents and `signoff/pending`.
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the partition's flow through global placement with the flow's own checks, `signoff run --early` on the placed partition and on the synthesized top, the floorplan and scan check with its planted faults, and the four-state reset check with its planted fault.
 
 | target | does |
