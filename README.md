@@ -33,8 +33,8 @@ Setup is at the slow corner (SS) and hold at the fast corner (FF), with 5% OCV a
 | partition setup and hold | met in both modes at SS, TT, FF | met: setup +55.7 ps (SS), hold +0.4 ps (FF) | channel-signoff-3 |
 | top setup and hold | met in both modes at SS, TT, FF | setup -575.9 ps (SS, 262 endpoints), hold -77.8 ps (FF, 176 endpoints), on the unclean route; -12.1 ps and +5.2 ps after the tree | top-signoff-5, top-cts-17 |
 | detailed route | no violation | partition 0 (channel-eco-5); top 9,610 after five passes (38,524 after three in top-route-4) | top-route-5 |
-| partition `ch_clk` insertion and skew | 350 ps, 80 ps | 265.6 ps, 52.5 ps (final, SS) | `make clock-report` at `17a57ce` |
-| partition `core_clk` skew | 80 ps | 24.5 ps (final, SS) | `make clock-report` at `17a57ce` |
+| partition `ch_clk` insertion and skew | 350 ps, 80 ps | 266.6 ps, 52.6 ps (final, SS, worst copy) | `make clock-report` on top-route-5 |
+| partition `core_clk` skew | 80 ps | 24.5 ps (final, SS) | `make clock-report` on top-route-5 |
 | `core_clk` insertion, any sink | 600 ps | 593.0 ps at SS over 8,147 sinks, the partitions' trees included (581.1 ps at the latest top register after the tree) | `make clock-report` on top-route-5 |
 | `core_clk` skew across the hierarchy | 100 ps | 152.1 ps at SS over 8,135 registers, offsets apart (missed); the top's registers spread 124.3 ps after the tree | `make clock-report` on top-route-5 |
 | scheduled offsets (SRAM clocks, 60 ps early planned) | at most 150 ps | 65.6 ps early to 50.0 ps late against the domain's mean of 503.8 ps at SS | `make clock-report` on top-route-5, `doc/skew_schedule.rst` |
