@@ -121,7 +121,14 @@ The scan-mode port budgets read 0.51 ns off against the mean ``core_clk`` arriva
 Not run
 -------
 
-``drc`` and ``lvs`` were not run on this GDS, whose route ended with violations.
+``lvs`` then ran alone on four jobs (``--only lvs``, 637 s) and failed on 166 shorts in the extracted layout, VDD to VSS among them, against 273 on top-route-4; its other six items passed.
+
+.. code-block:: text
+
+   OPEN  lvs          6 of 7 items passed, 637 s
+           fail shorts: 166 shorts: net744 to trace_valid, VDD to VSS to _00226_ to _00241_, ...
+
+``drc`` was started beside it on ten jobs (``--only drc``).
 The project's own reports (``make -k reports``) were started on the final databases of both levels after sign-off.
 Their flat sessions, each level's netlist with its SPEF and a SPEF read for each copy of the partition, gave:
 
