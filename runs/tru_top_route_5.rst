@@ -128,7 +128,16 @@ Not run
    OPEN  lvs          6 of 7 items passed, 637 s
            fail shorts: 166 shorts: net744 to trace_valid, VDD to VSS to _00226_ to _00241_, ...
 
-``drc`` was started beside it on ten jobs (``--only drc``).
+``drc`` ran beside it on ten jobs (``--only drc``, 141 of 702 windows, 1,829 s) and failed 16 of its 19 rule items, every marker shown at x 260 to 277 um and y 10 to 36 um, the foot of the middle logic channel:
+
+.. code-block:: text
+
+   OPEN  drc          3 of 19 items passed, 1829 s
+           fail rule/M4.S.2: 366 of 'Min. horizontal spacing between M4 : 40nm' at (267.50, 19.45) in tru_top ...
+           fail rule/M4.AUX.3: 126 of 'M4 may not bend' at (260.18, 11.06) in tru_top ...
+           fail rule/M5.S.2: 126 of 'Min. vertical spacing between M5 : 40nm' at (264.92, 18.99) in tru_top ...
+
+On top-route-4 the same windows held 1,810 markers of M4.S.2 alone.
 The project's own reports (``make -k reports``) were started on the final databases of both levels after sign-off.
 Their flat sessions, each level's netlist with its SPEF and a SPEF read for each copy of the partition, gave:
 

@@ -68,7 +68,7 @@ Open:
 - Static IR drop at the top: 4.35% on VDD and 5.32% on VSS against 2%, worst at the bank SRAMs.
 - The scan-mode port budgets of the top (`sdc`, 492 inputs and 52 outputs at [-0.51, 3.49] ns against 0 and 4 ns), cause not read.
 - The strip is 4.2 times as long as it is deep, against about five.
-- `make signoff` has not been run from a clean checkout. The top's `lvs` fails on 166 shorts of the unclean route (VDD to VSS among them), its `drc` on top-route-5 is in `runs/tru_top_route_5.rst`, and its function checks ran in CI only.
+- `make signoff` has not been run from a clean checkout. The top's `lvs` fails on 166 shorts of the unclean route (VDD to VSS among them), its `drc` fails 16 of 19 rule items on 141 of 702 windows (366 markers of M4.S.2, 1,810 on top-route-4), all at the foot of the middle logic channel, and its function checks ran in CI only.
 - The locked planned sizes (48,000 cells per partition, 36,000 at the top) are twice the requirements' 24,000 and 18,000; against the requirements' figure the top's 29,276 cells are 1.63 times its plan. This and every other open item with its figure stands in `signoff/pending`.
 - Own-check weaknesses: the flow buffers the partition's ports before its chains are stitched (the partition's ECO is the workaround); the flow's scan-mode hold step saw none of the 14 scan-input misses that sign-off found in the partition; the hold-buffer report counts only cells named `hold*`, so the ECO's 42 delay cells are not in its figure; and the partition's functional hold at FF has only 0.4 ps of margin.
 - Four mutants survive that the testbench cannot see at the ports (`runs/bench_1.rst`), and four channels writing at full rate to random banks lose events to head-of-line blocking (review row 16), a limit of the architecture.
