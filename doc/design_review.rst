@@ -6,7 +6,7 @@ Each row below is a fault that a case showed, or a rule that a case made necessa
 Rows 1 to 10 were fixed in the plan.
 Rows 11 to 15 held for the plan and are fixed in *Kepel-TRU interface* as it now stands.
 Rows 16 and 17 were found in the first runs of the testbench and of the flow, and rows 18 and 19 by the Murphi models.
-Rows 20 to 24 come from working the floorplan change of top-place-17 (``runs/tru_top_place_6.rst``) through the same cases, on its placed database.
+Rows 20 to 24 come from working the floorplan change of top-place-17 (``runs/tru_top_place_6.rst``) through the same cases, on its placed database, and rows 25 to 28 from the one row of SRAMs of top-place-20 (``runs/tru_top_place_7.rst``), on its floorplan and its tree database.
 
 Testbench runs are named by their ``+test=`` argument, the Murphi models run with ``make model``, and flow runs are recorded in ``runs/``.
 An entry stays "planned" until its run has been made and has passed.
@@ -138,8 +138,9 @@ The testbench figures are from ``signoff run signoff/tru_top.toml --only lock,de
      - high
      - Unit regions on the SRAM pin faces and a 20 um south band under the columns roughly halved the overflow (top-place-10).
        Two routing channels without cells at each bank column, 14 um between its banks and 8 um beside the band, took a trial route's overflow after 15 rounds from 5,694 with one channel to 1,597 (top-place-13), for a die 4.2 times as long as it is deep.
-       The overflow left and a detailed route are open: top-route-4 ended with 38,524 violations after three passes, nine tenths of them in the middle of the south band, and top-route-5, on the floorplan of top-place-17 (rows 20 to 24), with 9,610 after five, 78% of them at the foot of the middle logic channel.
-     - ``runs/tru_top_place_3.rst``, ``runs/tru_top_place_4.rst``, ``runs/tru_top_place_5.rst``, ``runs/tru_top_route_4.rst``; open
+       Top-route-4 ended with 38,524 violations after three passes, nine tenths of them in the middle of the south band, and top-route-5, on the floorplan of top-place-17 (rows 20 to 24), with 9,610 after five, 78% of them at the foot of the middle logic channel, where the band's M2 and M4 were full across the bank columns.
+       Top-place-20 stands the twelve SRAMs in one row, so the band under the banks is 66 um deep with every layer free, and its global route has no overflow (rows 25 to 28).
+     - ``runs/tru_top_place_3.rst`` to ``runs/tru_top_place_7.rst``, ``runs/tru_top_route_4.rst``, ``runs/tru_top_route_5.rst``
    * - 18
      - A partial write to word A is held by the read rule while an image read waits at its bank.
        The bank did not move its round-robin pointer onto the held channel while the image read was asked, so a full write from another channel that arrived later passed the held write, which then waited four cycles instead of three.
@@ -156,9 +157,8 @@ The testbench figures are from ``signoff run signoff/tru_top.toml --only lock,de
      - Top-place-17 opens the south strips under partitions 1 and 2 to the band's logic, and 1,221 um2 of cells (23% of the top's 5,255 um2, 2,087 of them flops) are placed there.
        The starting utilization by the plan's definition, over the center region alone, stays 52%, but over the area open to logic (the center and the two strips) it is about 39%, and the placed center reads 43.9% where top-place-13 read 57.6%.
      - medium
-     - Open. The band under the bank columns did not route at the center's density, and counting the strips in the outline would narrow the center by about 24 um.
-       The strips' cells are reported apart, and the figure stands in ``signoff/pending``.
-     - ``make top-check-floorplan``; open
+     - Superseded by top-place-20, which closes the strips again (row 25).
+     - ``runs/tru_top_place_7.rst``
    * - 21
      - The performance counter ``PERF_WR`` (``u_regfile.perf_wr[0]`` to ``perf_wr[30]``) had +152.6 ps of setup slack at SS in top-place-13 and -113.3 ps in top-place-17, because its carry chain, once 9 by 6 um, stretches from x = 260 um into the west strip at x = 142 um.
        Failing endpoints at placement rose from 4 to 10 and TNS from -107 to -572 ps.
@@ -180,3 +180,26 @@ The testbench figures are from ``signoff run signoff/tru_top.toml --only lock,de
      - low
      - Kept, since sign-off times the top with the partition's Liberty view, and the 436 cells at those inputs take 44.5 um2.
      - flat timing and sign-off of top-route-5
+   * - 25
+     - With the twelve SRAMs in one row (16.72 um each, 200.64 um in all) and seven logic channels of 6 um on average, the center region is 242.68 um wide, where 52% of its placeable area needs only 189.64 um.
+       The top starts at 31.2% of the center's placeable area (4,458.3 um2 of cells over 14,301.2 um2), against 52%.
+     - medium
+     - None in this floorplan. The 52% of the plan stacked the banks, whose columns left M2 and M4 only 42 um of the core's depth and did not route (row 17).
+       The figure stands in ``signoff/pending``.
+     - ``make top-check-floorplan``; open
+   * - 26
+     - The center's registers lie up to 70 um further east than in top-place-17, and the tree clocks the top's registers from 507.8 to 624.3 ps at SS (456.8 to 581.1 ps before), over the 600 ps insertion limit.
+     - medium
+     - Open. The planned trunk over the partitions is not built, and the routed figure of ``make clock-report`` decides.
+     - ``runs/tru_top_place_7.rst``; open
+   * - 27
+     - The die is 109.08 um deep, so the bump array puts VDD rows at y = 10, 50 and 90 um and VSS rows at 30 and 70 um only, while the banks, with about half of the SRAMs' 88 mW, stand from y = 66.4 to 108.4 um.
+       No VSS bump lies above the banks' lower third.
+     - medium
+     - Open. The feed points follow the new outline (``make feed-points``), and sign-off's ``ir`` check decides.
+     - sign-off of top-route-6; open
+   * - 28
+     - The route cycle carries the crossbar across a center 242.7 um wide instead of 174.2 um, and the watch gather and the register bridge run further too.
+     - low
+     - The tree step's repair left -0.2 ps of setup at SS on all endpoints (top-cts-20); the routed figure decides.
+     - sign-off and flat timing of top-route-6

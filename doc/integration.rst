@@ -10,26 +10,29 @@ The behaviour at the ports and registers is specified in *Kepel-TRU interface*.
 Outline
 -------
 
-The die is 535.41 by 127.17 um, as placed in run top-place-13.
+The die is 603.94 by 109.08 um, as placed in run top-place-20.
 The outline is not a fixed number in the scripts.
-It is computed at each floorplan from the measured partition size and the top's measured cell area, so that the partitions start at 58% and the center region at 52% utilization.
-A 20 um band under the SRAM columns and two routing channels without cells at each bank column, 14 um between its two banks and 8 um beside the band, take the nets that cannot cross the columns. They make the strip deeper than the first cut and 4.2 times as long as it is deep.
+It is computed at each floorplan from the measured partition size and the top's measured cell area, so that the partitions start at 58% utilization.
+The center region is as wide as its row of twelve SRAMs with the logic channels at their pin faces, which is wider than 52% of its placeable area would give, and a 24 um band under the rings takes the nets that cannot cross them.
+The strip is 5.5 times as long as it is deep.
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
-     - value in top-place-13
+     - value in top-place-20
    * - partition at 9 comparators and 58% utilization
      - 86.04 x 85.86 um
    * - top standard-cell area after the scan swap
      - 4,458.3 um2 (29,276 cells)
    * - center region width, for 52% of its placeable area
-     - 174.15 um
+     - 189.64 um
+   * - center region width, for the SRAM row and channels of 6 um on average
+     - 242.68 um (31.2% used)
    * - core, with a 0.54 um margin on each side of the die
-     - 534.33 x 126.09 um
+     - 602.86 x 108.00 um
    * - die
-     - 535.41 x 127.17 um
+     - 603.94 x 109.08 um
 
 From west to east the strip holds partition 0, a channel, partition 1, the center region, partition 2, a channel and partition 3.
 Coordinates below are from the die origin at its south-west corner.
@@ -43,44 +46,43 @@ Coordinates below are from the die origin at its south-west corner.
      - orientation
    * - west end strip
      - 0 to 2.59
-     - 0 to 127.17
+     - 0 to 109.08
      -
    * - partition 0 (``u_channel0``)
      - 2.59 to 88.63
-     - 20.54 to 106.40
+     - 11.62 to 97.48
      - ``R0``
    * - channel
      - 88.63 to 94.61
-     - 20.54 to 106.40
+     - 11.62 to 97.48
      -
    * - partition 1 (``u_channel1``)
      - 94.61 to 180.65
-     - 20.54 to 106.40
+     - 11.62 to 97.48
      - ``R0``
    * - center region
-     - 180.65 to 354.86
-     - 0 to 127.17
+     - 180.65 to 423.36
+     - 0 to 109.08
      -
    * - partition 2 (``u_channel2``)
-     - 354.86 to 440.90
-     - 20.54 to 106.40
+     - 423.36 to 509.40
+     - 11.62 to 97.48
      - ``MY``
    * - channel
-     - 440.90 to 446.88
-     - 20.54 to 106.40
+     - 509.40 to 515.38
+     - 11.62 to 97.48
      -
    * - partition 3 (``u_channel3``)
-     - 446.88 to 532.92
-     - 20.54 to 106.40
+     - 515.38 to 601.42
+     - 11.62 to 97.48
      - ``MY``
    * - east end strip
-     - 532.92 to 535.41
-     - 0 to 127.17
+     - 601.42 to 603.94
+     - 0 to 109.08
      -
 
 Partitions 2 and 3 are mirrored about the y axis, so the core-side edge of each partition faces the center region and each channel's inputs stay above its own partition.
-The center region holds the eight SRAM columns against its north edge, with the register file, sequencer and drain in the band below them beside the trace and trigger pins.
-At each of the four bank columns, two routing channels have no rows and no cells, from 20.37 to 28.37 um and from 70.37 to 84.53 um.
+The center region holds its twelve SRAMs in one row against its north edge, the rings from 24.34 um and the banks from 66.43 um up, with the register file, sequencer and drain in the band below them beside the trace and trigger pins.
 The channels and the edge strips hold only repeaters and clock buffers.
 
 Edges and pins
@@ -110,22 +112,22 @@ The east edge has no pins.
      - 111
    * - north, above partition 2
      - M5
-     - 357.66 to 437.72
+     - 426.16 to 506.22
      - the same for channel 2
      - 111
    * - north, above partition 3
      - M5
-     - 449.68 to 529.74
+     - 518.17 to 598.24
      - the same for channel 3
      - 111
    * - south, center region
      - M5
-     - 181.31 to 354.25
+     - 181.55 to 422.46
      - ``trace_valid``, ``trace_data[127:0]``, ``trace_ready``, ``trig_out[3:0]``
      - 134
    * - west
      - M4
-     - 0.30 to 126.92
+     - 0.24 to 108.88
      - ``core_clk``, ``core_rst_n``, ``cfg_clk``, ``cfg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr[15:0]``, ``reg_wdata[31:0]``, ``reg_ack``, ``reg_rdata[31:0]``, ``test_mode``, ``scan_en``, ``scan_in[70:0]``, ``scan_out[70:0]``
      - 231
    * - east

@@ -294,13 +294,13 @@ They and the two channels hold only repeaters and clock buffers, and their area 
 The north strip holds the buffers between the top's channel pins and the partition pins below them.
 The south strip carries the scan and test nets to the partitions' south edges.
 
-In the built floorplan the SRAM columns, the routing channels at the bank columns and the band set the core's depth (126.09 um), so the strips north and south of the partitions are about 20 um deep.
-The south strips under partitions 1 and 2 are open to the band's logic, because the band under the bank columns was too crowded to route (``runs/tru_top_place_6.rst``).
-Their cells are reported apart from the center region's, and the starting utilization by the definition above leaves them out.
+In the built floorplan the rings and the band under them set the core's depth (108.00 um), so the strips north and south of the partitions are about 11 um deep.
 
-The center region holds the SRAMs in eight columns, each 16.72 um wide and 84 um high, flush with the north edge.
-A bank column is two ``fakeram_256x64`` (16.72 x 42 um) stacked, the lower one even, and a ring column is one ``fakeram_256x128`` (16.72 x 84 um).
+The center region holds the SRAMs in one row of twelve columns along its north edge, each 16.72 um wide: the rings are ``fakeram_256x128`` (16.72 x 84 um) and the banks ``fakeram_256x64`` (16.72 x 42 um).
 All signal pins of these macros lie on one side edge on M4, so neighbouring columns stand back to back and face their pins outward, and each logic channel serves the pins of the columns on both of its sides.
+The band below the row is 24 um deep under the rings and 66 um under the banks.
+Over an SRAM only M6 runs across, so the nets across the center, about 2,600 in its middle, take the band, where every layer is free.
+Stacked in pairs, as first planned, the banks left M2 and M4 only 42 um of the core's depth at each bank column, and the route did not converge there (``runs/tru_top_place_7.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -310,7 +310,7 @@ All signal pins of these macros lie on one side edge on M4, so neighbouring colu
      - pins face
      - serves
    * - logic channel L0
-     - 7.12
+     - 8.41
      -
      - ring 0, receive stages of channels 0 and 1
    * - ring 0, ring 1
@@ -318,38 +318,38 @@ All signal pins of these macros lie on one side edge on M4, so neighbouring colu
      - west, east
      -
    * - logic channel L1
-     - 11.5
+     - 5.05
      -
-     - ring 1, banks 0 and 1
-   * - banks 0/1, banks 2/3
+     - ring 1, bank 0
+   * - bank 0, bank 1
      - 2 x 16.72
      - west, east
      -
-   * - logic channel L2
-     - 19.0
+   * - logic channels L2, L3, L4
+     - 5.05 each
      -
-     - banks 2 to 5
-   * - banks 4/5, banks 6/7
-     - 2 x 16.72
+     - banks 1 and 2, 3 and 4, 5 and 6
+   * - banks 2 to 7, in pairs
+     - 6 x 16.72
      - west, east
      -
-   * - logic channel L3
-     - 11.5
+   * - logic channel L5
+     - 5.05
      -
-     - banks 6 and 7, ring 2
+     - bank 7, ring 2
    * - ring 2, ring 3
      - 2 x 16.72
      - west, east
      -
-   * - logic channel L4
-     - 7.12
+   * - logic channel L6
+     - 8.41
      -
      - ring 3, receive stages of channels 2 and 3
 
-The logic channels are sized in proportion to the banks and rings that they serve, so L2, with four banks, is the widest.
-Each bank's request register, merge register and watches sit in the channel at its pins.
-Under the columns, a band about 8 um deep along the south of the center holds the register file, sequencer and drain beside the trace and trigger pins.
+The end channels also take the receive stages and the partitions' core-side buses, so they are wider.
+Each bank's request register, merge register and watches sit at its pins, in the channel and in the band below it, and the register file, sequencer and drain sit in the band beside the trace and trigger pins.
 The outlines are a first cut, and are reset from the measured cell area so that the partitions start at 58% and the top at 52%.
+At the top the SRAM row with its channels needs a wider center than 52% gives, so the top starts at 31.2% (``make top-check-floorplan``, review row 25).
 
 Area and utilization
 ^^^^^^^^^^^^^^^^^^^^

@@ -260,6 +260,26 @@ Overflow is the global placer's final density overflow, and area is the standard
      - not routed
      - not reported
      - ``tru_top_place_6.rst``
+   * - top-place-19
+     - top-place-17 with each bank's watch logic given the placed watch logic's places nearest its column after global placement
+     - tree (top-cts-19), then stopped in its global route
+     - -473.8 after the tree, -25.8 after its repair
+     - not reported
+     - +7.0 after the repair
+     - trial 31,549 (15 rounds, against 1,643 for top-place-17)
+     - not routed
+     - not reported
+     - ``tru_top_place_7.rst``
+   * - top-place-20
+     - ``tru_top``, 603.94 x 109.08 um, the twelve SRAMs in one row along the north edge, a 24 um band under the rings, the strips around the partitions closed again
+     - global route (top-cts-20)
+     - -293.9 after the tree, -0.2 after its repair
+     - not reported
+     - +9.8 after the repair, none left in the scan mode
+     - 0 (global route, 13 of 15 rounds)
+     - see top-route-6
+     - 4,765.9 placed in the center (31.2% at the start)
+     - ``tru_top_place_7.rst``
 
 Runs top-place-9 and top-place-10 place the top on the partition abstract with 14 scan pairs and stitch the top's own 15 chains after global placement.
 Top-place-10 has a 20 um band under the SRAM columns, which made the die 557.82 x 105.30 um, and it roughly halved the overflow of a trial global route (``tru_top_place_4.rst``).

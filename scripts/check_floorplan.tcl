@@ -202,8 +202,7 @@ puts "check_floorplan: die [microns [$die dx]] x [microns [$die dy]] um, core [m
 # A partition counts its cells, taps and macros over its core. The top counts
 # the cells and taps of its center region over the region's placeable area,
 # which leaves out the macros, a keep-out along each macro's pin face and any
-# hard placement blockage (the routing channels at the bank columns), and
-# it reports the cells outside the region apart.
+# hard placement blockage, and it reports the cells outside the region apart.
 proc area_of {inst} {
   set master [$inst getMaster]
   return [expr {double([$master getWidth]) * [$master getHeight]}]

@@ -60,14 +60,13 @@ export MACRO_ROWS_HALO_Y = $(SRAM_KEEPOUT)
 export MACRO_PLACE_HALO = $(SRAM_KEEPOUT) $(SRAM_KEEPOUT)
 export PDN_TCL = $(TRU_TOP_FLOW)/pdn.tcl
 
-# About 2,600 nets cross each pair of bank columns, over which M6 alone runs
-# across with about 1,800 tracks. The band under the columns and two
-# channels kept free of cells at each bank column take the rest, one between
-# its banks for the nets at the banks' height and one beside the band for
-# those at the band's.
-export SOUTH_BAND = 20.0
-export BANK_GAP = 14.0
-export BAND_GAP = 8.0
+# The SRAMs stand in one row along the north edge. About 2,600 nets cross
+# the middle of the center region, and over an SRAM only M6 runs across, so
+# the band below the row takes the rest. It is SOUTH_BAND deep under the
+# rings and the rings' height less a bank's deeper under the banks. Each
+# logic channel at a pair of pin faces is LOGIC_CHANNEL wide on average.
+export SOUTH_BAND = 24.0
+export LOGIC_CHANNEL = 6.0
 
 # placement
 export POST_GLOBAL_PLACE_TCL = $(TRU_TOP_FLOW)/global_place.tcl

@@ -44,34 +44,20 @@ set center_right [strip_um [[[dict get $::strip_partitions 2] getBBox] xMin]]
 set center_width [expr {$center_right - $center_left}]
 
 # order the SRAM columns
-# From the west: half the rings, the stacked bank pairs, the other rings, so
-# each ring sits nearest its own partition and the banks share the middle.
-# Each column is listed from its top, and the even bank of a pair is the
-# lower one.
+# From the west: half the rings, the banks, the other rings, so each ring
+# sits nearest its own partition and the banks share the middle. All twelve
+# stand in one row along the north edge.
 set ring_list [dict values $::strip_rings]
 set bank_list [dict values $::strip_banks]
 set half [expr {[llength $ring_list] / 2}]
-set columns {}
-foreach inst [lrange $ring_list 0 [expr {$half - 1}]] {
-  lappend columns [list $inst]
-}
-foreach {even odd} $bank_list {
-  lappend columns [list $odd $even]
-}
-foreach inst [lrange $ring_list $half end] {
-  lappend columns [list $inst]
-}
+set columns [concat [lrange $ring_list 0 [expr {$half - 1}]] $bank_list [lrange $ring_list $half end]]
 
 # share out the logic channels
 # Neighbouring columns stand back to back, so the pins of the first of each
 # pair face west and those of the second face east, into the logic channels
-# between the pairs and at the two ends. The channels take the width that is
-# left in proportion to the rings, banks and receive stages at their pins:
-# L0 and L4 a ring and two receive stages, L1 and L3 a ring and two banks, L2
-# four banks. The outer channels get more than the plan's first cut
-# (Kepel-TRU implementation plan, Floorplan), because they also take the
-# partitions' core-side buses.
-set channel_weights {12.0 11.0 11.0 11.0 12.0}
+# between the pairs and at the two ends. The end channels also take the
+# receive stages and the partitions' core-side buses, so they get more.
+set channel_weights {10.0 6.0 6.0 6.0 6.0 6.0 10.0}
 if {[llength $channel_weights] != $::strip_columns / 2 + 1} {
   error "macros: [llength $channel_weights] channel weights for $::strip_columns columns"
 }
@@ -82,29 +68,12 @@ set sram_side [strip_pin_side $::strip_ring_master]
 set facing(west) [expr {$sram_side eq "left" ? "R0" : "MY"}]
 set facing(east) [expr {$sram_side eq "left" ? "MY" : "R0"}]
 
-# Routing channels without cells run across each bank column, BANK_GAP deep
-# between its two banks and BAND_GAP deep under them, beside the band.
 set x [expr {$center_left + [lindex $channel_widths 0]}]
 set column 0
-set gaps {}
-foreach stack $columns {
+foreach inst $columns {
   set face [expr {$column % 2 == 0 ? "west" : "east"}]
-  set y $core_top
-  foreach inst $stack {
-    if {$y < $core_top} {
-      set y [expr {$y - $::strip_bank_gap}]
-    }
-    strip_place $inst $x [expr {$y - [strip_um [[$inst getMaster] getHeight]]}] $facing($face)
-    set y [strip_um [[$inst getBBox] yMin]]
-  }
-  if {[llength $stack] == 2} {
-    lassign [lmap inst $stack {$inst getBBox}] upper lower
-    set left [strip_um [$upper xMin]]
-    set right [strip_um [$upper xMax]]
-    lappend gaps [list $left [strip_um [$lower yMax]] $right [strip_um [$upper yMin]]]
-    lappend gaps [list $left [expr {[strip_um [$lower yMin]] - $::strip_band_gap}] $right [strip_um [$lower yMin]]]
-  }
-  set x [strip_um [[[lindex $stack 0] getBBox] xMax]]
+  strip_place $inst $x [expr {$core_top - [strip_um [[$inst getMaster] getHeight]]}] $facing($face)
+  set x [strip_um [[$inst getBBox] xMax]]
   if {$face eq "east"} {
     set x [expr {$x + [lindex $channel_widths [expr {$column / 2 + 1}]]}]
   }
@@ -145,49 +114,7 @@ foreach {west east} {0 1 2 3} {
   set east_box [[dict get $::strip_partitions $east] getBBox]
   strip_soft_blockage [strip_um [$west_box xMax]] $partition_bottom [strip_um [$east_box xMin]] $partition_top
   strip_soft_blockage [strip_um [$west_box xMin]] $partition_top [strip_um [$east_box xMax]] $core_top
-}
-
-# The south strips under the inner partitions are left open to the band's
-# logic. The SRAM columns set the core's depth, so these strips are 20 um
-# deep, and top-route-4 failed in the band beside them.
-set outer_west [[dict get $::strip_partitions 0] getBBox]
-set inner_west [[dict get $::strip_partitions 1] getBBox]
-set inner_east [[dict get $::strip_partitions 2] getBBox]
-set outer_east [[dict get $::strip_partitions 3] getBBox]
-strip_soft_blockage [strip_um [$outer_west xMin]] $core_bottom [strip_um [$inner_west xMin]] $partition_bottom
-strip_soft_blockage [strip_um [$inner_east xMax]] $core_bottom [strip_um [$outer_east xMax]] $partition_bottom
-
-# keep the routing channels at the bank columns free of cells
-# The rows are cut there as well, since the tap cells would otherwise stand
-# in the channel, where detailed placement finds no row for them.
-foreach gap $gaps {
-  lassign $gap left bottom right top
-  odb::dbBlockage_create $::strip_block [strip_dbu $left] [strip_dbu $bottom] [strip_dbu $right] [strip_dbu $top]
-  set left [strip_dbu $left]
-  set right [strip_dbu $right]
-  foreach row [$::strip_block getRows] {
-    set box [$row getBBox]
-    if {[$box yMax] <= [strip_dbu $bottom] || [$box yMin] >= [strip_dbu $top]} continue
-    if {[$box xMax] <= $left || [$box xMin] >= $right} continue
-    set site [$row getSite]
-    set step [$site getWidth]
-    set name [$row getName]
-    set y [$box yMin]
-    set orient [$row getOrient]
-    set row_left [$box xMin]
-    set row_right [$box xMax]
-    odb::dbRow_destroy $row
-    set west_sites [expr {($left - $row_left) / $step}]
-    if {$west_sites > 0} {
-      odb::dbRow_create $::strip_block ${name}_west $site $row_left $y $orient HORIZONTAL $west_sites $step
-    }
-    set east_start [expr {$row_left + (($right - $row_left + $step - 1) / $step) * $step}]
-    set east_sites [expr {($row_right - $east_start) / $step}]
-    if {$east_sites > 0} {
-      odb::dbRow_create $::strip_block ${name}_east $site $east_start $y $orient HORIZONTAL $east_sites $step
-    }
-  }
-  puts [format "macros: routing channel %.3f %.3f to %.3f %.3f" [strip_um $left] $bottom [strip_um $right] $top]
+  strip_soft_blockage [strip_um [$west_box xMin]] $core_bottom [strip_um [$east_box xMax]] $partition_bottom
 }
 
 strip_soft_blockage $core_left $core_bottom [strip_um [[[dict get $::strip_partitions 0] getBBox] xMin]] $core_top

@@ -63,21 +63,13 @@ foreach inst [$block getInsts] {
 lassign [dict get $regions center] left bottom right top
 set center_area [expr {[um [expr {$right - $left}]] * [um [expr {$top - $bottom}]]}]
 set sram_area 0.0
-set columns {}
+set keepout_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![string match fakeram_* [$master getName]]} continue
   set sram_area [expr {$sram_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-  dict set columns [[$inst getBBox] xMin] [um [$master getWidth]]
+  set keepout_area [expr {$keepout_area + $keepout * [um [$master getHeight]]}]
 }
-set column_height 0.0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
-    set column_height [um [[$inst getMaster] getHeight]]
-    break
-  }
-}
-set keepout_area [expr {[dict size $columns] * $keepout * $column_height}]
 set placeable [expr {$center_area - $sram_area - $keepout_area}]
 
 puts [format "regions: center %.2f x %.2f um, SRAMs %.1f um2, pin keep-outs %.1f um2, placeable %.1f um2, %d taps apart" \

@@ -6,8 +6,7 @@
 # The top starts at 52% of the center region's placeable area.
 set ::strip_edge 3.0
 set ::strip_south_band $::env(SOUTH_BAND)
-set ::strip_bank_gap $::env(BANK_GAP)
-set ::strip_band_gap $::env(BAND_GAP)
+set ::strip_logic_channel $::env(LOGIC_CHANNEL)
 set ::strip_end 2.0
 set ::strip_partition_gap 6.0
 set ::strip_keepout $::env(SRAM_KEEPOUT)
@@ -69,14 +68,14 @@ set ::strip_partition_master [[lindex $::strip_partitions 1] getMaster]
 set ::strip_bank_master [[lindex $::strip_banks 1] getMaster]
 set ::strip_ring_master [[lindex $::strip_rings 1] getMaster]
 
-# Each SRAM column holds one ring or two stacked banks.
+# Each SRAM column holds one ring or one bank, all of one width.
 set ::strip_column_width [strip_um [$::strip_ring_master getWidth]]
 set ::strip_column_height [strip_um [$::strip_ring_master getHeight]]
 set ::strip_bank_height [strip_um [$::strip_bank_master getHeight]]
-if {[strip_um [$::strip_bank_master getWidth]] != $::strip_column_width || 2 * $::strip_bank_height > $::strip_column_height} {
-  error "two banks do not stack into the footprint of one ring"
+if {[strip_um [$::strip_bank_master getWidth]] != $::strip_column_width} {
+  error "the banks and rings differ in width"
 }
-set ::strip_columns [expr {[dict size $::strip_rings] + [dict size $::strip_banks] / 2}]
+set ::strip_columns [expr {[dict size $::strip_rings] + [dict size $::strip_banks]}]
 
 set ::strip_partition_width [strip_um [$::strip_partition_master getWidth]]
 set ::strip_partition_height [strip_um [$::strip_partition_master getHeight]]

@@ -4,8 +4,8 @@ set targets(limits) signoff/tru_top.limits.toml
 
 # Utilization in percent, by the plan's definition for the top: standard-cell
 # area over the placeable area of the center region, which lies between the
-# two inner partitions and excludes the SRAM footprints, the keep-out on
-# each SRAM column's pin face and the routing channels at the bank columns.
+# two inner partitions and excludes the SRAM footprints and the keep-out on
+# each SRAM column's pin face.
 set targets(utilization_scope) center
 set targets(center_between) {u_channel1 u_channel2}
 set targets(sram_pin_keepout) 1.0

@@ -20,9 +20,8 @@ set input "$::env(REPORT_LEVEL) [file tail $::env(REPORT_ODB)]"
 # cells, taps and macros over its core. The top counts the cells and taps in
 # its center region, between the two inner partitions, over the region's
 # placeable area, which is its core area less the macros in it, a keep-out
-# along each macro's pin face and the routing channels at the bank
-# columns, which are hard placement blockages. Cells outside the center are
-# reported apart, by region.
+# along each macro's pin face and any hard placement blockage. Cells outside
+# the center are reported apart, by region.
 proc centre_in {inst x_low x_high y_low y_high} {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
