@@ -280,6 +280,16 @@ Overflow is the global placer's final density overflow, and area is the standard
      - see top-route-6
      - 4,765.9 placed in the center (31.2% at the start)
      - ``tru_top_place_7.rst``
+   * - top-route-6
+     - top-place-20's global route, detailed route with the stock bound of 64 passes, fill, final report and GDS, on fourteen threads
+     - GDS, routed clean
+     - see its sign-off
+     - not reported
+     - see its sign-off
+     - 0 (global route)
+     - 24,046 after the 0th pass, 0 after the 9th, no antenna violation
+     - see its sign-off
+     - ``tru_top_route_6.rst``
 
 Runs top-place-9 and top-place-10 place the top on the partition abstract with 14 scan pairs and stitch the top's own 15 chains after global placement.
 Top-place-10 has a 20 um band under the SRAM columns, which made the die 557.82 x 105.30 um, and it roughly halved the overflow of a trial global route (``tru_top_place_4.rst``).
