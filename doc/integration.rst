@@ -176,13 +176,13 @@ This is an integration assumption, and the chip must provide bumps at these posi
      - 30, 70, 110 and so on every 40
      - 30, 70
 
-The M9 straps are vertical, 2 um wide, with a strap of each rail every 8 um and each VSS strap 4 um beside a VDD strap, so each bump of either rail lands on a strap of its own net.
+The M9 straps are vertical, 1.6 um wide, with a strap of each rail every 8 um and each VSS strap 4 um beside a VDD strap, so each bump of either rail lands on a strap of its own net.
 The grid drops from M9 through sparse M8 straps to M5 straps, which tie to the standard-cell rails, to the SRAMs' M4 rails and to each partition's M5 straps.
 The partitions are fed through the top's grid, so you need no supply connection to them.
 
 At full load the SRAMs take 88 mW (6 mW for each of the eight ``fakeram_256x64`` and 10 mW for each of the four ``fakeram_256x128``), all of it in the center region.
 The static IR drop limit is 2% in the top and 1% in each partition, which adds up to 3% for the strip, or 21 mV at the typical corner (0.70 V).
-IR drop has not been analysed yet.
+On the clean route of top-route-6, sign-off reads a static drop of 4.59% on VDD and 4.72% on VSS at the top, at the bank SRAMs, against the top's 2%, with the bump array above as the only sources, so the strip needs a denser feed over the banks or a stronger grid there (review row 27).
 
 Clocks
 ------
@@ -217,10 +217,10 @@ Clocks
 
 The clocks are asynchronous to each other, and each keeps its name in both modes.
 Each ``chI_clk`` is forwarded by the link receiver with its channel's data, and the channel inputs are timed against it.
-Inside the strip, ``core_clk`` runs from its west pin on a trunk over the partitions to buffers in the channels and the center region, and each partition's ``core_clk`` pin is fed from the nearest channel.
+Inside the strip, the tree builder's ``core_clk`` tree runs from its west pin to each partition's ``core_clk`` pin and to the center region's registers, and the planned trunk over the partitions is not built.
 
 The insertion delay targets are 600 ps on ``core_clk`` and 350 ps on ``ch_clk`` at any sink, and the ``core_clk`` skew target is 100 ps across the strip.
-The clock tree is not built yet, so these are targets, not measured values.
+On top-route-6, ``core_clk`` reaches its latest sink at 625.1 ps at SS and spreads 147.3 ps across the strip, and each ``chI_clk`` reaches its latest sink at 263.8 ps (``make clock-report``); the ``core_clk`` figures miss their targets.
 
 Port budgets
 ------------

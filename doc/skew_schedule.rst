@@ -180,3 +180,95 @@ After the tree of top-place-17 (top-cts-17), ``post_cts.tcl`` reads the SRAM clo
 The lower banks 0, 2, 4 and 6 reached 56.7 to 89.2 ps early, while the upper banks 1, 3 and 5 and the rings 0 and 1 found no tree net within reach that arrived before the mean, and stand 29.0 to 33.0 ps late.
 Every offset is within the 150 ps limit, and hold repair put 159 delay cells on SRAM inputs.
 On the route of top-route-5 (9,610 violations), ``make clock-report`` reads them from 65.6 ps early (bank 4) to 50.0 ps late (ring 0) against the domain's mean of 503.8 ps at SS across the hierarchy.
+
+Offsets on the clean route
+--------------------------
+
+The table gives the offsets on the clean route of top-route-6 (top-place-20, one row of SRAMs), from ``make clock-report`` with flat timing across the hierarchy on the final netlists and SPEF, at SS for setup and FF for hold, against the domain's mean of 540.5 ps at SS.
+Slack is given at nominal arrival and as built, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - offset (ps)
+     - into, setup at nominal / as built
+     - into, hold at nominal / as built
+     - out of, setup at nominal / as built
+     - out of, hold at nominal / as built
+   * - ring 0
+     - -30.4
+     - 282.5 / 252.1
+     - -6.5 / 6.9
+     - 297.7 / 328.1
+     - 153.9 / 140.5
+   * - ring 1
+     - -33.2
+     - 286.0 / 252.8
+     - -6.8 / 8.8
+     - 282.6 / 315.7
+     - 160.3 / 144.6
+   * - ring 2
+     - -142.8
+     - 355.4 / 212.6
+     - -47.7 / 38.8
+     - 298.8 / 441.7
+     - 177.3 / 90.7
+   * - ring 3
+     - +10.7
+     - 289.9 / 300.5
+     - 33.8 / 25.2
+     - 300.1 / 289.4
+     - 183.6 / 192.2
+   * - bank 0
+     - -33.9
+     - 309.1 / 275.2
+     - -20.5 / -4.2
+     - 589.2 / 623.1
+     - 190.9 / 174.6
+   * - bank 1
+     - -27.3
+     - 360.2 / 332.9
+     - -25.8 / -15.0
+     - 562.0 / 589.3
+     - 193.0 / 182.2
+   * - bank 2
+     - -27.8
+     - 356.0 / 328.2
+     - -17.4 / -6.2
+     - 531.1 / 558.9
+     - 114.5 / 103.2
+   * - bank 3
+     - +2.7
+     - 237.5 / 240.2
+     - -3.0 / -4.4
+     - 581.9 / 579.2
+     - 161.7 / 163.1
+   * - bank 4
+     - +2.7
+     - 382.5 / 385.1
+     - 23.9 / 22.6
+     - 571.4 / 568.7
+     - 146.6 / 147.9
+   * - bank 5
+     - -34.7
+     - 422.4 / 387.7
+     - 4.5 / 23.4
+     - 620.1 / 654.8
+     - 132.7 / 113.8
+   * - bank 6
+     - -35.3
+     - 400.0 / 364.7
+     - 0.2 / 19.6
+     - 617.8 / 653.1
+     - 151.2 / 131.8
+   * - bank 7
+     - -29.3
+     - 381.0 / 351.8
+     - -1.4 / 12.6
+     - 579.8 / 609.1
+     - 153.2 / 139.1
+
+Every offset is within the 150 ps limit.
+Ring 2 stands 142.8 ps early, past the planned 60 ps, and the others from 35.3 ps early to 10.7 ps late.
+Input hold as built misses at banks 0 to 3 (-4.2, -15.0, -6.2 and -4.4 ps at FF) and is met at the others.

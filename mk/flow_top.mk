@@ -17,7 +17,7 @@ TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOM
 TOP_NETLIST = $(TOP_RESULTS)/1_2_yosys.v
 EARLY_TOP_INPUT ?= $(TOP_NETLIST)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco
 .PHONY: early-top top-trial-route top-timing top-regions top-check-floorplan top-picture top-picture-routed
 
 top-synth:
@@ -49,6 +49,12 @@ top-route:
 # fill, the final report and the GDS
 top-final:
 	$(TOP_FLOW) finish
+
+# repair timing and slew on the routed top, and write its final database and
+# GDS again
+top-eco:
+	$(TOP_FLOW) run RUN_LOG_NAME_STEM=6_0_eco_timing RUN_SCRIPT=$(CURDIR)/flow/tru_top/eco_timing.tcl
+	$(TOP_FLOW) do-6_report do-gds
 
 early-top:
 	signoff run signoff/tru_top.toml --early $(EARLY_TOP_INPUT) -j $(TOP_THREADS) --out build/signoff_early_top

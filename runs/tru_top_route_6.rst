@@ -46,3 +46,63 @@ This is the first clean detailed route of the top.
      - 1 h 7 min on fourteen threads
 
 Routed picture (``make top-picture-routed``, M2 to M7): ``tru_top_routed.png``.
+
+Sign-off
+--------
+
+Run top-signoff-6 is ``signoff run signoff/tru_top.toml -j 6 --only ...`` on the final database and GDS of top-route-6, with every layout, logic and timing check but ``drc`` and ``lvs``, and without the function checks that CI runs.
+``lvs`` ran beside it on four jobs (``--only lvs``, 525 s).
+
+.. code-block:: text
+
+   PASS  placement, size, grid, structure, equiv, crossings, macros, rtl, power,
+         parasitics, corners, constrained, exceptions, levels
+   FAIL  routing      6 of 7 items passed, 880 s
+           fail pending/*: nothing fails under the pending row tru_top:routing: remove the row
+   FAIL  lvs          7 of 8 items passed, 525 s
+           fail pending/*: nothing fails under the pending row tru_top:lvs: remove the row
+   OPEN  slack        setup/func/SS -0.076681 ns, access_addr[2] to access_rdata[4]; 129 of 15149 endpoints miss
+                      hold/func/FF -0.049346 ns, bank 2's word[22] to word[59]/SI; 547 of 15088 endpoints miss
+   OPEN  clocks       slew/func/TT 143.6 ps (at most 60), 130 of 6613 pins over
+   OPEN  electrical   slew/func/SS 394 pins over; worst place12195/A 0.7073 ns (at most 0.32)
+   OPEN  ir           drop/VDD 4.589 % at bank 6's SRAM, drop/VSS 4.7249 % at bank 3's SRAM (at most 2)
+   OPEN  sdc          scan-mode port budgets [-0.55, 3.45] ns and [0.55, 4.55] ns against 0 and 4
+
+The route and the extracted layout are clean, and the two pending rows for them were removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - top-signoff-5 (top-route-5)
+     - top-signoff-6 (top-route-6)
+   * - shorts, routing and LVS
+     - 2,798 in the route, 166 in the extracted layout
+     - none; ``routing`` and ``lvs`` pass
+   * - worst setup, SS
+     - -575.9 ps, 262 endpoints
+     - -76.7 ps, 129 endpoints
+   * - worst hold, FF
+     - -77.8 ps, 176 endpoints
+     - -49.3 ps, 547 endpoints (-27.7 ps at SS)
+   * - clock slew at TT
+     - 400.7 ps, 467 pins over
+     - 143.6 ps, 130 pins over
+   * - pins over the slew limit, SS
+     - 2,188
+     - 394
+   * - static IR drop, VDD and VSS
+     - 4.35%, 5.32%
+     - 4.59%, 4.72%
+   * - power
+     - 153.0 mW
+     - 152.1 mW
+   * - wire
+     - not clean
+     - 777,540 um, 584,772 vias
+
+The five worst setup paths in sign-off's report are the register file's read path (``access_addr`` to ``access_rdata``, -76.7 and -75.1 ps), ``trace_ready`` into a clock gate of the drain (-72.0 ps) and the bank requests into the clock gates of channel 1's receive stage (-69.1 ps); the register bridge, which had the worst paths on top-route-5, is not among them.
+The hold misses lie on short shift paths and bank paths, where the routed clock wires differ from the tree step's estimates, and the slew misses on long nets of the placement's repair buffers, so an ECO on the routed database follows (``make top-eco``).
+The clock slew misses are at the receive stages' registers at the end of long leaf nets, which the tree step, not the ECO, must shorten.
+
+``make top-scan-shift`` on the final netlists flushed all 71 chains (``scan_shift: PASS, all 71 chains flushed``, 123 s of simulation).

@@ -116,6 +116,10 @@ export TRU_SCAN_SDC = $(TRU_ROOT)/constraints/tru_top_scan.sdc
 export SRAM_CLOCK_OFFSET = 60
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
+# The ECO on the routed database reads the extracted parasitics, so it needs
+# less margin. At 20 ps it put 4,642 delay cells on 5,818 endpoints of the
+# top-route-6 database, whose misses at FF were 547.
+export ECO_HOLD_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 
 # routing

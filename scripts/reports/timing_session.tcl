@@ -91,7 +91,7 @@ report_parasitic_annotation -report_unannotated > $out/annotation.txt
 
 # count the loads of each driver left without parasitics
 # An unused port has no wire to annotate, so only a driver with loads
-# matters.
+# matters. The driver's own pin is on its net and is not counted.
 set stream [open $out/annotation.txt]
 set listed [split [read $stream] \n]
 close $stream
@@ -105,7 +105,14 @@ foreach line $listed {
   } else {
     stop "no port or pin $name, which the annotation report names"
   }
-  set loads [expr {[llength $net] ? [llength [get_pins -quiet -of_objects $net]] : 0}]
+  set loads 0
+  if {[llength $net]} {
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[get_full_name $pin] ne $name} {
+        incr loads
+      }
+    }
+  }
   puts $stream "$name $loads"
 }
 puts $stream "# complete"

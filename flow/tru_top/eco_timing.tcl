@@ -1,0 +1,91 @@
+# TRU top ECO on the routed database
+
+# Sign-off of top-route-6 found setup and hold misses and slew over the limit
+# that the estimates of the tree step did not show: hold on short shift and
+# bank paths at FF, setup on the register read path at SS, and slew on long
+# repair-buffer nets. This stage repairs them on the routed database with
+# the extracted parasitics, legalizes the new and resized cells with the rest
+# locked, and routes the changed nets again.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+
+set ::clock_tree_built 1
+read_sdc $::env(TRU_FUNC_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PRE_FINAL_REPORT_TCL)
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+puts "eco: [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold misses before"
+report_worst_slack -max
+report_worst_slack -min
+
+set block [ord::get_db_block]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# free the sites and start the incremental route
+remove_fillers
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
+
+# repair slew, setup and hold
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+puts "eco: [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold misses after the repair"
+
+# find the new and resized cells and their nets
+set changed {}
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+  dict set changed $name 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+puts "eco: [dict size $changed] new or resized cells on [dict size $touched] nets"
+
+# legalize them with the other cells locked
+# A neighbour that moved would keep wires that no longer meet its pins.
+source [file join [file dirname $::env(PRE_GLOBAL_ROUTE_TCL)] .. scripts connect_supplies.tcl]
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# route the touched nets again
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -drc_report_iter_step 1 -verbose 1
+
+# fill and connect the supplies again
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_antennas
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+puts "eco: wrote $::env(RESULTS_DIR)/6_1_fill.odb"
