@@ -68,7 +68,16 @@ Run top-signoff-6 is ``signoff run signoff/tru_top.toml -j 6 --only ...`` on the
    OPEN  ir           drop/VDD 4.589 % at bank 6's SRAM, drop/VSS 4.7249 % at bank 3's SRAM (at most 2)
    OPEN  sdc          scan-mode port budgets [-0.55, 3.45] ns and [0.55, 4.55] ns against 0 and 4
 
-The route and the extracted layout are clean, and the two pending rows for them were removed.
+``drc`` then ran alone on six jobs (``--only drc``, 2,682 s) and passed its judged rules on the 135 windows that it drew of the die's 671:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 2682 s
+           fail pending/*: nothing fails under the pending row tru_top:drc: remove the row
+           note: the deck ran on 135 of the die's 671 windows; --seed draws others
+           note: 72527 markers lie in 16 rules that stock blocks break too, and are not judged
+
+The route, the extracted layout and the GDS are clean, and the three pending rows for them were removed.
 
 .. list-table::
    :header-rows: 1
@@ -106,3 +115,29 @@ The hold misses lie on short shift paths and bank paths, where the routed clock 
 The clock slew misses are at the receive stages' registers at the end of long leaf nets, which the tree step, not the ECO, must shorten.
 
 ``make top-scan-shift`` on the final netlists flushed all 71 chains (``scan_shift: PASS, all 71 chains flushed``, 123 s of simulation).
+
+ECO on the routed database (top-eco-1)
+--------------------------------------
+
+``make top-eco`` (``flow/tru_top/eco_timing.tcl``, eight threads) reads the final database with its SPEF at both corners and the functional constraints, repairs slew, then setup, then hold with a margin of 5 ps, legalizes the new and resized cells with every other cell locked, and routes the nets that they touch again.
+It ran on a copy of the final database, so the reports above read top-route-6 itself.
+
+.. code-block:: text
+
+   eco: 130 setup and 547 hold misses before
+   worst slack max -76.68
+   worst slack min -49.35
+   [INFO RSZ-0034] Found 169 slew violations.
+   [INFO RSZ-0038] Inserted 233 buffers in 164 nets.
+   eco: 0 setup and 0 hold misses after the repair
+   eco: 1063 new or resized cells on 2121 nets
+
+The repair's own figures take the changed nets' parasitics from wire-load estimates (``EST-0027``) until they are routed, so sign-off of the ECO's database decides.
+The first try, with a hold margin of 20 ps, put 4,642 delay cells on 5,818 endpoints and was stopped.
+The next two stopped in the router's first pass on an untouched flop beside new cells, with and without the flow's placement padding for the new cells:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_shadow.g_bank\[0\].u_bank.g_watch\[0\].u_watch.index\[6\]$_DFF_P_/SE does not have access point
+
+The script now also routes again the signal nets of every cell within two sites and one row of a new or resized cell.

@@ -10,7 +10,7 @@ The top (`tru_top`) keeps a shadow copy of a 16 KB window of the prototype's mem
 
 The design is **not signed off**.
 The partition is signed off: `signoff run signoff/tru_channel.toml` gives SIGNOFF PASS (run channel-signoff-3) on its routed database after a scripted ECO (`make channel-eco`) that buffers its scan ports and delays its scan inputs.
-The top is routed clean to GDS: top-route-6, on the floorplan of top-place-20 with its twelve SRAMs in one row, ended its detailed route with no violation, and its routing and LVS pass sign-off, while its timing, clock slew, slew, IR drop and scan-mode port budgets are still open (top-signoff-6).
+The top is routed clean to GDS: top-route-6, on the floorplan of top-place-20 with its twelve SRAMs in one row, ended its detailed route with no violation, and its routing, LVS and DRC pass sign-off, while its timing, clock slew, slew, IR drop and scan-mode port budgets are still open (top-signoff-6).
 
 **RTL freeze** is declared at commit `03098a9`, the last RTL change (the scan chain counts in `tru_pkg`); the congestion at the top is met in the floorplan, not the RTL. From here an RTL change needs a reason from a report, a review or a failing test.
 
@@ -32,7 +32,7 @@ Setup is at the slow corner (SS) and hold at the fast corner (FF), with 5% OCV a
 | scan chains | about 500 flops, per domain | 489 or 490 (partition `ch_clk`), 386 (partition `core_clk`), 465 or 466 (top `core_clk`), 89 (`cfg_clk`) | all 71 chains flushed on the final netlists of both levels (`make top-scan-shift` on top-route-6, `make channel-scan-shift`) |
 | partition setup and hold | met in both modes at SS, TT, FF | met: setup +55.7 ps (SS), hold +0.4 ps (FF) | channel-signoff-3 |
 | top setup and hold | met in both modes at SS, TT, FF | setup -76.7 ps (SS, 129 endpoints, the register file's read path), hold -49.3 ps (FF, 547 endpoints) and -27.7 ps (SS); -0.2 ps and +9.8 ps after the tree | top-signoff-6, top-cts-20 |
-| detailed route | no violation | partition 0 (channel-eco-5); top 0 after ten passes (9,610 after five in top-route-5); `routing` and `lvs` pass at both levels | top-route-6, top-signoff-6 |
+| detailed route | no violation | partition 0 (channel-eco-5); top 0 after ten passes (9,610 after five in top-route-5); `routing`, `lvs` and `drc` pass at both levels | top-route-6, top-signoff-6 |
 | partition `ch_clk` insertion and skew | 350 ps, 80 ps | 263.8 ps, 52.5 ps (final, SS, worst copy) | `make clock-report` on top-route-6 |
 | partition `core_clk` skew | 80 ps | 24.5 ps (final, SS) | `make clock-report` on top-route-6 |
 | `core_clk` insertion, any sink | 600 ps | 625.1 ps at SS over 8,147 sinks, the partitions' trees included, at ring 3's registers (missed, review row 26) | `make clock-report` on top-route-6 |
@@ -55,7 +55,7 @@ Closed:
 - The RTL of both levels at full size, frozen at commit `03098a9`, with the self-checking testbench, its reference model, mutants and coverage in CI.
 - The two Murphi models of the shadow memory's ordering (`make model`, outside CI).
 - The partition, signed off: SIGNOFF PASS in channel-signoff-3 on the database of the scan-port ECO (`make channel-eco`, `runs/channel_signoff_1.rst`, `runs/channel_signoff_2.rst`), with its GDS, LEF, Liberty views (one corner a session), netlist and SPEF.
-- Both levels routed clean to GDS: the top's detailed route of top-route-6 ends with no violation, and its `routing` and `lvs` checks pass (`runs/tru_top_route_6.rst`), on the partition's final views (`macros` passes).
+- Both levels routed clean to GDS: the top's detailed route of top-route-6 ends with no violation, and its `routing`, `lvs` and `drc` checks pass (`runs/tru_top_route_6.rst`), on the partition's final views (`macros` passes).
 - The top's floorplan stands its twelve SRAMs in one row along the north edge, so that the band under the banks routes on every layer (`runs/tru_top_place_7.rst`), and the strip is 5.5 times as long as it is deep.
 - At the top, hold is repaired after the tree in both modes with the HB delay cells, inside the 10% budget, and every port, the stitched scan ports too, has its buffer.
 - Scan: both levels stitch their chains after global placement with the project's odb script, clock net by clock net, and the floorplan check follows the chains through repair buffers to the partitions' scan pins.
@@ -90,7 +90,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, 
 |---|---|
 | `make bench-top`, `make bench-channel` | `signoff` lock, design and bench checks |
 | `make channel-synth`, `channel-floorplan`, `channel-place`, `channel-cts`, `channel-grt`, `channel-route`, `channel-final`, `channel-eco`, `channel-abstract`, `channel-picture-routed` | the partition's flow stages to GDS, the ECO on its scan ports, its LEF and Liberty views from the routed database (one corner a session), and its routed picture |
-| `make top-synth`, `top-floorplan`, `top-place`, `top-trial-route`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-timing`, `top-picture` | the top's flow stages and reports, and a trial global route of its placement |
+| `make top-synth`, `top-floorplan`, `top-place`, `top-trial-route`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-eco`, `top-timing`, `top-picture` | the top's flow stages and reports, a trial global route of its placement, and the ECO that repairs slew, setup and hold on its routed database |
 | `make early-channel`, `make early-top` | `signoff run --early` on each level |
 | `make check-floorplan` | the floorplan, pin, layer and scan check |
 | `make channel-scan-shift`, `top-scan-shift`, `channel-scan-cases`, `top-scan-cases` | the shift simulation of every chain on the flow's netlists, and its planted faults |
