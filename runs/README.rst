@@ -180,7 +180,8 @@ The commits after these change no RTL, constraint or flow script that CI runs, e
 
 On a clean clone of ``9d3e2be``, the whole ``.ci/run`` passed all nine steps in 1,739 s (function-channel 431 s, function-top 564 s, flow-channel 375 s, early-channel 89 s, synth-top 68 s, early-top 124 s, floorplan 58 s, xcheck and xcheck-fault 15 s each), beside the routing runs.
 On a clean clone of ``17a57ce``, the whole ``.ci/run`` passed all nine steps in 1,776 s with an empty home (function-channel 484 s, function-top 519 s, flow-channel 459 s, early-channel 88 s, synth-top 63 s, early-top 89 s, floorplan 45 s, xcheck 15 s, xcheck-fault 14 s), beside sign-off runs of the top.
-On a clean clone of ``4982284``, the whole ``.ci/run`` passed all nine steps in 1,646 s with an empty home (function-channel 458 s, function-top 485 s, flow-channel 420 s, early-channel 69 s, synth-top 67 s, early-top 91 s, floorplan 38 s, xcheck 10 s, xcheck-fault 9 s), beside the top's sign-off and report runs; the later commits change only documents and the pending list.
+On a clean clone of ``4982284``, the whole ``.ci/run`` passed all nine steps in 1,646 s with an empty home (function-channel 458 s, function-top 485 s, flow-channel 420 s, early-channel 69 s, synth-top 67 s, early-top 91 s, floorplan 38 s, xcheck 10 s, xcheck-fault 9 s), beside the top's sign-off and report runs.
+On a clean clone of ``c12f911``, the whole ``.ci/run`` passed all nine steps in 1,542 s with an empty home (function-channel 456 s, function-top 464 s, flow-channel 366 s, early-channel 66 s, synth-top 53 s, early-top 80 s, floorplan 34 s, xcheck 12 s, xcheck-fault 11 s), beside the top's ECO runs; the later commits change only documents, the pending list and the top's ECO script, which CI does not run.
 Between ``9d3e2be`` and ``17a57ce`` the commits changed the partition's sign-off configuration (two allowances taken out), the top's (one crossing entry taken out), the pending list, the ECO and its make target, the rebuild steps of ``make signoff`` and the documents, and the later commits change only documents and the pending list.
 
 RTL freeze

@@ -83,7 +83,7 @@ The test command is
     make ci
 
 which `.ci/run` calls with an empty home.
-On a clean clone of commit `4982284`, `.ci/run` passed all nine steps in 27 minutes on this machine, with an empty home, beside sign-off and report runs of the top; the later commits change only documents and `signoff/pending`.
+On a clean clone of commit `c12f911`, `.ci/run` passed all nine steps in 26 minutes on this machine, with an empty home, beside the top's ECO runs; the later commits change only documents, `signoff/pending` and the top's ECO script, which CI does not run.
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the partition's flow through global placement with the flow's own checks, `signoff run --early` on the placed partition and on the synthesized top, the floorplan and scan check with its planted faults, and the four-state reset check with its planted fault.
 
 | target | does |
