@@ -140,4 +140,12 @@ The next two stopped in the router's first pass on an untouched flop beside new 
 
    [ERROR DRT-1231] Pin u_shadow.g_bank\[0\].u_bank.g_watch\[0\].u_watch.index\[6\]$_DFF_P_/SE does not have access point
 
-The script now also routes again the signal nets of every cell within two sites and one row of a new or resized cell.
+A fourth try also routed again the signal nets of every cell within two sites and one row of a new or resized cell (5,870 more nets, 7,991 in all), and stopped the same way on another flop's scan enable:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_regfile.perf_wr\[10\]$_SDFF_PP0_/SE does not have access point
+
+It was stopped, and the script keeps the touched nets alone and the padding.
+Both pins are scan enables of flops that the ECO did not resize. Whether their nets were among the touched ones, and why no access point is left there, was not read.
+The ECO's database has no route, so the figures of this record stay those of top-route-6.

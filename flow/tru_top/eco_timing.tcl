@@ -23,7 +23,6 @@ report_worst_slack -max
 report_worst_slack -min
 
 set block [ord::get_db_block]
-set dbu_per_um [$block getDbUnitsPerMicron]
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -77,45 +76,6 @@ detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-
-# take the neighbours' nets too
-# With only the touched nets rerouted, the router stopped on an untouched
-# flop beside a new cell whose SE pin had no access point left (DRT-1231).
-set reach [expr {2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
-set bin [expr {5 * $dbu_per_um}]
-set bins {}
-foreach inst [$block getInsts] {
-  if {![dict exists $changed [$inst getName]]} continue
-  set box [$inst getBBox]
-  set window [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - [$box getDY]}] \
-    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + [$box getDY]}]]
-  lassign $window x0 y0 x1 y1
-  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
-    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
-      dict lappend bins "$bx $by" $window
-    }
-  }
-}
-set neighbours 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [dict exists $changed [$inst getName]]} continue
-  set box [$inst getBBox]
-  set key "[expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]"
-  if {![dict exists $bins $key]} continue
-  foreach window [dict get $bins $key] {
-    lassign $window x0 y0 x1 y1
-    if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && ![dict exists $touched [$net getName]]} {
-        dict set touched [$net getName] $net
-        incr neighbours
-      }
-    }
-    break
-  }
-}
-puts "eco: $neighbours more nets of the neighbours, [dict size $touched] nets to route again"
 
 # route the touched nets again
 dict for {name net} $touched {

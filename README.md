@@ -63,7 +63,7 @@ Closed:
 - The project's own reports as make targets, each seen to fail on a bad input (`make reports-cases`).
 
 Open:
-- The top's timing on the clean route (top-signoff-6): setup -76.7 ps at SS on the register file's read path and a few clock-gate enables (129 endpoints), hold -49.3 ps at FF on short shift and bank paths (547 endpoints), 394 pins over the slew limit at SS on long nets of placement repair buffers, and clock slew 143.6 ps at TT against 60 at 130 clock pins. An ECO on the routed database (`make top-eco`) is written for the first three.
+- The top's timing on the clean route (top-signoff-6): setup -76.7 ps at SS on the register file's read path and a few clock-gate enables (129 endpoints), hold -49.3 ps at FF on short shift and bank paths (547 endpoints), 394 pins over the slew limit at SS on long nets of placement repair buffers, and clock slew 143.6 ps at TT against 60 at 130 clock pins. An ECO on the routed database (`make top-eco`) repairs the first three in its own estimate (1,063 new or resized cells), but its route of the touched nets stops on a scan-enable pin without an access point (`DRT-1231`), so it has no routed database yet.
 - The top's starting utilization is 31.2% of the center's placeable area against 52% (32.0% with taps): the one row of SRAMs with its logic channels needs a center 242.68 um wide, where 52% needs 189.64 um (review row 25). With the banks stacked, the top started at 53.3% and did not route.
 - The top's `core_clk` tree: insertion 625.1 ps at ring 3's registers against 600, and 147.3 ps of skew across the hierarchy against 100; the planned trunk is not built, and the SRAM clocks stand 142.8 ps early to 10.7 ps late against the planned 60 ps early.
 - Static IR drop at the top: 4.59% on VDD and 4.72% on VSS against 2%, worst at the bank SRAMs, which stand above the bump array's last VSS row (review row 27).
