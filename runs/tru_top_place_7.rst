@@ -2,7 +2,7 @@ Top placement, one row of SRAMs
 ===============================
 
 Runs top-place-19 and top-place-20 place the top again, from the synthesized netlist of top-place-17, to clear the congestion where the detailed route of top-place-17 failed (top-route-5, ``tru_top_route_5.rst``).
-Both ran on seven threads.
+Both placed on seven threads, where the Makefile gives eight, so a rebuild through ``make top-place`` need not repeat them exactly.
 
 Cause
 -----

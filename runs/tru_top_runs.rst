@@ -282,13 +282,13 @@ Overflow is the global placer's final density overflow, and area is the standard
      - ``tru_top_place_7.rst``
    * - top-route-6
      - top-place-20's global route, detailed route with the stock bound of 64 passes, fill, final report and GDS, on fourteen threads
-     - GDS, routed clean
-     - see its sign-off
+     - GDS, routed clean, sign-off with ``routing``, ``lvs`` and ``drc`` passed (top-signoff-6)
+     - -76.7 at SS (129 endpoints)
      - not reported
-     - see its sign-off
+     - -49.3 at FF (547 endpoints)
      - 0 (global route)
      - 24,046 after the 0th pass, 0 after the 9th, no antenna violation
-     - see its sign-off
+     - 5,678.4 (sign-off's cell area)
      - ``tru_top_route_6.rst``
 
 Runs top-place-9 and top-place-10 place the top on the partition abstract with 14 scan pairs and stitch the top's own 15 chains after global placement.
