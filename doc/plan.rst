@@ -425,6 +425,7 @@ The top's center region is 222.4 um wide for 52% of its placeable area, and the 
 The strip is longer than the plan's five to one because the measured partitions are wider, and its depth stays set by the SRAM columns.
 The top's cell count is 63% over the plan's 18,000, with the flops as planned, so the excess is combinational (the register file's decode and staging, the receive stages and the watches), which the sizes of its function call for.
 These figures are from the runs recorded in ``runs/channel_synth_1.rst`` and ``runs/tru_top_synth_1.rst``.
+In the built floorplan (top-place-20) the twelve SRAMs stand in one row, the center region is 242.68 um wide for the row and its logic channels, and the strip is 603.94 x 109.08 um, 5.5 to 1, with the top starting at 31.2% (``runs/tru_top_place_7.rst``).
 
 With the estimated outlines the strip is 2 x 2 + 4 x 70.2 + 2 x 6 + 193.4 = 490 um long, against 478 um at the first cut.
 Its aspect ratio is 490 / 92 = 5.3 (5.2 at the first cut), which keeps the strip about five times as long as it is deep.

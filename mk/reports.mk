@@ -241,6 +241,20 @@ reports-cases:
 	  --modes func --setup-corner SS --hold-corner FF --inputs "cut slack list" --text $(REPORT_CASES)/flat.txt,\
 	  setup func SS flat: cannot read the session)
 
+	$(PYTHON_EXE) tests/cases/reports_spef_drop.py $(REPORT_TOP_SPEF) $(REPORT_CASES)/top_dropped.spef 10
+	rm -rf $(REPORT_CASES)/dropped
+	cp -r $(REPORT_SESSIONS) $(REPORT_CASES)/dropped
+	rm -f $(REPORT_CASES)/dropped/flat_SS_func/*
+	SESSION_VIEW=flat SESSION_CORNER=SS SESSION_MODE=func \
+	  SESSION_LIBS="$(REPORT_SS_LIBS)" SESSION_SDC="$(REPORT_FUNC_SDC)" SESSION_OUT=$(REPORT_CASES)/dropped/flat_SS_func \
+	  SESSION_TOP_VERILOG=$(REPORT_TOP_VERILOG) SESSION_TOP_SPEF=$(REPORT_CASES)/top_dropped.spef \
+	  SESSION_PARTITION_VERILOG=$(REPORT_CHANNEL_VERILOG) SESSION_PARTITION_SPEF=$(REPORT_CHANNEL_SPEF) \
+	  SESSION_PARTITIONS="$(REPORT_PARTITIONS)" sta -no_splash -threads $(REPORT_THREADS) -exit scripts/reports/timing_session.tcl \
+	  > $(REPORT_CASES)/dropped_session.log 2>&1
+	$(call report_case,flat_spef_dropped,$(PYTHON_EXE) scripts/reports/flat_timing.py --sessions $(REPORT_CASES)/dropped \
+	  --modes func --setup-corner SS --hold-corner FF --inputs "top SPEF without a tenth of its nets" --text $(REPORT_CASES)/dropped.txt,\
+	  FAIL parasitics func SS flat)
+
 	$(call report_case,clock_wrong_target,$(PYTHON_EXE) scripts/reports/clock_report.py --sessions $(REPORT_SESSIONS) \
 	  --mode func --corner SS --setup-corner SS --hold-corner FF --partitions $(REPORT_PARTITIONS) --core-clock core_clk \
 	  --channel-clocks 'ch*_clk' --untargeted-clocks cfg_clk --offset-masters '$(CLOCK_OFFSET_MASTERS)' \
