@@ -70,7 +70,7 @@ Open:
 - The scan-mode port budgets of the top (`sdc`, 492 inputs and 52 outputs at [-0.55, 3.45] ns against 0 and 4 ns): these ports are timed against the `ch*_clk` clocks, which clock no register of the top, so their delays have no reference pin, and sign-off reads them against the `core_clk` registers' mean arrival in the scan mode only.
 - `make signoff` has not been run from a clean checkout, and the top's function checks ran in CI only.
 - The locked planned sizes (48,000 cells per partition, 36,000 at the top) are twice the requirements' 24,000 and 18,000; against the requirements' figure the top's 29,276 cells are 1.63 times its plan. This and every other open item with its figure stands in `signoff/pending`.
-- Own-check weaknesses: the flat-timing sessions counted a driver's own pin as a load, so a dangling repair buffer of the top (`place10689`, whose net has no load) failed their parasitics item on top-route-6 (fixed in `timing_session.tcl` after that run; the sessions have not run again since, and the changed count has no planted fault of its own yet); the flow buffers the partition's ports before its chains are stitched (the partition's ECO is the workaround); the flow's scan-mode hold step saw none of the 14 scan-input misses that sign-off found in the partition; the hold-buffer report counts only cells named `hold*`, so the ECO's 42 delay cells are not in its figure; and the partition's functional hold at FF has only 0.4 ps of margin.
+- Own-check weaknesses: the flat-timing sessions counted a driver's own pin as a load, so a dangling repair buffer of the top (`place10689`, whose net has no load) failed their parasitics item on top-route-6 (fixed in `timing_session.tcl` after that run: a session with the fix reads `place10689/Y` with no load, and the new planted fault `flat_spef_dropped`, a top SPEF without a tenth of its nets, was seen to fail with 4,031 drivers with loads; the report's eight sessions have not run again since, and `make reports-cases` was not run whole); the flow buffers the partition's ports before its chains are stitched (the partition's ECO is the workaround); the flow's scan-mode hold step saw none of the 14 scan-input misses that sign-off found in the partition; the hold-buffer report counts only cells named `hold*`, so the ECO's 42 delay cells are not in its figure; and the partition's functional hold at FF has only 0.4 ps of margin.
 - Four mutants survive that the testbench cannot see at the ports (`runs/bench_1.rst`), and four channels writing at full rate to random banks lose events to head-of-line blocking (review row 16), a limit of the architecture.
 
 ## Using the repository
