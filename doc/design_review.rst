@@ -190,16 +190,16 @@ The testbench figures are from ``signoff run signoff/tru_top.toml --only lock,de
    * - 26
      - The center's registers lie up to 70 um further east than in top-place-17, and the tree clocks the top's registers from 507.8 to 624.3 ps at SS (456.8 to 581.1 ps before), over the 600 ps insertion limit.
      - medium
-     - Open. The planned trunk over the partitions is not built, and the routed figure of ``make clock-report`` decides.
-     - ``runs/tru_top_place_7.rst``; open
+     - Open. The planned trunk over the partitions is not built. On the clean route of top-route-6, ``make clock-report`` reads 625.1 ps at ring 3's registers.
+     - ``runs/tru_top_place_7.rst``, ``runs/tru_top_route_6.rst``; open
    * - 27
      - The die is 109.08 um deep, so the bump array puts VDD rows at y = 10, 50 and 90 um and VSS rows at 30 and 70 um only, while the banks, with about half of the SRAMs' 88 mW, stand from y = 66.4 to 108.4 um.
        No VSS bump lies above the banks' lower third.
      - medium
-     - Open. The feed points follow the new outline (``make feed-points``), and sign-off's ``ir`` check decides.
+     - Open. The feed points follow the new outline (``make feed-points``). Sign-off of top-route-6 reads 4.59% on VDD and 4.72% on VSS, worst at banks 6 and 3.
      - sign-off of top-route-6; open
    * - 28
      - The route cycle carries the crossbar across a center 242.7 um wide instead of 174.2 um, and the watch gather and the register bridge run further too.
      - low
-     - The tree step's repair left -0.2 ps of setup at SS on all endpoints (top-cts-20); the routed figure decides.
-     - sign-off and flat timing of top-route-6
+     - The tree step's repair left -0.2 ps of setup at SS on all endpoints (top-cts-20). On the clean route the worst setup paths are the register file's read path (-76.7 ps) and clock-gate enables, not the crossbar, the gather or the bridge.
+     - sign-off and flat timing of top-route-6 (``runs/tru_top_route_6.rst``); the read path is open
