@@ -201,5 +201,5 @@ The testbench figures are from ``signoff run signoff/tru_top.toml --only lock,de
    * - 28
      - The route cycle carries the crossbar across a center 242.7 um wide instead of 174.2 um, and the watch gather and the register bridge run further too.
      - low
-     - The tree step's repair left -0.2 ps of setup at SS on all endpoints (top-cts-20). On the clean route the worst setup paths are the register file's read path (-76.7 ps) and clock-gate enables, not the crossbar, the gather or the bridge.
-     - sign-off and flat timing of top-route-6 (``runs/tru_top_route_6.rst``); the read path is open
+     - The tree step's repair left -0.2 ps of setup at SS on all endpoints (top-cts-20). On the clean route the five worst setup paths in sign-off's report are the register file's read path (-76.7 ps), ``trace_ready`` into a clock gate of the drain and the bank requests into the clock gates of channel 1's receive stage (-69.1 ps).
+     - sign-off and flat timing of top-route-6 (``runs/tru_top_route_6.rst``); open
