@@ -33,3 +33,8 @@ name = ["core_clk"]
 modes = ["scan"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# The outline that the starting utilization of 58% gives: about 86.04 x 85.86 um.
+[[goal]]
+figure = "die_area_um2"
+max = 7400

@@ -88,3 +88,12 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_shadow_writes_per_kcycle"
 min = 4000
+
+# The outline that the starting utilizations give: partitions at 58%
+# (86.04 x 85.86 um each), the center region at 52% of its placeable area
+# (189.64 um wide at the 108 um core depth that the ring columns and the band
+# under them set), the 5.98 um channels and the end strips: about
+# 550.9 x 109.08 um.
+[[goal]]
+figure = "die_area_um2"
+max = 60200
