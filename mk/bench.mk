@@ -19,3 +19,11 @@ bench-channel:
 	set -o pipefail; signoff run signoff/tru_channel.toml --only lock,design,bench -j $(BENCH_JOBS) \
 	  --out build/signoff_bench_channel 2>&1 | tee build/signoff_bench_channel.log
 	@grep -qE '^SIGNOFF (PASS|PARTIAL|OPEN)' build/signoff_bench_channel.log
+
+# Measure the pop-to-trigger latency in core cycles on a bench built with the
+# FIFO pop probe, which the sign-off bench may not hold, and see the planted
+# fault of two extra stages fail it.
+.PHONY: bench-latency
+bench-latency:
+	tb/run_pop_latency.sh build/bench_latency/clean
+	tb/run_pop_latency.sh build/bench_latency/fault tests/cases/trigger_late_pulse.patch

@@ -12,6 +12,9 @@ source scripts/steps.sh
 step function-channel signoff run signoff/tru_channel.toml --only "$CI_CHANNEL_CHECKS" -j 8 --out build/ci/signoff_channel
 step function-top signoff run signoff/tru_top.toml --only "$CI_TOP_CHECKS" -j 8 --out build/ci/signoff_top
 
+# pop-to-trigger latency in core cycles, and its planted fault
+step bench-latency make bench-latency
+
 # partition through global placement, and the early checks
 step flow-channel make ci-flow-channel
 step early-channel make early-channel

@@ -149,6 +149,10 @@ package tru_tb_pkg;
     logic [31:0] ctl;
   } cmp_t;
 
+  // core edges at which each event FIFO pops, recorded only when the pop probe is built in
+  bit pop_probe_bound;
+  realtime pop_edges [4][$];
+
   // expand byte enables to a bit mask
   function automatic logic [63:0] byte_mask(logic [7:0] be);
     logic [63:0] mask;

@@ -2919,6 +2919,154 @@ class tru_top_test;
   endtask
 
   // ---------------------------------------------------------------
+  // pop to trigger latency
+
+  // Counts the core cycles from the edge at which one write leaves its event
+  // FIFO to the edge that raises trig_out[level]. The case runs only with every
+  // other channel idle and no pulse pending, and fails if anything else pops or
+  // pulses before the trigger, so the count is the uncontended one.
+  task pop_latency_case(int ch, int level, int index, logic [63:0] data, logic [7:0] be, output int cycles);
+    int pops [4];
+    int pulses [4];
+    realtime start;
+    realtime popped;
+    realtime at;
+    txn_t t;
+    logic [HITS_W-1:0] hits;
+    logic [3:0] expected;
+    cycles = -1;
+
+    // refuse a case that other traffic could contend with
+    for (int other = 0; other < 4; other++) begin
+      if (drive_q[other].size() != 0 || background_on[other]) begin
+        error($sformatf("channel %0d has traffic queued before the case", other));
+        return;
+      end
+      pops[other] = pop_edges[other].size();
+      pulses[other] = pulse_count[other];
+    end
+    if (pulses[level] != 0) begin
+      error($sformatf("trig_out[%0d] pulsed before its write", level));
+      return;
+    end
+
+    // predict the single pulse
+    t.cmd = CMD_WRITE;
+    t.addr = word_addr(index);
+    t.data = data;
+    t.be = be;
+    hits = '0;
+    hits[ch * C +: C] = model.cmp_hits(ch, t);
+    expected = model.seq_step(model.watch_vector(index, data), hits);
+    if (expected != 4'(1 << level)) begin
+      error($sformatf("the model expects trig_out pulses %b for level %0d", expected, level));
+    end
+
+    // send the write and wait for its pop
+    send(ch, CMD_WRITE, t.addr, data, be);
+    start = $realtime;
+    while (pop_edges[ch].size() == pops[ch] && $realtime - start < 100.0) begin
+      @(negedge vif.core_clk);
+    end
+    if (pop_edges[ch].size() == pops[ch]) begin
+      error($sformatf("the write on channel %0d never left its event FIFO", ch));
+      return;
+    end
+    popped = pop_edges[ch][pops[ch]];
+
+    // wait for the pulse, then for stray pops and pulses
+    wait_pulse(level, 100.0, at);
+    if (at == 0.0) begin
+      error($sformatf("the write on channel %0d gives no trig_out[%0d] pulse", ch, level));
+      return;
+    end
+    repeat (20) @(negedge vif.core_clk);
+    for (int other = 0; other < 4; other++) begin
+      if (pop_edges[other].size() != pops[other] + int'(other == ch)) begin
+        error($sformatf("channel %0d popped %0d events in the case, so it was not alone",
+                        other, pop_edges[other].size() - pops[other]));
+      end
+      if (pulse_count[other] != pulses[other] + int'(other == level)) begin
+        error($sformatf("trig_out[%0d] pulsed %0d times in the case of level %0d",
+                        other, pulse_count[other] - pulses[other], level));
+      end
+    end
+
+    // count core cycles, pop edge to trig_out edge
+    cycles = int'((at - popped) / (2.0 * CORE_HALF));
+    note($sformatf("pop_latency: channel %0d level %0d %s write, trig_out %0d core cycles after the pop",
+                   ch, level, (be == 8'hFF) ? "full" : "partial", cycles));
+    if (at <= popped) begin
+      error($sformatf("trig_out[%0d] rose before its write left channel %0d's FIFO", level, ch));
+    end
+    if (cycles > 8) begin
+      error($sformatf("trig_out[%0d] rises %0d core cycles after channel %0d's pop, over 8",
+                      level, cycles, ch));
+    end
+  endtask
+
+  task test_pop_latency();
+    logic [63:0] values [4];
+    int cycles;
+    int measured;
+    int worst;
+    int channel_worst [4];
+    values[0] = 64'h7A11_0000_0000_0010;
+    values[1] = 64'h7A11_0000_5A5A_0021;
+    values[2] = 64'h7A11_0000_0000_0032;
+    values[3] = 64'h7A11_0000_0000_0043;
+    measured = 0;
+    worst = 0;
+    if (!pop_probe_bound) begin
+      error("the bench was built without tb/tru_pop_probe.sv, so no pop can be seen");
+      return;
+    end
+
+    // watches for levels 0 to 2, one comparator per channel for level 3
+    set_watch(0, 0, 2047, values[0], '1, 1'b1);
+    set_watch(1, 0, 2047, values[1], byte_mask(8'h0F), 1'b1);
+    set_watch(2, 0, 2047, values[2], '1, 1'b1);
+    for (int level = 0; level < 3; level++) begin
+      set_level(level, 4'(1 << level), '0, 1);
+    end
+    reg_write(REG_SEQ_CTRL, 32'd3);
+    reg_write(REG_POST, 32'd8);
+    for (int ch = 0; ch < 4; ch++) begin
+      set_comparator(ch, 0, word_addr(600 + ch), word_addr(600 + ch), values[3], '1, 16'(1) << CMD_WRITE, 1'b1);
+    end
+
+    // one channel at a time, one write per level
+    for (int ch = 0; ch < 4; ch++) begin
+      note($sformatf("pop_latency: channel %0d alone", ch));
+      set_level(3, 4'b0, hit_bit(ch, 0), 1);
+      commit();
+      arm();
+      repeat (20) @(negedge vif.core_clk);
+      channel_worst[ch] = 0;
+      for (int level = 0; level < 4; level++) begin
+        pop_latency_case(ch, level, (level == 3) ? 600 + ch : 100 * (level + 1) + ch, values[level],
+                         (level == 1) ? 8'h0F : 8'hFF, cycles);
+        if (cycles >= 0) begin
+          measured++;
+          channel_worst[ch] = (cycles > channel_worst[ch]) ? cycles : channel_worst[ch];
+        end
+      end
+      worst = (channel_worst[ch] > worst) ? channel_worst[ch] : worst;
+      status_bit(ST_TRIGGERED, 1'b1, $sformatf("after the last level on channel %0d", ch));
+      collect_drain();
+    end
+
+    // report the worst, only when every case was measured
+    note($sformatf("pop_latency: worst per channel %0d %0d %0d %0d core cycles",
+                   channel_worst[0], channel_worst[1], channel_worst[2], channel_worst[3]));
+    if (measured != 16) begin
+      error($sformatf("%0d of 16 cases measured", measured));
+    end else begin
+      $display("FIGURE pop_to_trigger_cycles %0d", worst);
+    end
+  endtask
+
+  // ---------------------------------------------------------------
   // main
 
   task run();
@@ -2948,6 +3096,7 @@ class tru_top_test;
       "reset_min": test_reset_min();
       "commit": test_commit();
       "random": test_random();
+      "pop_latency": test_pop_latency();
       default: error($sformatf("no test named %s", test_name));
     endcase
     finish_test();
