@@ -84,13 +84,16 @@ top-check-floorplan:
 	  CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_TARGETS=$(CURDIR)/flow/tru_top/targets.tcl \
 	  RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl
 
-# draw the cells of the placed top for runs/, or of another stage
+# draw the cells of the placed top for runs/, or of another stage, and with
+# PICTURE_CONGESTION the overflowing cells of a global route's report
 PICTURE_STAGE ?= 3_place
 PICTURE_PNG ?= runs/tru_top_placed.png
+PICTURE_CONGESTION ?=
 top-picture:
 	$(TOP_FLOW) run RUN_LOG_NAME_STEM=picture_$(PICTURE_STAGE) PICTURE_ODB=$(TOP_RESULTS)/$(PICTURE_STAGE).odb \
 	  PICTURE_BOXES=$(TOP_WORK)/picture_boxes.txt RUN_SCRIPT=$(CURDIR)/flow/tru_top/picture.tcl
-	PICTURE_BOXES=$(TOP_WORK)/picture_boxes.txt PICTURE_PNG=$(PICTURE_PNG) $(PYTHON_EXE) flow/tru_top/picture.py
+	PICTURE_BOXES=$(TOP_WORK)/picture_boxes.txt PICTURE_PNG=$(PICTURE_PNG) PICTURE_CONGESTION=$(PICTURE_CONGESTION) \
+	  PICTURE_WIDTH=1800 $(PYTHON_EXE) flow/tru_top/picture.py
 
 # draw the wires of the streamed top
 top-picture-routed:

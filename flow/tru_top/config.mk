@@ -68,6 +68,12 @@ export PDN_TCL = $(TRU_TOP_FLOW)/pdn.tcl
 export SOUTH_BAND = 24.0
 export LOGIC_CHANNEL = 6.0
 
+# With the banks stacked in pairs (SRAM_ARRANGEMENT = pairs) the center is
+# 189.64 um wide at 52%, but the band under every column is only 24 um deep.
+# Its trial global route (top-place-21) kept 35,341 overflow after 15 rounds,
+# over and under the bank columns.
+export SRAM_ARRANGEMENT ?= row
+
 # placement
 export POST_GLOBAL_PLACE_TCL = $(TRU_TOP_FLOW)/global_place.tcl
 export PRE_RESIZE_TCL = $(TRU_TOP_FLOW)/resize.tcl
@@ -114,6 +120,11 @@ export POST_CTS_TCL = $(TRU_TOP_FLOW)/post_cts.tcl
 export TRU_FUNC_SDC = $(TRU_ROOT)/constraints/tru_top_func.sdc
 export TRU_SCAN_SDC = $(TRU_ROOT)/constraints/tru_top_scan.sdc
 export SRAM_CLOCK_OFFSET = 60
+# Sign-off limits clock slew to 60 ps at TT. The leaves of the gated trees
+# of the receive stages reached 161 ps at SS in the tree step's estimate, and
+# 143.6 ps at TT after the route of top-route-6, so post_cts.tcl splits every
+# leaf net whose sinks see more than this at SS.
+export CLOCK_LEAF_SLEW = 55
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
 # The ECO on the routed database reads the extracted parasitics, so it needs
@@ -136,10 +147,17 @@ export PRE_GLOBAL_ROUTE_TCL = $(TRU_TOP_FLOW)/pre_grt.tcl
 
 # The kit has no antenna diode, and the global route step's antenna repair
 # left its routes unusable for the parasitics (EST-0005), so it is left out
-# there. The repairs between the step's incremental routes are left out too,
-# because an incremental route with congestion left stops the step.
+# there.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
-export SKIP_INCREMENTAL_REPAIR = 1
+
+# Slew, setup and hold are repaired again on the global route's parasitics.
+# On top-route-6 the tree step's estimate left hold at +9.8 ps, the global
+# route's parasitics showed 362 hold misses and the detailed route 547 (worst
+# -49.3 ps at FF), and 394 pins of long placement repair nets were over the
+# slew limit. The route now ends without overflow, so the step's incremental
+# routes can run.
+export SKIP_INCREMENTAL_REPAIR = 0
+export GRT_HOLD_SLACK_MARGIN = 15
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # fill

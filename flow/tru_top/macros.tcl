@@ -49,15 +49,19 @@ set center_width [expr {$center_right - $center_left}]
 # stand in one row along the north edge.
 set ring_list [dict values $::strip_rings]
 set bank_list [dict values $::strip_banks]
+set bank_columns [lmap {first second} [expr {$::strip_bank_stack == 2 ? $bank_list : [concat {*}[lmap bank $bank_list {list $bank {}}]]}] {
+  string trim "$first $second"
+}]
 set half [expr {[llength $ring_list] / 2}]
-set columns [concat [lrange $ring_list 0 [expr {$half - 1}]] $bank_list [lrange $ring_list $half end]]
+set columns [concat [lmap ring [lrange $ring_list 0 [expr {$half - 1}]] {list $ring}] $bank_columns \
+  [lmap ring [lrange $ring_list $half end] {list $ring}]]
 
 # share out the logic channels
 # Neighbouring columns stand back to back, so the pins of the first of each
 # pair face west and those of the second face east, into the logic channels
 # between the pairs and at the two ends. The end channels also take the
 # receive stages and the partitions' core-side buses, so they get more.
-set channel_weights {10.0 6.0 6.0 6.0 6.0 6.0 10.0}
+set channel_weights [concat 10.0 [lrepeat [expr {$::strip_columns / 2 - 1}] 6.0] 10.0]
 if {[llength $channel_weights] != $::strip_columns / 2 + 1} {
   error "macros: [llength $channel_weights] channel weights for $::strip_columns columns"
 }
@@ -70,9 +74,13 @@ set facing(east) [expr {$sram_side eq "left" ? "MY" : "R0"}]
 
 set x [expr {$center_left + [lindex $channel_widths 0]}]
 set column 0
-foreach inst $columns {
+foreach stack $columns {
   set face [expr {$column % 2 == 0 ? "west" : "east"}]
-  strip_place $inst $x [expr {$core_top - [strip_um [[$inst getMaster] getHeight]]}] $facing($face)
+  set y $core_top
+  foreach inst $stack {
+    set y [expr {$y - [strip_um [[$inst getMaster] getHeight]]}]
+    strip_place $inst $x $y $facing($face)
+  }
   set x [strip_um [[$inst getBBox] xMax]]
   if {$face eq "east"} {
     set x [expr {$x + [lindex $channel_widths [expr {$column / 2 + 1}]]}]

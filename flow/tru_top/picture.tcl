@@ -31,6 +31,13 @@ foreach inst [$block getInsts] {
   }
   box_line $file $kind [$inst getBBox]
   incr count
+
+  # name the macros
+  if {[$master isBlock] && [regexp {(ring|bank|channel)[^0-9]*([0-9]+)} [$inst getName] -> word number]} {
+    set box [$inst getBBox]
+    puts $file [format "label %s_%s %.1f %.3f %.3f" $word $number [expr {$word eq "channel" ? 5.0 : 3.2}] [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  }
 }
 close $file
 puts "picture: $count objects in $::env(PICTURE_BOXES)"

@@ -5,6 +5,10 @@ set dbu [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# split the clock leaves whose sinks lie far apart
+source [file join $::env(TRU_TOP_FLOW) .. scripts clock_leaves.tcl]
+tru_split_clock_leaves $::env(CLOCK_LEAF_SLEW) 4
+
 # Return the clock port that drives a net through buffers, or an empty
 # string if the way up passes any other cell. With gates set, the way may
 # pass clock gates too.

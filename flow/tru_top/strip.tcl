@@ -68,14 +68,23 @@ set ::strip_partition_master [[lindex $::strip_partitions 1] getMaster]
 set ::strip_bank_master [[lindex $::strip_banks 1] getMaster]
 set ::strip_ring_master [[lindex $::strip_rings 1] getMaster]
 
-# Each SRAM column holds one ring or one bank, all of one width.
+# Each SRAM column holds one ring, one bank, or with SRAM_ARRANGEMENT set to
+# pairs two banks stacked, all of one width.
+set ::strip_arrangement [expr {[info exists ::env(SRAM_ARRANGEMENT)] ? $::env(SRAM_ARRANGEMENT) : "row"}]
+if {$::strip_arrangement ni {row pairs}} {
+  error "SRAM_ARRANGEMENT is $::strip_arrangement, not row or pairs"
+}
 set ::strip_column_width [strip_um [$::strip_ring_master getWidth]]
 set ::strip_column_height [strip_um [$::strip_ring_master getHeight]]
 set ::strip_bank_height [strip_um [$::strip_bank_master getHeight]]
 if {[strip_um [$::strip_bank_master getWidth]] != $::strip_column_width} {
   error "the banks and rings differ in width"
 }
-set ::strip_columns [expr {[dict size $::strip_rings] + [dict size $::strip_banks]}]
+set ::strip_bank_stack [expr {$::strip_arrangement eq "pairs" ? 2 : 1}]
+if {$::strip_bank_stack * $::strip_bank_height > $::strip_column_height} {
+  error "a column of $::strip_bank_stack banks is taller than a ring"
+}
+set ::strip_columns [expr {[dict size $::strip_rings] + [dict size $::strip_banks] / $::strip_bank_stack}]
 
 set ::strip_partition_width [strip_um [$::strip_partition_master getWidth]]
 set ::strip_partition_height [strip_um [$::strip_partition_master getHeight]]
