@@ -25,28 +25,34 @@ module tru_drain
     DRAIN_DONE
   } drain_state_t;
 
+  localparam int QUEUE_DEPTH = 3;
+
   drain_state_t        drain_state;
   logic [1:0]          ring;
   logic                header_next;
   logic                more;
   logic [RING_ADDR_W:0] remaining;
   logic                issue;
-  logic [2:0]          occupancy;
   logic                land_valid;
   logic                land_header;
   logic [1:0]          land_ring;
   logic [BEAT_W-1:0]   header;
   logic [BEAT_W-1:0]   land_data;
-  logic [1:0]          skid_count;
-  logic [BEAT_W-1:0]   skid_first;
-  logic [BEAT_W-1:0]   skid_second;
-  logic                out_free;
+  logic [1:0]          queue_count;
+  logic [1:0]          kept_count;
+  logic [1:0]          taken_count;
+  logic [1:0]          queue_read;
+  logic [1:0]          queue_write;
+  logic [1:0]          read_after;
+  logic [1:0]          write_after;
+  logic [QUEUE_DEPTH-1:0][BEAT_W-1:0] queue_beat;
+  logic [BEAT_W-1:0]   beat_kept;
+  logic [BEAT_W-1:0]   beat_after;
 
-  // Issue a read only while the output register, both skid entries and the
-  // landing slot can hold it without counting this cycle's take, so that the
-  // SRAM controls stay off trace_ready.
-  assign occupancy = 3'(trace_valid) + 3'(skid_count) + 3'(land_valid);
-  assign issue = (drain_state == DRAIN_RUN) && more && (occupancy <= 3'd2);
+  // Issue a read only while the queue can hold it beside the beat landing now,
+  // without counting this cycle's take, so that the SRAM controls stay off
+  // trace_ready.
+  assign issue = (drain_state == DRAIN_RUN) && more && (3'(queue_count) + 3'(land_valid) <= 3'(QUEUE_DEPTH - 1));
 
   // read the ring in order
   always_comb begin
@@ -98,7 +104,7 @@ module tru_drain
             end
           end
 
-          if (!more && !land_valid && skid_count == '0 && !trace_valid) begin
+          if (!more && !land_valid && queue_count == '0) begin
             drained <= 1'b1;
             drain_state <= DRAIN_DONE;
           end
@@ -134,46 +140,59 @@ module tru_drain
   end
 
   assign land_data = land_header ? header : read_data[land_ring];
-  assign out_free = !trace_valid || trace_ready;
 
-  // load the output register, oldest first
+  // Every landed beat waits in the queue until it is taken, and the beat on
+  // trace_data is the one at queue_read. trace_valid is 1 exactly while the
+  // queue holds a beat, so a beat is taken whenever trace_ready is 1 then.
+  assign kept_count = queue_count + 2'(land_valid);
+  assign taken_count = kept_count - 2'(trace_valid);
+  assign read_after = (queue_read == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : queue_read + 2'd1;
+  assign write_after = (queue_write == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : queue_write + 2'd1;
+
+  // count and point into the queue
+  always_ff @(posedge clk) begin
+    if (!rst_n || arm) begin
+      queue_count <= '0;
+      queue_read <= '0;
+      queue_write <= '0;
+    end else begin
+      queue_count <= trace_ready ? taken_count : kept_count;
+      if (trace_ready && trace_valid) begin
+        queue_read <= read_after;
+      end
+      if (land_valid) begin
+        queue_write <= write_after;
+      end
+    end
+  end
+
+  // write each landed beat
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      if (land_valid && queue_write == 2'(entry)) begin
+        queue_beat[entry] <= land_data;
+      end
+    end
+  end
+
+  // prepare the beat kept and the beat after it
+  assign beat_kept = (queue_count == '0) ? land_data : queue_beat[queue_read];
+  assign beat_after = (queue_count >= 2'd2) ? queue_beat[read_after] : land_data;
+
+  // Load the output register from values prepared for both cases. trace_ready
+  // only picks one of them, so it reaches no clock gate, and the register's own
+  // enable comes from registered state.
   always_ff @(posedge clk) begin
     if (!rst_n || arm) begin
       trace_valid <= 1'b0;
-    end else if (out_free) begin
-      trace_valid <= (skid_count != '0) || land_valid;
+    end else begin
+      trace_valid <= trace_ready ? (taken_count != '0) : (kept_count != '0);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (out_free) begin
-      trace_data <= (skid_count != '0) ? skid_first : land_data;
-    end
-  end
-
-  // keep what the output register cannot take
-  always_ff @(posedge clk) begin
-    if (!rst_n || arm) begin
-      skid_count <= '0;
-    end else if (out_free) begin
-      if (skid_count == 2'd2) begin
-        skid_count <= land_valid ? 2'd2 : 2'd1;
-      end else if (skid_count == 2'd1) begin
-        skid_count <= land_valid ? 2'd1 : 2'd0;
-      end
-    end else if (land_valid) begin
-      skid_count <= skid_count + 2'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (out_free && skid_count == 2'd2) begin
-      skid_first <= skid_second;
-      skid_second <= land_data;
-    end else if (out_free || skid_count == '0) begin
-      skid_first <= land_data;
-    end else if (skid_count == 2'd1) begin
-      skid_second <= land_data;
+    if (queue_count != '0 || land_valid) begin
+      trace_data <= trace_ready ? beat_after : beat_kept;
     end
   end
 

@@ -24,15 +24,18 @@ module tru_receive
   output logic [DATA_W-1:0]   write_data
 );
 
+  localparam int SLOTS = 2;
+
   logic                take;
-  logic                head_free;
+  logic                slot_free;
+  logic                push;
+  logic                push_slot;
   logic                receive_load;
   logic                skid_next;
   logic                skid_load;
   logic                receive_fill;
   logic                skid_clk;
   logic                receive_clk;
-  logic                head_clk;
 
   logic                receive_valid;
   logic [CMD_W-1:0]    receive_cmd;
@@ -46,8 +49,17 @@ module tru_receive
   logic [DATA_W-1:0]   skid_data;
   logic [BE_W-1:0]     skid_be;
 
-  logic [BE_W-1:0]     head_take;
-  logic [DATA_W-1:0]   head_data;
+  logic [SLOTS-1:0]                slot_valid;
+  logic                            head_slot;
+  logic [SLOTS-1:0]                slot_clk;
+  logic [SLOTS-1:0][BANKS-1:0]     slot_request;
+  logic [SLOTS-1:0]                slot_reads;
+  logic [SLOTS-1:0]                slot_writes;
+  logic [SLOTS-1:0]                slot_watched;
+  logic [SLOTS-1:0][ROW_W-1:0]     slot_row;
+  logic [SLOTS-1:0][BE_W-1:0]      slot_take;
+  logic [SLOTS-1:0][DATA_W-1:0]    slot_data;
+
   logic [BE_W-1:0]     grant_take;
   logic [DATA_W-1:0]   grant_data;
 
@@ -58,10 +70,15 @@ module tru_receive
   logic                full_write;
   logic                bank_access;
 
-  // flow control
+  // Flow control. The head has two slots, and the receive register moves on
+  // whenever one of them was free at the start of the cycle. This keeps the
+  // grant of the cycle out of every clock gate's enable, because it reaches
+  // only the slot flags and head_slot.
   assign take = evt_valid & evt_ready;
-  assign head_free = ~|head_request | head_granted;
-  assign receive_load = head_free | ~receive_valid;
+  assign slot_free = ~&slot_valid;
+  assign push = bank_access & slot_free;
+  assign push_slot = slot_valid[head_slot] ? ~head_slot : head_slot;
+  assign receive_load = ~bank_access | slot_free;
   assign skid_next = ~receive_load & (skid_valid | take);
   assign skid_load = take & ~receive_load;
   assign receive_fill = receive_load & (skid_valid | take);
@@ -137,39 +154,60 @@ module tru_receive
   assign full_write = is_write & (&receive_be);
   assign bank_access = receive_valid & in_window & (is_read | is_write | is_seed);
 
-  // head register, one bank request per channel
+  // A slot is filled only while it is empty, and emptied when its request is
+  // granted, so a push and a grant never meet in one slot.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_request <= '0;
-    end else if (head_free) begin
-      head_request <= {BANKS{bank_access}} & (BANKS'(1) << receive_addr[5:3]);
+      slot_valid <= '0;
+      head_slot <= 1'b0;
+    end else begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (push && push_slot == 1'(slot)) begin
+          slot_valid[slot] <= 1'b1;
+        end else if (head_granted && head_slot == 1'(slot)) begin
+          slot_valid[slot] <= 1'b0;
+        end
+      end
+      if (head_granted) begin
+        head_slot <= ~head_slot;
+      end
     end
   end
-
-  tru_clock_gate u_head_gate (
-    .clk(clk),
-    .enable(head_free & bank_access),
-    .test_en(scan_en),
-    .gclk(head_clk)
-  );
 
   // Take marks the bytes that the merge copies from the event. These are all
   // of them for a full write or seed, the enabled ones for a partial write and
   // none for a compare.
-  always_ff @(posedge head_clk) begin
-    head_reads <= is_read | (is_write & ~full_write);
-    head_writes <= is_write | is_seed;
-    head_watched <= is_read | is_write;
-    head_row <= receive_addr[13:6];
-    head_take <= (is_seed | full_write) ? '1 : (is_write ? receive_be : '0);
-    head_data <= receive_data;
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    tru_clock_gate u_head_gate (
+      .clk(clk),
+      .enable(push && push_slot == 1'(slot)),
+      .test_en(scan_en),
+      .gclk(slot_clk[slot])
+    );
+
+    always_ff @(posedge slot_clk[slot]) begin
+      slot_request[slot] <= BANKS'(1) << receive_addr[5:3];
+      slot_reads[slot] <= is_read | (is_write & ~full_write);
+      slot_writes[slot] <= is_write | is_seed;
+      slot_watched[slot] <= is_read | is_write;
+      slot_row[slot] <= receive_addr[13:6];
+      slot_take[slot] <= (is_seed | full_write) ? '1 : (is_write ? receive_be : '0);
+      slot_data[slot] <= receive_data;
+    end
   end
+
+  // present the older slot, one bank request per channel
+  assign head_request = {BANKS{slot_valid[head_slot]}} & slot_request[head_slot];
+  assign head_reads = slot_reads[head_slot];
+  assign head_writes = slot_writes[head_slot];
+  assign head_watched = slot_watched[head_slot];
+  assign head_row = slot_row[head_slot];
 
   // The bytes to write follow a granted head by two cycles and meet the word
   // read by its access at the merge in the bank.
   always_ff @(posedge clk) begin
-    grant_take <= head_take;
-    grant_data <= head_data;
+    grant_take <= slot_take[head_slot];
+    grant_data <= slot_data[head_slot];
     write_take <= grant_take;
     write_data <= grant_data;
   end

@@ -54,6 +54,25 @@ module tru_regfile
   localparam int HIT_W = CHANNELS * COMPARATORS;
   localparam logic [31:0] ID_VALUE = 32'h5452_5531;
 
+  // one select per top register, fixed ones first
+  localparam int SELECT_ID = 0;
+  localparam int SELECT_CTRL = 1;
+  localparam int SELECT_STATUS = 2;
+  localparam int SELECT_WINDOW = 3;
+  localparam int SELECT_PERF_CYC = 4;
+  localparam int SELECT_PERF_WR = 5;
+  localparam int SELECT_POST = 6;
+  localparam int SELECT_SEQ_CTRL = 7;
+  localparam int SELECT_WATCH = 8;
+  localparam int WATCH_REGS = 6;
+  localparam int SELECT_LEVEL = SELECT_WATCH + WATCH_REGS * WATCHES;
+  localparam int LEVEL_REGS = 4;
+  localparam int SELECTS = SELECT_LEVEL + LEVEL_REGS * LEVELS;
+
+  function automatic logic [REG_DATA_W-1:0] pick(input logic selected, input logic [REG_DATA_W-1:0] value);
+    return {REG_DATA_W{selected}} & value;
+  endfunction
+
   typedef enum logic [1:0] {
     FILE_IDLE,
     FILE_EXEC,
@@ -67,6 +86,8 @@ module tru_regfile
   logic                               channel_hit;
   logic [7:0]                         index;
   logic                               top_write;
+  logic [SELECTS-1:0]                 register_decode;
+  logic [SELECTS-1:0]                 register_select;
   logic [REG_DATA_W-1:0]              read_value;
   logic [REG_DATA_W-1:0]              image_upper;
 
@@ -151,57 +172,69 @@ module tru_regfile
 
   assign seed_abort = |down_seen || |dropped_seen;
 
-  // read the top registers
+  // decode the register address
   always_comb begin
-    read_value = '0;
-    case (index)
-      8'h00: read_value = ID_VALUE;
-      8'h01: read_value = {31'b0, event_hold};
-      8'h02: read_value = {8'b0, down_seen, unavailable_seen, ch_err_flag, ch_reset_flag,
-                           1'b0, drained, frozen, triggered, armed,
-                           seed_failed_flag, seed_active, shadow_stale};
-      8'h03: read_value = {window_base, 14'b0};
-      8'h04: read_value = perf_cyc;
-      8'h05: read_value = perf_wr;
-      8'h06: read_value = {16'b0, trace_post};
-      8'h50: read_value = {30'b0, stage_last};
-      default: read_value = '0;
-    endcase
-
+    register_decode = '0;
+    register_decode[SELECT_ID] = index == 8'h00;
+    register_decode[SELECT_CTRL] = index == 8'h01;
+    register_decode[SELECT_STATUS] = index == 8'h02;
+    register_decode[SELECT_WINDOW] = index == 8'h03;
+    register_decode[SELECT_PERF_CYC] = index == 8'h04;
+    register_decode[SELECT_PERF_WR] = index == 8'h05;
+    register_decode[SELECT_POST] = index == 8'h06;
+    register_decode[SELECT_SEQ_CTRL] = index == 8'h50;
     for (int watch = 0; watch < WATCHES; watch++) begin
-      if (index == 8'(8'h10 + 8 * watch)) begin
-        read_value = {5'b0, stage_hi[watch], 5'b0, stage_lo[watch]};
-      end
-      if (index == 8'(8'h11 + 8 * watch)) begin
-        read_value = stage_value[watch][31:0];
-      end
-      if (index == 8'(8'h12 + 8 * watch)) begin
-        read_value = stage_value[watch][63:32];
-      end
-      if (index == 8'(8'h13 + 8 * watch)) begin
-        read_value = stage_mask[watch][31:0];
-      end
-      if (index == 8'(8'h14 + 8 * watch)) begin
-        read_value = stage_mask[watch][63:32];
-      end
-      if (index == 8'(8'h15 + 8 * watch)) begin
-        read_value = {31'b0, stage_enable[watch]};
+      for (int offset = 0; offset < WATCH_REGS; offset++) begin
+        register_decode[SELECT_WATCH + WATCH_REGS * watch + offset] = index == 8'(8'h10 + 8 * watch + offset);
       end
     end
-
     for (int level = 0; level < LEVELS; level++) begin
-      if (index == 8'(8'h40 + 4 * level)) begin
-        read_value = {28'b0, stage_watch_sel[level]};
+      for (int offset = 0; offset < LEVEL_REGS; offset++) begin
+        register_decode[SELECT_LEVEL + LEVEL_REGS * level + offset] = index == 8'(8'h40 + 4 * level + offset);
       end
-      if (index == 8'(8'h41 + 4 * level)) begin
-        read_value = hit_sel_wide[level][31:0];
-      end
-      if (index == 8'(8'h42 + 4 * level)) begin
-        read_value = hit_sel_wide[level][63:32];
-      end
-      if (index == 8'(8'h43 + 4 * level)) begin
-        read_value = {16'b0, stage_count[level]};
-      end
+    end
+  end
+
+  // Register the decoded address in the cycle that starts the access, while
+  // access_addr is already valid, so that the read mux and the write enables
+  // of the next cycle start from one flop each.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      register_select <= '0;
+    end else if (access_start) begin
+      register_select <= register_decode;
+    end
+  end
+
+  // Read the selected register as an AND-OR over the one-hot selects. Each
+  // term is formed in place, because a wire that only renames a register's
+  // outputs would lend its name to those flops in synthesis.
+  always_comb begin
+    read_value = '0;
+    read_value = read_value | pick(register_select[SELECT_ID], ID_VALUE);
+    read_value = read_value | pick(register_select[SELECT_CTRL], {31'b0, event_hold});
+    read_value = read_value | pick(register_select[SELECT_STATUS], {8'b0, down_seen, unavailable_seen,
+                                   ch_err_flag, ch_reset_flag, 1'b0, drained, frozen, triggered, armed,
+                                   seed_failed_flag, seed_active, shadow_stale});
+    read_value = read_value | pick(register_select[SELECT_WINDOW], {window_base, 14'b0});
+    read_value = read_value | pick(register_select[SELECT_PERF_CYC], perf_cyc);
+    read_value = read_value | pick(register_select[SELECT_PERF_WR], perf_wr);
+    read_value = read_value | pick(register_select[SELECT_POST], {16'b0, trace_post});
+    read_value = read_value | pick(register_select[SELECT_SEQ_CTRL], {30'b0, stage_last});
+    for (int watch = 0; watch < WATCHES; watch++) begin
+      read_value = read_value | pick(register_select[SELECT_WATCH + WATCH_REGS * watch],
+                                     {5'b0, stage_hi[watch], 5'b0, stage_lo[watch]});
+      read_value = read_value | pick(register_select[SELECT_WATCH + WATCH_REGS * watch + 1], stage_value[watch][31:0]);
+      read_value = read_value | pick(register_select[SELECT_WATCH + WATCH_REGS * watch + 2], stage_value[watch][63:32]);
+      read_value = read_value | pick(register_select[SELECT_WATCH + WATCH_REGS * watch + 3], stage_mask[watch][31:0]);
+      read_value = read_value | pick(register_select[SELECT_WATCH + WATCH_REGS * watch + 4], stage_mask[watch][63:32]);
+      read_value = read_value | pick(register_select[SELECT_WATCH + WATCH_REGS * watch + 5], {31'b0, stage_enable[watch]});
+    end
+    for (int level = 0; level < LEVELS; level++) begin
+      read_value = read_value | pick(register_select[SELECT_LEVEL + LEVEL_REGS * level], {28'b0, stage_watch_sel[level]});
+      read_value = read_value | pick(register_select[SELECT_LEVEL + LEVEL_REGS * level + 1], hit_sel_wide[level][31:0]);
+      read_value = read_value | pick(register_select[SELECT_LEVEL + LEVEL_REGS * level + 2], hit_sel_wide[level][63:32]);
+      read_value = read_value | pick(register_select[SELECT_LEVEL + LEVEL_REGS * level + 3], {16'b0, stage_count[level]});
     end
   end
 
@@ -298,17 +331,17 @@ module tru_regfile
       // COMMIT and ARM starts the sequencer from the new COUNT of level 0.
       arm <= arm_request;
 
-      if (top_write && index == 8'h01) begin
+      if (top_write && register_select[SELECT_CTRL]) begin
         event_hold <= access_wdata[0];
         seed_start <= access_wdata[1];
         arm_request <= access_wdata[2];
         commit <= access_wdata[3];
         perf_clear <= access_wdata[4];
       end
-      if (top_write && index == 8'h03) begin
+      if (top_write && register_select[SELECT_WINDOW]) begin
         window_base <= access_wdata[31:14];
       end
-      if (top_write && index == 8'h06) begin
+      if (top_write && register_select[SELECT_POST]) begin
         trace_post <= access_wdata[15:0];
       end
     end
@@ -323,7 +356,7 @@ module tru_regfile
       ch_err_flag <= '0;
     end else begin
       // clear on a write of 1, and let a new event win
-      if (top_write && index == 8'h02) begin
+      if (top_write && register_select[SELECT_STATUS]) begin
         seed_failed_flag <= seed_failed_flag && !access_wdata[2];
         ch_reset_flag <= ch_reset_flag & ~access_wdata[11:8];
         ch_err_flag <= ch_err_flag & ~access_wdata[15:12];
@@ -371,23 +404,23 @@ module tru_regfile
       stage_mask <= '0;
     end else begin
       for (int watch = 0; watch < WATCHES; watch++) begin
-        if (top_write && index == 8'(8'h10 + 8 * watch)) begin
+        if (top_write && register_select[SELECT_WATCH + WATCH_REGS * watch]) begin
           stage_lo[watch] <= access_wdata[WORD_INDEX_W-1:0];
           stage_hi[watch] <= access_wdata[16 +: WORD_INDEX_W];
         end
-        if (top_write && index == 8'(8'h11 + 8 * watch)) begin
+        if (top_write && register_select[SELECT_WATCH + WATCH_REGS * watch + 1]) begin
           stage_value[watch][31:0] <= access_wdata;
         end
-        if (top_write && index == 8'(8'h12 + 8 * watch)) begin
+        if (top_write && register_select[SELECT_WATCH + WATCH_REGS * watch + 2]) begin
           stage_value[watch][63:32] <= access_wdata;
         end
-        if (top_write && index == 8'(8'h13 + 8 * watch)) begin
+        if (top_write && register_select[SELECT_WATCH + WATCH_REGS * watch + 3]) begin
           stage_mask[watch][31:0] <= access_wdata;
         end
-        if (top_write && index == 8'(8'h14 + 8 * watch)) begin
+        if (top_write && register_select[SELECT_WATCH + WATCH_REGS * watch + 4]) begin
           stage_mask[watch][63:32] <= access_wdata;
         end
-        if (top_write && index == 8'(8'h15 + 8 * watch)) begin
+        if (top_write && register_select[SELECT_WATCH + WATCH_REGS * watch + 5]) begin
           stage_enable[watch] <= access_wdata[0];
         end
       end
@@ -403,20 +436,20 @@ module tru_regfile
       stage_last <= '0;
     end else begin
       for (int level = 0; level < LEVELS; level++) begin
-        if (top_write && index == 8'(8'h40 + 4 * level)) begin
+        if (top_write && register_select[SELECT_LEVEL + LEVEL_REGS * level]) begin
           stage_watch_sel[level] <= access_wdata[WATCHES-1:0];
         end
-        if (top_write && index == 8'(8'h41 + 4 * level)) begin
+        if (top_write && register_select[SELECT_LEVEL + LEVEL_REGS * level + 1]) begin
           stage_hit_sel[level] <= HIT_W'({hit_sel_wide[level][63:32], access_wdata});
         end
-        if (top_write && index == 8'(8'h42 + 4 * level)) begin
+        if (top_write && register_select[SELECT_LEVEL + LEVEL_REGS * level + 2]) begin
           stage_hit_sel[level] <= HIT_W'({access_wdata, hit_sel_wide[level][31:0]});
         end
-        if (top_write && index == 8'(8'h43 + 4 * level)) begin
+        if (top_write && register_select[SELECT_LEVEL + LEVEL_REGS * level + 3]) begin
           stage_count[level] <= access_wdata[15:0];
         end
       end
-      if (top_write && index == 8'h50) begin
+      if (top_write && register_select[SELECT_SEQ_CTRL]) begin
         stage_last <= access_wdata[1:0];
       end
     end
