@@ -46,15 +46,20 @@ SLVT_LIMIT ?= 35
 CHANNEL_LIMIT_UM ?= 12
 CHANNEL_PLANNED_UM ?= 6
 
-# The resizer names its hold buffers hold<number>. Crossing flops are the
-# synchronizer stages, the Gray and binary FIFO pointers and the request and
-# acknowledge toggles, by their RTL names.
+# Hold cells are found by what they are, and the resolver's name
+# (hold<number>) is only compared. A chain of them is classed by the nearest
+# endpoint that it reaches. FIFO pointers are the binary and Gray pointers of
+# the asynchronous FIFOs and their synchronizers. The crossbar is every
+# register of the banks and the grant registers of the receive stages, which
+# the 4-to-8 bank crossbar feeds and answers.
 HOLD_PREFIX ?= hold
-HOLD_CROSSING ?= (\.stage[12]|_gray|_bin|_sync|_toggle|_seen)(\[[0-9]+\])?$$|(^|\.)u_[a-z_]*sync\.
+HOLD_FIFO ?= (^|[./])u_[a-z_]*fifo\.((write|read|fetch)_(bin|gray)|(read|write)_gray_sync|u_(read|write)_sync\.)
+HOLD_CROSSBAR ?= ^u_shadow\.(g_bank\[[0-9]+\]\.u_bank\.|g_channel\[[0-9]+\]\.u_receive\.grant_)
+HOLD_VARS = HOLD_PREFIX='$(HOLD_PREFIX)' HOLD_FIFO='$(HOLD_FIFO)' HOLD_CROSSBAR='$(HOLD_CROSSBAR)'
 
 REPORT_OPENROAD = REPORT_THREADS=$(REPORT_THREADS) scripts/reports/run_openroad.sh
 
-.PHONY: reports flat-timing clock-report hold-buffers slvt-share utilization channel-widths
+.PHONY: reports flat-timing clock-report skew-schedule hold-buffers slvt-share utilization channel-widths
 .PHONY: reports-sessions reports-placed reports-placed-inputs reports-cases
 
 reports: flat-timing clock-report hold-buffers slvt-share utilization channel-widths
@@ -109,23 +114,40 @@ CLOCK_ARGS = --channel-insertion $(CLOCK_CHANNEL_INSERTION_PS) --core-insertion 
   --partition-skew $(CLOCK_PARTITION_SKEW_PS) --hierarchy-skew $(CLOCK_HIERARCHY_SKEW_PS) \
   --offset-limit $(CLOCK_OFFSET_LIMIT_PS)
 
-clock-report: reports-sessions
-	$(PYTHON_EXE) scripts/reports/clock_report.py --sessions $(REPORT_SESSIONS) --mode func \
-	  --corner $(REPORT_SETUP_CORNER) --other-corners $(REPORT_HOLD_CORNER) \
-	  --setup-corner $(REPORT_SETUP_CORNER) --hold-corner $(REPORT_HOLD_CORNER) \
-	  --partitions $(REPORT_PARTITIONS) --core-clock core_clk --channel-clocks 'ch*_clk' --untargeted-clocks cfg_clk \
-	  --offset-masters '$(CLOCK_OFFSET_MASTERS)' $(CLOCK_ARGS) --inputs "$(REPORT_TIMING_INPUTS)" \
-	  --text $(REPORT_OUT)/clock-report/report.txt --offsets $(REPORT_OUT)/offsets/offsets.txt
+# The merge register of each bank (merge_data in the RTL) takes the name of
+# the first watch's word input in the netlist.
+CLOCK_MERGE_REGISTERS ?= u_shadow\.g_bank\[([0-9]+)\]\.u_bank\.(merge_|g_watch\[0\]\.u_watch\.word\[)
+SKEW_SCHEDULE_DOC ?= doc/skew_schedule.rst
+CLOCK_REPORT = $(PYTHON_EXE) scripts/reports/clock_report.py --sessions $(REPORT_SESSIONS) --mode func \
+  --corner $(REPORT_SETUP_CORNER) --other-corners $(REPORT_HOLD_CORNER) \
+  --setup-corner $(REPORT_SETUP_CORNER) --hold-corner $(REPORT_HOLD_CORNER) \
+  --partitions $(REPORT_PARTITIONS) --core-clock core_clk --channel-clocks 'ch*_clk' --untargeted-clocks cfg_clk \
+  --offset-masters '$(CLOCK_OFFSET_MASTERS)' --merge-registers '$(CLOCK_MERGE_REGISTERS)' $(CLOCK_ARGS) \
+  --inputs "$(REPORT_TIMING_INPUTS)" --text $(REPORT_OUT)/clock-report/report.txt \
+  --offsets $(REPORT_OUT)/offsets/offsets.txt --rst $(REPORT_OUT)/skew-schedule/schedule.rst \
+  --generator "scripts/reports/clock_report.py (make skew-schedule) from the flat timing sessions of the $(REPORT_NOTE)"
 
-# 3. hold buffers by level and by what they end on
+clock-report: reports-sessions
+	$(CLOCK_REPORT)
+
+# the same report, with its schedule put into the skew schedule document
+# The document is rewritten even when a clock target is missed, and the
+# target fails after it.
+skew-schedule: reports-sessions
+	$(CLOCK_REPORT) --update-doc $(SKEW_SCHEDULE_DOC)
+
+# 3. hold buffers by level and by source
 # Each database report runs on both levels in turn, and fails after both if
-# either missed.
+# either missed. The top's run also counts each partition copy from the
+# partition's database and follows chains that end on partition pins into it.
 hold-buffers:
 	@set -o pipefail; status=0; \
-	for level in tru_channel:$(REPORT_CHANNEL_ODB):$(HOLD_BUDGET_CHANNEL) tru_top:$(REPORT_TOP_ODB):$(HOLD_BUDGET_TOP); do \
-	  IFS=: read name database budget <<< "$$level"; \
-	  REPORT_LEVEL=$$name REPORT_ODB=$$database HOLD_BUDGET=$$budget HOLD_PREFIX='$(HOLD_PREFIX)' \
-	    HOLD_CROSSING='$(HOLD_CROSSING)' REPORT_TEXT=$(REPORT_OUT)/hold-buffers/$$name.txt \
+	for level in tru_channel:$(REPORT_CHANNEL_ODB):$(HOLD_BUDGET_CHANNEL): \
+	             tru_top:$(REPORT_TOP_ODB):$(HOLD_BUDGET_TOP):$(REPORT_CHANNEL_ODB); do \
+	  IFS=: read name database budget partition <<< "$$level"; \
+	  REPORT_LEVEL=$$name REPORT_ODB=$$database HOLD_BUDGET=$$budget \
+	    HOLD_PARTITION_ODB=$$partition HOLD_PARTITION_BUDGET=$(HOLD_BUDGET_CHANNEL) $(HOLD_VARS) \
+	    REPORT_TEXT=$(REPORT_OUT)/hold-buffers/$$name.txt \
 	    $(REPORT_OPENROAD) scripts/reports/hold_buffers.tcl || status=1; \
 	done; exit $$status
 
@@ -262,8 +284,23 @@ reports-cases:
 	  --text $(REPORT_CASES)/clock.txt --offsets $(REPORT_CASES)/offsets.txt,\
 	  FAIL insertion u_channel0 ch0_clk)
 
+	rm -rf $(REPORT_CASES)/schedule
+	cp -r $(REPORT_SESSIONS) $(REPORT_CASES)/schedule
+	$(PYTHON_EXE) tests/cases/reports_truncate.py $(REPORT_SESSIONS)/flat_FF_func/sram_paths_nominal.txt \
+	  $(REPORT_CASES)/schedule/flat_FF_func/sram_paths_nominal.txt 0.5
+	$(call report_case,schedule_nominal_cut,$(CLOCK_REPORT:$(REPORT_SESSIONS)=$(REPORT_CASES)/schedule) \
+	  --text $(REPORT_CASES)/schedule.txt --offsets $(REPORT_CASES)/schedule_offsets.txt --rst $(REPORT_CASES)/schedule.rst,\
+	  FAIL offsets: cannot read the SRAM paths)
+
 	$(call report_case,hold_wrong_target,REPORT_LEVEL=tru_channel REPORT_ODB=$(REPORT_CHANNEL_ODB) \
-	  HOLD_BUDGET=$(CASE_HOLD_BUDGET) HOLD_PREFIX='$(HOLD_PREFIX)' HOLD_CROSSING='$(HOLD_CROSSING)' \
+	  HOLD_BUDGET=$(CASE_HOLD_BUDGET) $(HOLD_VARS) \
+	  $(REPORT_OPENROAD) scripts/reports/hold_buffers.tcl,\
+	  FAIL hold buffers tru_channel)
+
+	CASE_INPUT=$(REPORT_CHANNEL_ODB) CASE_OUTPUT=$(REPORT_CASES)/hold_renamed.odb \
+	  $(REPORT_OPENROAD) tests/cases/reports_hold_renamed.tcl
+	$(call report_case,hold_renamed,REPORT_LEVEL=tru_channel REPORT_ODB=$(REPORT_CASES)/hold_renamed.odb \
+	  HOLD_BUDGET=$(HOLD_BUDGET_CHANNEL) $(HOLD_VARS) \
 	  $(REPORT_OPENROAD) scripts/reports/hold_buffers.tcl,\
 	  FAIL hold buffers tru_channel)
 

@@ -167,6 +167,8 @@ foreach cell [get_cells *] {
 }
 set stream [open $out/latency.txt w]
 set written 0
+set sram_clocks {}
+set domains {}
 foreach pin $sinks {
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
@@ -175,37 +177,100 @@ foreach pin $sinks {
     puts $stream "unclocked [get_full_name $pin] [get_property [$pin instance] ref_name]"
     continue
   }
-  puts $stream [format "%s %s %s %.2f %.2f" [join $clocks ,] [get_full_name $pin] \
-    [get_property [$pin instance] ref_name] $early $late]
+  set ref [get_property [$pin instance] ref_name]
+  puts $stream [format "%s %s %s %.2f %.2f" [join $clocks ,] [get_full_name $pin] $ref $early $late]
   incr written
+
+  # Sum the domains' registers for the nominal arrival. A register without a
+  # finite arrival is left out, which in the scan mode is most of them, so
+  # the schedule is taken from the functional mode.
+  if {[llength $clocks] != 1 || abs($early) > 1e9 || abs($late) > 1e9} continue
+  if {[string match fakeram_* $ref]} {
+    dict set sram_clocks [get_full_name $pin] [list $clocks $early $late]
+  } else {
+    dict update domains $clocks sums {
+      lassign [expr {[info exists sums] ? $sums : {0 0.0 0.0}}] count early_sum late_sum
+      set sums [list [incr count] [expr {$early_sum + $early}] [expr {$late_sum + $late}]]
+    }
+  }
 }
 puts $stream "# complete"
 close $stream
 say "$written clock pins written"
 
 # write the worst paths into and out of each SRAM
-# These are the paths that the SRAMs' scheduled clock offset serves.
-say "writing the SRAM paths"
-set stream [open $out/sram_paths.txt w]
-foreach cell [get_cells *] {
-  if {![string match fakeram_* [get_property $cell ref_name]]} continue
-  set name [get_full_name $cell]
-  foreach {direction option} {into -to out_of -from} {
-    foreach {check delay} {setup max hold min} {
-      set ends [find_timing_paths $option $cell -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
-      set slack none
-      foreach end $ends {
-        set value [get_property $end slack]
-        if {$slack eq "none" || $value < $slack} {
-          set slack $value
+# These are the paths that the SRAMs' scheduled clock offset serves. Each
+# line names the far end of the worst path: its start into the SRAM, its end
+# out of it.
+proc write_sram_paths {path} {
+  set stream [open $path w]
+  foreach cell [get_cells *] {
+    if {![string match fakeram_* [get_property $cell ref_name]]} continue
+    set name [get_full_name $cell]
+    foreach {direction option far_end} {into -to startpoint out_of -from endpoint} {
+      foreach {check delay} {setup max hold min} {
+        set ends [find_timing_paths $option $cell -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+        set slack none
+        set far none
+        foreach end $ends {
+          set value [get_property $end slack]
+          if {$slack eq "none" || $value < $slack} {
+            set slack $value
+            set far [get_full_name [get_property $end $far_end]]
+          }
         }
+        puts $stream "$name $direction $check $slack $far"
       }
-      puts $stream "$name $direction $check $slack"
     }
   }
+  puts $stream "# complete"
+  close $stream
 }
-puts $stream "# complete"
-close $stream
+
+say "writing the SRAM paths"
+write_sram_paths $out/sram_paths.txt
+
+# time the SRAM paths again with the offsets taken out
+# Only the flat view holds every register of a domain, so only it has the
+# nominal arrival. A latency set on a pin replaces the propagated one and
+# loses the tree's common-path credit, so the paths are timed once with each
+# SRAM clock at its own arrival and once at the nominal, and the report takes
+# the difference of the two.
+if {$view eq "flat"} {
+  set stream [open $out/nominal.txt w]
+  dict for {clock sums} $domains {
+    lassign $sums count early_sum late_sum
+    puts $stream [format "%s %d %.2f %.2f" $clock $count [expr {$early_sum / $count}] [expr {$late_sum / $count}]]
+  }
+  puts $stream "# complete"
+  close $stream
+
+  say "writing the SRAM paths with each SRAM clock at its own arrival"
+  dict for {name arrival} $sram_clocks {
+    lassign $arrival clock early late
+    set_clock_latency -min $early [get_pins $name]
+    set_clock_latency -max $late [get_pins $name]
+  }
+  write_sram_paths $out/sram_paths_own.txt
+
+  set missing {}
+  dict for {name arrival} $sram_clocks {
+    if {![dict exists $domains [lindex $arrival 0]]} {
+      lappend missing [lindex $arrival 0]
+    }
+  }
+  if {[llength $missing]} {
+    say "no finite register arrival on [join [lsort -unique $missing] {, }], so no nominal pass"
+  } else {
+    say "writing the SRAM paths with each SRAM clock at the nominal arrival"
+    dict for {name arrival} $sram_clocks {
+      lassign [dict get $domains [lindex $arrival 0]] count early_sum late_sum
+      set_clock_latency -min [expr {$early_sum / $count}] [get_pins $name]
+      set_clock_latency -max [expr {$late_sum / $count}] [get_pins $name]
+    }
+    write_sram_paths $out/sram_paths_nominal.txt
+  }
+}
 
 set stream [open $out/session.done w]
 puts $stream "$view $corner $mode [llength $sinks]"
