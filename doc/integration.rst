@@ -7,6 +7,103 @@ Inside the strip, four copies of the channel partition (``tru_channel``) capture
 These notes tell you what the strip needs from the chip when you place it.
 The behaviour at the ports and registers is specified in *Kepel-TRU interface*.
 
+Delivered views
+---------------
+
+``make handoff`` writes the views of each level into ``build/handoff/tru_channel/`` and ``build/handoff/tru_top/``.
+It then checks that every file in the table below is there and not empty, and writes ``manifest.tsv`` beside them with the name, size in bytes and SHA-256 sum of each file, so that you can check what you received.
+A level that fails the check gets no manifest.
+The sizes below are from the manifests of the hand-off made from the partition's database of record (channel-eco-5) and from top-route-6, and every file of the top will change with the top's final run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file of level *L*
+     - ``tru_channel`` (bytes)
+     - ``tru_top`` (bytes)
+   * - layout
+     - *L*\ ``.gds``
+     - 39,822,314
+     - 124,817,344
+   * - placed and routed design
+     - *L*\ ``.def``
+     - 32,650,023
+     - 71,072,696
+   * - gate-level netlist
+     - *L*\ ``.v``
+     - 3,502,833
+     - 5,161,824
+   * - abstract
+     - *L*\ ``.lef``
+     - 73,877
+     - 130,820
+   * - timing view at SS, TT and FF
+     - *L*\ ``_slow.lib``, *L*\ ``_typical.lib``, *L*\ ``_fast.lib``
+     - 419,172, 418,859, 417,717
+     - 558,468, 557,142, 556,086
+   * - parasitics at SS, TT and FF
+     - *L*\ ``_slow.spef``, *L*\ ``_typical.spef``, *L*\ ``_fast.spef``
+     - 50,043,010 each
+     - 102,045,372 each
+   * - constraints of the functional and scan modes
+     - *L*\ ``_func.sdc``, *L*\ ``_scan.sdc``
+     - 4,098, 3,169
+     - 5,390, 5,440
+   * - scan chain list
+     - *L*\ ``_scan_chains.txt``
+     - 357,781
+     - 410,542
+
+The layout, DEF and netlist are the flow's final ones.
+The top's GDS contains the partition's layout, but its two SRAM cells (``fakeram_256x64`` and ``fakeram_256x128``) are empty, because the kit's SRAMs are abstract views with no layout, so the chip must supply the memories' layout.
+The top's netlist instantiates ``tru_channel`` four times as a module of its own, so you read both netlists to simulate or time the strip flat, or the top's netlist with the partition's Liberty to time the top alone.
+
+The flow extracts the final layout once, with the kit's OpenRCX rules, and that SPEF is delivered for the slow corner.
+The typical and fast SPEF are extracted again from the same database, each in an OpenROAD session of its own, with the same rules and the via resistances of the kit's ``setRC.tcl``.
+The ASAP7 rules define a single process corner, so all three files carry the same RC, and they differ from the flow's own SPEF only in their date line (compared with ``diff`` at both levels).
+The corners therefore differ only in their cell libraries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - standard cells (LVT and SLVT)
+     - SRAMs
+     - partition inside the top
+     - RC
+   * - slow
+     - ASAP7 SS, 0.63 V, 100 C
+     - typical view
+     - ``tru_channel_slow.lib``
+     - the kit's single rule set (the flow's ``6_final.spef``)
+   * - typical
+     - ASAP7 TT, 0.70 V, 25 C
+     - typical view
+     - ``tru_channel_typical.lib``
+     - the kit's single rule set, extracted again
+   * - fast
+     - ASAP7 FF, 0.77 V, 0 C
+     - typical view
+     - ``tru_channel_fast.lib``
+     - the kit's single rule set, extracted again
+
+Each timing view is written in an OpenROAD session that holds its corner alone, because with several corners loaded the fast view takes the slow clock-to-output and hides hold misses.
+The session reads the routed database, the corner's SPEF and the functional constraints without their ``set_driving_cell`` line, since ``write_timing_model`` would otherwise count the clock ports' driver into every arc.
+Clocks are propagated through the built tree and the source latency is zero, so each arc includes the strip's own insertion delay and you add only the chip's latency up to the clock pin.
+The views model the functional mode only.
+To time the scan mode, you read the netlist and SPEF with *L*\ ``_scan.sdc``.
+
+The abstract is written in the slow session.
+The top's abstract obstructs every layer from M1 to M9 over its outline, so the chip routes nothing across the strip, and it has the 809 signal pins and the VDD and VSS pins on the M9 straps.
+The partition's abstract obstructs M1 to M5, which leaves M6 and M7 free for the top's buses across it, and it has 472 signal pins and its supply pins on M5.
+
+The constraints are the committed ones that sign-off reads.
+They take their port budgets from the mean clock arrival of the built tree through ``at_mean_arrival``, which they source from the sign-off command's ``sdc.tcl``, so your timer needs that procedure to read them.
+
+The abstracts and the timing views of both levels are also kept in the repository under ``views/tru_channel/`` and ``views/tru_top/``, each file with a first-line note that it is generated.
+``make views`` refreshes them from ``build/handoff``, and the ``rebuilt`` check of sign-off compares them with the ones there, so run ``make handoff`` on the database that a sign-off run judges before that run.
+
 Outline
 -------
 
@@ -302,12 +399,41 @@ The top passes each ``chI_rst_n`` straight through to its partition.
 You can assert each reset alone.
 The minimum time low of each reset, the clocks that must run while it is low and the outcome of each reset are given in *Kepel-TRU interface*, section Resets.
 
+Reset and test-mode sequence
+----------------------------
+
+To start the strip in functional use, hold ``test_mode`` and ``scan_en`` at 0 and start every clock (``core_clk``, ``cfg_clk`` and ``ch0_clk`` to ``ch3_clk``), because a reset clears only the logic whose clock runs while it is low.
+Then hold every reset low for at least its minimum time from *Kepel-TRU interface*, section Resets, and release the resets in any order.
+The two levels release ``core_rst_n`` in their own synchronizers, so the two sides of an interface between them can leave reset up to one core cycle apart.
+Every valid/ready interface keeps valid and ready low on the side that is still in reset, so no transfer is lost at the release.
+After a core reset ``SHADOW_STALE`` is 1 until a seed completes, and while the core is in reset every register access completes at once with zero read data and sets ``PORT_STAT.CORE_DOWN_ERR``.
+You can later assert any reset alone, with the outcome that the specification gives for it.
+
+Treat ``test_mode`` and ``scan_en`` as static.
+The functional constraints hold them at 0 and the scan constraints at 1, so no path that starts at a change of either is timed, and you must change them only while every reset is asserted.
+
+To shift the chains:
+
+#. Assert every reset, and set ``test_mode`` and ``scan_en`` to 1.
+   ``test_mode`` takes every synchronized reset straight from its pin, and ``scan_en`` selects the scan input of every flop and enables every clock gate.
+#. Drive every clock pin with the 10 ns shift clock, ``ch0_clk`` to ``ch3_clk`` included, because each partition's ``ch_clk`` chains run on its own channel clock.
+#. Release the resets, then shift.
+   The scan constraints allow the tester up to 4 ns after the edge of a chain's clock to drive its inputs, and keep 4 ns of each period for it to take ``scan_out``.
+
+This is the sequence that the shift simulation runs (``tests/scan``), with the resets low for four shift cycles.
+Only shift is constrained and simulated.
+A capture cycle (``scan_en`` at 0 with ``test_mode`` at 1) has no timing sign-off and no simulation, and no test patterns have been generated for the strip.
+
+To return to functional use, assert every reset, set ``scan_en`` and ``test_mode`` to 0, start the functional clocks and release the resets as above.
+The resets must be asserted when ``test_mode`` falls, because the flops still hold shifted values and each synchronized reset is then taken from its synchronizer again.
+
 Scan
 ----
 
-The strip has 71 scan inputs and 71 scan outputs (``TOP_SCAN_PORTS`` in ``tru_pkg``).
-They are the top's 15 chains (``TOP_OWN_SCAN_PORTS``) followed by 14 chains for each partition (``CH_SCAN_PORTS``).
-No chain crosses a clock domain.
+The strip has 71 scan inputs and 71 scan outputs, and ``scan_in[n]`` and ``scan_out[n]`` are the two ends of chain *n*.
+The count is ``TOP_SCAN_PORTS`` in ``tru_pkg``, which is the top's 15 chains (``TOP_SCAN_CORE_CHAINS`` = 14 and ``TOP_SCAN_CFG_CHAINS`` = 1) followed by 14 chains for each partition (``CH_SCAN_CH_CHAINS`` = 13 and ``CH_SCAN_CORE_CHAINS`` = 1).
+Each level's flow reads its chain counts from the package (``SCAN_CHAINS`` in ``flow/tru_top/config.mk`` and ``flow/tru_channel/config.mk``) and stitches the chains after global placement, one clock domain at a time, ordered by clock net and then by location (``SCAN_ORDER = clock``).
+No chain crosses a clock domain, so the strip has no lockup latch.
 
 .. list-table::
    :header-rows: 1
@@ -315,36 +441,101 @@ No chain crosses a clock domain.
    * - ``scan_in`` and ``scan_out`` bits
      - clock
      - logic
-   * - 13 to 0
+     - flops per chain
+     - ``scan_out`` against ``scan_in``
+   * - 0 to 13
      - ``core_clk``
      - top
+     - 466 on chains 3, 6, 10 and 13, 465 on the others
+     - true on 466, inverted on 465
    * - 14
      - ``cfg_clk``
      - top
-   * - 15 + 14 *I* to 15 + 14 *I* + 12
+     - 89
+     - inverted
+   * - 15 + 14 *I* + *k*, *k* = 0 to 12
      - ``chI_clk``
      - partition *I*
+     - 490 for *k* = 3, 6, 9 and 12, 489 for the others
+     - true on 490, inverted on 489
    * - 15 + 14 *I* + 13
      - ``core_clk``
      - partition *I*
+     - 386
+     - true
 
-Chains are planned at up to about 500 flops, which shift in about 5 us at 100 MHz.
-The flow stitches 489 or 490 flops on each partition ``ch_clk`` chain, 386 on its ``core_clk`` chain, 465 or 466 on each of the top's ``core_clk`` chains and 89 on its ``cfg_clk`` chain.
-Note that the chains invert, because the ASAP7 scan flop has only a QN output.
+Every stage inverts, because the ASAP7 scan flop has only a QN output, so a chain of odd length delivers its ``scan_in`` bit inverted.
+The top's chains hold 6,603 flops and each partition's 6,747, so the strip has 33,591 scan flops, and the longest chain (490 flops) loads in 4.9 us at the 100 MHz shift clock.
+On the west edge the pins run in pairs from the south (``scan_in[0]``, ``scan_out[0]``, ``scan_in[1]`` and so on up to bit 70).
+Each level's chain list, flop by flop with its clock and inversion, is delivered as *L*\ ``_scan_chains.txt``.
+
+The lengths are from the ``scan_stitch`` lines of each level's placement log (``3_3_place_gp.log``).
+The partition's are from its database of record, which channel-eco-5 keeps.
+The top's are from top-place-20, which top-route-6 routed, and they will change with the top's final run, because the top's chains are stitched again at each placement.
+The inversion is from the parity column of the chain lists.
+``make top-scan-shift`` flushed all 71 chains through the final netlists of top-route-6 and of the partition (``scan_shift: PASS, all 71 chains flushed``).
+
+Registers
+---------
+
+The register map is part of the specification and is given in *Kepel-TRU interface*, sections Register port, Top registers and Channel registers, with the handshake on ``cfg_clk`` and the outcome of every access.
+Each strip decodes the whole 16-bit ``reg_addr`` space of its own register port and has no strip select, so the chip's register fabric selects the strip.
+The ``ID`` register reads the same value on both strips of the chip.
+
+Two strips on one chip
+----------------------
+
+The chip places the same strip twice, one for each FPGA.
+Both instances use the same GDS, LEF and Liberty views under two instance names, so their module, macro and cell names are the same.
+The strip's pins are placed for its north edge to face the link receivers and its south edge the trace and trigger fabric.
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - shared between the strips
+     - note
+   * - ``core_clk`` source
+     - can be shared
+     - Each strip's tree starts at its own pin and no path runs between the strips inside them. Chip logic that takes outputs of both strips in one domain must be timed with each strip's Liberty.
+   * - ``cfg_clk``
+     - can be shared
+     -
+   * - ``reg_req``, ``reg_ack``, ``reg_rdata``
+     - must not be shared
+     - The chip's fabric raises ``reg_req`` of one strip at a time and selects that strip's ``reg_ack`` and ``reg_rdata``, which are outputs and must never be joined.
+   * - ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - can be shared
+     - A strip takes them only while its own ``reg_req`` is 1.
+   * - ``core_rst_n``, ``cfg_rst_n``
+     - can be shared
+     - A shared reset resets both strips, so give each strip its own reset if one must be recovered while the other runs.
+   * - ``ch0_clk`` to ``ch3_clk``, ``chI_rst_n`` and channel inputs
+     - must not be shared
+     - Each strip takes them from its own FPGA's link receivers.
+   * - trace port and ``trig_out``
+     - must not be shared
+     - Each strip has its own trace port, and the cross-chip trigger network takes each strip's ``trig_out`` on its own inputs.
+   * - ``test_mode``, ``scan_en``
+     - can be shared
+     - They are static test controls.
+   * - ``scan_in``, ``scan_out``
+     - must not be shared
+     - Each strip's 71 chains need their own tester channels. A chain of one strip joined to a chain of the other would cross from one clock tree to the other, and no such join has been timed.
+   * - supply
+     - one chip grid
+     - Each strip needs the bump array of the power feed section over its own outline, and the SRAMs of two strips take 176 mW at full load.
 
 Status
 ------
 
 The strip is not signed off. Its RTL is frozen at commit ``03098a9``.
-The partition is signed off (SIGNOFF PASS in run channel-signoff-3, on the database of its scan-port ECO), and its GDS, LEF, Liberty views (one corner a session), netlist and SPEF are written from that database.
-The top has a GDS from a detailed route that ended with 9,610 violations (run top-route-5), so these are not yet available to integration:
+The partition is signed off (SIGNOFF PASS in run channel-signoff-3, on the database of its scan-port ECO), and its views are written from that database.
+The top is routed clean in top-route-6, and its ``routing``, ``lvs`` and ``drc`` checks pass (top-signoff-6), so its views are written from that database too.
+Its setup, hold, clock slew, slew, IR drop and scan-mode port budgets still miss their targets in top-signoff-6, with the figures listed in ``signoff/pending``, so the top's timing views describe a design that is not yet timing-clean.
+Every view of the top will be written again from the top's final run with ``make handoff`` and ``make views``.
 
-* a clean routed database or GDS of the top, whose route fails at the foot of the middle logic channel
-* LEF and Liberty views of the top
-* an IR drop analysis of the strip from a clean route
-* timing of the top on a clean route (hold is repaired after the tree, with delay cells on the partitions' north inputs, whose hold at the pins in the partition's fast view is 40 to 87 ps after ``ch_clk``)
-
-The outline can still change, because any change of the partition or of the top's cell area moves it, and the top needs more routing room where the middle banks' merge words meet the south band.
+The outline can still change, because any change of the partition or of the top's cell area moves it.
 The clock tree figures of the top are estimates from placement (``doc/skew_schedule.rst``).
 
 The feed points in the top's sign-off configuration are generated from the floorplan's die by ``make feed-points`` (``scripts/feed_points.py``), and must be generated again whenever the outline changes.

@@ -13,10 +13,13 @@ threads="${SIGNOFF_THREADS:-8}"
 step channel-flow make channel-final CHANNEL_THREADS="$threads"
 step channel-eco make channel-eco CHANNEL_THREADS="$threads"
 step channel-views make channel-abstract CHANNEL_THREADS="$threads"
+step channel-handoff make handoff-channel
 step channel-signoff signoff run signoff/tru_channel.toml -j "$threads"
 
-# top to GDS on the partition's views, and its sign-off
+# top to GDS on the partition's views, its hand-off views, which sign-off
+# compares with the committed ones, and its sign-off
 step top-flow make top-final TOP_THREADS="$threads"
+step top-handoff make handoff-top
 step top-signoff signoff run signoff/tru_top.toml -j "$threads"
 
 # the project's own checks on the final databases
@@ -24,7 +27,7 @@ for target in $SIGNOFF_OWN_CHECKS; do
   step "$target" make "$target"
 done
 
-# hand-off views
+# the whole hand-off with its manifest
 step handoff make handoff
 
 summary

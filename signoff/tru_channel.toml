@@ -109,3 +109,12 @@ model = ["tb/models/fakeram_256x64.v"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
+
+# committed hand-off views (make handoff views)
+[[rebuilt]]
+committed = "views/tru_channel/tru_channel.lef"
+built = "build/handoff/tru_channel/tru_channel.lef"
+
+[[rebuilt]]
+committed = "views/tru_channel/tru_channel_*.lib"
+built = "build/handoff/tru_channel/tru_channel_*.lib"
