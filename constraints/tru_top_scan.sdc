@@ -105,3 +105,18 @@ set_max_delay 10000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_cl
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+
+# channel reset crossings
+# In test mode each partition takes its resets straight from their pins, so
+# chI_rst_n reaches the partition's core_clk logic and core_rst_n its ch_clk
+# logic. These are the only paths between core_clk and a channel clock, and
+# the tester holds both resets through shift. Timed as clocked paths they
+# would tie each channel clock to core_clk, so they are bounded to one shift
+# period like the register port's, and have no hold check.
+foreach channel {0 1 2 3} {
+  set channel_reset [get_ports ch${channel}_rst_n]
+  set_max_delay 10000 -ignore_clock_latency -from $channel_reset -to [get_clocks core_clk]
+  set_false_path -hold -from $channel_reset -to [get_clocks core_clk]
+  set_max_delay 10000 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks ch${channel}_clk]
+  set_false_path -hold -from [get_ports core_rst_n] -to [get_clocks ch${channel}_clk]
+}
