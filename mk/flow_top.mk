@@ -99,3 +99,33 @@ top-picture:
 top-picture-routed:
 	PICTURE_GDS=$(TOP_RESULTS)/6_final.gds PICTURE_LYP=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
 	  PICTURE_PNG=runs/tru_top_routed.png $(PYTHON_EXE) flow/tru_top/picture_routed.py
+
+# solve the static drop of a grid under trial on the placed top
+# The instance powers come from the sign-off power runs of the top and the
+# partition, so both must have run first. Each rail takes its own session.
+TOP_IR_ODB ?= $(TOP_RESULTS)/3_place.odb
+TOP_IR_PDN ?= $(CURDIR)/flow/tru_top/pdn.tcl
+TOP_IR_POWER ?= $(CURDIR)/build/signoff/tru_top/power/instances.tsv
+TOP_IR_PARTITION_REPORT ?= $(CURDIR)/build/signoff/tru_channel/report.json
+TOP_IR_OUT ?= $(CURDIR)/build/top_ir_trial
+TOP_IR_THREADS ?= 2
+TOP_IR_INPUTS = $(TOP_IR_ODB) $(TOP_IR_PDN) $(TOP_IR_POWER) $(TOP_IR_PARTITION_REPORT) \
+  $(CURDIR)/signoff/tru_top.toml $(CURDIR)/signoff/tru_top.limits.toml
+
+.PHONY: top-ir-trial top-ir-inputs top-ir-trial-VDD top-ir-trial-VSS
+
+top-ir-trial: top-ir-trial-VDD top-ir-trial-VSS
+	@grep -H "Percentage drop" $(TOP_IR_OUT)/VDD.log $(TOP_IR_OUT)/VSS.log
+
+top-ir-inputs:
+	@for file in $(TOP_IR_INPUTS); do \
+	  test -s $$file || { echo "top-ir-trial: missing $$file" >&2; exit 1; }; \
+	done
+
+top-ir-trial-VDD top-ir-trial-VSS: top-ir-trial-%: top-ir-inputs
+	mkdir -p $(TOP_IR_OUT)
+	IR_ODB=$(TOP_IR_ODB) IR_PDN=$(TOP_IR_PDN) IR_POWER=$(TOP_IR_POWER) \
+	  IR_PARTITION_REPORT=$(TOP_IR_PARTITION_REPORT) IR_OUT=$(TOP_IR_OUT) IR_NET=$* \
+	  openroad -exit -no_splash -threads $(TOP_IR_THREADS) flow/tru_top/ir_trial.tcl > $(TOP_IR_OUT)/$*.log 2>&1 || \
+	  { tail -20 $(TOP_IR_OUT)/$*.log; exit 1; }
+	grep -q "Percentage drop" $(TOP_IR_OUT)/$*.log || { echo "top-ir-trial: no drop for $* in $(TOP_IR_OUT)/$*.log" >&2; exit 1; }
