@@ -78,12 +78,30 @@ foreach inst $locked {
 }
 
 # route the touched nets again
+# With ECO_REROUTE_ALL set every signal wire goes and the whole top is routed
+# again on the guides. The route of the touched nets alone stopped on a
+# scan-enable pin of an untouched flop without an access point (DRT-1231 at
+# u_shadow.g_bank[0]...index[6]/SE, three times), whether or not the
+# scan-enable nets were kept.
+if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+puts "eco: wires of [dict size $touched] nets destroyed"
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 global_route -end_incremental
+write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
+if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)] && $::env(ECO_STOP_BEFORE_ROUTE)} {
+  puts "eco: stopped before the detailed route"
+  exit
+}
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -drc_report_iter_step 1 -verbose 1
 
 # fill and connect the supplies again

@@ -76,45 +76,107 @@ foreach net [$block getNets] {
 }
 
 # Return the tree net among nets that has a load within reach of a point
-# and whose load arrival comes closest to a target, or an empty string.
-proc tru_pick_net {nets x y reach target} {
-  set best ""
+# and the latest load arrival no later than a target, with that arrival, or
+# an empty list.
+proc tru_pick_net {nets x y reach target {exclude {}} {closest 0}} {
+  set best {}
+  set best_arrival -1e12
   set best_miss 1e12
   foreach net $nets {
     set near 0
     set load ""
+    set nearest 1e12
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
       lassign [tru_location $iterm] load_x load_y
-      if {abs($load_x - $x) + abs($load_y - $y) < $reach} {
+      set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+      if {$distance < $reach} {
         set near 1
       }
-      set load $iterm
+      if {$distance < $nearest} {
+        set nearest $distance
+        set load $iterm
+      }
     }
-    if {!$near || $load eq ""} continue
+    if {!$near || $load eq "" || $net in $exclude} continue
     set arrival [tru_arrival "[[$load getInst] getName]/[[$load getMTerm] getName]"]
-    set miss [expr {abs($arrival - $target)}]
-    if {$miss < $best_miss} {
-      set best $net
-      set best_miss $miss
+    if {$closest} {
+      if {abs($arrival - $target) < $best_miss} {
+        set best [list $net $arrival]
+        set best_miss [expr {abs($arrival - $target)}]
+      }
+    } elseif {$arrival <= $target && $arrival > $best_arrival} {
+      set best [list $net $arrival]
+      set best_arrival $arrival
     }
   }
   return $best
 }
 
+# Add a buffer at the end of an SRAM's clock chain, beside its pin.
+proc tru_chain_add {name} {
+  set block $::tru_block
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer_master $::tru_chain_master
+  set row_height $::tru_row_height
+  lassign [dict get $::tru_chains $name] buffers root x y
+  set inst [$block findInst $name]
+  set clock_pin [$inst findITerm clk]
+  set input [$clock_pin getNet]
+  set number [llength $buffers]
+  set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$::tru_chain_count"]
+  incr ::tru_chain_count
+  set net [odb::dbNet_create $block "[$buffer getName]_clk"]
+  $net setSigType CLOCK
+  $clock_pin disconnect
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $clock_pin connect $net
+
+  # stand the chain beside the pin, one row apart
+  set box [$inst getBBox]
+  set clearance [expr {round(1.2 * $dbu)}]
+  if {$x < ([$box xMin] + [$box xMax]) / 2} {
+    set buffer_x [expr {[$box xMin] - $clearance - [$buffer_master getWidth]}]
+  } else {
+    set buffer_x [expr {[$box xMax] + $clearance}]
+  }
+  set buffer_y [expr {$y - $y % $row_height - $number * $row_height}]
+  $buffer setLocation $buffer_x $buffer_y
+  $buffer setPlacementStatus PLACED
+  dict set ::tru_chains $name [list [concat $buffers [list $buffer]] $root $x $y]
+}
+
+# Take the last buffer off an SRAM's clock chain.
+proc tru_chain_remove {name} {
+  set block $::tru_block
+  lassign [dict get $::tru_chains $name] buffers root x y
+  set buffer [lindex $buffers end]
+  set clock_pin [[$block findInst $name] findITerm clk]
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  $clock_pin disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  $clock_pin connect $input
+  dict set ::tru_chains $name [list [lrange $buffers 0 end-1] $root $x $y]
+}
+
 # hang each SRAM on the register tree, early
-# Each SRAM's clock pin gets a buffer of its own on the tree net whose
-# arrival, with that buffer, comes closest to SRAM_CLOCK_OFFSET ps before the
-# mean register arrival of its clock, among the nets that pass within 40 um
-# of the pin (or 80, and so on, if none does). The buffer stands beside the
-# pin.
+# Each SRAM's clock pin is fed by a chain of buffers of its own from the
+# tree net whose arrival, with the chain's last buffer, comes closest to its
+# target, SRAM_CLOCK_OFFSET ps before the mean register arrival of its
+# clock, among the nets that pass within 40 um of the pin (or 80, and so on,
+# if none does). With that single buffer alone, ring 2 stood 142.8 ps early
+# and ring 3 10.7 ps late on top-route-6, because the nets near them offered
+# no arrival near the target.
 set offset $::env(SRAM_CLOCK_OFFSET)
-set sram_buffer BUFx4_ASAP7_75t_$::env(PRIMARY_VT_TAG)
-set buffer_master [[ord::get_db] findMaster $sram_buffer]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set buffer_delay 20.0
-set number 0
-set sram_buffers [dict create]
+set ::tru_block $block
+set ::tru_chain_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
+set ::tru_row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set ::tru_chain_count 0
+set ::tru_chains [dict create]
+set buffer_delay 60.0
 foreach {name clock_net} $::tru_sram_clocks {
   set inst [$block findInst $name]
   set clock_pin [$inst findITerm clk]
@@ -123,64 +185,60 @@ foreach {name clock_net} $::tru_sram_clocks {
     error "post_cts: the clock of $name comes from no register tree"
   }
   set mean [expr {[dict get $register_sum $root] / [dict get $register_count $root]}]
-  set target [expr {$mean - $offset - $buffer_delay}]
+  set target [expr {$mean - $offset}]
   lassign [tru_location $clock_pin] x y
 
-  set best ""
-  for {set reach 40} {$best eq "" && $reach <= 320} {set reach [expr {2 * $reach}]} {
-    set best [tru_pick_net [dict get $tree_nets $root] $x $y [expr {$reach * $dbu}] $target]
+  set best {}
+  for {set reach 40} {![llength $best] && $reach <= 320} {set reach [expr {2 * $reach}]} {
+    set best [tru_pick_net [dict get $tree_nets $root] $x $y [expr {$reach * $dbu}] [expr {$target - $buffer_delay}] {} 1]
   }
-  if {$best eq ""} {
+  if {![llength $best]} {
     error "post_cts: no tree net of $root passes within reach of $name"
   }
+  lassign $best tap tap_arrival
 
-  # The buffer is made in the database, since insert_buffer stops here on
+  # The buffers are made in the database, since insert_buffer stops here on
   # the parasitics state (EST-0104).
-  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$number]
-  set net [odb::dbNet_create $block sram_clock_$number]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm Y] connect $net
-  $clock_pin connect $net
-  set box [$inst getBBox]
-  set clearance [expr {round(1.2 * $dbu)}]
-  if {$x < ([$box xMin] + [$box xMax]) / 2} {
-    set buffer_x [expr {[$box xMin] - $clearance - [$buffer_master getWidth]}]
-  } else {
-    set buffer_x [expr {[$box xMax] + $clearance}]
-  }
-  $buffer setLocation $buffer_x [expr {$y - $y % $row_height}]
-  $buffer setPlacementStatus PLACED
-  dict set sram_buffers $name [list $buffer $root $x $y $target]
-  incr number
+  $clock_pin connect $tap
+  dict set ::tru_chains $name [list {} $root $x $y]
+  tru_chain_add $name
 }
 estimate_parasitics -placement
 
-# move the buffers that missed the offset
-# The buffer's own delay differs from the estimate with its load and input
-# slew, so a buffer that missed by more than 10 ps goes onto the tree net
-# that makes up for the miss, twice at most.
-for {set round 0} {$round < 2} {incr round} {
-  set moved 0
-  dict for {name entry} $sram_buffers {
-    lassign $entry buffer root x y target
+# trim the chains that missed the offset
+# A chain that is more than 20 ps early gains a buffer beside the pin (about
+# 30 ps), one that is late loses one, and a late chain of one buffer moves
+# it to the tap whose arrival makes up for the miss, six times at most.
+for {set round 0} {$round < 6} {incr round} {
+  set changed 0
+  dict for {name entry} $::tru_chains {
+    lassign $entry buffers root x y
     set mean [expr {[dict get $register_sum $root] / [dict get $register_count $root]}]
     set miss [expr {[tru_arrival "$name/clk"] - ($mean - $offset)}]
-    if {abs($miss) <= 10} continue
-    set target [expr {$target - $miss}]
-    set best ""
-    for {set reach 40} {$best eq "" && $reach <= 320} {set reach [expr {2 * $reach}]} {
-      set best [tru_pick_net [dict get $tree_nets $root] $x $y [expr {$reach * $dbu}] $target]
+    if {$miss < -20} {
+      tru_chain_add $name
+      incr changed
+    } elseif {$miss > 20 && [llength $buffers] > 1} {
+      tru_chain_remove $name
+      incr changed
+    } elseif {$miss > 20} {
+      set input [[lindex $buffers 0] findITerm A]
+      set tap [$input getNet]
+      set tap_target [expr {[tru_arrival "[[lindex $buffers 0] getName]/A"] - $miss}]
+      set best {}
+      for {set reach 40} {![llength $best] && $reach <= 320} {set reach [expr {2 * $reach}]} {
+        set best [tru_pick_net [dict get $tree_nets $root] $x $y [expr {$reach * $dbu}] $tap_target [list $tap] 1]
+      }
+      if {[llength $best]} {
+        $input disconnect
+        $input connect [lindex $best 0]
+        incr changed
+      }
     }
-    set input [$buffer findITerm A]
-    $input disconnect
-    $input connect $best
-    dict set sram_buffers $name [list $buffer $root $x $y $target]
-    incr moved
   }
   estimate_parasitics -placement
-  puts "post_cts: round $round moved $moved SRAM clock buffers"
-  if {!$moved} break
+  puts "post_cts: round $round changed $changed SRAM clock chains"
+  if {!$changed} break
 }
 
 # report the spread of the register arrivals and the partition clock pins
