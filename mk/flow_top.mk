@@ -4,6 +4,9 @@ TOP_CONFIG = $(CURDIR)/flow/tru_top/config.mk
 TOP_WORK = $(CURDIR)/build/flow/tru_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/tru_top/base
 TOP_THREADS ?= 8
+# The detailed route runs on fourteen threads (top-route-6: 67 minutes, 28 GB
+# at its peak), and every other stage on TOP_THREADS.
+TOP_ROUTE_THREADS ?= 14
 
 # The platform sets its own DONT_USE_CELLS, so the list goes on the command
 # line, as for the partition. DFFHQx4 has no scan twin, so the flops stay
@@ -44,7 +47,7 @@ top-grt:
 	$(TOP_FLOW) grt
 
 top-route:
-	$(TOP_FLOW) route
+	$(TOP_FLOW) route NUM_CORES=$(TOP_ROUTE_THREADS)
 
 # fill, the final report and the GDS
 top-final:
