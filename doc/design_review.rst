@@ -134,7 +134,8 @@ The testbench figures are from ``signoff run signoff/tru_top.toml --only lock,de
    * - 17
      - A trial global route of the placed top, before the clock tree, left 10,473 congested gcells, 83% of them over the SRAM columns, where only M6 runs across.
        About 1,900 nets cross the middle bank columns, among them the four channels' write data, which every bank selects from, and the watch settings, which every bank reads.
-       The 324 registers first taken for per-bank copies merged by synthesis (``write_data``, ``write_take``, ``head_row`` and the watch enables) are one copy each in the RTL and are named after bank 0's ports, so keeping the banks apart cannot remove the broadcast.
+       The 324 registers first taken for per-bank copies merged by synthesis (``write_data``, ``write_take``, ``head_row`` and the watch enables) are one copy each in the RTL, so keeping the banks apart cannot remove the broadcast.
+       All but the head rows are named after bank 0's ports. Each receive head now registers its rows in its two slots (``slot_row``), under the receive stage's name, and ``head_row`` selects between them.
      - high
      - Unit regions on the SRAM pin faces and a 20 um south band under the columns roughly halved the overflow (top-place-10).
        Two routing channels without cells at each bank column, 14 um between its banks and 8 um beside the band, took a trial route's overflow after 15 rounds from 5,694 with one channel to 1,597 (top-place-13), for a die 4.2 times as long as it is deep.
@@ -202,4 +203,5 @@ The testbench figures are from ``signoff run signoff/tru_top.toml --only lock,de
      - The route cycle carries the crossbar across a center 242.7 um wide instead of 174.2 um, and the watch gather and the register bridge run further too.
      - low
      - The tree step's repair left -0.2 ps of setup at SS on all endpoints (top-cts-20). On the clean route the five worst setup paths in sign-off's report are the register file's read path (-76.7 ps), ``trace_ready`` into a clock gate of the drain and the bank requests into the clock gates of channel 1's receive stage (-69.1 ps).
+       The RTL now removes these paths. The register file registers a one-hot select of the register address in the cycle that starts an access, the drain keeps landed beats in a three-entry queue and prepares its output beat for both values of ``trace_ready``, and each receive head has two slots, so the grant of a cycle reaches no clock gate's enable. The routed figure of this RTL decides.
      - sign-off and flat timing of top-route-6 (``runs/tru_top_route_6.rst``); open

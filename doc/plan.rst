@@ -19,17 +19,17 @@ Levels and modules
    * - level
      - module
      - instances
-     - cells (estimate)
+     - cells
      - contents
    * - partition
      - ``tru_channel``
      - ``u_channel0`` to ``u_channel3``
-     - 24,000 at ``COMPARATORS`` = 8
+     - 24,000 at ``COMPARATORS`` = 8 (estimate)
      - capture, comparators, dictionary and compressor, packer, event and beat FIFOs, register bridge
    * - top
      - ``tru_top``
      - one
-     - 18,000
+     - 32,431 (measured, below)
      - register port, register file, shadow memory, sequencer, four trace rings, drain
 
 The partition is hardened once and placed four times, with no parameter override, so each width that depends on ``COMPARATORS`` comes from the package ``tru_pkg``.
@@ -57,6 +57,98 @@ The top contains these modules.
      - header beats and the trace port
 
 SRAMs, clock gates and synchronizers are used only behind the wrappers ``tru_sram_256x64``, ``tru_sram_256x128``, ``tru_clock_gate`` (ICGx1, test enable on ``scan_en``), ``tru_sync`` and ``tru_reset_sync``.
+
+Size of the top
+^^^^^^^^^^^^^^^
+
+The top has no sizing parameter.
+Its function is the one that the requirements ask for (four receive stages, eight banks with four watches each, the register file, the sequencer, four rings and the drain), and it is neither cut nor padded to reach a size.
+Its planned size is therefore its measured one, 32,431 standard cells after synthesis, of which 7,169 are flops and 188 are clock gates (``make top-synth`` of the final top run).
+The requirements' 18,000 cells was a first estimate.
+The locked setting ``cells`` of ``tru_top`` (36,000) is the ceiling of sign-off's size check, not the plan.
+
+The flat netlist keeps module names on its flops only, so ``make top-cells`` synthesizes the same RTL again with its hierarchy kept, with the flow's file list, black boxes and settings, mapped to the same LVT cells, and counts the cells of each instance.
+It finds the same 7,169 flops and 188 clock gates, but 40,331 cells, 24% more than the flat netlist.
+Flat synthesis shares and folds logic across instance boundaries (for example the inverted merged word, which the four watches of a bank share, and the constant bank bits of each watch's index compare) and maps the whole top in one pass, so read the cells below as shares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - instances
+     - cells, hierarchy kept
+     - share
+     - flops
+     - clock gates
+   * - watches
+     - ``u_shadow.g_bank[0..7].u_bank.g_watch[0..3].u_watch``
+     - 10,368
+     - 25.7%
+     - 0
+     - 0
+   * - banks without their watches (arbiter, pipeline registers, forwarding and byte merge)
+     - ``u_shadow.g_bank[0..7].u_bank``
+     - 6,863
+     - 17.0%
+     - 936
+     - 72
+   * - register file
+     - ``u_regfile``
+     - 6,288
+     - 15.6%
+     - 1,949
+     - 42
+   * - receive stages
+     - ``u_shadow.g_channel[0..3].u_receive``
+     - 5,284
+     - 13.1%
+     - 2,168
+     - 16
+   * - trace rings
+     - ``u_ring0`` to ``u_ring3``
+     - 3,915
+     - 9.7%
+     - 988
+     - 44
+   * - drain
+     - ``u_drain``
+     - 3,589
+     - 8.9%
+     - 547
+     - 5
+   * - rest of the shadow memory (watch settings, image read, throughput conditions, seed tracker, hit delay line)
+     - ``u_shadow``, ``u_shadow.u_seed``, ``u_shadow.u_hit_delay``
+     - 2,638
+     - 6.5%
+     - 312
+     - 3
+   * - sequencer
+     - ``u_sequencer``
+     - 647
+     - 1.6%
+     - 65
+     - 1
+   * - register port
+     - ``u_regport``
+     - 551
+     - 1.4%
+     - 182
+     - 4
+   * - post-trigger timer, reset synchronizers and the top's own cells
+     - ``u_post_timer``, ``u_core_reset``, ``u_cfg_reset``
+     - 188
+     - 0.5%
+     - 22
+     - 1
+   * - total
+     -
+     - 40,331
+     -
+     - 7,169
+     - 188
+
+A quarter of the logic is the 32 watches, each a 64-bit masked compare and an index range compare on its bank's merged word.
+The flops sit mostly in the receive stages, which hold up to four events of each channel, and in the register file, which holds the active and staged settings.
 
 Clocks, modes and resets
 ------------------------
@@ -163,7 +255,10 @@ Top pipeline
 ------------
 
 Edge E0 is the rising edge of ``core_clk`` at which an event leaves its channel FIFO (``evt_valid`` and ``evt_ready`` both high).
-``evt_ready`` comes straight from a flop, so each channel has a skid of two entries to keep taking one event per cycle.
+``evt_ready`` comes straight from a flop, so a skid entry in front of each channel's receive register takes the event that arrives while the receive register cannot move on.
+Behind the receive register the channel's head has two slots, each loaded through its own clock gate, and the older slot presents the bank request.
+The receive register moves on whenever a slot was free at the start of the cycle, so the grant of the cycle reaches only the slot flags and no clock gate's enable.
+A channel whose head waits for its bank therefore holds four events in the top (the two slots, the receive register and the skid entry) before ``evt_ready`` stays low.
 
 .. list-table::
    :header-rows: 1
@@ -177,8 +272,8 @@ Edge E0 is the rising edge of ``core_clk`` at which an event leaves its channel 
      - pop of the partition's output register
      - center, outer logic channels
    * - E1
-     - decode register
-     - window check, bank and row
+     - one of the two head slots
+     - window check, command decode, bank and row
      - center
    * - E2
      - bank request register
@@ -423,8 +518,9 @@ The measured outlines replace these estimates.
 The partition holds about 6,500 flops where 6,000 were allowed for, so at 9 comparators and 58% its die is 86.04 x 85.86 um (core 83.88 x 83.70 um).
 The top's center region is 222.4 um wide for 52% of its placeable area, and the strip is then about 584 x 93 um, or 6.3 to 1.
 The strip is longer than the plan's five to one because the measured partitions are wider, and its depth stays set by the SRAM columns.
-The top's cell count is 63% over the plan's 18,000, with the flops as planned, so the excess is combinational (the register file's decode and staging, the receive stages and the watches), which the sizes of its function call for.
+At its first synthesis the top's cell count was 63% over the requirements' estimate of 18,000, with the flops as planned, so the excess was combinational.
 These figures are from the runs recorded in ``runs/channel_synth_1.rst`` and ``runs/tru_top_synth_1.rst``.
+The top's size on the final RTL, and where its logic lies, are given in section Size of the top.
 In the built floorplan (top-place-20) the twelve SRAMs stand in one row, the center region is 242.68 um wide for the row and its logic channels, and the strip is 603.94 x 109.08 um, 5.5 to 1, with the top starting at 31.2% (``runs/tru_top_place_7.rst``).
 
 With the estimated outlines the strip is 2 x 2 + 4 x 70.2 + 2 x 6 + 193.4 = 490 um long, against 478 um at the first cut.

@@ -59,7 +59,7 @@ HOLD_VARS = HOLD_PREFIX='$(HOLD_PREFIX)' HOLD_FIFO='$(HOLD_FIFO)' HOLD_CROSSBAR=
 
 REPORT_OPENROAD = REPORT_THREADS=$(REPORT_THREADS) scripts/reports/run_openroad.sh
 
-.PHONY: reports flat-timing clock-report skew-schedule hold-buffers slvt-share utilization channel-widths
+.PHONY: reports flat-timing clock-report skew-schedule hold-buffers slvt-share utilization channel-widths top-cells
 .PHONY: reports-sessions reports-placed reports-placed-inputs reports-cases
 
 reports: flat-timing clock-report hold-buffers slvt-share utilization channel-widths
@@ -177,6 +177,25 @@ channel-widths:
 	  CHANNEL_LIMIT=$(CHANNEL_LIMIT_UM) CHANNEL_PLANNED=$(CHANNEL_PLANNED_UM) \
 	  REPORT_TEXT=$(REPORT_OUT)/channel-widths/report.txt \
 	  $(REPORT_OPENROAD) scripts/reports/channel_widths.tcl
+
+# 7. the top's cells by module instance
+# The top is synthesized again with its hierarchy kept, from the RTL files,
+# black boxes and settings that the flow's own synthesis takes, because the
+# flat netlist names only flops.
+TOP_CELLS_OUT ?= $(REPORT_OUT)/top-cells
+TOP_CELLS_SETTINGS = DESIGN_NAME VERILOG_FILES SYNTH_BLACKBOXES LIB_FILES DONT_USE_CELLS PRIMARY_VT PRIMARY_VT_TAG \
+  SYNTH_ARGS ABC_AREA SCRIPTS_DIR FLOW_HOME ABC_DRIVER_CELL ABC_LOAD_IN_FF ABC_CLOCK_PERIOD_IN_PS \
+  TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT MIN_BUF_CELL_AND_PORTS
+
+top-cells:
+	@mkdir -p $(TOP_CELLS_OUT)
+	@echo "top-cells: asking the flow for its synthesis settings"
+	@MAKEFLAGS= make --no-print-directory -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
+	  WORK_HOME=$(TOP_CELLS_OUT)/flow DONT_USE_CELLS="$(TOP_DONT_USE)" \
+	  $(addprefix print-,$(TOP_CELLS_SETTINGS)) > $(TOP_CELLS_OUT)/settings.txt
+	@echo "top-cells: yosys log in $(TOP_CELLS_OUT)/yosys.log"
+	TOP_CELLS_SETTINGS=$(TOP_CELLS_OUT)/settings.txt TOP_CELLS_OUT=$(TOP_CELLS_OUT) \
+	  yosys -q -l $(TOP_CELLS_OUT)/yosys.log -c scripts/reports/top_cells.tcl
 
 # placed inputs
 # Until the final databases exist, the reports run on copies of placed ones:
