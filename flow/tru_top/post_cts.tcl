@@ -78,10 +78,9 @@ foreach net [$block getNets] {
 # Return the tree net among nets that has a load within reach of a point
 # and the latest load arrival no later than a target, with that arrival, or
 # an empty list.
-proc tru_pick_net {nets x y reach target {exclude {}} {closest 0}} {
+proc tru_pick_net {nets x y reach target} {
   set best {}
   set best_arrival -1e12
-  set best_miss 1e12
   foreach net $nets {
     set near 0
     set load ""
@@ -98,14 +97,9 @@ proc tru_pick_net {nets x y reach target {exclude {}} {closest 0}} {
         set load $iterm
       }
     }
-    if {!$near || $load eq "" || $net in $exclude} continue
+    if {!$near || $load eq ""} continue
     set arrival [tru_arrival "[[$load getInst] getName]/[[$load getMTerm] getName]"]
-    if {$closest} {
-      if {abs($arrival - $target) < $best_miss} {
-        set best [list $net $arrival]
-        set best_miss [expr {abs($arrival - $target)}]
-      }
-    } elseif {$arrival <= $target && $arrival > $best_arrival} {
+    if {$arrival <= $target && $arrival > $best_arrival} {
       set best [list $net $arrival]
       set best_arrival $arrival
     }
@@ -164,19 +158,20 @@ proc tru_chain_remove {name} {
 
 # hang each SRAM on the register tree, early
 # Each SRAM's clock pin is fed by a chain of buffers of its own from the
-# tree net whose arrival, with the chain's last buffer, comes closest to its
+# tree net, among the nets that pass within 40 um of the pin (or 80, and so
+# on, if none does), whose arrival comes latest at least 100 ps before its
 # target, SRAM_CLOCK_OFFSET ps before the mean register arrival of its
-# clock, among the nets that pass within 40 um of the pin (or 80, and so on,
-# if none does). With that single buffer alone, ring 2 stood 142.8 ps early
-# and ring 3 10.7 ps late on top-route-6, because the nets near them offered
-# no arrival near the target.
+# clock. The chain then grows a buffer at a time until the pin is within
+# 15 ps of the target, so that the arrival only rises and the tap's load
+# stays the same. A single buffer on the net of the nearest arrival put
+# ring 2 142.8 ps early and ring 3 10.7 ps late on top-route-6, and moving
+# the taps instead did not settle.
 set offset $::env(SRAM_CLOCK_OFFSET)
 set ::tru_block $block
 set ::tru_chain_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
 set ::tru_row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set ::tru_chain_count 0
 set ::tru_chains [dict create]
-set buffer_delay 60.0
 foreach {name clock_net} $::tru_sram_clocks {
   set inst [$block findInst $name]
   set clock_pin [$inst findITerm clk]
@@ -190,50 +185,38 @@ foreach {name clock_net} $::tru_sram_clocks {
 
   set best {}
   for {set reach 40} {![llength $best] && $reach <= 320} {set reach [expr {2 * $reach}]} {
-    set best [tru_pick_net [dict get $tree_nets $root] $x $y [expr {$reach * $dbu}] [expr {$target - $buffer_delay}] {} 1]
+    set best [tru_pick_net [dict get $tree_nets $root] $x $y [expr {$reach * $dbu}] [expr {$target - 100}]]
   }
   if {![llength $best]} {
-    error "post_cts: no tree net of $root passes within reach of $name"
+    error "post_cts: no tree net of $root passes within reach of $name early enough"
   }
-  lassign $best tap tap_arrival
 
   # The buffers are made in the database, since insert_buffer stops here on
   # the parasitics state (EST-0104).
-  $clock_pin connect $tap
+  $clock_pin connect [lindex $best 0]
   dict set ::tru_chains $name [list {} $root $x $y]
   tru_chain_add $name
 }
 estimate_parasitics -placement
 
-# trim the chains that missed the offset
-# A chain that is more than 20 ps early gains a buffer beside the pin (about
-# 30 ps), one that is late loses one, and a late chain of one buffer moves
-# it to the tap whose arrival makes up for the miss, six times at most.
-for {set round 0} {$round < 6} {incr round} {
+# grow the chains up to their targets
+set settled {}
+for {set round 0} {$round < 12} {incr round} {
   set changed 0
   dict for {name entry} $::tru_chains {
+    if {$name in $settled} continue
     lassign $entry buffers root x y
     set mean [expr {[dict get $register_sum $root] / [dict get $register_count $root]}]
     set miss [expr {[tru_arrival "$name/clk"] - ($mean - $offset)}]
-    if {$miss < -20} {
+    if {$miss < -15} {
       tru_chain_add $name
       incr changed
-    } elseif {$miss > 20 && [llength $buffers] > 1} {
+    } elseif {$miss > 15 && [llength $buffers] > 1} {
       tru_chain_remove $name
+      lappend settled $name
       incr changed
-    } elseif {$miss > 20} {
-      set input [[lindex $buffers 0] findITerm A]
-      set tap [$input getNet]
-      set tap_target [expr {[tru_arrival "[[lindex $buffers 0] getName]/A"] - $miss}]
-      set best {}
-      for {set reach 40} {![llength $best] && $reach <= 320} {set reach [expr {2 * $reach}]} {
-        set best [tru_pick_net [dict get $tree_nets $root] $x $y [expr {$reach * $dbu}] $tap_target [list $tap] 1]
-      }
-      if {[llength $best]} {
-        $input disconnect
-        $input connect [lindex $best 0]
-        incr changed
-      }
+    } else {
+      lappend settled $name
     }
   }
   estimate_parasitics -placement
