@@ -290,6 +290,16 @@ Overflow is the global placer's final density overflow, and area is the standard
      - 24,046 after the 0th pass, 0 after the 9th, no antenna violation
      - 5,678.4 (sign-off's cell area)
      - ``tru_top_route_6.rst``
+   * - top-place-21
+     - ``tru_top``, 550.91 x 109.08 um, the banks stacked in pairs at the 108 um core depth (``SRAM_ARRANGEMENT = pairs``), the center 189.65 um wide, on eight threads
+     - trial global route
+     - -30.3 (one endpoint)
+     - -30.3
+     - -16.5 (SRAM inputs, before the offset)
+     - 35,341 (trial global route, 15 rounds)
+     - not routed
+     - 52.0% of the center at the start
+     - ``tru_top_place_8.rst``
 
 Runs top-place-9 and top-place-10 place the top on the partition abstract with 14 scan pairs and stitch the top's own 15 chains after global placement.
 Top-place-10 has a 20 um band under the SRAM columns, which made the die 557.82 x 105.30 um, and it roughly halved the overflow of a trial global route (``tru_top_place_4.rst``).
