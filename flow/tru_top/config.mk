@@ -157,7 +157,10 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # slew limit. The route now ends without overflow, so the step's incremental
 # routes can run.
 export SKIP_INCREMENTAL_REPAIR = 0
-export GRT_HOLD_SLACK_MARGIN = 15
+# At 15 ps the global route step of top-cts-21 put 2,327 delay cells on
+# 2,981 endpoints in 39 minutes, on top of the tree step's 2,398, which
+# would take the top past its 10% budget of hold cells.
+export GRT_HOLD_SLACK_MARGIN = 10
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # fill

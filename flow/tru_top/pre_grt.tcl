@@ -17,8 +17,9 @@ foreach net [[ord::get_db_block] getNets] {
 puts "pre_grt: non-default rule taken off $cleared nets"
 
 # repair hold with the global route's margin
-# The detailed route of top-route-6 read hold 14 ps worse than its global
-# route's parasitics (-49.3 against -35.4 ps at FF).
+# The detailed route of top-route-6 read hold up to 14 ps worse than its
+# global route's parasitics (-49.3 against -35.4 ps at FF), so a few
+# endpoints can still miss after the route.
 set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_SLACK_MARGIN)
 
 # set the routing resources again
