@@ -77,7 +77,9 @@ foreach net [$block getNets] {
 
 # Return the tree net among nets that has a load within reach of a point
 # and the latest load arrival no later than a target, with that arrival, or
-# an empty list.
+# an empty list. The SRAM chains already hung on a net do not count as its
+# loads, since through them one net reached along the whole SRAM row in
+# top-cts-22's second try, and its far chains saw 190 to 354 ps of slew.
 proc tru_pick_net {nets x y reach target} {
   set best {}
   set best_arrival -1e12
@@ -87,6 +89,7 @@ proc tru_pick_net {nets x y reach target} {
     set nearest 1e12
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
+      if {[string match sram_clock_buffer_* [[$iterm getInst] getName]]} continue
       lassign [tru_location $iterm] load_x load_y
       set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
       if {$distance < $reach} {
