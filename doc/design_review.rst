@@ -6,7 +6,7 @@ Each row below is a fault that a case showed, or a rule that a case made necessa
 Rows 1 to 10 were fixed in the plan.
 Rows 11 to 15 held for the plan and are fixed in *Kepel-TRU interface* as it now stands.
 Rows 16 and 17 were found in the first runs of the testbench and of the flow, and rows 18 and 19 by the Murphi models.
-Rows 20 to 24 come from working the floorplan change of top-place-17 (``runs/tru_top_place_6.rst``) through the same cases, on its placed database, and rows 25 to 28 from the one row of SRAMs of top-place-20 (``runs/tru_top_place_7.rst``), on its floorplan and its tree database.
+Rows 20 to 24 come from working the floorplan change of top-place-17 (``runs/tru_top_place_6.rst``) through the same cases, on its placed database, rows 25 to 28 from the one row of SRAMs of top-place-20 (``runs/tru_top_place_7.rst``), on its floorplan and its tree database, and rows 29 to 34 from the sign-off of top-route-6 and the closure run that followed it (``runs/tru_top_route_7.rst``).
 
 Testbench runs are named by their ``+test=`` argument, the Murphi models run with ``make model``, and flow runs are recorded in ``runs/``.
 An entry stays "planned" until its run has been made and has passed.
@@ -205,3 +205,40 @@ The testbench figures are from ``signoff run signoff/tru_top.toml --only lock,de
      - The tree step's repair left -0.2 ps of setup at SS on all endpoints (top-cts-20). On the clean route the five worst setup paths in sign-off's report are the register file's read path (-76.7 ps), ``trace_ready`` into a clock gate of the drain and the bank requests into the clock gates of channel 1's receive stage (-69.1 ps).
        The RTL now removes these paths. The register file registers a one-hot select of the register address in the cycle that starts an access, the drain keeps landed beats in a three-entry queue and prepares its output beat for both values of ``trace_ready``, and each receive head has two slots, so the grant of a cycle reaches no clock gate's enable. The routed figure of this RTL decides.
      - sign-off and flat timing of top-route-6 (``runs/tru_top_route_6.rst``); open
+   * - 29
+     - A single buffer on the tree net nearest an SRAM's clock pin gives whatever arrival that net has, so on top-route-6 ring 2 stood 142.8 ps early and ring 3 10.7 ps late against the planned 60 ps early, and input hold at banks 0 to 3 missed by up to 15.0 ps at FF.
+     - medium
+     - Each SRAM clock pin is fed by a chain of its own from a tap at least 100 ps before its target, grown a buffer at a time until the pin is within 15 ps of 60 ps early (``post_cts.tcl``).
+       In top-cts-22 the twelve SRAMs stand 52.1 to 74.7 ps early in the tree step's estimate, and no hold cell ends at an SRAM input after the tree step's repair.
+     - ``make clock-report``, ``make skew-schedule``; top-cts-22 (``runs/tru_top_route_7.rst``)
+   * - 30
+     - The tree builder leaves leaf nets of the receive stages' gated trees whose sinks lie up to 75 um from their buffer: 161 ps of clock slew at SS in the tree step's estimate, 143.6 ps at TT after top-route-6's route, against 60 ps at 130 clock pins.
+     - medium
+     - ``clock_leaves.tcl`` splits every leaf net over 55 ps at SS after the tree, with a copy of its buffer on the same input net, and moves each buffer to the middle of its sinks.
+       On top-place-20's placement 26 buffers left no clock pin over 60 ps at SS in the estimate; top-cts-22 took 35.
+     - sign-off ``clocks``; top-cts-22
+   * - 31
+     - Hold at FF read +9.8 ps after the tree step's repair on placement estimates, 362 misses on the global route's parasitics (-35.4 ps) and 547 after the detailed route (-49.3 ps), on top-route-6, and the routed ECO could not route its repair.
+     - high
+     - The global route step repairs slew, setup and hold again on its own parasitics with the tree step's 10 ps margin.
+       A 15 ps margin took 2,327 more delay cells there (top-cts-21), which would have taken the top past its 10% budget of hold cells.
+     - sign-off ``slack``; top-route-7
+   * - 32
+     - In test mode each partition takes its resets straight from their pins, so the channel resets reach the partitions' ``core_clk`` logic and ``core_rst_n`` their ``ch_clk`` logic, and the scan constraints timed those paths as clocked.
+       Sign-off then read every port on a channel clock against the ``core_clk`` registers' mean (492 inputs and 52 outputs at [-0.55, 3.45] ns).
+     - medium
+     - The scan constraints bound those reset paths to one shift period without a hold check, as they bound the register port's, with the reason written above them.
+       ``sdc`` passes its input and output budgets at three corners on top-route-6.
+     - sign-off ``sdc`` and ``exceptions`` on top-route-6 (``build/signoff`` runs of the constraints change)
+   * - 33
+     - The global route step's wrapper left out every incremental route while ``SKIP_INCREMENTAL_REPAIR`` was set, so the routed ECO destroyed the wires of the nets it touched and gave them no new guides.
+       With the incremental route in place, its route still stopped on the SE pin of an untouched flop without an access point (``DRT-1231``), with and without the scan-enable nets kept as routed.
+     - medium
+     - The incremental routes now run (``SKIP_INCREMENTAL_REPAIR = 0``).
+       The routed ECO is not in the closure: the option to route the whole top again on the guides (``ECO_REROUTE_ALL``) was written but its run did not reach the router.
+     - ``make top-eco``; open
+   * - 34
+     - The RTL change of row 28 adds 3,155 cells, so 52% of the center needs 197.83 um, and the outline that the starting utilizations give grows to about 60,983 um2, over the die goal of 60,200 um2 that was set from the earlier cell area.
+     - low
+     - None. The goal stands in ``signoff/pending`` with the figure.
+     - ``outline.tcl`` in top-place-22

@@ -1,0 +1,40 @@
+Top closure run
+===============
+
+Runs top-place-22, top-cts-22 and top-route-7 take the top from the RTL of commit ``2d40b16`` to GDS on the one-row floorplan, with the grid, clock and repair changes below, through the make targets at the Makefile's thread counts (eight threads, fourteen for the detailed route).
+Its flow ran in a work folder of its own and was moved to ``build/flow/tru_top`` for sign-off.
+
+Changes and their causes
+------------------------
+
+Register read, drain and receive stages (RTL, commit ``2d40b16``)
+   Sign-off of top-route-6 missed setup at SS by 76.7 ps on the register file's read path, by 64.4 ps from ``trace_ready`` into a clock gate of the drain, and by 69.1 ps from the bank requests into the receive stages' clock gates.
+   The register file now registers a one-hot select of the register address in the cycle that starts an access, the drain prepares its output beat for both values of ``trace_ready`` from a three-entry queue, and each receive head has two slots, so no clock-gate enable waits on those paths.
+   On an ideal-clock, wireless estimate of the synthesized netlist, the latest ``access_rdata`` arrival fell from 654 to 324 ps and the receive enables from 573 to 361 ps, for 3,155 more cells (32,431 after synthesis).
+
+Clock slew at the receive stages
+   The tree builder left leaf nets of the receive stages' gated trees whose sinks lay up to 75 um from their buffer (161 ps of slew at SS in the tree step's estimate, 143.6 ps at TT after top-route-6's route, against 60).
+   ``flow/scripts/clock_leaves.tcl`` splits every leaf net over 55 ps at SS in two along its longer spread, with a copy of the buffer on the same input net, and moves each buffer to the middle of its sinks.
+
+SRAM clock offsets
+   A single buffer on the nearest tree net put ring 2 142.8 ps early and ring 3 10.7 ps late on top-route-6.
+   Each SRAM clock pin now has a chain of its own from a tap at least 100 ps before its target, which grows a buffer at a time until the pin is within 15 ps of 60 ps before the mean register arrival.
+   Two earlier forms failed in this run's tree step and were replaced before the global route: moving the taps did not settle (all twelve SRAMs 26 to 103 ps late), and the chains already hung on a net made it look near every SRAM, so that one net fed eight of them along the row with 190 to 354 ps of slew at the far chains.
+
+Repair at global route
+   The global route of top-route-6 read 362 hold misses (worst -35.4 ps at FF) where the tree step's estimate had none, and its detailed route 547 (-49.3 ps).
+   The global route step now repairs slew, setup and hold on its own parasitics, with a 10 ps hold margin, since it no longer ends with overflow.
+   A 15 ps margin took 2,327 delay cells in 39 minutes on top-place-20's placement (top-cts-21, stopped before its detailed route).
+
+Power grid
+   Sign-off of top-route-6 read 4.59% on VDD and 4.72% on VSS at the banks.
+   Most of the drop was the current spreading sideways on M8 from the bump columns and along one M9 strap to the nearest M8 strap.
+   The M8 and M9 straps are now 1.856 um wide every 40/7 um on the bump columns and rows, the stacks from M5 to M8 take at most eight rows of cuts, and the SRAM grid's M5 pairs stand every 1.08 um.
+   The project's own analysis (``make top-ir-trial``, calibrated to 4.58% and 4.71% on the old grid) reads 1.16% and 1.68% on the placed database.
+
+Scan-mode port budgets
+   In test mode each partition takes its resets straight from their pins, so the channel resets reached the partitions' ``core_clk`` logic and tied each channel clock to ``core_clk``.
+   The scan constraints now bound those reset paths to one shift period without a hold check, as they bound the register port's.
+
+Results
+-------
