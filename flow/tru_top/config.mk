@@ -85,6 +85,12 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# The placer stops at 17% density overflow, not 10%. In top-place-22 its last
+# 110 iterations took the overflow from 0.19 to 0.10 and the wire length from
+# 658k to 1,091k um, and the global route was left with 129,798 overflow.
+# Top-place-20 stopped at 0.173, where the placer reverted after a diverging
+# step, and routed clean.
+export GLOBAL_PLACEMENT_ARGS = -overflow 0.17
 export TNS_END_PERCENT = 100
 
 # Repair buffers on the long scan and bus nets, and the tree's buffers on the
