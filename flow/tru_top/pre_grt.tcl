@@ -29,10 +29,10 @@ source $::env(FASTROUTE_TCL)
 
 # let every global route of the step end with congestion
 # The step's incremental routes take no arguments from the flow, and the
-# first one with congestion left stopped the step (GRT-0116). With
+# first one with congestion left stopped the step (GRT-0116), so the end of
+# an incremental route gets -allow_congestion too. With
 # SKIP_INCREMENTAL_REPAIR set nothing changes between the start and the end
-# of an incremental route, and an end with congestion left no routes for the
-# parasitics (EST-0005), so the pair is left out then.
+# of an incremental route, and the pair is left out.
 if {[info commands ::tru_global_route] eq ""} {
   rename ::global_route ::tru_global_route
   proc ::global_route {args} {
@@ -41,7 +41,7 @@ if {[info commands ::tru_global_route] eq ""} {
       puts "pre_grt: incremental route left out"
       return
     }
-    if {!$incremental && "-allow_congestion" ni $args} {
+    if {"-start_incremental" ni $args && "-allow_congestion" ni $args} {
       lappend args -allow_congestion
     }
     ::tru_global_route {*}$args
