@@ -273,13 +273,17 @@ This is an integration assumption, and the chip must provide bumps at these posi
      - 30, 70, 110 and so on every 40
      - 30, 70
 
-The M9 straps are vertical, 1.6 um wide, with a strap of each rail every 8 um and each VSS strap 4 um beside a VDD strap, so each bump of either rail lands on a strap of its own net.
-The grid drops from M9 through sparse M8 straps to M5 straps, which tie to the standard-cell rails, to the SRAMs' M4 rails and to each partition's M5 straps.
+The M9 straps are vertical and the M8 straps horizontal, each 1.856 um wide, with a strap of each rail every 40/7 um and each VSS strap half a pitch beside a VDD strap, so each bump of either rail lands on an M9 strap of its own net and each bump row has an M8 strap of its rail.
+The grid drops from M9 through M8 to M5 straps, which tie to the standard-cell rails, to the SRAMs' M4 rails (a pair of M5 straps every 1.08 um over each SRAM) and to each partition's M5 straps.
+Each stack from M5 to M8 takes at most eight rows of cuts, so that its M6 pad stays inside the deck's 0.64 um width.
 The partitions are fed through the top's grid, so you need no supply connection to them.
 
 At full load the SRAMs take 88 mW (6 mW for each of the eight ``fakeram_256x64`` and 10 mW for each of the four ``fakeram_256x128``), all of it in the center region.
 The static IR drop limit is 2% in the top and 1% in each partition, which adds up to 3% for the strip, or 21 mV at the typical corner (0.70 V).
-On the clean route of top-route-6, sign-off reads a static drop of 4.59% on VDD and 4.72% on VSS at the top, at the bank SRAMs, against the top's 2%, with the bump array above as the only sources, so the strip needs a denser feed over the banks or a stronger grid there (review row 27).
+On the clean route of top-route-6, with the earlier grid (1.6 um M9 straps and sparse 0.48 um M8 straps), sign-off reads a static drop of 4.59% on VDD and 4.72% on VSS at the top, at the bank SRAMs, against the top's 2%, with the bump array above as the only sources (review row 27).
+Most of that drop was the current spreading sideways on M8 from the bump columns.
+On the present grid the project's own analysis (``make top-ir-trial``, which reads 4.58% and 4.71% on the earlier grid) reads 1.16% on VDD and 1.68% on VSS on the placed database, and sign-off has not yet judged a route of this grid.
+The partition reads 0.18% on VDD and 0.16% on VSS in its own sign-off (channel-signoff-4), so the strip stays inside 3% on either figure.
 
 Clocks
 ------
@@ -365,6 +369,8 @@ The minimum external delay is 0 on each of them.
 The constraints take each input as driven by a ``BUFx4_ASAP7_75t_L`` and each output as loaded with 5 fF, and the budgets hold for that drive and load.
 In ``scan`` mode each input and output, the resets included, has an external delay of 4.0 ns and a minimum of 0 against the 10 ns clock of its domain.
 There the tester drives ``chI_rst_n`` with ``chI_clk``, ``core_rst_n`` with ``core_clk`` and ``cfg_rst_n`` with ``cfg_clk``.
+In test mode each partition takes its resets straight from their pins, so ``chI_rst_n`` also reaches the partition's ``core_clk`` logic and ``core_rst_n`` its ``ch_clk`` logic.
+Those reset paths between ``core_clk`` and a channel clock are bounded to one 10 ns shift period and have no hold check, because the tester holds every reset through shift.
 
 Modes
 -----
