@@ -9,68 +9,70 @@ The top (`tru_top`) keeps a shadow copy of a 16 KB window of the prototype's mem
 ![Routed top: M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 teal](runs/tru_top_routed.png)
 
 The design is **not signed off**.
-The partition is signed off: `signoff run signoff/tru_channel.toml` gives SIGNOFF PASS (run channel-signoff-3) on its routed database after a scripted ECO (`make channel-eco`) that buffers its scan ports and delays its scan inputs.
-The top is routed clean to GDS: top-route-6, on the floorplan of top-place-20 with its twelve SRAMs in one row, ended its detailed route with no violation, and its routing, LVS and DRC pass sign-off, while its timing, clock slew, slew, IR drop and scan-mode port budgets are still open (top-signoff-6).
+The partition is signed off: `signoff run signoff/tru_channel.toml` gives SIGNOFF PASS on its routed database after a scripted ECO (`make channel-eco`) that buffers its scan ports and delays its scan inputs, with the present locked limits, the die goal among them (channel-signoff-4), and with `--release` (channel-signoff-5).
+The top's routed database of record is still top-route-6 (RTL of commit `03098a9`, scripts of commit `1767092`): routed clean to GDS, with its routing, LVS and DRC passing sign-off, and its timing, clock slew, slew and IR drop open (top-signoff-6).
+The closure run on the present RTL and scripts (top-place-23, `runs/tru_top_route_7.rst`) had not reached sign-off when these figures were written; the state it reached is given in the run record.
 
-**RTL freeze** is declared at commit `03098a9`, the last RTL change (the scan chain counts in `tru_pkg`); the congestion at the top is met in the floorplan, not the RTL. From here an RTL change needs a reason from a report, a review or a failing test.
+**RTL freeze** was declared at commit `03098a9`. The RTL changed once since, at commit `2d40b16`, for the three setup paths that top-signoff-6 reported: the register file's read path, `trace_ready` into a clock gate of the drain, and the bank requests into the receive stages' clock gates (review row 28). The bench, coverage and mutants pass on it in CI.
 
 ## Targets and measured results
 
-The partition's figures come from the RTL of commit `03098a9` with the partition's scripts of commit `fef83ba` (channel-route-3, then the ECO channel-eco-5) and `signoff run signoff/tru_channel.toml` on its final database (channel-signoff-2 and channel-signoff-3).
-The top's figures come from the scripts of commit `1767092` (top-place-20, top-cts-20), routed clean by top-route-6 and judged by `signoff run signoff/tru_top.toml --only ...` (top-signoff-6, `lvs` in a run of its own), and from the project's own reports on that database (`make -k reports`).
-Clock figures of the top's tree are from the report of `post_cts.tcl` at the slow corner with wires estimated from placement.
+The partition's figures come from the RTL of commit `03098a9` with the partition's scripts of commit `fef83ba` (channel-route-3, then the ECO channel-eco-5) and `signoff run signoff/tru_channel.toml` on its final database (channel-signoff-4, on commit `d76cc84`'s configuration).
+The top's routed figures come from the scripts of commit `1767092` (top-place-20, top-cts-20), routed clean by top-route-6 and judged by `signoff run signoff/tru_top.toml --only ...` (top-signoff-6, `lvs` and `drc` in runs of their own), and from the project's own reports on that database (`make -k reports`).
+Figures marked *closure* are from the closure run on the RTL of `2d40b16` (top-place-23 and its tree step), with wires estimated from placement.
 Setup is at the slow corner (SS) and hold at the fast corner (FF), with 5% OCV and the clock uncertainty, unless stated.
 
 | target | required | measured | run |
 |---|---|---|---|
 | partition cells, `COMPARATORS` 4 to 12 | nearest 24,000 | 24,027 at 9 | `runs/channel_synth_1.rst` |
-| top cells | about 18,000 | 29,276 after synthesis (flops 6,613 as planned; combinational logic over) | top-place-20 |
+| top cells | about 18,000 | 32,431 after synthesis (closure; 7,169 flops, 188 clock gates), 29,276 before the RTL change; the top has no sizing parameter (`doc/plan.rst`, `make top-cells`) | top-synth of the closure run |
 | partition starting utilization | 58% | 57.7% (86.04 x 85.86 um die), 64.0% routed after the ECO | `make utilization` |
-| top starting utilization (center region, plan's definition) | 52% | 32.0% with taps, 31.2% without (missed: the row of twelve SRAMs and its logic channels set the center's width, review row 25); 38.4% routed | `make top-check-floorplan`, `make utilization` on top-route-6 |
-| strip outline | about 5 : 1 | 603.94 x 109.08 um, 5.5 : 1 | top-place-20 |
+| top starting utilization (center region, plan's definition) | 52% | 34.4% (closure), 31.2% before the RTL change, 38.4% routed (top-route-6); missed: the row of twelve SRAMs and its logic channels set the center's width, and the bank pairs that start at 52% overflow (review row 25, `runs/tru_top_place_8.rst`) | `outline.tcl`, `make utilization` on top-route-6 |
+| die area goal | at most 7,400 um2 (partition), 60,200 um2 (top) | 7,387.4 um2 (passes); 65,877.8 um2 at the top (missed, review row 34) | channel-signoff-4, `outline.tcl` |
+| strip outline | about 5 : 1 | 603.94 x 109.08 um, 5.5 : 1 | top-place-20, top-place-23 |
 | channels between partitions | at most 12 um | 5.98 um | `make channel-widths` |
-| scan chains | about 500 flops, per domain | 489 or 490 (partition `ch_clk`), 386 (partition `core_clk`), 465 or 466 (top `core_clk`), 89 (`cfg_clk`) | all 71 chains flushed on the final netlists of both levels (`make top-scan-shift` on top-route-6, `make channel-scan-shift`) |
-| partition setup and hold | met in both modes at SS, TT, FF | met: setup +55.7 ps (SS), hold +0.4 ps (FF) | channel-signoff-3 |
-| top setup and hold | met in both modes at SS, TT, FF | setup -76.7 ps (SS, 129 endpoints, the register file's read path), hold -49.3 ps (FF, 547 endpoints) and -27.7 ps (SS); -0.2 ps and +9.8 ps after the tree | top-signoff-6, top-cts-20 |
-| detailed route | no violation | partition 0 (channel-eco-5); top 0 after ten passes (9,610 after five in top-route-5); `routing`, `lvs` and `drc` pass at both levels | top-route-6, top-signoff-6 |
+| scan chains | about 500 flops, per domain | 489 or 490 (partition `ch_clk`), 386 (partition `core_clk`), 505 (top `core_clk`, closure, not yet flushed; 465 or 466 before), 89 (`cfg_clk`) | `make top-scan-shift` and `make channel-scan-shift` flushed all 71 chains on top-route-6 and the partition |
+| fixed latency, FIFO pop to `trig_out`, no contention | at most 8 core cycles | 7 cycles on every channel | `make bench-latency`, in CI |
+| partition setup and hold | met in both modes at SS, TT, FF | met: setup +55.7 ps (SS), hold +0.4 ps (FF) | channel-signoff-4 |
+| top setup and hold | met in both modes at SS, TT, FF | setup -76.7 ps (SS, 129 endpoints), hold -49.3 ps (FF, 547 endpoints) and -27.7 ps (SS) on top-route-6; closure after its tree step's repair: see the run record | top-signoff-6 |
+| detailed route | no violation | partition 0 (channel-eco-5); top 0 after ten passes (top-route-6); `routing`, `lvs` and `drc` pass at both levels | top-route-6, top-signoff-6 |
 | partition `ch_clk` insertion and skew | 350 ps, 80 ps | 263.8 ps, 52.5 ps (final, SS, worst copy) | `make clock-report` on top-route-6 |
 | partition `core_clk` skew | 80 ps | 24.5 ps (final, SS) | `make clock-report` on top-route-6 |
-| `core_clk` insertion, any sink | 600 ps | 625.1 ps at SS over 8,147 sinks, the partitions' trees included, at ring 3's registers (missed, review row 26) | `make clock-report` on top-route-6 |
+| `core_clk` insertion, any sink | 600 ps | 625.1 ps at SS at ring 3's registers (missed, review row 26); the closure's tree clocks the top's registers from 487.7 to 614.9 ps in its estimate | `make clock-report` on top-route-6, top-cts-22 |
 | `core_clk` skew across the hierarchy | 100 ps | 147.3 ps at SS over 8,135 registers, offsets apart (missed) | `make clock-report` on top-route-6 |
-| scheduled offsets (SRAM clocks, 60 ps early planned) | at most 150 ps | 142.8 ps early (ring 2) to 10.7 ps late (ring 3) against the domain's mean of 540.5 ps at SS | `make clock-report` on top-route-6, `doc/skew_schedule.rst` |
-| hold buffers, partition | under 8% of cell area | 437, 44.6 um2, 0.99% (269 on scan inputs), not counting the ECO's 42 delay cells (about 4.3 um2 more) | `make hold-buffers`, channel-eco-5 |
-| hold buffers, top | under 10% of cell area | 4,099 cells, 418.3 um2, 7.10% of 5,893.7 um2 | `make hold-buffers` on top-route-6 |
-| flat timing across the hierarchy | met | setup -76.7 ps (SS, `core_clk`, 120 endpoints, the register file's read path), hold -49.4 ps (FF, `core_clk`, 550 endpoints); `cfg_clk` and `ch*_clk` met in both modes, scan-mode hold +5.6 ps | `make flat-timing` sessions on top-route-6 |
+| scheduled offsets (SRAM clocks, 60 ps early planned) | at most 150 ps | 142.8 ps early (ring 2) to 10.7 ps late (ring 3) on top-route-6; every SRAM 52.1 to 74.7 ps early in the closure's tree step (top-cts-22), so that no hold cell ends at an SRAM input | `make clock-report` on top-route-6, `doc/skew_schedule.rst`, `runs/tru_top_route_7.rst` |
+| clock slew | at most 60 ps at TT | 143.6 ps on 130 pins of top-route-6 (missed); the closure's leaf split leaves no leaf net over 55 ps at SS in the tree step's estimate (top-cts-22) | top-signoff-6, review row 30 |
+| hold buffers, partition | under 8% of cell area | 479 cells each copy, 48.89 um2, 1.09%, the ECO's delay cells included | `make hold-buffers` on channel-eco-5 |
+| hold buffers, top | under 10% of cell area | 4,149 cells, 423.45 um2, 7.18% (SRAM inputs 776, crossbar 388, scan 968, other 2,017) | `make hold-buffers` on top-route-6 |
+| flat timing across the hierarchy | met | setup -76.7 ps (SS, `core_clk`), hold -49.4 ps (FF, `core_clk`, 550 endpoints); `cfg_clk` and `ch*_clk` met in both modes, scan-mode hold +5.6 ps | `make flat-timing` sessions on top-route-6 |
 | SLVT share | at most 35% of cells | 0.7% (partition), 0.5% (top) | `make slvt-share` on top-route-6 |
-| static IR drop | 2% top, 1% partition | 0.18% partition; 4.59% VDD and 4.72% VSS at the top, at the banks (missed) | channel-signoff-3, top-signoff-6 |
+| static IR drop | 2% top, 1% partition | 0.18% partition; 4.59% VDD and 4.72% VSS at the top on the earlier grid (missed); the present grid reads 1.16% and 1.68% in the project's own analysis of the placed top, not yet in sign-off | channel-signoff-4, top-signoff-6, `make top-ir-trial` |
+| scan-mode port budgets | 0 to 4 ns | met at three corners on top-route-6 after the constraints change | sign-off `sdc` on top-route-6 with commit `d78d033`'s constraints |
 | shadow writes per 1,000 core cycles | at least 4,000 | 4,000 | `signoff --only bench`, `test=workload` |
 | testbench runs | all pass | all pass | `signoff --only lock,design,bench`, in CI |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (top); 30 of 30, 18 of 20 (partition) | `signoff --only mutants` |
-| coverage | 90% of lines and of branches | 99.8% and 99.2% (top); 99.4% and 98.4% (partition) | `signoff --only coverage`, in CI |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (top); 30 of 30, 18 of 20 (partition) | `signoff --only mutants`, in CI on commit `140b48e` |
+| coverage | 90% of lines and of branches | 99.8% and 99.5% (top); 99.4% and 98.4% (partition) | `signoff --only coverage`, in CI |
 
 ## What is closed and what is open
 
 Closed:
-- The specification (`doc/interface.rst`), the plan with its derived sizes and margins (`doc/plan.rst`), the review table (`doc/design_review.rst`), the integration notes (`doc/integration.rst`) and the start of the skew schedule (`doc/skew_schedule.rst`).
-- The RTL of both levels at full size, frozen at commit `03098a9`, with the self-checking testbench, its reference model, mutants and coverage in CI.
+- The specification (`doc/interface.rst`), the plan with its derived sizes and margins and the top's measured size (`doc/plan.rst`), the review table (`doc/design_review.rst`, rows 1 to 34), the integration notes with the hand-off views (`doc/integration.rst`) and the skew schedule with its generated table (`doc/skew_schedule.rst`, `make skew-schedule`).
+- The RTL of both levels at full size, with the self-checking testbench, its reference model, mutants and coverage in CI, and the pop-to-trigger latency in core cycles with a planted fault (`make bench-latency`).
 - The two Murphi models of the shadow memory's ordering (`make model`, outside CI).
-- The partition, signed off: SIGNOFF PASS in channel-signoff-3 on the database of the scan-port ECO (`make channel-eco`, `runs/channel_signoff_1.rst`, `runs/channel_signoff_2.rst`), with its GDS, LEF, Liberty views (one corner a session), netlist and SPEF.
-- Both levels routed clean to GDS: the top's detailed route of top-route-6 ends with no violation, and its `routing`, `lvs` and `drc` checks pass (`runs/tru_top_route_6.rst`), on the partition's final views (`macros` passes).
-- The top's floorplan stands its twelve SRAMs in one row along the north edge, so that the band under the banks routes on every layer (`runs/tru_top_place_7.rst`), and the strip is 5.5 times as long as it is deep.
-- At the top, hold is repaired after the tree in both modes with the HB delay cells, inside the 10% budget, and every port, the stitched scan ports too, has its buffer.
-- Scan: both levels stitch their chains after global placement with the project's odb script, clock net by clock net, and the floorplan check follows the chains through repair buffers to the partitions' scan pins.
-- The four-state check that no control output is unknown after reset (`make xcheck`, in CI).
-- The project's own reports as make targets, each seen to fail on a bad input (`make reports-cases`).
+- The partition, signed off: SIGNOFF PASS in channel-signoff-4 and, with `--release`, in channel-signoff-5, with its GDS, LEF, Liberty views (one corner a session), netlist and SPEF, and its committed views equal to the ones just built (`rebuilt`).
+- The hand-off: `make handoff` writes GDS, DEF, netlist, LEF, Liberty and SPEF at SS, TT and FF, the SDC of each mode and the scan chains of both levels with a manifest, and fails on a missing or empty file (planted fault `handoff_missing_view`); the LEF and Liberty views are committed under `views/`.
+- The top's one-row floorplan, with three floorplans for 52% on record (`runs/tru_top_place_7.rst`, `runs/tru_top_place_8.rst`).
+- The scan-mode port budgets: the scan constraints bound the channel reset paths between `core_clk` and the channel clocks (review row 32).
+- The project's own reports as make targets, each seen to fail on a bad input: `make reports-cases` caught all 11 planted faults, the new `hold_renamed` and `schedule_nominal_cut` among them; the hold-cell report now counts delay cells by what they are, so ECO cells are in it.
 
 Open:
-- The top's timing on the clean route (top-signoff-6): setup -76.7 ps at SS on the register file's read path and a few clock-gate enables (129 endpoints), hold -49.3 ps at FF on short shift and bank paths (547 endpoints), 394 pins over the slew limit at SS on long nets of placement repair buffers, and clock slew 143.6 ps at TT against 60 at 130 clock pins. An ECO on the routed database (`make top-eco`) repairs the first three in its own estimate (1,063 new or resized cells), but its route of the touched nets stops on a scan-enable pin without an access point (`DRT-1231`), so it has no routed database yet.
-- The top's starting utilization is 31.2% of the center's placeable area against 52% (32.0% with taps): the one row of SRAMs with its logic channels needs a center 242.68 um wide, where 52% needs 189.64 um (review row 25). With the banks stacked, the top started at 53.3% and did not route.
-- The top's `core_clk` tree: insertion 625.1 ps at ring 3's registers against 600, and 147.3 ps of skew across the hierarchy against 100; the planned trunk is not built, and the SRAM clocks stand 142.8 ps early to 10.7 ps late against the planned 60 ps early.
-- Static IR drop at the top: 4.59% on VDD and 4.72% on VSS against 2%, worst at the bank SRAMs, which stand above the bump array's last VSS row (review row 27).
-- The scan-mode port budgets of the top (`sdc`, 492 inputs and 52 outputs at [-0.55, 3.45] ns against 0 and 4 ns): these ports are timed against the `ch*_clk` clocks, which clock no register of the top, so their delays have no reference pin, and sign-off reads them against the `core_clk` registers' mean arrival in the scan mode only.
-- `make signoff` has not been run from a clean checkout, and the top's function checks ran in CI only.
-- The locked planned sizes (48,000 cells per partition, 36,000 at the top) are twice the requirements' 24,000 and 18,000; against the requirements' figure the top's 29,276 cells are 1.63 times its plan. This and every other open item with its figure stands in `signoff/pending`.
-- Own-check weaknesses: the flat-timing sessions counted a driver's own pin as a load, so a dangling repair buffer of the top (`place10689`, whose net has no load) failed their parasitics item on top-route-6 (fixed in `timing_session.tcl` after that run: a session with the fix reads `place10689/Y` with no load, and the new planted fault `flat_spef_dropped`, a top SPEF without a tenth of its nets, was seen to fail with 4,031 drivers with loads; the report's eight sessions have not run again since, and `make reports-cases` was not run whole); the flow buffers the partition's ports before its chains are stitched (the partition's ECO is the workaround); the flow's scan-mode hold step saw none of the 14 scan-input misses that sign-off found in the partition; the hold-buffer report counts only cells named `hold*`, so the ECO's 42 delay cells are not in its figure; and the partition's functional hold at FF has only 0.4 ps of margin.
+- The top's sign-off on the present RTL and scripts: the closure run (top-place-23) had not been routed and judged when this was written. On top-route-6 sign-off misses setup (-76.7 ps), hold (-49.3 ps at FF), clock slew (143.6 ps at TT against 60), slew (394 pins at SS) and IR drop (4.59% and 4.72%); each change that answers one is in `runs/tru_top_route_7.rst` and review rows 28 to 31, and none has been judged by sign-off on a route.
+- The routed ECO (`make top-eco`): its route of the touched nets stops on `DRT-1231` at the SE pin of an untouched flop, also with the incremental global route in place and with the scan-enable nets kept (review row 33); its option to route the whole top again (`ECO_REROUTE_ALL`) has not been run.
+- The top's `core_clk` insertion (625.1 ps against 600) and skew across the hierarchy (147.3 ps against 100): the planned trunk is not built; `-no_insertion_delay` in a trial tree on top-place-20 moved the partitions' sinks later (549 to 616 ps) and was not adopted.
+- The top's starting utilization (34.4% against 52%) and die goal (65,877.8 um2 against 60,200), with the three floorplans tried (review rows 25 and 34).
+- `make signoff` has not been run from a clean checkout, and `signoff run signoff/tru_top.toml --release` has not been run.
+- Every open item with its figure stands in `signoff/pending`.
+- Own-check weaknesses: the flat-timing sessions and the hold-cell report have not run on a final top database of the present RTL; the flow buffers the partition's ports before its chains are stitched (the partition's ECO is the workaround); the flow's scan-mode hold step saw none of the 14 scan-input misses that sign-off found in the partition; the partition's functional hold at FF has only 0.4 ps of margin; the pop-to-trigger measurement needs a probe build outside sign-off, because sign-off's bench may not reach inside the design; the hold-cell rule counts 50 `place*` buffers that a delay cell drives and would miss a lone hold buffer with no delay cell.
 - Four mutants survive that the testbench cannot see at the ports (`runs/bench_1.rst`), and four channels writing at full rate to random banks lose events to head-of-line blocking (review row 16), a limit of the architecture.
 
 ## Using the repository
@@ -83,18 +85,20 @@ The test command is
     make ci
 
 which `.ci/run` calls with an empty home.
-On a clean clone of commit `c12f911`, `.ci/run` passed all nine steps in 26 minutes on this machine, with an empty home, beside the top's ECO runs; the later commits change only documents, `signoff/pending` and the top's ECO script, which CI does not run.
-It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the partition's flow through global placement with the flow's own checks, `signoff run --early` on the placed partition and on the synthesized top, the floorplan and scan check with its planted faults, and the four-state reset check with its planted fault.
+On a clean clone of commit `140b48e`, `.ci/run` passed all ten steps in 31 minutes on this machine, with an empty home, beside the top's flow runs; the later commits change the top's placement, tree and global-route settings and scripts, documents and `signoff/pending`, none of which CI runs.
+It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the pop-to-trigger latency with its planted fault, the partition's flow through global placement with the flow's own checks, `signoff run --early` on the placed partition and on the synthesized top, the floorplan and scan check with its planted faults, and the four-state reset check with its planted fault.
 
 | target | does |
 |---|---|
 | `make bench-top`, `make bench-channel` | `signoff` lock, design and bench checks |
 | `make channel-synth`, `channel-floorplan`, `channel-place`, `channel-cts`, `channel-grt`, `channel-route`, `channel-final`, `channel-eco`, `channel-abstract`, `channel-picture-routed` | the partition's flow stages to GDS, the ECO on its scan ports, its LEF and Liberty views from the routed database (one corner a session), and its routed picture |
-| `make top-synth`, `top-floorplan`, `top-place`, `top-trial-route`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-eco`, `top-timing`, `top-picture` | the top's flow stages and reports, a trial global route of its placement, and the ECO that repairs slew, setup and hold on its routed database |
+| `make top-synth`, `top-floorplan`, `top-place`, `top-trial-route`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-eco`, `top-timing`, `top-picture`, `top-ir-trial` | the top's flow stages (eight threads, fourteen for the detailed route) and reports, a trial global route of its placement, the ECO that repairs slew, setup and hold on its routed database, the placed picture (with a route's overflow, `PICTURE_CONGESTION`), and the project's own static IR analysis of a grid on the placed top |
 | `make early-channel`, `make early-top` | `signoff run --early` on each level |
 | `make check-floorplan` | the floorplan, pin, layer and scan check |
 | `make channel-scan-shift`, `top-scan-shift`, `channel-scan-cases`, `top-scan-cases` | the shift simulation of every chain on the flow's netlists, and its planted faults |
-| `make flat-timing`, `clock-report`, `hold-buffers`, `slvt-share`, `utilization`, `channel-widths`, `reports-cases` | the project's own reports on the final databases, and their planted faults |
+| `make flat-timing`, `clock-report`, `skew-schedule`, `hold-buffers`, `slvt-share`, `utilization`, `channel-widths`, `top-cells`, `reports-cases` | the project's own reports on the final databases (`skew-schedule` rewrites the generated table of `doc/skew_schedule.rst`), the top's cells by module, and their planted faults |
+| `make bench-latency` | the pop-to-trigger latency in core cycles on a probe build of the bench, and its planted fault |
+| `make handoff`, `handoff-channel`, `handoff-top`, `handoff-case`, `views` | the hand-off views of each level with their manifest, the check's planted fault, and the committed LEF and Liberty views |
 | `make feed-points` | the top's bump feed points, written into its sign-off configuration from its outline |
 | `make signoff` | every level from a clean checkout to GDS, the `signoff` command at both levels, the project's own reports, and the hand-off views (`make handoff`) |
 | `make model` | the two Murphi models of the shadow memory's ordering |
