@@ -141,6 +141,8 @@ Area is the standard-cell area with taps.
      - 4,459 (sign-off's cell area)
      - ``channel_signoff_1.rst``, ``channel_signoff_2.rst``
 
+After the die goal joined the locked limits and the partition's views were compared with the committed ones (``[[rebuilt]]``), channel-signoff-4 repeated the whole run on channel-eco-5 and gave SIGNOFF PASS (29 passed, ``die_area_um2`` 7,387.4 against 7,400), and channel-signoff-5 gave SIGNOFF PASS with ``--release`` (48 minutes at three jobs).
+
 The synthesis that these placements start from, and the derivation of the partition's outline, are in ``channel_synth_1.rst``.
 
 CI steps since the flow stitches the chains
@@ -182,11 +184,13 @@ On a clean clone of ``9d3e2be``, the whole ``.ci/run`` passed all nine steps in 
 On a clean clone of ``17a57ce``, the whole ``.ci/run`` passed all nine steps in 1,776 s with an empty home (function-channel 484 s, function-top 519 s, flow-channel 459 s, early-channel 88 s, synth-top 63 s, early-top 89 s, floorplan 45 s, xcheck 15 s, xcheck-fault 14 s), beside sign-off runs of the top.
 On a clean clone of ``4982284``, the whole ``.ci/run`` passed all nine steps in 1,646 s with an empty home (function-channel 458 s, function-top 485 s, flow-channel 420 s, early-channel 69 s, synth-top 67 s, early-top 91 s, floorplan 38 s, xcheck 10 s, xcheck-fault 9 s), beside the top's sign-off and report runs.
 On a clean clone of ``c12f911``, the whole ``.ci/run`` passed all nine steps in 1,542 s with an empty home (function-channel 456 s, function-top 464 s, flow-channel 366 s, early-channel 66 s, synth-top 53 s, early-top 80 s, floorplan 34 s, xcheck 12 s, xcheck-fault 11 s), beside the top's ECO runs; the later commits change only documents, the pending list and the top's ECO script, which CI does not run.
+On a clean clone of ``140b48e``, the whole ``.ci/run`` passed all ten steps in 1,867 s with an empty home (function-channel 517 s, function-top 603 s, bench-latency 82 s, flow-channel 458 s, early-channel 72 s, synth-top 42 s, early-top 54 s, floorplan 26 s, xcheck 7 s, xcheck-fault 6 s), beside the top's flow runs; this is the first CI run on the RTL of ``2d40b16``.
 Between ``9d3e2be`` and ``17a57ce`` the commits changed the partition's sign-off configuration (two allowances taken out), the top's (one crossing entry taken out), the pending list, the ECO and its make target, the rebuild steps of ``make signoff`` and the documents, and the later commits change only documents and the pending list.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``03098a9``, its last change (the scan chain counts in ``tru_pkg``).
+The RTL was frozen at commit ``03098a9``, its last change then (the scan chain counts in ``tru_pkg``).
 The congestion at the top was met by the floorplan (``tru_top_place_5.rst``), not by the RTL, so no RTL change was made for it.
-From here an RTL change needs a reason from a report, a review or a failing test.
+From there an RTL change needs a reason from a report, a review or a failing test.
+Commit ``2d40b16`` changed the register file, the drain and the receive stages for the three setup paths that top-signoff-6 reported (review row 28, ``tru_top_route_7.rst``).
