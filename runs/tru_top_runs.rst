@@ -300,6 +300,36 @@ Overflow is the global placer's final density overflow, and area is the standard
      - not routed
      - 52.0% of the center at the start
      - ``tru_top_place_8.rst``
+   * - top-cts-21
+     - top-place-20's placement with the clock-leaf split and the repair at global route (15 ps hold margin), RTL of ``03098a9``
+     - global route, stopped before the detailed route
+     - -0.2 after the tree, setup repaired at global route
+     - not reported
+     - +9.6 after the tree; 2,327 delay cells at global route on 2,981 endpoints, in 39 minutes
+     - 0 (global route)
+     - not routed
+     - not reported
+     - ``tru_top_route_7.rst``
+   * - top-place-22
+     - RTL of ``2d40b16`` (32,431 cells), the present grid, one row of SRAMs, 603.94 x 109.08 um
+     - global route with 129,798 overflow, stopped
+     - +0.04 after the tree
+     - not reported
+     - +8.6 after the tree
+     - 0.0996 (placement); 129,798 (global route)
+     - not routed
+     - 34.4% of the center at the start
+     - ``tru_top_route_7.rst``
+   * - top-place-23
+     - top-place-22 with global placement stopped at 17% overflow
+     - see the run record
+     - see the run record
+     - see the run record
+     - see the run record
+     - 0.1686 (placement)
+     - see the run record
+     - 34.4% of the center at the start
+     - ``tru_top_route_7.rst``
 
 Runs top-place-9 and top-place-10 place the top on the partition abstract with 14 scan pairs and stitch the top's own 15 chains after global placement.
 Top-place-10 has a 20 um band under the SRAM columns, which made the die 557.82 x 105.30 um, and it roughly halved the overflow of a trial global route (``tru_top_place_4.rst``).
