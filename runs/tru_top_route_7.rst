@@ -1,8 +1,9 @@
 Top closure run
 ===============
 
-Runs top-place-22, top-cts-22 and top-route-7 take the top from the RTL of commit ``2d40b16`` to GDS on the one-row floorplan, with the grid, clock and repair changes below, through the make targets at the Makefile's thread counts (eight threads, fourteen for the detailed route).
-Its flow ran in a work folder of its own and was moved to ``build/flow/tru_top`` for sign-off.
+The closure runs take the top from the RTL of commit ``2d40b16`` toward GDS on the one-row floorplan, with the grid, clock and repair changes below, through the make targets at the Makefile's thread counts (eight threads, fourteen for the detailed route), each in a work folder of its own.
+Top-place-22 placed and built its tree (top-cts-22, three tries of the SRAM chains), and its global route was left with 129,798 overflow.
+Top-place-23 placed again from the same floorplan with the placer stopped at 17% overflow.
 
 Changes and their causes
 ------------------------
@@ -35,6 +36,23 @@ Power grid
 Scan-mode port budgets
    In test mode each partition takes its resets straight from their pins, so the channel resets reached the partitions' ``core_clk`` logic and tied each channel clock to ``core_clk``.
    The scan constraints now bound those reset paths to one shift period without a hold check, as they bound the register port's.
+
+Placement
+---------
+
+In top-place-22 the global placer's last 110 iterations took its density overflow from 0.19 to 0.10 and its wire length from 658k to 1,091k um, after its routability mode had ended without reaching its target.
+Repair then buffered 1,263 nets for slew, the legalized wire length was 1,017,924 um (664,098 in top-place-20), and the global route kept 129,798 overflow after 15 rounds with 1,530,091 um of wire:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              655711        370311           56.47%             9 /  1 / 29381
+   M4              663305        384937           58.03%             8 /  1 / 24359
+   M6             1287849        542858           42.15%            10 /  1 / 39287
+   Total          5349854       2300528           43.00%            31 / 26 / 129798
+
+Top-place-20 had stopped at 0.173, where the placer reverted after a diverging step.
+Top-place-23 stops the placer at 17% (``GLOBAL_PLACEMENT_ARGS = -overflow 0.17``): it ended at 0.1686 with 669,810 um, repair buffered 130 nets for slew, and the legalized wire length is 735,593 um, 11% above top-place-20 for 10% more cells.
 
 Results
 -------
