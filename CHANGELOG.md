@@ -2,7 +2,7 @@
 
 ## 1.0
 
-Values in square brackets, such as `[channel-signoff-3: worst setup slack]`, are left for the figures of the named sign-off run and must be filled from that run's `report.json` before the release is tagged.
+Release 1.0 is recorded but not signed off: the partition passes sign-off and its release bars, and the top does not yet pass.
 
 ### Contents
 
@@ -11,7 +11,7 @@ The release holds one design, the trigger-and-rebuild unit, at two hardened leve
 | level | module | instances in the strip | database |
 |---|---|---|---|
 | partition | `tru_channel` (`COMPARATORS` = 9) | `u_channel0` to `u_channel3`, 2 and 3 mirrored about the y axis | channel-eco-5 |
-| top | `tru_top` | one strip for each attached FPGA | `[top-signoff-N: top route run]` |
+| top | `tru_top` | one strip for each attached FPGA | top-route-6 (routed database of record); the closure run on the RTL of `2d40b16` is not yet routed |
 
 `make handoff` writes the views of both levels into `build/handoff/tru_channel/` and `build/handoff/tru_top/`, each with a `manifest.tsv` of file names, sizes and SHA-256 sums.
 
@@ -41,23 +41,18 @@ Documents:
 
 | level | run | verdict | worst setup slack (SS) | worst hold slack (FF) | static IR drop | power on the workload |
 |---|---|---|---|---|---|---|
-| `tru_channel` | channel-signoff-3 | `[channel-signoff-3: verdict]` | `[channel-signoff-3: setup_slack_ns]` | `[channel-signoff-3: hold_slack_ns]` | `[channel-signoff-3: IR drop]` | `[channel-signoff-3: power]` |
-| `tru_top` | top-signoff-N | `[top-signoff-N: verdict]` | `[top-signoff-N: setup_slack_ns]` | `[top-signoff-N: hold_slack_ns]` | `[top-signoff-N: IR drop]` | `[top-signoff-N: power]` |
+| `tru_channel` | channel-signoff-4, and channel-signoff-5 with `--release` | SIGNOFF PASS (29 passed), both | +55.7 ps | +0.4 ps | 0.18% VDD, 0.16% VSS | 4.39 mW |
+| `tru_top` | top-signoff-6 on top-route-6, checks in three runs (`--only`) | open: slack, clocks, electrical, ir and sdc failed; the sdc item passes since with the constraints of `d78d033` | -76.7 ps | -49.3 ps | 4.59% VDD, 4.72% VSS | 152.1 mW |
+
+`make signoff` has not been run from a clean checkout, and the top's `--release` run has not been made.
 
 ### Open items
 
-These are the rows of `signoff/pending` at the time of writing. Each names the run whose figure it gives, and the list must be read again from that file when the top's final sign-off run is known.
+The open items are the rows of `signoff/pending`, in plain words:
 
-- The locked planned cell counts (48,000 for the partition and 36,000 for the top) are twice the requirements' 24,000 and 18,000. Synthesis gives 24,027 and 29,276 cells, so the top is 1.63 times its required plan, more than the 1.5 times that the size check allows.
-- The SRAM inputs have a 50 ps hold check. On top-route-6 the SRAM clocks arrive from 142.8 ps early (ring 2) to 10.7 ps late (ring 3) against the mean of 540.5 ps at SS, where 60 ps early was planned, and input hold at banks 0 to 3 misses by up to 15.0 ps at FF.
-- After the route of top-route-6, hold misses by up to 49.3 ps at FF on 547 of 15,088 endpoints (short shift and bank paths), although the tree step left +9.8 ps. The ECO on the routed database (`make top-eco`) stops in its route on a scan-enable pin without an access point.
-- The `core_clk` arrivals across the hierarchy spread 147.3 ps at SS on top-route-6, offsets apart, against the 100 ps limit, because the planned trunk over the partitions is not built.
-- `core_clk` reaches its latest sink at 625.1 ps at SS on top-route-6, against 600 ps, because the row of SRAMs puts the center's registers up to 70 um further from the west pin.
-- Flat setup across the hierarchy misses by 76.7 ps at SS on `core_clk` (120 endpoints, the register file's read path) on top-route-6.
-- Flat hold across the hierarchy misses by 49.4 ps at FF on `core_clk` (550 endpoints) in the functional mode on top-route-6. The scan mode meets hold with +5.6 ps.
-- The top starts at 31.2% of the center region's placeable area (32.0% with the taps) against 52%, because the row of twelve SRAMs and its logic channels set the center's width.
-- Sign-off of the top (top-signoff-6 on top-route-6) misses setup by 76.7 ps at SS and hold by 49.3 ps at FF and 27.7 ps at SS, in both modes.
-- The clock slew at the top reaches 143.6 ps at TT against 60 ps, on 130 of 6,613 clock pins (top-signoff-6).
-- At the top, 394 pins exceed the slew limit at SS (worst 0.707 ns against 0.32 ns), 35 at TT and 14 at FF, on long nets of placement repair buffers (top-signoff-6). Capacitance is met.
-- In the scan mode, the top's channel inputs and scan outputs read their budgets against the mean `core_clk` arrival, so 492 inputs and 52 outputs show [-0.55, 3.45] ns and [0.55, 4.55] ns where 0 and 4 ns are asked. They are timed against `chI_clk`, which clocks no register of the top. The functional mode passes them.
-- The top's static IR drop is 4.59% on VDD and 4.72% on VSS at the bank SRAMs against 2%, on 152.1 mW, with the bump array of the integration notes as the only sources (top-signoff-6).
+- The SRAM clocks of top-route-6 stand from 142.8 ps early to 10.7 ps late, where 60 ps early is planned; the closure run's chains put all twelve 52.1 to 74.7 ps early in its tree step, not yet routed.
+- Hold after the route of top-route-6 misses by up to 49.3 ps at FF; the closure run repairs hold again at global route, and the routed ECO (`make top-eco`) stops on a pin without an access point.
+- `core_clk` insertion reaches 625.1 ps against 600, and its skew across the hierarchy is 147.3 ps against 100, because the planned trunk is not built.
+- Flat setup and hold across the hierarchy miss by 76.7 and 49.4 ps on top-route-6.
+- The top starts at 34.4% of its center region against 52%, and its die is 65,877.8 um2 against the goal of 60,200, with three floorplans tried.
+- On top-route-6, sign-off misses setup and hold, clock slew (143.6 ps at TT against 60), slew on 394 pins, and static IR drop (4.59% and 4.72% against 2%).
