@@ -56,3 +56,18 @@ Top-place-23 stops the placer at 17% (``GLOBAL_PLACEMENT_ARGS = -overflow 0.17``
 
 Results
 -------
+Tree step of top-place-23 (top-cts-23), from the report of ``post_cts.tcl`` at SS with wires estimated from placement:
+
+.. code-block:: text
+
+   clock_leaves: 32 buffers added, 0 leaf nets still over 55 ps
+   post_cts: round 2 changed 0 SRAM clock chains
+   post_cts: core_clk registers clocked from  490.9 to  611.6 ps, mean  549.1 ps
+   post_cts: u_shadow.g_bank\[2\].u_bank.u_sram.u_ram     clock at  493.1 ps,   56.0 ps before the mean of 6947 registers on core_clk
+   post_cts: u_ring0.u_sram.u_ram                         clock at  475.1 ps,   74.0 ps before the mean of 6947 registers on core_clk
+   worst slack max -0.49
+   worst slack min 4.53
+
+All twelve SRAMs stand 56.0 to 74.0 ps before the mean, where top-cts-20 had put them 163.3 ps early to 7.2 ps late, and no hold cell of the tree step ends at an SRAM input (180 in top-cts-20).
+The tree step's repair inserted 3,457 delay cells in the functional mode (1,744 ending at other register inputs, 436 at partition pins, 454 at register inputs, 823 at scan inputs) and the scan-mode step 309 more.
+The partitions' ``core_clk`` pins are clocked at 355.9 to 378.8 ps, so with their own trees (118 to 153 ps at SS in their views) their registers stand about 474 to 532 ps, earlier than the top's, and the skew across the hierarchy is not closed by this tree.
