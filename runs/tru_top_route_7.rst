@@ -69,5 +69,5 @@ Tree step of top-place-23 (top-cts-23), from the report of ``post_cts.tcl`` at S
    worst slack min 4.53
 
 All twelve SRAMs stand 56.0 to 74.0 ps before the mean, where top-cts-20 had put them 163.3 ps early to 7.2 ps late, and no hold cell of the tree step ends at an SRAM input (180 in top-cts-20).
-The tree step's repair inserted 3,457 delay cells in the functional mode (1,744 ending at other register inputs, 436 at partition pins, 454 at register inputs, 823 at scan inputs) and the scan-mode step 309 more.
+The tree step's repair inserted 3,457 delay cells in the functional mode (1,744 ending at other inputs, 436 at partition pins, 454 at register data inputs, 823 at scan inputs) and the scan-mode step 309 more.
 The partitions' ``core_clk`` pins are clocked at 355.9 to 378.8 ps, so with their own trees (118 to 153 ps at SS in their views) their registers stand about 474 to 532 ps, earlier than the top's, and the skew across the hierarchy is not closed by this tree.
