@@ -71,3 +71,18 @@ Tree step of top-place-23 (top-cts-23), from the report of ``post_cts.tcl`` at S
 All twelve SRAMs stand 56.0 to 74.0 ps before the mean, where top-cts-20 had put them 163.3 ps early to 7.2 ps late, and no hold cell of the tree step ends at an SRAM input (180 in top-cts-20).
 The tree step's repair inserted 3,457 delay cells in the functional mode (1,744 ending at other inputs, 436 at partition pins, 454 at register data inputs, 823 at scan inputs) and the scan-mode step 309 more.
 The partitions' ``core_clk`` pins are clocked at 355.9 to 378.8 ps, so with their own trees (118 to 153 ps at SS in their views) their registers stand about 474 to 532 ps, earlier than the top's, and the skew across the hierarchy is not closed by this tree.
+
+Global route of top-place-23, before the step's repair (``runs/tru_top_grt_congestion.png``, overflowing global-route cells in red over the placed cells):
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              655328        279018           42.58%             2 /  0 / 137
+   M4              663305        299552           45.16%             3 /  0 / 389
+   M5              689131        180848           26.24%             1 /  1 /  8
+   M6             1287849        380024           29.51%             3 /  0 / 405
+   Total          5349471       1512754           28.28%             9 /  1 / 939
+   [INFO GRT-0018] Total wirelength: 993795 um
+
+The 939 overflow left after 15 rounds lies in a few columns of the band under banks 2 and 3, at x = 265 to 290 um, where the nets across the center's middle meet, and the placer left the middle of the band sparse around it.
+Top-route-6 had cleared its overflow after 13 rounds with 859,538 um of wire on 10% fewer cells.
