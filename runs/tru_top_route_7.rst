@@ -85,4 +85,4 @@ Global route of top-place-23, before the step's repair (``runs/tru_top_grt_conge
    [INFO GRT-0018] Total wirelength: 993795 um
 
 The 939 overflow left after 15 rounds lies in a few columns of the band under banks 2 and 3, at x = 265 to 290 um, where the nets across the center's middle meet, and the placer left the middle of the band sparse around it.
-Top-route-6 had cleared its overflow after 13 rounds with 859,538 um of wire on 10% fewer cells.
+Top-route-6 had cleared its overflow after 13 rounds with 869,829 um of wire on 10% fewer cells.
