@@ -86,3 +86,22 @@ Global route of top-place-23, before the step's repair (``runs/tru_top_grt_conge
 
 The 939 overflow left after 15 rounds lies in a few columns of the band under banks 2 and 3, at x = 265 to 290 um, where the nets across the center's middle meet, and the placer left the middle of the band sparse around it.
 Top-route-6 had cleared its overflow after 13 rounds with 869,829 um of wire on 10% fewer cells.
+
+Repair at global route (top-place-23):
+
+- Slew: 213 nets over the limit, repaired with 405 buffers and 36 resized cells (394 pins over the limit at SS were left to sign-off on top-route-6).
+- Setup: 323 endpoints missed on the global route's parasitics, worst -197.4 ps at a clock-gate enable inferred by Yosys (``_54156_/ENA``), then at the receive stages' head-slot gates (``g_slot[*].u_head_gate``), ``trace_data`` and the seed tracker's ``expected`` register. Repair (335 resized cells, 20 buffers, 4 clones) left no endpoint under zero there.
+- Hold: 1,612 endpoints missed with the 10 ps margin, worst -130.5 ps at ``u_ring1.capture_data[90]`` from a ``u_channel1`` output, with a total of -109,887 ps.
+  After 190 of the repair's iterations and 713 delay cells the worst was unchanged, and the run was stopped there, so top-place-23 has no global-route database and was not routed.
+
+On the tree step's estimate the same path had +14.0 ps at FF.
+Its capture clock runs through eleven of the tree builder's delay buffers (``delaybuf_101_core_clk`` to ``delaybuf_111_core_clk``) before the register tree, while the launch comes from the partition's ``core_clk`` pin, whose registers stand earlier than the top's.
+So the hold misses of the closure are the skew across the hierarchy of review row 26 seen on the global route's clock wires, and delay cells on every partition output are not the fix: the planned trunk, which clocks the partitions and the center from one balanced point, is.
+
+What this run leaves open
+-------------------------
+
+- No route of the present RTL, grid and clock scripts exists, so none of the changes above has been judged by sign-off: setup, hold, clock slew, slew and IR drop stand at top-route-6's figures in ``signoff/pending``.
+- The hold misses at global route between the partitions' outputs and the top's registers (-130.5 ps, 1,612 endpoints).
+- The 939 overflow of the global route under banks 2 and 3.
+- The planned ``core_clk`` trunk.

@@ -322,12 +322,12 @@ Overflow is the global placer's final density overflow, and area is the standard
      - ``tru_top_route_7.rst``
    * - top-place-23
      - top-place-22 with global placement stopped at 17% overflow
-     - see the run record
-     - see the run record
-     - see the run record
-     - see the run record
-     - 0.1686 (placement)
-     - see the run record
+     - global route and its repair, stopped in the hold repair
+     - -0.49 after the tree; no endpoint under zero after the repair at global route (-197.4 before)
+     - not reported
+     - +4.53 after the tree; -130.5 at global route (1,612 endpoints), not repaired
+     - 0.1686 (placement); 939 (global route, 15 rounds)
+     - not routed
      - 34.4% of the center at the start
      - ``tru_top_route_7.rst``
 
