@@ -89,7 +89,7 @@ Top-route-6 had cleared its overflow after 13 rounds with 869,829 um of wire on 
 
 Repair at global route (top-place-23):
 
-- Slew: 213 nets over the limit, repaired with 405 buffers and 36 resized cells (394 pins over the limit at SS were left to sign-off on top-route-6).
+- Slew: 213 nets over the limit, repaired with 405 buffers and 36 resized cells. Top-route-6, routed without this repair, left 394 pins over the limit at SS in sign-off.
 - Setup: 323 endpoints missed on the global route's parasitics, worst -197.4 ps at a clock-gate enable inferred by Yosys (``_54156_/ENA``), then at the receive stages' head-slot gates (``g_slot[*].u_head_gate``), ``trace_data`` and the seed tracker's ``expected`` register. Repair (335 resized cells, 20 buffers, 4 clones) left no endpoint under zero there.
 - Hold: 1,612 endpoints missed with the 10 ps margin, worst -130.5 ps at ``u_ring1.capture_data[90]`` from a ``u_channel1`` output, with a total of -109,887 ps.
   After 190 of the repair's iterations and 713 delay cells the worst was unchanged, and the run was stopped there, so top-place-23 has no global-route database and was not routed.
