@@ -222,7 +222,8 @@ The testbench figures are from ``signoff run signoff/tru_top.toml --only lock,de
      - high
      - The global route step repairs slew, setup and hold again on its own parasitics with the tree step's 10 ps margin.
        A 15 ps margin took 2,327 more delay cells there (top-cts-21), which would have taken the top past its 10% budget of hold cells.
-     - sign-off ``slack``; top-route-7
+       On top-place-23 the global route's parasitics showed hold misses of up to 130.5 ps on 1,612 paths from the partitions' outputs into the top's registers, which the tree clocks later than the partitions' registers (row 26), and the repair was stopped. Open.
+     - sign-off ``slack``; top-place-23 (``runs/tru_top_route_7.rst``); open
    * - 32
      - In test mode each partition takes its resets straight from their pins, so the channel resets reach the partitions' ``core_clk`` logic and ``core_rst_n`` their ``ch_clk`` logic, and the scan constraints timed those paths as clocked.
        Sign-off then read every port on a channel clock against the ``core_clk`` registers' mean (492 inputs and 52 outputs at [-0.55, 3.45] ns).

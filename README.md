@@ -11,7 +11,7 @@ The top (`tru_top`) keeps a shadow copy of a 16 KB window of the prototype's mem
 The design is **not signed off**.
 The partition is signed off: `signoff run signoff/tru_channel.toml` gives SIGNOFF PASS on its routed database after a scripted ECO (`make channel-eco`) that buffers its scan ports and delays its scan inputs, with the present locked limits, the die goal among them (channel-signoff-4), and with `--release` (channel-signoff-5).
 The top's routed database of record is still top-route-6 (RTL of commit `03098a9`, scripts of commit `1767092`): routed clean to GDS, with its routing, LVS and DRC passing sign-off, and its timing, clock slew, slew and IR drop open (top-signoff-6).
-The closure run on the present RTL and scripts (top-place-23, `runs/tru_top_route_7.rst`) had not reached sign-off when these figures were written; the state it reached is given in the run record.
+The closure run on the present RTL and scripts (top-place-23, `runs/tru_top_route_7.rst`) reached its global route: the repair there met setup on the global route's parasitics, but found hold misses of up to 130.5 ps on 1,612 paths from the partitions' outputs into the top's registers, which stand later than the partitions' on the tree, and it was stopped in that repair, so it has no routed database yet.
 
 **RTL freeze** was declared at commit `03098a9`. The RTL changed once since, at commit `2d40b16`, for the three setup paths that top-signoff-6 reported: the register file's read path, `trace_ready` into a clock gate of the drain, and the bank requests into the receive stages' clock gates (review row 28). The bench, coverage and mutants pass on it in CI.
 
@@ -34,7 +34,7 @@ Setup is at the slow corner (SS) and hold at the fast corner (FF), with 5% OCV a
 | scan chains | about 500 flops, per domain | 489 or 490 (partition `ch_clk`), 386 (partition `core_clk`), 505 (top `core_clk`, closure, not yet flushed; 465 or 466 before), 89 (`cfg_clk`) | `make top-scan-shift` and `make channel-scan-shift` flushed all 71 chains on top-route-6 and the partition |
 | fixed latency, FIFO pop to `trig_out`, no contention | at most 8 core cycles | 7 cycles on every channel | `make bench-latency`, in CI |
 | partition setup and hold | met in both modes at SS, TT, FF | met: setup +55.7 ps (SS), hold +0.4 ps (FF) | channel-signoff-4 |
-| top setup and hold | met in both modes at SS, TT, FF | setup -76.7 ps (SS, 129 endpoints), hold -49.3 ps (FF, 547 endpoints) and -27.7 ps (SS) on top-route-6; closure after its tree step's repair: see the run record | top-signoff-6 |
+| top setup and hold | met in both modes at SS, TT, FF | setup -76.7 ps (SS, 129 endpoints), hold -49.3 ps (FF, 547 endpoints) and -27.7 ps (SS) on top-route-6; closure: -0.49 ps and +4.53 ps after its tree step, setup met and hold -130.5 ps (1,612 endpoints, not repaired) on its global route's parasitics | top-signoff-6, top-place-23 |
 | detailed route | no violation | partition 0 (channel-eco-5); top 0 after ten passes (top-route-6); `routing`, `lvs` and `drc` pass at both levels | top-route-6, top-signoff-6 |
 | partition `ch_clk` insertion and skew | 350 ps, 80 ps | 263.8 ps, 52.5 ps (final, SS, worst copy) | `make clock-report` on top-route-6 |
 | partition `core_clk` skew | 80 ps | 24.5 ps (final, SS) | `make clock-report` on top-route-6 |
@@ -66,7 +66,7 @@ Closed:
 - The project's own reports as make targets, each seen to fail on a bad input: `make reports-cases` caught all 11 planted faults, the new `hold_renamed` and `schedule_nominal_cut` among them; the hold-cell report now counts delay cells by what they are, so ECO cells are in it.
 
 Open:
-- The top's sign-off on the present RTL and scripts: the closure run (top-place-23) had not been routed and judged when this was written. On top-route-6 sign-off misses setup (-76.7 ps), hold (-49.3 ps at FF), clock slew (143.6 ps at TT against 60), slew (394 pins at SS) and IR drop (4.59% and 4.72%); each change that answers one is in `runs/tru_top_route_7.rst` and review rows 28 to 31, and none has been judged by sign-off on a route.
+- The top's sign-off on the present RTL and scripts: the closure run (top-place-23) stopped in its hold repair at global route (-130.5 ps on partition outputs into the top's registers, 1,612 endpoints; 939 overflow under banks 2 and 3) and has not been routed or judged. On top-route-6 sign-off misses setup (-76.7 ps), hold (-49.3 ps at FF), clock slew (143.6 ps at TT against 60), slew (394 pins at SS) and IR drop (4.59% and 4.72%); each change that answers one is in `runs/tru_top_route_7.rst` and review rows 28 to 31, and none has been judged by sign-off on a route.
 - The routed ECO (`make top-eco`): its route of the touched nets stops on `DRT-1231` at the SE pin of an untouched flop, also with the incremental global route in place and with the scan-enable nets kept (review row 33); its option to route the whole top again (`ECO_REROUTE_ALL`) has not been run.
 - The top's `core_clk` insertion (625.1 ps against 600) and skew across the hierarchy (147.3 ps against 100): the planned trunk is not built; `-no_insertion_delay` in a trial tree on top-place-20 moved the partitions' sinks later (549 to 616 ps) and was not adopted.
 - The top's starting utilization (34.4% against 52%) and die goal (65,877.8 um2 against 60,200), with the three floorplans tried (review rows 25 and 34).
