@@ -85,7 +85,7 @@ The test command is
     make ci
 
 which `.ci/run` calls with an empty home.
-On a clean clone of commit `140b48e`, `.ci/run` passed all ten steps in 31 minutes on this machine, with an empty home, beside the top's flow runs; the later commits change the top's placement, tree and global-route settings and scripts, documents and `signoff/pending`, none of which CI runs.
+On a clean clone of commit `0a70887`, `.ci/run` passed all ten steps in 29 minutes on this machine, with an empty home; the later commits change only documents.
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the pop-to-trigger latency with its planted fault, the partition's flow through global placement with the flow's own checks, `signoff run --early` on the placed partition and on the synthesized top, the floorplan and scan check with its planted faults, and the four-state reset check with its planted fault.
 
 | target | does |
