@@ -126,6 +126,8 @@ export POST_CTS_TCL = $(TRU_TOP_FLOW)/post_cts.tcl
 export TRU_FUNC_SDC = $(TRU_ROOT)/constraints/tru_top_func.sdc
 export TRU_SCAN_SDC = $(TRU_ROOT)/constraints/tru_top_scan.sdc
 export SRAM_CLOCK_OFFSET = 60
+# post_cts.tcl reads the partition's core_clk latency from its slow view.
+export TRU_CHANNEL_SLOW_LIB = $(CHANNEL_SLOW_LIB)
 # Sign-off limits clock slew to 60 ps at TT. The leaves of the gated trees
 # of the receive stages reached 161 ps at SS in the tree step's estimate, and
 # 143.6 ps at TT after the route of top-route-6, so post_cts.tcl splits every

@@ -77,7 +77,7 @@ foreach net [$block getNets] {
 
 # Return the tree net among nets that has a load within reach of a point
 # and the latest load arrival no later than a target, with that arrival, or
-# an empty list. The SRAM chains already hung on a net do not count as its
+# an empty list. The clock chains already hung on a net do not count as its
 # loads, since through them one net reached along the whole SRAM row in
 # top-cts-22's second try, and its far chains saw 190 to 354 ps of slew.
 proc tru_pick_net {nets x y reach target} {
@@ -89,7 +89,7 @@ proc tru_pick_net {nets x y reach target} {
     set nearest 1e12
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
-      if {[string match sram_clock_buffer_* [[$iterm getInst] getName]]} continue
+      if {[string match *_clock_buffer_* [[$iterm getInst] getName]]} continue
       lassign [tru_location $iterm] load_x load_y
       set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
       if {$distance < $reach} {
@@ -103,25 +103,19 @@ proc tru_pick_net {nets x y reach target} {
     if {!$near || $load eq ""} continue
     set arrival [tru_arrival "[[$load getInst] getName]/[[$load getMTerm] getName]"]
     if {$arrival <= $target && $arrival > $best_arrival} {
-      set best [list $net $arrival]
+      set best [list $net $arrival {*}[tru_location $load]]
       set best_arrival $arrival
     }
   }
   return $best
 }
 
-# Add a buffer at the end of an SRAM's clock chain, beside its pin.
-proc tru_chain_add {name} {
+# Make a clock buffer that drives the given pin from the pin's net, at a
+# point, and return it.
+proc tru_chain_buffer {clock_pin master prefix buffer_x buffer_y} {
   set block $::tru_block
-  set dbu [$block getDbUnitsPerMicron]
-  set buffer_master $::tru_chain_master
-  set row_height $::tru_row_height
-  lassign [dict get $::tru_chains $name] buffers root x y
-  set inst [$block findInst $name]
-  set clock_pin [$inst findITerm clk]
   set input [$clock_pin getNet]
-  set number [llength $buffers]
-  set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$::tru_chain_count"]
+  set buffer [odb::dbInst_create $block $master "${prefix}_clock_buffer_$::tru_chain_count"]
   incr ::tru_chain_count
   set net [odb::dbNet_create $block "[$buffer getName]_clk"]
   $net setSigType CLOCK
@@ -129,6 +123,24 @@ proc tru_chain_add {name} {
   [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $net
   $clock_pin connect $net
+  $buffer setLocation $buffer_x $buffer_y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Add a buffer at the end of a clock chain, beside its pin.
+# A chain is a dict entry of the instance: its buffers, its clock root, the
+# pin's point, the pin's name, the number of buffers at its head that stay
+# (a repeater), its lead on the mean register arrival and its name prefix.
+proc tru_chain_add {name} {
+  set block $::tru_block
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer_master $::tru_chain_master
+  set row_height $::tru_row_height
+  lassign [dict get $::tru_chains $name] buffers root x y pin_name fixed lead prefix
+  set inst [$block findInst $name]
+  set clock_pin [$inst findITerm $pin_name]
+  set number [expr {[llength $buffers] - $fixed}]
 
   # stand the chain beside the pin, one row apart
   set box [$inst getBBox]
@@ -139,82 +151,273 @@ proc tru_chain_add {name} {
     set buffer_x [expr {[$box xMax] + $clearance}]
   }
   set buffer_y [expr {$y - $y % $row_height - $number * $row_height}]
-  $buffer setLocation $buffer_x $buffer_y
-  $buffer setPlacementStatus PLACED
-  dict set ::tru_chains $name [list [concat $buffers [list $buffer]] $root $x $y]
+  set buffer [tru_chain_buffer $clock_pin $buffer_master $prefix $buffer_x $buffer_y]
+  dict set ::tru_chains $name [list [concat $buffers [list $buffer]] $root $x $y $pin_name $fixed $lead $prefix]
 }
 
-# Take the last buffer off an SRAM's clock chain.
+# Take the last buffer off a clock chain.
 proc tru_chain_remove {name} {
   set block $::tru_block
-  lassign [dict get $::tru_chains $name] buffers root x y
+  lassign [dict get $::tru_chains $name] buffers root x y pin_name fixed lead prefix
   set buffer [lindex $buffers end]
-  set clock_pin [[$block findInst $name] findITerm clk]
+  set clock_pin [[$block findInst $name] findITerm $pin_name]
   set input [[$buffer findITerm A] getNet]
   set output [[$buffer findITerm Y] getNet]
   $clock_pin disconnect
   odb::dbInst_destroy $buffer
   odb::dbNet_destroy $output
   $clock_pin connect $input
-  dict set ::tru_chains $name [list [lrange $buffers 0 end-1] $root $x $y]
+  dict set ::tru_chains $name [list [lrange $buffers 0 end-1] $root $x $y $pin_name $fixed $lead $prefix]
 }
 
-# hang each SRAM on the register tree, early
-# Each SRAM's clock pin is fed by a chain of buffers of its own from the
-# tree net, among the nets that pass within 40 um of the pin (or 80, and so
-# on, if none does), whose arrival comes latest at least 100 ps before its
-# target, SRAM_CLOCK_OFFSET ps before the mean register arrival of its
-# clock. The chain then grows a buffer at a time until the pin is within
-# 15 ps of the target, so that the arrival only rises and the tap's load
-# stays the same. A single buffer on the net of the nearest arrival put
-# ring 2 142.8 ps early and ring 3 10.7 ps late on top-route-6, and moving
-# the taps instead did not settle.
-set offset $::env(SRAM_CLOCK_OFFSET)
-set ::tru_block $block
-set ::tru_chain_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
-set ::tru_row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set ::tru_chain_count 0
-set ::tru_chains [dict create]
-foreach {name clock_net} $::tru_sram_clocks {
+# Return the mean register arrival of a clock root.
+proc tru_mean {root} {
+  expr {[dict get $::tru_register_sum $root] / [dict get $::tru_register_count $root]}
+}
+
+# Move a point out of the macros (with a clearance of 1.5 um), sideways,
+# into the logic channel beside the macro that it falls on, and keep moving
+# the same way past macros that stand back to back.
+proc tru_free_point {x y width} {
+  set dbu [$::tru_block getDbUnitsPerMicron]
+  set clearance [expr {round(1.5 * $dbu)}]
+  set direction 0
+  for {set tries 0} {$tries < 8} {incr tries} {
+    set inside ""
+    foreach box $::tru_macro_boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x + $width > $x0 - $clearance && $x < $x1 + $clearance && $y > $y0 - $clearance && $y < $y1 + $clearance} {
+        set inside $box
+        break
+      }
+    }
+    if {$inside eq ""} {
+      return [list $x $y]
+    }
+    lassign $inside x0 y0 x1 y1
+    if {$direction == 0} {
+      set direction [expr {($x - $x0) < ($x1 - $x) ? -1 : 1}]
+    }
+    if {$direction < 0} {
+      set x [expr {$x0 - $clearance - $width}]
+    } else {
+      set x [expr {$x1 + $clearance}]
+    }
+  }
+  return [list $x $y]
+}
+
+# Hang a pin on the register tree through a chain of its own.
+# The tap is the tree net, among the nets that pass within 40 um of the
+# anchor point (or 80, and so on, if none does), whose arrival comes latest
+# at least the margin before the pin's target. A tap away from the anchor
+# gets a repeater beside the tap's nearest load and one every 50 um along
+# the way to the anchor, first along the tap's row and then along the
+# anchor's column, so that the wire to the chain neither loads the tap net
+# nor runs unbuffered. A pin away from the anchor gets a repeater there,
+# which drives the wire to the chain beside the pin.
+proc tru_chain_hang {name pin_name clock_net lead prefix anchor_x anchor_y margin} {
+  set block $::tru_block
+  set dbu [$block getDbUnitsPerMicron]
   set inst [$block findInst $name]
-  set clock_pin [$inst findITerm clk]
+  set clock_pin [$inst findITerm $pin_name]
   set root [tru_clock_root [$block findNet $clock_net]]
-  if {$root eq "" || ![dict exists $register_count $root]} {
+  if {$root eq "" || ![dict exists $::tru_register_count $root]} {
     error "post_cts: the clock of $name comes from no register tree"
   }
-  set mean [expr {[dict get $register_sum $root] / [dict get $register_count $root]}]
-  set target [expr {$mean - $offset}]
+  set target [expr {[tru_mean $root] - $lead}]
   lassign [tru_location $clock_pin] x y
 
   set best {}
   for {set reach 40} {![llength $best] && $reach <= 320} {set reach [expr {2 * $reach}]} {
-    set best [tru_pick_net [dict get $tree_nets $root] $x $y [expr {$reach * $dbu}] [expr {$target - 100}]]
+    set best [tru_pick_net [dict get $::tru_tree_nets $root] $anchor_x $anchor_y [expr {$reach * $dbu}] [expr {$target - $margin}]]
   }
   if {![llength $best]} {
-    error "post_cts: no tree net of $root passes within reach of $name early enough"
+    error "post_cts: no tree net of $root passes within reach of $name [format %.0f $margin] ps before its target"
   }
 
   # The buffers are made in the database, since insert_buffer stops here on
   # the parasitics state (EST-0104).
-  $clock_pin connect [lindex $best 0]
-  dict set ::tru_chains $name [list {} $root $x $y]
+  lassign $best tap tap_arrival tap_x tap_y
+  $clock_pin connect $tap
+  set buffers {}
+  set row_height $::tru_row_height
+  set width [$::tru_repeater_master getWidth]
+  set across [expr {abs($anchor_x - $tap_x)}]
+  set along [expr {abs($anchor_y - $tap_y)}]
+  set tap_distance [expr {$across + $along}]
+  if {$tap_distance > 30 * $dbu} {
+    set count [expr {int(ceil(double($tap_distance) / (50 * $dbu)))}]
+    for {set step 0} {$step < $count} {incr step} {
+      set run [expr {double($step) * $tap_distance / $count}]
+      if {$run <= $across} {
+        set point_x [expr {$tap_x + ($anchor_x > $tap_x ? 1 : -1) * $run}]
+        set point_y $tap_y
+      } else {
+        set point_x $anchor_x
+        set point_y [expr {$tap_y + ($anchor_y > $tap_y ? 1 : -1) * ($run - $across)}]
+      }
+      lassign [tru_free_point [expr {round($point_x)}] [expr {round($point_y)}] $width] point_x point_y
+      lappend buffers [tru_chain_buffer $clock_pin $::tru_repeater_master $prefix \
+        $point_x [expr {$point_y - $point_y % $row_height}]]
+    }
+  }
+  if {abs($anchor_x - $x) + abs($anchor_y - $y) > 20 * $dbu} {
+    lappend buffers [tru_chain_buffer $clock_pin $::tru_repeater_master $prefix \
+      $anchor_x [expr {$anchor_y - $anchor_y % $row_height}]]
+  }
+  set fixed [llength $buffers]
+  puts [format "post_cts: %s/%s tapped on %s at %.1f ps, %.1f um from its anchor, target %.1f ps, margin %.0f ps, %d repeaters" \
+    $name $pin_name [$tap getName] $tap_arrival [expr {double($tap_distance) / $dbu}] $target $margin $fixed]
+  dict set ::tru_chains $name [list $buffers $root $x $y $pin_name $fixed $lead $prefix]
   tru_chain_add $name
 }
-estimate_parasitics -placement
+
+# Take a chain off, repeaters too, and leave its pin unconnected.
+proc tru_chain_unhang {name} {
+  while {[llength [lindex [dict get $::tru_chains $name] 0]]} {
+    tru_chain_remove $name
+  }
+  [[$::tru_block findInst $name] findITerm [lindex [dict get $::tru_chains $name] 4]] disconnect
+  dict unset ::tru_chains $name
+}
+
+# Return the latency of a block's clock pin at SS, the mean of the earliest
+# and the latest register that its view gives (min_clock_tree_path and
+# max_clock_tree_path, rising).
+proc tru_view_latency {lib_file pin_name} {
+  set stream [open $lib_file]
+  set text [read $stream]
+  close $stream
+  set start [string first "pin(\"$pin_name\")" $text]
+  if {$start < 0} {
+    error "post_cts: $lib_file has no pin $pin_name"
+  }
+  set values {}
+  foreach type {max_clock_tree_path min_clock_tree_path} {
+    set at [string first "timing_type : $type;" $text $start]
+    set next [string first "pin(" $text [expr {$start + 4}]]
+    if {$at < 0 || ($next >= 0 && $at > $next) || ![regexp -start $at {values\("([0-9.]+)"\)} $text -> value]} {
+      error "post_cts: $lib_file gives no $type for $pin_name"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+set ::tru_block $block
+set ::tru_register_sum $register_sum
+set ::tru_register_count $register_count
+set ::tru_tree_nets $tree_nets
+set ::tru_chain_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
+set ::tru_repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
+set ::tru_row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set ::tru_chain_count 0
+set ::tru_chains [dict create]
+set ::tru_macro_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend ::tru_macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# hang each SRAM on the register tree, early
+# Each SRAM's clock pin gets a chain whose target is SRAM_CLOCK_OFFSET ps
+# before the mean register arrival of its clock. The chain then grows a
+# buffer at a time until the pin is within 15 ps of the target, so that the
+# arrival only rises and the tap's load stays the same. A single buffer on
+# the net of the nearest arrival put ring 2 142.8 ps early and ring 3
+# 10.7 ps late on top-route-6, and moving the taps instead did not settle.
+set requests [dict create]
+foreach {name clock_net} $::tru_sram_clocks {
+  lassign [tru_location [[$block findInst $name] findITerm clk]] x y
+  dict set requests $name [list clk $clock_net $::env(SRAM_CLOCK_OFFSET) sram $x $y]
+}
+
+# hang each partition's core_clk pin on the register tree
+# The target is the mean register arrival less the partition's own latency
+# from its slow view, so that the partition's registers stand at the top's
+# mean. Partitions 0 and 3 face the gaps between the pairs, so their chains
+# start with a repeater at the center region's edge, beside the pins of
+# partitions 1 and 2, which drives the wire over the inner partition on the
+# upper clock layers.
+set channel_latency [tru_view_latency $::env(TRU_CHANNEL_SLOW_LIB) core_clk]
+set center_left -1e12
+set center_right 1e12
+set die_middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+foreach {name clock_net} $::tru_partition_clocks {
+  set box [[$block findInst $name] getBBox]
+  if {[$box xMax] < $die_middle} {
+    set center_left [expr {max($center_left, [$box xMax])}]
+  } else {
+    set center_right [expr {min($center_right, [$box xMin])}]
+  }
+}
+set edge_clearance [expr {round(2.0 * $dbu)}]
+foreach {name clock_net} $::tru_partition_clocks {
+  lassign [tru_location [[$block findInst $name] findITerm core_clk]] x y
+  set anchor_x [expr {min(max($x, $center_left + $edge_clearance), $center_right - $edge_clearance - [$::tru_repeater_master getWidth])}]
+  dict set requests $name [list core_clk $clock_net $channel_latency partition $anchor_x $y]
+}
+puts [format "post_cts: partition core_clk latency %.1f ps at SS from its view" $channel_latency]
+
+# hang the chains, and tap a late chain again earlier
+# A chain of one buffer came out 10 to 83 ps late on the first hang of this
+# scheme, from the wire between its tap and its pin, so a chain that is more
+# than 15 ps late with one buffer beside its pin is taken off and tapped
+# again with the lateness added to its margin.
+set margins [dict create]
+dict for {name request} $requests {
+  dict set margins $name 100.0
+}
+set last_margins $margins
+set pending [dict keys $requests]
+for {set round 0} {[llength $pending] && $round < 6} {incr round} {
+  set final {}
+  foreach name $pending {
+    if {[catch {tru_chain_hang $name {*}[dict get $requests $name] [dict get $margins $name]} message]} {
+      # no tree net is early enough within reach: keep the last tap
+      puts "post_cts: $name: $message, so it keeps its last tap"
+      dict set margins $name [dict get $last_margins $name]
+      tru_chain_hang $name {*}[dict get $requests $name] [dict get $margins $name]
+      lappend final $name
+    }
+  }
+  estimate_parasitics -placement
+  set late {}
+  foreach name $pending {
+    lassign [dict get $::tru_chains $name] buffers root x y pin_name fixed lead prefix
+    set miss [expr {[tru_arrival "$name/$pin_name"] - ([tru_mean $root] - $lead)}]
+    if {$miss > 15 && $name ni $final} {
+      tru_chain_unhang $name
+      dict set last_margins $name [dict get $margins $name]
+      dict set margins $name [expr {[dict get $margins $name] + $miss + 10}]
+      lappend late $name
+    }
+  }
+  puts "post_cts: tap round $round, [llength $late] chains tapped again"
+  set pending $late
+}
+if {[llength $pending]} {
+  foreach name $pending {
+    tru_chain_hang $name {*}[dict get $requests $name] [dict get $margins $name]
+  }
+  estimate_parasitics -placement
+  puts "post_cts: [llength $pending] chains left late after the tap rounds: $pending"
+}
 
 # grow the chains up to their targets
 set settled {}
-for {set round 0} {$round < 12} {incr round} {
+for {set round 0} {$round < 30} {incr round} {
   set changed 0
   dict for {name entry} $::tru_chains {
     if {$name in $settled} continue
-    lassign $entry buffers root x y
-    set mean [expr {[dict get $register_sum $root] / [dict get $register_count $root]}]
-    set miss [expr {[tru_arrival "$name/clk"] - ($mean - $offset)}]
+    lassign $entry buffers root x y pin_name fixed lead prefix
+    set miss [expr {[tru_arrival "$name/$pin_name"] - ([tru_mean $root] - $lead)}]
     if {$miss < -15} {
       tru_chain_add $name
       incr changed
-    } elseif {$miss > 15 && [llength $buffers] > 1} {
+    } elseif {$miss > 15 && [llength $buffers] > $fixed + 1} {
       tru_chain_remove $name
       lappend settled $name
       incr changed
@@ -223,8 +426,11 @@ for {set round 0} {$round < 12} {incr round} {
     }
   }
   estimate_parasitics -placement
-  puts "post_cts: round $round changed $changed SRAM clock chains"
+  puts "post_cts: round $round changed $changed clock chains"
   if {!$changed} break
+}
+if {$changed} {
+  error "post_cts: the clock chains did not settle in $round rounds"
 }
 
 # report the spread of the register arrivals and the partition clock pins
@@ -252,11 +458,17 @@ foreach inst [$block getInsts] {
     puts [format "post_cts: %-10s %-8s pin at %6.1f ps" [$inst getName] $pin [tru_arrival "[$inst getName]/$pin"]]
   }
 }
+foreach {name clock_net} $::tru_partition_clocks {
+  set root [tru_clock_root [$block findNet $clock_net]]
+  set registers [expr {[tru_arrival "$name/core_clk"] + $channel_latency}]
+  puts [format "post_cts: %-10s registers at about %6.1f ps, %6.1f ps from the mean of the top's registers on %s, chain of %d buffers" \
+    $name $registers [expr {$registers - [tru_mean $root]}] $root [llength [lindex [dict get $::tru_chains $name] 0]]]
+}
 
 # report the offsets that were reached
 foreach {name clock_net} $::tru_sram_clocks {
   set root [tru_clock_root [$block findNet $clock_net]]
-  set mean [expr {[dict get $register_sum $root] / [dict get $register_count $root]}]
+  set mean [tru_mean $root]
   set arrival [tru_arrival "$name/clk"]
   puts [format "post_cts: %-44s clock at %6.1f ps, %6.1f ps before the mean of %d registers on %s" \
     $name $arrival [expr {$mean - $arrival}] [dict get $register_count $root] $root]

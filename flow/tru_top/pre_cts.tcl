@@ -20,6 +20,30 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "pre_cts: [expr {[llength $::tru_sram_clocks] / 2}] SRAM clock pins taken off the clock net"
 
+# take the partitions' core_clk pins off the clock net
+# On the macro tree the tree builder clocked the partitions' pins at 355.9 to
+# 378.8 ps and held the top's registers back behind eleven delay buffers to
+# meet the partitions' own tree latency (top-cts-23). On the global route's
+# parasitics the paths from the partitions' outputs into the top's registers
+# then missed hold by up to 130.5 ps. The pins are hung on the register tree
+# after it is built, by post_cts.tcl, at the mean register arrival less the
+# latency that the partition's view gives.
+set ::tru_partition_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "tru_channel"} continue
+  set pin [$inst findITerm core_clk]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    error "pre_cts: [$inst getName] has no core_clk net"
+  }
+  lappend ::tru_partition_clocks [$inst getName] [$net getName]
+  $pin disconnect
+}
+if {![llength $::tru_partition_clocks]} {
+  error "pre_cts: no partition core_clk pin found"
+}
+puts "pre_cts: [expr {[llength $::tru_partition_clocks] / 2}] partition core_clk pins taken off the clock net"
+
 # let the tree step's legalization move buffers off the partitions
 # The step calls detailed_placement without the flow's arguments, and a
 # cfg_clk buffer that the tree builder put 1 um inside partition 0 found no
