@@ -169,6 +169,9 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # 2,981 endpoints in 39 minutes, on top of the tree step's 2,398, which
 # would take the top past its 10% budget of hold cells.
 export GRT_HOLD_SLACK_MARGIN = 10
+# The hold repair at global route of top-route-8's first try went on without
+# moving its total after about 760 iterations (pre_grt.tcl).
+export GRT_REPAIR_MAX_ITERATIONS = 300
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # fill
