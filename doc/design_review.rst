@@ -243,3 +243,20 @@ The testbench figures are from ``signoff run signoff/tru_top.toml --only lock,de
      - low
      - None. The goal stands in ``signoff/pending`` with the figure.
      - ``outline.tcl`` in top-place-22
+   * - 35
+     - The tree builder put the partitions' ``core_clk`` pins on a macro tree behind the registers' root and held the top's registers back with eleven delay buffers to meet the partitions' latency from their views.
+       Between the tree step's estimate and the global route of top-place-23 the partitions' pins moved by 24 to 122 ps and the top's registers by about 50 ps, and the global route's repair met hold misses of up to 146.8 ps.
+     - high
+     - The partitions' ``core_clk`` pins come off the clock net before the tree, as the SRAMs' do, and each hangs after it on a chain of its own whose target is the top's mean register arrival less the partition's latency from its slow view (135.5 ps); every chain gets a repeater every 50 um from its tap and is tapped again earlier when late (``pre_cts.tcl``, ``post_cts.tcl``).
+       In top-cts-24 the partitions' registers stand -10.4 to +25.1 ps from the top's mean in the estimate, the top's registers 435.3 to 550.7 ps, and the global route's repair starts from 1,128 hold misses (worst -67.9 ps) instead of 1,612 (-146.8 ps).
+     - top-cts-24 and its global route (``runs/tru_top_route_8.rst``)
+   * - 36
+     - The hold repair at global route went on, pass after pass, after about 760 iterations in which it had taken the total from -11,632 to -1,328 ps, putting in delay cells without moving the total or the worst endpoint (-39.1 ps at a scan input of channel 0's receive stage), so the step never wrote its database.
+     - medium
+     - ``pre_grt.tcl`` bounds each ``repair_timing`` of the step, and of the routed ECO, which reads the same script, to ``GRT_REPAIR_MAX_ITERATIONS`` (300). What the bound leaves goes to the routed database.
+     - top-route-8 (``runs/tru_top_route_8.rst``); open
+   * - 37
+     - A leaf net that ``clock_leaves.tcl`` splits gets a copy of its buffer on the same input net beside the far half of its sinks. The head-slot gates of the receive stages drive registers from x = 230 to 383 um, so a copy's input wire crossed the overflow columns under banks 2 and 3: 223.1 ps through ``clock_leaf_buffer_8`` at FF on the global route of top-place-23, on a gated net of 70.6 fF.
+     - medium
+     - Open. Found by reading the worst hold path of the global route; the leaf split is unchanged, and the placement of the receive stages' registers far from their clock gate is the cause.
+     - diagnosis session on top-cts-23 (``runs/tru_top_route_8.rst``); open

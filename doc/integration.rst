@@ -318,7 +318,7 @@ Clocks
 
 The clocks are asynchronous to each other, and each keeps its name in both modes.
 Each ``chI_clk`` is forwarded by the link receiver with its channel's data, and the channel inputs are timed against it.
-Inside the strip, the tree builder's ``core_clk`` tree runs from its west pin to each partition's ``core_clk`` pin and to the center region's registers, and the planned trunk over the partitions is not built.
+Inside the strip, the tree builder's ``core_clk`` tree runs from its west pin to the center region's registers, and each partition's ``core_clk`` pin hangs on that tree through a chain of repeaters and buffers of its own, timed so that the partition's registers stand at the mean of the top's (``doc/skew_schedule.rst``); the planned trunk over the partitions is not built as a trunk of its own.
 
 The insertion delay targets are 600 ps on ``core_clk`` and 350 ps on ``ch_clk`` at any sink, and the ``core_clk`` skew target is 100 ps across the strip.
 On top-route-6, ``core_clk`` reaches its latest sink at 625.1 ps at SS and spreads 147.3 ps across the strip, and each ``chI_clk`` reaches its latest sink at 263.8 ps (``make clock-report``); the ``core_clk`` figures miss their targets.
