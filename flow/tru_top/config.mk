@@ -170,8 +170,9 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # would take the top past its 10% budget of hold cells.
 export GRT_HOLD_SLACK_MARGIN = 10
 # The hold repair at global route of top-route-8's first try went on without
-# moving its total after about 760 iterations (pre_grt.tcl).
-export GRT_REPAIR_MAX_ITERATIONS = 300
+# moving its total after about 760 iterations, and a bound on its iterations
+# bounded each pass only, so the step repairs setup alone (pre_grt.tcl).
+export GRT_REPAIR_HOLD = 0
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # fill

@@ -22,18 +22,20 @@ puts "pre_grt: non-default rule taken off $cleared nets"
 # endpoints can still miss after the route.
 set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_SLACK_MARGIN)
 
-# bound the repair at global route
+# leave hold out of the repair at global route
 # In the first try of top-route-8 the hold repair took the total from
 # -11,632 to -1,328 ps in about 760 iterations, and then went on putting in
 # delay cells, pass after pass, on endpoints that it could not mend (worst
 # -39.1 ps at a scan input of a receive stage) without moving the total, so
-# it did not end. GRT_REPAIR_MAX_ITERATIONS bounds each repair_timing of the
-# step; what is left goes to the routed database.
+# it did not end. Bounding its iterations (-max_iterations 300) bounded each
+# pass, not the repair, in the second try. With GRT_REPAIR_HOLD set to 0 the
+# step repairs setup alone, and the hold misses go to the routed database.
 if {[info commands ::tru_repair_timing] eq ""} {
   rename ::repair_timing ::tru_repair_timing
   proc ::repair_timing {args} {
-    if {"-max_iterations" ni $args && [info exists ::env(GRT_REPAIR_MAX_ITERATIONS)] && $::env(GRT_REPAIR_MAX_ITERATIONS) ne ""} {
-      lappend args -max_iterations $::env(GRT_REPAIR_MAX_ITERATIONS)
+    if {"-setup" ni $args && "-hold" ni $args && [info exists ::env(GRT_REPAIR_HOLD)] && !$::env(GRT_REPAIR_HOLD)} {
+      puts "pre_grt: repair_timing -setup $args, hold left out (GRT_REPAIR_HOLD)"
+      set args [concat -setup $args]
     }
     ::tru_repair_timing {*}$args
   }
