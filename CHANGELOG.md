@@ -5,7 +5,7 @@
 Not signed off.
 
 - The top's tree step takes the partitions' `core_clk` pins off the clock net before the tree and hangs each on a chain of its own, timed so that the partition's registers stand at the mean of the top's; every clock chain, the SRAMs' too, gets a repeater every 50 um from its tap and is tapped again earlier when late (`flow/tru_top/pre_cts.tcl`, `flow/tru_top/post_cts.tcl`, design review row 35).
-- The global route step bounds each timing repair to 300 iterations (`GRT_REPAIR_MAX_ITERATIONS`), since its hold repair did not end (design review row 36).
+- The global route step repairs slew and setup alone (`GRT_REPAIR_HOLD = 0`), since its hold repair did not end (design review row 36).
 - Top-route-8 (`runs/tru_top_route_8.rst`) routes the RTL of `2d40b16` with these scripts.
 
 ## 1.0
