@@ -237,6 +237,7 @@ The testbench figures are from ``signoff run signoff/tru_top.toml --only lock,de
      - medium
      - The incremental routes now run (``SKIP_INCREMENTAL_REPAIR = 0``).
        The routed ECO is not in the closure: the option to route the whole top again on the guides (``ECO_REROUTE_ALL``) was written but its run did not reach the router.
+       Two more tries on top-route-6, with ``pin_access`` before the route and with every preferred access point cleared, stopped at the same pin; the cells around that flop are as in the routed database, its scan-enable net is untouched and its pin has an access point stored, so the cause is inside the router and not found (``runs/tru_top_route_8.rst``).
      - ``make top-eco``; open
    * - 34
      - The RTL change of row 28 adds 3,155 cells, so 52% of the center needs 197.83 um, and the outline that the starting utilizations give grows to about 60,983 um2, over the die goal of 60,200 um2 that was set from the earlier cell area.
