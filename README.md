@@ -11,7 +11,7 @@ The top (`tru_top`) keeps a shadow copy of a 16 KB window of the prototype's mem
 The design is **not signed off**.
 The partition is signed off: `signoff run signoff/tru_channel.toml` gives SIGNOFF PASS on its routed database after a scripted ECO (`make channel-eco`) that buffers its scan ports and delays its scan inputs, with the present locked limits, the die goal among them (channel-signoff-4), and with `--release` (channel-signoff-5).
 The top's routed database of record is still top-route-6 (RTL of commit `03098a9`, scripts of commit `1767092`): routed clean to GDS, with its routing, LVS and DRC passing sign-off, and its timing, clock slew, slew and IR drop open (top-signoff-6).
-The closure run on the present RTL and scripts (top-place-23, `runs/tru_top_route_7.rst`) reached its global route: the repair there met setup on the global route's parasitics, but found hold misses of up to 130.5 ps on 1,612 paths from the partitions' outputs into the top's registers, which stand later than the partitions' on the tree, and it was stopped in that repair, so it has no routed database yet.
+The closure runs on the present RTL (commit `2d40b16`) use top-place-23's placement. Its first tree (top-cts-23) put the partitions on a macro tree, and its global route met hold misses of up to 146.8 ps (`runs/tru_top_route_7.rst`). Top-route-8 (`runs/tru_top_route_8.rst`, scripts of commit `158f911`) hangs the partitions' `core_clk` pins on chains of their own at the top's mean register arrival, which took the global route's hold misses from 1,612 endpoints (-146.8 ps) to 1,128 (-67.9 ps); its global route repairs slew and setup only, since the hold repair there did not end, and its hold misses go to the routed database, where the routed ECO still cannot route (`DRT-1231`).
 
 **RTL freeze** was declared at commit `03098a9`. The RTL changed once since, at commit `2d40b16`, for the three setup paths that top-signoff-6 reported: the register file's read path, `trace_ready` into a clock gate of the drain, and the bank requests into the receive stages' clock gates (review row 28). The bench, coverage and mutants pass on it in CI.
 
@@ -19,7 +19,7 @@ The closure run on the present RTL and scripts (top-place-23, `runs/tru_top_rout
 
 The partition's figures come from the RTL of commit `03098a9` with the partition's scripts of commit `fef83ba` (channel-route-3, then the ECO channel-eco-5) and `signoff run signoff/tru_channel.toml` on its final database (channel-signoff-4, on commit `d76cc84`'s configuration).
 The top's routed figures come from the scripts of commit `1767092` (top-place-20, top-cts-20), routed clean by top-route-6 and judged by `signoff run signoff/tru_top.toml --only ...` (top-signoff-6, `lvs` and `drc` in runs of their own), and from the project's own reports on that database (`make -k reports`).
-Figures marked *closure* are from the closure run on the RTL of `2d40b16` (top-place-23 and its tree step), with wires estimated from placement.
+Figures marked *closure* are from the closure runs on the RTL of `2d40b16`: top-place-23 with its first tree step (top-cts-23), and top-route-8 on the same placement with the tree step of commit `95754a7` (top-cts-24), with wires estimated from placement unless a global route is named.
 Setup is at the slow corner (SS) and hold at the fast corner (FF), with 5% OCV and the clock uncertainty, unless stated.
 
 | target | required | measured | run |
@@ -34,14 +34,14 @@ Setup is at the slow corner (SS) and hold at the fast corner (FF), with 5% OCV a
 | scan chains | about 500 flops, per domain | 489 or 490 (partition `ch_clk`), 386 (partition `core_clk`), 505 (top `core_clk`, closure, not yet flushed; 465 or 466 before), 89 (`cfg_clk`) | `make top-scan-shift` and `make channel-scan-shift` flushed all 71 chains on top-route-6 and the partition |
 | fixed latency, FIFO pop to `trig_out`, no contention | at most 8 core cycles | 7 cycles on every channel | `make bench-latency`, in CI |
 | partition setup and hold | met in both modes at SS, TT, FF | met: setup +55.7 ps (SS), hold +0.4 ps (FF) | channel-signoff-4 |
-| top setup and hold | met in both modes at SS, TT, FF | setup -76.7 ps (SS, 129 endpoints), hold -49.3 ps (FF, 547 endpoints) and -27.7 ps (SS) on top-route-6; closure: -0.49 ps and +4.53 ps after its tree step, setup met and hold -130.5 ps (1,612 endpoints, not repaired) on its global route's parasitics | top-signoff-6, top-place-23 |
+| top setup and hold | met in both modes at SS, TT, FF | setup -76.7 ps (SS, 129 endpoints), hold -49.3 ps (FF, 547 endpoints) and -27.7 ps (SS) on top-route-6; closure: -1.18 ps and +8.99 ps after the tree step of top-cts-24; on its global route's parasitics setup met after repair (+0.8 ps) and hold -67.9 ps (1,128 endpoints, left to the routed database; -146.8 ps on 1,612 endpoints on top-cts-23's tree) | top-signoff-6, top-route-8 |
 | detailed route | no violation | partition 0 (channel-eco-5); top 0 after ten passes (top-route-6); `routing`, `lvs` and `drc` pass at both levels | top-route-6, top-signoff-6 |
 | partition `ch_clk` insertion and skew | 350 ps, 80 ps | 263.8 ps, 52.5 ps (final, SS, worst copy) | `make clock-report` on top-route-6 |
 | partition `core_clk` skew | 80 ps | 24.5 ps (final, SS) | `make clock-report` on top-route-6 |
-| `core_clk` insertion, any sink | 600 ps | 625.1 ps at SS at ring 3's registers (missed, review row 26); the closure's tree clocks the top's registers from 487.7 to 614.9 ps in its estimate | `make clock-report` on top-route-6, top-cts-22 |
-| `core_clk` skew across the hierarchy | 100 ps | 147.3 ps at SS over 8,135 registers, offsets apart (missed) | `make clock-report` on top-route-6 |
-| scheduled offsets (SRAM clocks, 60 ps early planned) | at most 150 ps | 142.8 ps early (ring 2) to 10.7 ps late (ring 3) on top-route-6; every SRAM 52.1 to 74.7 ps early in the closure's tree step (top-cts-22), so that no hold cell ends at an SRAM input | `make clock-report` on top-route-6, `doc/skew_schedule.rst`, `runs/tru_top_route_7.rst` |
-| clock slew | at most 60 ps at TT | 143.6 ps on 130 pins of top-route-6 (missed); the closure's leaf split leaves no leaf net over 55 ps at SS in the tree step's estimate (top-cts-22) | top-signoff-6, review row 30 |
+| `core_clk` insertion, any sink | 600 ps | 625.1 ps at SS at ring 3's registers (missed, review row 26); the closure's tree clocks the top's registers from 435.3 to 550.7 ps in its estimate (top-cts-24; 490.9 to 611.6 ps in top-cts-23) | `make clock-report` on top-route-6, top-cts-24 |
+| `core_clk` skew across the hierarchy | 100 ps | 147.3 ps at SS over 8,135 registers, offsets apart (missed); in the closure's tree step the partitions' registers stand -10.4 to +25.1 ps from the top's mean (pin plus the view's 135.5 ps), and the top's own registers spread 115.4 ps (estimate, top-cts-24) | `make clock-report` on top-route-6, top-cts-24 |
+| scheduled offsets (SRAM clocks, 60 ps early planned) | at most 150 ps | 142.8 ps early (ring 2) to 10.7 ps late (ring 3) on top-route-6; eleven SRAMs 53.1 to 70.5 ps early and bank 5 30.9 ps early in the closure's tree step (top-cts-24), with no hold cell at an SRAM input | `make clock-report` on top-route-6, `doc/skew_schedule.rst`, `runs/tru_top_route_8.rst` |
+| clock slew | at most 60 ps at TT | 143.6 ps on 130 pins of top-route-6 (missed); the closure's leaf split leaves no leaf net over 55 ps at SS in the tree step's estimate (top-cts-24: 32 buffers) | top-signoff-6, review row 30 |
 | hold buffers, partition | under 8% of cell area | 479 cells each copy, 48.89 um2, 1.09%, the ECO's delay cells included | `make hold-buffers` on channel-eco-5 |
 | hold buffers, top | under 10% of cell area | 4,149 cells, 423.45 um2, 7.18% (SRAM inputs 776, crossbar 388, scan 968, other 2,017) | `make hold-buffers` on top-route-6 |
 | flat timing across the hierarchy | met | setup -76.7 ps (SS, `core_clk`), hold -49.4 ps (FF, `core_clk`, 550 endpoints); `cfg_clk` and `ch*_clk` met in both modes, scan-mode hold +5.6 ps | `make flat-timing` sessions on top-route-6 |
@@ -56,7 +56,7 @@ Setup is at the slow corner (SS) and hold at the fast corner (FF), with 5% OCV a
 ## What is closed and what is open
 
 Closed:
-- The specification (`doc/interface.rst`), the plan with its derived sizes and margins and the top's measured size (`doc/plan.rst`), the review table (`doc/design_review.rst`, rows 1 to 34), the integration notes with the hand-off views (`doc/integration.rst`) and the skew schedule with its generated table (`doc/skew_schedule.rst`, `make skew-schedule`).
+- The specification (`doc/interface.rst`), the plan with its derived sizes and margins and the top's measured size (`doc/plan.rst`), the review table (`doc/design_review.rst`, rows 1 to 37), the integration notes with the hand-off views (`doc/integration.rst`) and the skew schedule with its generated table (`doc/skew_schedule.rst`, `make skew-schedule`).
 - The RTL of both levels at full size, with the self-checking testbench, its reference model, mutants and coverage in CI, and the pop-to-trigger latency in core cycles with a planted fault (`make bench-latency`).
 - The two Murphi models of the shadow memory's ordering (`make model`, outside CI).
 - The partition, signed off: SIGNOFF PASS in channel-signoff-4 and, with `--release`, in channel-signoff-5, with its GDS, LEF, Liberty views (one corner a session), netlist and SPEF, and its committed views equal to the ones just built (`rebuilt`).
@@ -66,9 +66,10 @@ Closed:
 - The project's own reports as make targets, each seen to fail on a bad input: `make reports-cases` caught all 11 planted faults, the new `hold_renamed` and `schedule_nominal_cut` among them; the hold-cell report now counts delay cells by what they are, so ECO cells are in it.
 
 Open:
-- The top's sign-off on the present RTL and scripts: the closure run (top-place-23) stopped in its hold repair at global route (-130.5 ps on partition outputs into the top's registers, 1,612 endpoints; 939 overflow under banks 2 and 3) and has not been routed or judged. On top-route-6 sign-off misses setup (-76.7 ps), hold (-49.3 ps at FF), clock slew (143.6 ps at TT against 60), slew (394 pins at SS) and IR drop (4.59% and 4.72%); each change that answers one is in `runs/tru_top_route_7.rst` and review rows 28 to 31, and none has been judged by sign-off on a route.
-- The routed ECO (`make top-eco`): its route of the touched nets stops on `DRT-1231` at the SE pin of an untouched flop, also with the incremental global route in place and with the scan-enable nets kept (review row 33); its option to route the whole top again (`ECO_REROUTE_ALL`) has not been run.
-- The top's `core_clk` insertion (625.1 ps against 600) and skew across the hierarchy (147.3 ps against 100): the planned trunk is not built; `-no_insertion_delay` in a trial tree on top-place-20 moved the partitions' sinks later (549 to 616 ps) and was not adopted.
+- The top's sign-off on the present RTL and scripts: top-route-8 was in its detailed route when this commit was made (11,130 violations after its second pass, 948 global-route overflow under banks 2 and 3 at its start), and has not been judged; its global route left 1,128 hold misses (-67.9 ps) unrepaired. On top-route-6 sign-off misses setup (-76.7 ps), hold (-49.3 ps at FF), clock slew (143.6 ps at TT against 60), slew (394 pins at SS) and IR drop (4.59% and 4.72%); each change that answers one is in `runs/tru_top_route_7.rst` and review rows 28 to 31, and none has been judged by sign-off on a route.
+- The routed ECO (`make top-eco`): its route of the touched nets stops on `DRT-1231` at the SE pin of an untouched flop, also with the incremental global route in place, with the scan-enable nets kept, with `pin_access` run first and with every preferred access point cleared; the flop's surroundings are as routed, so the cause is inside the router (review row 33); its option to route the whole top again (`ECO_REROUTE_ALL`) has not been run.
+- The top's `core_clk` insertion (625.1 ps against 600) and skew across the hierarchy (147.3 ps against 100) on top-route-6: the partitions now hang on chains of their own at the top's mean (top-cts-24), which is not yet judged on a route; the top's own registers spread 115.4 ps in that tree's estimate, and partition 3 stands 25.1 ps late, with no earlier tap within reach.
+- The leaf split's copies of a gated leaf buffer sit on the same input net beside the far half of the sinks, so the head-slot gates of the receive stages drive wires across the center (223.1 ps through one copy at FF on top-cts-23's global route, review row 37).
 - The top's starting utilization (34.4% against 52%) and die goal (65,877.8 um2 against 60,200), with the three floorplans tried (review rows 25 and 34).
 - `make signoff` has not been run from a clean checkout, and `signoff run signoff/tru_top.toml --release` has not been run.
 - Every open item with its figure stands in `signoff/pending`.
