@@ -330,6 +330,16 @@ Overflow is the global placer's final density overflow, and area is the standard
      - not routed
      - 34.4% of the center at the start
      - ``tru_top_route_7.rst``
+   * - top-route-8
+     - top-place-23's placement with the partitions' ``core_clk`` pins on chains of their own (top-cts-24, commit ``95754a7``); global route repairing setup alone (commit ``158f911``)
+     - detailed route, running when recorded
+     - -1.18 after the tree; +0.8 after the setup repair at global route (-137.5 before)
+     - not reported
+     - +8.99 after the tree; -67.9 at global route (1,128 endpoints), left to the routed database
+     - 948 (global route, 15 rounds)
+     - 34,657 and 11,130 after the first two passes
+     - 34.4% of the center at the start
+     - ``tru_top_route_8.rst``
 
 Runs top-place-9 and top-place-10 place the top on the partition abstract with 14 scan pairs and stitch the top's own 15 chains after global placement.
 Top-place-10 has a 20 um band under the SRAM columns, which made the die 557.82 x 105.30 um, and it roughly halved the overflow of a trial global route (``tru_top_place_4.rst``).
