@@ -185,6 +185,7 @@ On a clean clone of ``17a57ce``, the whole ``.ci/run`` passed all nine steps in 
 On a clean clone of ``4982284``, the whole ``.ci/run`` passed all nine steps in 1,646 s with an empty home (function-channel 458 s, function-top 485 s, flow-channel 420 s, early-channel 69 s, synth-top 67 s, early-top 91 s, floorplan 38 s, xcheck 10 s, xcheck-fault 9 s), beside the top's sign-off and report runs.
 On a clean clone of ``c12f911``, the whole ``.ci/run`` passed all nine steps in 1,542 s with an empty home (function-channel 456 s, function-top 464 s, flow-channel 366 s, early-channel 66 s, synth-top 53 s, early-top 80 s, floorplan 34 s, xcheck 12 s, xcheck-fault 11 s), beside the top's ECO runs; the later commits change only documents, the pending list and the top's ECO script, which CI does not run.
 On a clean clone of ``140b48e``, the whole ``.ci/run`` passed all ten steps in 1,867 s with an empty home (function-channel 517 s, function-top 603 s, bench-latency 82 s, flow-channel 458 s, early-channel 72 s, synth-top 42 s, early-top 54 s, floorplan 26 s, xcheck 7 s, xcheck-fault 6 s), beside the top's flow runs; this is the first CI run on the RTL of ``2d40b16``.
+On a clean clone of ``12c9d69``, the whole ``.ci/run`` passed all ten steps in 2,299 s with an empty home, beside the detailed route of top-route-8 (function-channel 682 s, function-top 721 s, bench-latency 94 s, flow-channel 476 s, early-channel 93 s, synth-top 64 s, early-top 103 s, floorplan 41 s, xcheck 11 s, xcheck-fault 14 s); on ``95754a7`` it took 1,454 s.
 On a clean clone of ``0a70887``, the whole ``.ci/run`` passed all ten steps in 1,744 s with an empty home (function-channel 450 s, function-top 476 s, bench-latency 91 s, flow-channel 404 s, early-channel 82 s, synth-top 70 s, early-top 97 s, floorplan 45 s, xcheck 16 s, xcheck-fault 13 s), with no other run on the machine after its first minutes; the later commits change only documents.
 Between ``9d3e2be`` and ``17a57ce`` the commits changed the partition's sign-off configuration (two allowances taken out), the top's (one crossing entry taken out), the pending list, the ECO and its make target, the rebuild steps of ``make signoff`` and the documents, and the later commits change only documents and the pending list.
 

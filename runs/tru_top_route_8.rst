@@ -114,3 +114,19 @@ Two more tries of ``eco_timing.tcl`` ran on a copy of top-route-6's final databa
 
 Read from the databases: the cells within a row and 1.5 um of that flop are the same, in the same places, in top-route-6's final database and in the ECO's legalized one; its scan-enable net (``net12828``, 55 pins) is not touched by the ECO and keeps its wires; and its SE pin has one preferred access point stored.
 So the ECO's placement is not the cause, and the cause inside the router was not found.
+
+Detailed route
+--------------
+
+The detailed route (``make top-route``, fourteen threads) started at 02:30 from the global route of the third try. When this record was written, its first four passes had left:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 34657.   (0th pass, 39 minutes)
+   [INFO DRT-0199]   Number of violations = 11130.
+   [INFO DRT-0199]   Number of violations = 11150.
+   [INFO DRT-0199]   Number of violations = 2432.
+
+Top-route-6 had 24,046, 6,482, 6,112 and 512 after the same passes.
+The run goes on into fill, the final report and the GDS, and then into sign-off (top-signoff-8), the hand-off views, the routed picture and the project's own reports.
+No figure of the routed database is in this record yet.

@@ -337,7 +337,7 @@ Overflow is the global placer's final density overflow, and area is the standard
      - not reported
      - +8.99 after the tree; -67.9 at global route (1,128 endpoints), left to the routed database
      - 948 (global route, 15 rounds)
-     - 34,657 and 11,130 after the first two passes
+     - 34,657, 11,130, 11,150 and 2,432 after the first four passes
      - 34.4% of the center at the start
      - ``tru_top_route_8.rst``
 

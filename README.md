@@ -66,7 +66,7 @@ Closed:
 - The project's own reports as make targets, each seen to fail on a bad input: `make reports-cases` caught all 11 planted faults, the new `hold_renamed` and `schedule_nominal_cut` among them; the hold-cell report now counts delay cells by what they are, so ECO cells are in it.
 
 Open:
-- The top's sign-off on the present RTL and scripts: top-route-8 was in its detailed route when this commit was made (11,130 violations after its second pass, 948 global-route overflow under banks 2 and 3 at its start), and has not been judged; its global route left 1,128 hold misses (-67.9 ps) unrepaired. On top-route-6 sign-off misses setup (-76.7 ps), hold (-49.3 ps at FF), clock slew (143.6 ps at TT against 60), slew (394 pins at SS) and IR drop (4.59% and 4.72%); each change that answers one is in `runs/tru_top_route_7.rst` and review rows 28 to 31, and none has been judged by sign-off on a route.
+- The top's sign-off on the present RTL and scripts: top-route-8 was in its detailed route when this commit was made (34,657, 11,130, 11,150 and 2,432 violations after its first four passes, from 948 global-route overflow under banks 2 and 3), and has not been judged; its global route left 1,128 hold misses (-67.9 ps) unrepaired. On top-route-6 sign-off misses setup (-76.7 ps), hold (-49.3 ps at FF), clock slew (143.6 ps at TT against 60), slew (394 pins at SS) and IR drop (4.59% and 4.72%); each change that answers one is in `runs/tru_top_route_7.rst` and review rows 28 to 31, and none has been judged by sign-off on a route.
 - The routed ECO (`make top-eco`): its route of the touched nets stops on `DRT-1231` at the SE pin of an untouched flop, also with the incremental global route in place, with the scan-enable nets kept, with `pin_access` run first and with every preferred access point cleared; the flop's surroundings are as routed, so the cause is inside the router (review row 33); its option to route the whole top again (`ECO_REROUTE_ALL`) has not been run.
 - The top's `core_clk` insertion (625.1 ps against 600) and skew across the hierarchy (147.3 ps against 100) on top-route-6: the partitions now hang on chains of their own at the top's mean (top-cts-24), which is not yet judged on a route; the top's own registers spread 115.4 ps in that tree's estimate, and partition 3 stands 25.1 ps late, with no earlier tap within reach.
 - The leaf split's copies of a gated leaf buffer sit on the same input net beside the far half of the sinks, so the head-slot gates of the receive stages drive wires across the center (223.1 ps through one copy at FF on top-cts-23's global route, review row 37).
@@ -86,7 +86,7 @@ The test command is
     make ci
 
 which `.ci/run` calls with an empty home.
-On a clean clone of commit `0a70887`, `.ci/run` passed all ten steps in 29 minutes on this machine, with an empty home; the later commits change only documents.
+On a clean clone of commit `12c9d69`, `.ci/run` passed all ten steps in 2,299 s (38 minutes) on this machine, with an empty home, beside the detailed route of top-route-8 on fourteen threads; on `95754a7` alone it took 1,454 s. The later commits change only documents.
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the pop-to-trigger latency with its planted fault, the partition's flow through global placement with the flow's own checks, `signoff run --early` on the placed partition and on the synthesized top, the floorplan and scan check with its planted faults, and the four-state reset check with its planted fault.
 
 | target | does |
