@@ -171,8 +171,10 @@ export SKIP_INCREMENTAL_REPAIR = 0
 export GRT_HOLD_SLACK_MARGIN = 10
 # The hold repair at global route of top-route-8's first try went on without
 # moving its total after about 760 iterations, and a bound on its iterations
-# bounded each pass only, so the step repairs setup alone (pre_grt.tcl).
-export GRT_REPAIR_HOLD = 0
+# bounded each pass only, so the step repairs setup first and then hold with
+# a bound on its passes (pre_grt.tcl). In that try the total stood at about
+# -1.4 ns after the fourth restart of its buffer count, out of -11.6 ns.
+export GRT_HOLD_MAX_PASSES = 4
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # fill

@@ -22,22 +22,30 @@ puts "pre_grt: non-default rule taken off $cleared nets"
 # endpoints can still miss after the route.
 set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_SLACK_MARGIN)
 
-# leave hold out of the repair at global route
+# bound the hold repair at global route by its passes
 # In the first try of top-route-8 the hold repair took the total from
 # -11,632 to -1,328 ps in about 760 iterations, and then went on putting in
 # delay cells, pass after pass, on endpoints that it could not mend (worst
 # -39.1 ps at a scan input of a receive stage) without moving the total, so
 # it did not end. Bounding its iterations (-max_iterations 300) bounded each
-# pass, not the repair, in the second try. With GRT_REPAIR_HOLD set to 0 the
-# step repairs setup alone, and the hold misses go to the routed database.
+# pass, not the repair, in the second try. The flow's one call, which names
+# neither -setup nor -hold, is split here: setup first, then hold with
+# -max_passes GRT_HOLD_MAX_PASSES (0 leaves hold out). The ECO's explicit
+# calls are left as they are.
 if {[info commands ::tru_repair_timing] eq ""} {
   rename ::repair_timing ::tru_repair_timing
   proc ::repair_timing {args} {
-    if {"-setup" ni $args && "-hold" ni $args && [info exists ::env(GRT_REPAIR_HOLD)] && !$::env(GRT_REPAIR_HOLD)} {
-      puts "pre_grt: repair_timing -setup $args, hold left out (GRT_REPAIR_HOLD)"
-      set args [concat -setup $args]
+    if {"-setup" in $args || "-hold" in $args || ![info exists ::env(GRT_HOLD_MAX_PASSES)]} {
+      return [::tru_repair_timing {*}$args]
     }
-    ::tru_repair_timing {*}$args
+    puts "pre_grt: repair_timing -setup $args"
+    ::tru_repair_timing -setup {*}$args
+    if {$::env(GRT_HOLD_MAX_PASSES) > 0} {
+      puts "pre_grt: repair_timing -hold $args -max_passes $::env(GRT_HOLD_MAX_PASSES)"
+      ::tru_repair_timing -hold {*}$args -max_passes $::env(GRT_HOLD_MAX_PASSES)
+    } else {
+      puts "pre_grt: hold left out of the repair (GRT_HOLD_MAX_PASSES 0)"
+    }
   }
 }
 
