@@ -102,7 +102,52 @@ if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)] && $::env(ECO_STOP_BEFORE_ROUTE)}
   puts "eco: stopped before the detailed route"
   exit
 }
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -drc_report_iter_step 1 -verbose 1
+# A pin without an access point (DRT-1231) stopped this route on nets that
+# the repair had not touched (review row 33). Its net's wires are destroyed
+# too and the route runs again, up to ECO_ACCESS_ROUNDS times; any other
+# error, or a round beyond the bound, stops the stage. The error carries
+# only its number, so the pin is read from the last DRT-1231 line of this
+# stage's log, which the flow writes through tee.
+proc eco_failed_pin {} {
+  set log_file [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+  if {![file readable $log_file]} {
+    error "eco: cannot read $log_file for the pin of DRT-1231"
+  }
+  set handle [open $log_file]
+  set pin ""
+  foreach line [split [read $handle] "\n"] {
+    regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
+  }
+  close $handle
+  if {$pin eq ""} {
+    error "eco: no DRT-1231 pin in $log_file"
+  }
+  return $pin
+}
+set access_round 0
+while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -drc_report_iter_step 1 -verbose 1} route_error]} {
+  if {![string match "*DRT-1231*" $route_error]} {
+    error "eco: detailed route stopped: $route_error"
+  }
+  set failed_pin [eco_failed_pin]
+  incr access_round
+  if {$access_round > $::env(ECO_ACCESS_ROUNDS)} {
+    error "eco: $access_round pins without an access point, more than ECO_ACCESS_ROUNDS; last $failed_pin"
+  }
+  set failed_iterm [$block findITerm $failed_pin]
+  if {$failed_iterm eq "NULL"} {
+    set failed_iterm [$block findITerm [string map {\\ {}} $failed_pin]]
+  }
+  if {$failed_iterm eq "NULL" || [$failed_iterm getNet] eq "NULL"} {
+    error "eco: pin $failed_pin of DRT-1231 not found in the database"
+  }
+  set failed_net [$failed_iterm getNet]
+  if {[$failed_net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$failed_net getWire]
+  }
+  puts "eco: round $access_round, wires of [$failed_net getName] at $failed_pin destroyed after DRT-1231, route again"
+}
+puts "eco: detailed route ended after $access_round rounds of DRT-1231"
 
 # fill and connect the supplies again
 filler_placement $::env(FILL_CELLS)
