@@ -128,5 +128,5 @@ The detailed route (``make top-route``, fourteen threads) started at 02:30 from 
    [INFO DRT-0199]   Number of violations = 2432.
 
 Top-route-6 had 24,046, 6,482, 6,112 and 512 after the same passes.
-The run goes on into fill, the final report and the GDS, and then into sign-off (top-signoff-8), the hand-off views, the routed picture and the project's own reports.
-No figure of the routed database is in this record yet.
+The run was stopped with the machine's session at 04:14, during its fifth pass (the log ends with the route step killed), so top-route-8 has no routed database and no sign-off.
+Its global route, without hold repair, was not routed again: top-route-9 (``tru_top_route_9.rst``) takes the same tree step through a global route that repairs hold again, bounded by passes.

@@ -332,7 +332,7 @@ Overflow is the global placer's final density overflow, and area is the standard
      - ``tru_top_route_7.rst``
    * - top-route-8
      - top-place-23's placement with the partitions' ``core_clk`` pins on chains of their own (top-cts-24, commit ``95754a7``); global route repairing setup alone (commit ``158f911``)
-     - detailed route, running when recorded
+     - detailed route, stopped with the machine's session during its fifth pass
      - -1.18 after the tree; +0.8 after the setup repair at global route (-137.5 before)
      - not reported
      - +8.99 after the tree; -67.9 at global route (1,128 endpoints), left to the routed database
