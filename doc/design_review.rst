@@ -254,8 +254,9 @@ The testbench figures are from ``signoff run signoff/tru_top.toml --only lock,de
    * - 36
      - The hold repair at global route went on, pass after pass, after about 760 iterations in which it had taken the total from -11,632 to -1,328 ps, putting in delay cells without moving the total or the worst endpoint (-39.1 ps at a scan input of channel 0's receive stage), so the step never wrote its database.
      - medium
-     - A bound of 300 on ``repair_timing``'s iterations (commit ``d96d56b``) bounded each pass only: the second try was past 390 iterations and into its second pass at -2,674 ps when it was stopped. ``pre_grt.tcl`` now makes the step's repair a setup repair (``GRT_REPAIR_HOLD = 0``), and the hold misses of the global route go to the routed database, where they stay open while the routed ECO cannot route (row 33).
-     - top-route-8 (``runs/tru_top_route_8.rst``); open
+     - A bound of 300 on ``repair_timing``'s iterations (commit ``d96d56b``) bounded each pass only: the second try was past 390 iterations and into its second pass at -2,674 ps when it was stopped. ``pre_grt.tcl`` then made the step's repair a setup repair (``GRT_REPAIR_HOLD = 0``, top-route-8).
+       It now splits the flow's one call into a setup repair and a hold repair bounded to four passes (``GRT_HOLD_MAX_PASSES``, commit ``e5a2cf5``), since ``repair_timing`` has ``-max_passes`` for hold too; in the first try the fourth restart of its buffer count came at about 760 iterations, at about -1.3 ns.
+     - top-route-8 and top-route-9 (``runs/tru_top_route_8.rst``, ``runs/tru_top_route_9.rst``); open
    * - 37
      - A leaf net that ``clock_leaves.tcl`` splits gets a copy of its buffer on the same input net beside the far half of its sinks. The head-slot gates of the receive stages drive registers from x = 230 to 383 um, so a copy's input wire crossed the overflow columns under banks 2 and 3: 223.1 ps through ``clock_leaf_buffer_8`` at FF on the global route of top-place-23, on a gated net of 70.6 fF.
      - medium

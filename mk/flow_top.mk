@@ -20,7 +20,7 @@ TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOM
 TOP_NETLIST = $(TOP_RESULTS)/1_2_yosys.v
 EARLY_TOP_INPUT ?= $(TOP_NETLIST)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-eco-route
 .PHONY: early-top top-trial-route top-timing top-regions top-check-floorplan top-picture top-picture-routed
 
 top-synth:
@@ -55,9 +55,28 @@ top-final:
 
 # repair timing and slew on the routed top, and write its final database and
 # GDS again
+# The route runs in rounds of their own (eco_route.tcl): a round that stops
+# on a pin without an access point (DRT-1231) names the pin's net, whose
+# wires the next round destroys too. At most TOP_ECO_ROUNDS rounds run.
+TOP_ECO_ROUNDS ?= 7
+TOP_ECO_NETS = $(TOP_RESULTS)/6_0_eco_access_nets.txt
+TOP_ECO_MARK = $(TOP_RESULTS)/6_0_eco_access_mark.txt
 top-eco:
 	$(TOP_FLOW) run RUN_LOG_NAME_STEM=6_0_eco_timing RUN_SCRIPT=$(CURDIR)/flow/tru_top/eco_timing.tcl
+	$(MAKE) --no-print-directory top-eco-route
 	$(TOP_FLOW) do-6_report do-gds
+
+top-eco-route:
+	rm -f $(TOP_ECO_NETS)
+	@round=1; while :; do \
+	  rm -f $(TOP_ECO_MARK); \
+	  $(TOP_FLOW) run RUN_LOG_NAME_STEM=6_0_eco_route_$$round ECO_ACCESS_NETS=$(TOP_ECO_NETS) \
+	    ECO_ACCESS_MARK=$(TOP_ECO_MARK) RUN_SCRIPT=$(CURDIR)/flow/tru_top/eco_route.tcl && break; \
+	  test -f $(TOP_ECO_MARK) || { echo "top-eco: route round $$round failed"; exit 1; }; \
+	  test $$round -lt $(TOP_ECO_ROUNDS) || { echo "top-eco: DRT-1231 in all $$round rounds"; exit 1; }; \
+	  echo "top-eco: round $$round stopped on DRT-1231 at $$(cat $(TOP_ECO_MARK)), route again"; \
+	  round=$$((round + 1)); \
+	done
 
 early-top:
 	signoff run signoff/tru_top.toml --early $(EARLY_TOP_INPUT) -j $(TOP_THREADS) --out build/signoff_early_top

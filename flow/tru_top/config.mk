@@ -139,9 +139,6 @@ export HOLD_SLACK_MARGIN = 10
 # less margin. At 20 ps it put 4,642 delay cells on 5,818 endpoints of the
 # top-route-6 database, whose misses at FF were 547.
 export ECO_HOLD_MARGIN = 5
-# The ECO's detailed route destroys the wires of a net whose pin it finds
-# without an access point (DRT-1231) and routes again, at most this often.
-export ECO_ACCESS_ROUNDS = 6
 export SETUP_SLACK_MARGIN = 0
 
 # routing

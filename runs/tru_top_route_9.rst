@@ -1,0 +1,33 @@
+Top route with hold repaired at global route
+============================================
+
+Top-route-9 takes top-route-8's tree step (top-cts-24 on top-place-23's placement, RTL of commit ``2d40b16``) through a global route step that repairs hold again, then the detailed route, fill and the GDS, in a work folder of its own, at the Makefile's thread counts (eight threads, fourteen for the detailed route).
+Only the global route step's hook changed from top-route-8 (commit ``e5a2cf5``).
+
+Why the global route step changed
+---------------------------------
+
+Top-route-8's global route repaired setup alone, because its hold repair had not ended, and left 1,128 hold misses (worst -67.9 ps with the 10 ps margin) to a routed ECO that could not route (``tru_top_route_8.rst``).
+``repair_timing`` bounds the hold repair's passes with ``-max_passes``; its ``-max_iterations`` had bounded only the first pass.
+``pre_grt.tcl`` now splits the flow's one call into ``repair_timing -setup`` and ``repair_timing -hold ... -max_passes 4`` (``GRT_HOLD_MAX_PASSES = 4``).
+
+Global route and its repair
+---------------------------
+
+The global route and the slew and setup repairs are those of top-route-8: overflow 948 (M2 150, M4 371, M6 423), 385 buffers on 194 nets for slew, setup -137.5 ps before and +0.8 ps after its repair.
+The hold repair (``grt_i``'s log, 3,507 s):
+
+.. code-block:: text
+
+   pre_grt: repair_timing -hold -setup_margin 0 -hold_margin 10 -repair_tns 100 -verbose -max_passes 4
+   [INFO RSZ-0046] Found 1128 endpoints with hold violations.
+   Iteration | Resized | Buffers | Cloned Gates |   Area   |   WNS   |   TNS   | Endpoint
+           0 |       0 |       0 |            0 |    +0.0% | -67.876 | -11631.708 | u_shadow.g_channel[0].u_receive.slot_data[114]$_DFF_P_/D
+         760 |       1 |       8 |            0 |    +0.3% | -39.073 | -1332.098 | u_shadow.g_channel[0].u_receive.slot_data[66]$_DFF_P_/SI
+       final |       1 |      34 |            0 |    +0.3% | -39.073 | -1320.744 | u_shadow.g_channel[0].u_receive.slot_data[66]$_DFF_P_/SI
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The four passes ended at about 1,120 iterations; the total stood still at about -1.32 ns from iteration 760 on.
+The step's cells went from 42,069 to 44,154 (2,085 more) between the legalizations before and after the repair.
+The worst endpoint, a scan input of channel 0's receive stage, stayed at -39.1 ps from iteration 60 on and is not read further here.
+The step ended at 06:18 (1 h 34 min).
