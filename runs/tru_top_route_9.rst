@@ -31,3 +31,20 @@ The four passes ended at about 1,120 iterations; the total stood still at about 
 The step's cells went from 42,069 to 44,154 (2,085 more) between the legalizations before and after the repair.
 The worst endpoint, a scan input of channel 0's receive stage, stayed at -39.1 ps from iteration 60 on and is not read further here.
 The step ended at 06:18 (1 h 34 min).
+
+The stuck endpoint
+------------------
+
+A session of its own on the step's database (``5_1_grt.odb``, wires estimated from placement, functional mode) read that endpoint at -24.1 ps at FF and +747.1 ps of setup at SS:
+
+.. code-block:: text
+
+   launch  u_shadow.g_bank[0].u_bank.g_watch[0].u_watch.word[4]/CLK              365.1 ps (FF)
+           QN, hold16905 (BUFx2), hold14170 (HB4xp67), hold16906 (BUFx2)       457.0 ps at SI
+   capture ... u_receive.g_slot[1].u_head_gate.u_icg/GCLK                        359.5 ps
+           clkbuf_1_1_0_..._head_gate.gclk (BUFx8, 47.4 fF, fanout 7)           400.7 ps
+           clock_leaf_buffer_6 (BUFx12f, 2.9 fF)                     103.3 ps   504.0 ps at CLK
+   hold slack                                                                    -24.1 ps
+
+The capture clock spends 103.3 ps in one copy of the leaf split, on a 2.9 fF load, so the delay is that of the copy's long input wire on its parent's gated net: the cause of design review row 37, read here on a scan path between bank 0's watch and channel 0's receive stage.
+The hold cells put in at global route sit on such paths; the leaf split is not changed in this run.
