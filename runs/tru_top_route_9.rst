@@ -48,3 +48,18 @@ A session of its own on the step's database (``5_1_grt.odb``, wires estimated fr
 
 The capture clock spends 103.3 ps in one copy of the leaf split, on a 2.9 fF load, so the delay is that of the copy's long input wire on its parent's gated net: the cause of design review row 37, read here on a scan path between bank 0's watch and channel 0's receive stage.
 The hold cells put in at global route sit on such paths; the leaf split is not changed in this run.
+
+Detailed route
+--------------
+
+The detailed route (``make top-route``, fourteen threads) started at 06:18.
+Violations after each pass:
+
+.. code-block:: text
+
+   pass   0      1      2      3     4    5    6    7    8    9   10   11   12   13
+        35336  11422  11394  2433  983  527  408  365  241  170   66   63   54   54
+
+The first pass took 28 minutes, the later ones 3 to 25.
+Top-route-8 had 34,657, 11,130, 11,150 and 2,432 after its first four passes, and top-route-6 reached 0 at its ninth.
+The 39 violations that the report of the tenth pass lists (``5_route_drc.rpt-10.rpt``: 18 shorts, 18 end-of-line and 3 cut spacing, 20 of them on M2) lie between x = 295 and 310 um, at y = 10 to 20 um and 50 to 60 um: the column between banks 2 and 3 where the global route overflowed, among the register file's cells (``u_regfile.watch_mask``), and many of the shorts are against the supply rails.

@@ -340,6 +340,16 @@ Overflow is the global placer's final density overflow, and area is the standard
      - 34,657, 11,130, 11,150 and 2,432 after the first four passes
      - 34.4% of the center at the start
      - ``tru_top_route_8.rst``
+   * - top-route-9
+     - top-route-8's tree step (top-cts-24) with the global route's hold repair bounded to four passes (commit ``e5a2cf5``)
+     - detailed route, not converged when recorded
+     - +0.8 after the setup repair at global route, as top-route-8
+     - not reported
+     - -67.9 at global route before its repair (1,128 endpoints); after it a total of -1,320.7 and a worst of -39.1 with the 10 ps margin, 2,085 more cells
+     - 948 (global route, 15 rounds)
+     - 35,336, 11,422, 11,394, 2,433, 983, 527, 408, 365, 241, 170, 66, 63, 54 and 54 after the first fourteen passes
+     - 34.4% of the center at the start
+     - ``tru_top_route_9.rst``
 
 Runs top-place-9 and top-place-10 place the top on the partition abstract with 14 scan pairs and stitch the top's own 15 chains after global placement.
 Top-place-10 has a 20 um band under the SRAM columns, which made the die 557.82 x 105.30 um, and it roughly halved the overflow of a trial global route (``tru_top_place_4.rst``).
