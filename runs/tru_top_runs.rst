@@ -347,7 +347,7 @@ Overflow is the global placer's final density overflow, and area is the standard
      - not reported
      - -67.9 at global route before its repair (1,128 endpoints); after it a total of -1,320.7 and a worst of -39.1 with the 10 ps margin, 2,085 more cells
      - 948 (global route, 15 rounds)
-     - 35,336, 11,422, 11,394, 2,433, 983, 527, 408, 365, 241, 170, 66, 63, 54 and 54 after the first fourteen passes
+     - 35,336, 11,422, 11,394, 2,433, 983, 527, 408, 365, 241, 170, 66, 63, 54, 54, 18, 20, 10, 10, 10, 10 and 10 after the first twenty-one passes
      - 34.4% of the center at the start
      - ``tru_top_route_9.rst``
 

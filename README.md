@@ -11,7 +11,7 @@ The top (`tru_top`) keeps a shadow copy of a 16 KB window of the prototype's mem
 The design is **not signed off**.
 The partition is signed off: `signoff run signoff/tru_channel.toml` gives SIGNOFF PASS on its routed database after a scripted ECO (`make channel-eco`) that buffers its scan ports and delays its scan inputs, with the present locked limits, the die goal among them (channel-signoff-4), and with `--release` (channel-signoff-5).
 The top's routed database of record is still top-route-6 (RTL of commit `03098a9`, scripts of commit `1767092`): routed clean to GDS, with its routing, LVS and DRC passing sign-off, and its timing, clock slew, slew and IR drop open (top-signoff-6).
-The closure runs on the present RTL (commit `2d40b16`) use top-place-23's placement. Its first tree (top-cts-23) put the partitions on a macro tree, and its global route met hold misses of up to 146.8 ps (`runs/tru_top_route_7.rst`). Top-route-8 (`runs/tru_top_route_8.rst`, scripts of commit `158f911`) hangs the partitions' `core_clk` pins on chains of their own at the top's mean register arrival, which took the global route's hold misses from 1,612 endpoints (-146.8 ps) to 1,128 (-67.9 ps); its detailed route was stopped with the machine's session in its fifth pass. Top-route-9 (`runs/tru_top_route_9.rst`, scripts of commit `e5a2cf5`) takes the same tree step through a global route whose hold repair is bounded to four passes: it left the total at -1.32 ns (worst -39.1 ps, behind a leaf-split copy of the clock, review row 37) with 2,085 more cells, and its detailed route stood at 54 violations after its twelfth pass, all in the column between banks 2 and 3, when this commit was made. No route of the present RTL has been judged by sign-off.
+The closure runs on the present RTL (commit `2d40b16`) use top-place-23's placement. Its first tree (top-cts-23) put the partitions on a macro tree, and its global route met hold misses of up to 146.8 ps (`runs/tru_top_route_7.rst`). Top-route-8 (`runs/tru_top_route_8.rst`, scripts of commit `158f911`) hangs the partitions' `core_clk` pins on chains of their own at the top's mean register arrival, which took the global route's hold misses from 1,612 endpoints (-146.8 ps) to 1,128 (-67.9 ps); its detailed route was stopped with the machine's session in its fifth pass. Top-route-9 (`runs/tru_top_route_9.rst`, scripts of commit `e5a2cf5`) takes the same tree step through a global route whose hold repair is bounded to four passes: it left the total at -1.32 ns (worst -39.1 ps, behind a leaf-split copy of the clock, review row 37) with 2,085 more cells, and its detailed route stood at 10 violations after its twenty-first pass (10 since the seventeenth), all in the column between banks 2 and 3, when this commit was made. No route of the present RTL has been judged by sign-off.
 
 **RTL freeze** was declared at commit `03098a9`. The RTL changed once since, at commit `2d40b16`, for the three setup paths that top-signoff-6 reported: the register file's read path, `trace_ready` into a clock gate of the drain, and the bank requests into the receive stages' clock gates (review row 28). The bench, coverage and mutants pass on it in CI.
 
@@ -35,7 +35,7 @@ Setup is at the slow corner (SS) and hold at the fast corner (FF), with 5% OCV a
 | fixed latency, FIFO pop to `trig_out`, no contention | at most 8 core cycles | 7 cycles on every channel | `make bench-latency`, in CI |
 | partition setup and hold | met in both modes at SS, TT, FF | met: setup +55.7 ps (SS), hold +0.4 ps (FF) | channel-signoff-4 |
 | top setup and hold | met in both modes at SS, TT, FF | setup -76.7 ps (SS, 129 endpoints), hold -49.3 ps (FF, 547 endpoints) and -27.7 ps (SS) on top-route-6; closure: -1.18 ps and +8.99 ps after the tree step of top-cts-24; on its global route's parasitics setup met after repair (+0.8 ps) and hold -67.9 ps with the 10 ps margin (1,128 endpoints; -146.8 ps on 1,612 endpoints on top-cts-23's tree), repaired in top-route-9 to a total of -1.32 ns, worst -39.1 ps | top-signoff-6, top-route-8, top-route-9 |
-| detailed route | no violation | partition 0 (channel-eco-5); top 0 after ten passes (top-route-6); `routing`, `lvs` and `drc` pass at both levels; top-route-9 (present RTL): 35,336, 11,422, 11,394, 2,433, 983, 527, 408, 365, 241, 170, 66, 63, 54 and 54 after its passes so far, in the column between banks 2 and 3 | top-route-6, top-signoff-6, top-route-9 |
+| detailed route | no violation | partition 0 (channel-eco-5); top 0 after ten passes (top-route-6); `routing`, `lvs` and `drc` pass at both levels; top-route-9 (present RTL): 35,336, 11,422, 11,394, 2,433, 983, 527, 408, 365, 241, 170, 66, 63, 54, 54, 18, 20, 10, 10, 10, 10 and 10 after its first twenty-one passes, in the column between banks 2 and 3 | top-route-6, top-signoff-6, top-route-9 |
 | partition `ch_clk` insertion and skew | 350 ps, 80 ps | 263.8 ps, 52.5 ps (final, SS, worst copy) | `make clock-report` on top-route-6 |
 | partition `core_clk` skew | 80 ps | 24.5 ps (final, SS) | `make clock-report` on top-route-6 |
 | `core_clk` insertion, any sink | 600 ps | 625.1 ps at SS at ring 3's registers (missed, review row 26); the closure's tree clocks the top's registers from 435.3 to 550.7 ps in its estimate (top-cts-24; 490.9 to 611.6 ps in top-cts-23) | `make clock-report` on top-route-6, top-cts-24 |
@@ -66,7 +66,7 @@ Closed:
 - The project's own reports as make targets, each seen to fail on a bad input: `make reports-cases` caught all 11 planted faults, the new `hold_renamed` and `schedule_nominal_cut` among them; the hold-cell report now counts delay cells by what they are, so ECO cells are in it.
 
 Open:
-- The top's sign-off on the present RTL and scripts: top-route-9's detailed route had not converged when this commit was made (54 violations after its fourteenth pass, from the 948 global-route overflow under banks 2 and 3, where the register file's cells sit), and no route of the present RTL has been judged. On top-route-6 sign-off misses setup (-76.7 ps), hold (-49.3 ps at FF), clock slew (143.6 ps at TT against 60), slew (394 pins at SS) and IR drop (4.59% and 4.72%); each change that answers one is in `runs/tru_top_route_7.rst` and review rows 28 to 31, and none has been judged by sign-off on a route.
+- The top's sign-off on the present RTL and scripts: top-route-9's detailed route had not converged when this commit was made (10 violations after its twenty-first pass, mostly spacing and shorts against a VDD strap on M6 at x = 303.4 um, from the 948 global-route overflow under banks 2 and 3, where the register file's cells sit), and no route of the present RTL has been judged. On top-route-6 sign-off misses setup (-76.7 ps), hold (-49.3 ps at FF), clock slew (143.6 ps at TT against 60), slew (394 pins at SS) and IR drop (4.59% and 4.72%); each change that answers one is in `runs/tru_top_route_7.rst` and review rows 28 to 31, and none has been judged by sign-off on a route.
 - The hold repair at global route leaves -1.32 ns on top-route-9 and stops at a worst endpoint behind a leaf-split copy; the hold cells (about 5,660 in the tree, scan and global route steps together) have not been counted against the 10% budget on that database.
 - The routed ECO (`make top-eco`): its route of the touched nets stopped on `DRT-1231` at the SE pin of an untouched flop in every try on top-route-6; in a fourth try the route went past that point once the pin's net had lost its wires too, and the ECO now routes in rounds of their own that do so (`make top-eco-route`, review row 33), which have not yet run.
 - The top's `core_clk` insertion (625.1 ps against 600) and skew across the hierarchy (147.3 ps against 100) on top-route-6: the partitions now hang on chains of their own at the top's mean (top-cts-24), which is not yet judged on a route; the top's own registers spread 115.4 ps in that tree's estimate, and partition 3 stands 25.1 ps late, with no earlier tap within reach.
