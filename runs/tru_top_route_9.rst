@@ -64,6 +64,6 @@ The first pass took 28 minutes, the later ones 3 to 25.
 Top-route-8 had 34,657, 11,130, 11,150 and 2,432 after its first four passes, and top-route-6 reached 0 at its ninth.
 The 39 violations that the report of the tenth pass lists (``5_route_drc.rpt-10.rpt``: 18 shorts, 18 end-of-line and 3 cut spacing, 20 of them on M2) lie between x = 295 and 310 um, at y = 10 to 20 um and 50 to 60 um: the column between banks 2 and 3 where the global route overflowed, among the register file's cells (``u_regfile.watch_mask``), and many of the shorts are against the supply rails.
 
-The report of the twentieth pass (``5_route_drc.rpt-20.rpt``) lists the ten that stay: seven metal spacings, six of them between signal wires and a VDD strap on M6 at x = 303.4 um (y = 9.6 to 16.1 um and 55.4 um) and one at x = 287.2 um, and three shorts (one between two signal nets on M2 and two against the supply rails on M3 and M4), all at x = 287 to 304 um.
+The report of the twentieth pass (``5_route_drc.rpt-20.rpt``) lists the ten that stay: seven metal spacings, six of them between signal wires and VDD on M6 (four at x = 303.4 um, y = 9.6 to 16.1 um, one at x = 298.0 um and one at x = 287.2 um) and one against VSS on M3, and three shorts (one between two signal nets on M2 and two against the supply rails on M4), all at x = 287 to 304 um.
 The route was still running at 09:55, in its twenty-second pass, when this record was written; its passes then took about three minutes each and had not moved for five passes.
 It was left running, since nothing else needed the machine, and whatever it writes is outside this record.
