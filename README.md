@@ -66,7 +66,7 @@ Closed:
 - The project's own reports as make targets, each seen to fail on a bad input: `make reports-cases` caught all 11 planted faults, the new `hold_renamed` and `schedule_nominal_cut` among them; the hold-cell report now counts delay cells by what they are, so ECO cells are in it.
 
 Open:
-- The top's sign-off on the present RTL and scripts: top-route-9's detailed route had not converged when this commit was made (10 violations after its twenty-first pass, seven of them spacing or shorts against VDD on M6 and M4 near x = 303.4 um, from the 948 global-route overflow under banks 2 and 3, where the register file's cells sit), and no route of the present RTL has been judged. On top-route-6 sign-off misses setup (-76.7 ps), hold (-49.3 ps at FF), clock slew (143.6 ps at TT against 60), slew (394 pins at SS) and IR drop (4.59% and 4.72%); each change that answers one is in `runs/tru_top_route_7.rst` and review rows 28 to 31, and none has been judged by sign-off on a route.
+- The top's sign-off on the present RTL and scripts: top-route-9's detailed route had not converged when this commit was made (10 violations after its twenty-first pass, seven of them spacings or shorts against VDD on M6 and M4 at x = 287 to 304 um, from the 948 global-route overflow under banks 2 and 3, where the register file's cells sit), and no route of the present RTL has been judged. On top-route-6 sign-off misses setup (-76.7 ps), hold (-49.3 ps at FF), clock slew (143.6 ps at TT against 60), slew (394 pins at SS) and IR drop (4.59% and 4.72%); each change that answers one is in `runs/tru_top_route_7.rst` and review rows 28 to 31, and none has been judged by sign-off on a route.
 - The hold repair at global route leaves -1.32 ns on top-route-9 and stops at a worst endpoint behind a leaf-split copy; the hold cells (about 5,660 in the tree, scan and global route steps together) have not been counted against the 10% budget on that database.
 - The routed ECO (`make top-eco`): its route of the touched nets stopped on `DRT-1231` at the SE pin of an untouched flop in every try on top-route-6; in a fourth try the route went past that point once the pin's net had lost its wires too, and the ECO now routes in rounds of their own that do so (`make top-eco-route`, review row 33), which have not yet run.
 - The top's `core_clk` insertion (625.1 ps against 600) and skew across the hierarchy (147.3 ps against 100) on top-route-6: the partitions now hang on chains of their own at the top's mean (top-cts-24), which is not yet judged on a route; the top's own registers spread 115.4 ps in that tree's estimate, and partition 3 stands 25.1 ps late, with no earlier tap within reach.
