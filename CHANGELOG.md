@@ -7,7 +7,7 @@ Not signed off.
 - The top's tree step takes the partitions' `core_clk` pins off the clock net before the tree and hangs each on a chain of its own, timed so that the partition's registers stand at the mean of the top's; every clock chain, the SRAMs' too, gets a repeater every 50 um from its tap and is tapped again earlier when late (`flow/tru_top/pre_cts.tcl`, `flow/tru_top/post_cts.tcl`, design review row 35).
 - The global route step repairs slew and setup, then hold with a bound of four passes (`GRT_HOLD_MAX_PASSES = 4`), since its unbounded hold repair did not end (design review row 36).
 - The routed ECO (`make top-eco`) routes in sessions of their own (`flow/tru_top/eco_route.tcl`, `make top-eco-route`): a round that stops on `DRT-1231` names the pin's net, whose wires the next round destroys too, for at most seven rounds (`TOP_ECO_ROUNDS`, design review row 33).
-- Top-route-8 (`runs/tru_top_route_8.rst`) routes the RTL of `2d40b16` with these scripts.
+- Top-route-8 (`runs/tru_top_route_8.rst`) routed the RTL of `2d40b16` with the tree step's scripts and was stopped in its detailed route; top-route-9 (`runs/tru_top_route_9.rst`) adds the bounded hold repair, and its detailed route stood at 10 violations after twenty-one passes when recorded. Neither has been judged by sign-off.
 
 ## 1.0
 
