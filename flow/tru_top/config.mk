@@ -177,6 +177,15 @@ export GRT_HOLD_SLACK_MARGIN = 10
 export GRT_HOLD_MAX_PASSES = 4
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
+# The detailed route of top-route-9 stood at 10 violations after its 17th
+# pass and at 9 or 10 in the four passes after it, in the column between
+# banks 2 and 3 (runs/tru_top_route_9.rst), about 70 minutes for nothing.
+# The route stops after 17 passes, and drc_repair.tcl, before the filler
+# cells, destroys the wires of the nets that the last report names and routes
+# them again from the routed database.
+export DETAILED_ROUTE_END_ITERATION = 17
+export PRE_FILLCELL_TCL = $(TRU_TOP_FLOW)/drc_repair.tcl
+
 # fill
 # Decap cells fill the gaps first and filler cells the rest.
 export FILL_CELLS = DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
