@@ -262,5 +262,7 @@ The testbench figures are from ``signoff run signoff/tru_top.toml --only lock,de
    * - 37
      - A leaf net that ``clock_leaves.tcl`` splits gets a copy of its buffer on the same input net beside the far half of its sinks. The head-slot gates of the receive stages drive registers from x = 230 to 383 um, so a copy's input wire crossed the overflow columns under banks 2 and 3: 223.1 ps through ``clock_leaf_buffer_8`` at FF on the global route of top-place-23, on a gated net of 70.6 fF.
      - medium
-     - Open. Found by reading the worst hold path of the global route; the leaf split is unchanged, and the placement of the receive stages' registers far from their clock gate is the cause.
-     - diagnosis session on top-cts-23 (``runs/tru_top_route_8.rst``); open
+     - Found by reading the worst hold path of the global route; the placement of the receive stages' registers far from their clock gate is the cause.
+       Before the tree, ``clock_gates.tcl`` (sourced by the top's ``pre_cts.tcl``) now clones each clock gate whose registers spread over more than 50 um (``CLOCK_GATE_SPAN``, half the perimeter of their box) and places each copy with its group, on the gate's own clock, enable and test-enable nets.
+       On top-place-23's placement the tree step top-cts-25 cloned 48 of the 188 gates into 118 copies, and no leaf net then needed a split (32 in top-cts-24); the top's ``core_clk`` registers spread 418.2 to 491.1 ps (435.3 to 550.7 ps in top-cts-24), and the hold repair of the tree and scan steps took 2,514 and 248 cells (3,062 and 511), in the tree step's estimate. Not yet judged on a route.
+     - diagnosis session on top-cts-23 (``runs/tru_top_route_8.rst``), top-cts-25 (``runs/tru_top_route_11.rst``); open until routed

@@ -58,6 +58,8 @@ top-final:
 # The route runs in rounds of their own (eco_route.tcl): a round that stops
 # on a pin without an access point (DRT-1231) names the pin's net, whose
 # wires the next round destroys too. At most TOP_ECO_ROUNDS rounds run.
+# ECO_SPEF_DIR=build/<sign-off folder>/parasitics has the repair read sign-off's
+# own SS and FF extractions in place of the flow's one.
 TOP_ECO_ROUNDS ?= 7
 TOP_ECO_NETS = $(TOP_RESULTS)/6_0_eco_access_nets.txt
 TOP_ECO_MARK = $(TOP_RESULTS)/6_0_eco_access_mark.txt

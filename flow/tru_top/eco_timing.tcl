@@ -15,8 +15,22 @@ read_sdc $::env(TRU_FUNC_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(PRE_FINAL_REPORT_TCL)
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+# read the parasitics
+# With ECO_SPEF_DIR set, each corner takes sign-off's own extraction of the
+# routed database (SS.spef and FF.spef), so that the repair sees the delays
+# that sign-off judges; otherwise both take the flow's one extraction.
+if {[env_var_exists_and_non_empty ECO_SPEF_DIR]} {
+  foreach {corner name} {slow SS fast FF} {
+    set spef [file join $::env(ECO_SPEF_DIR) $name.spef]
+    if {![file readable $spef]} {
+      error "eco: cannot read $spef"
+    }
+    read_spef -corner $corner $spef
+  }
+} else {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  }
 }
 puts "eco: [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold misses before"
 report_worst_slack -max
