@@ -27,6 +27,7 @@
     "rtl/tru_shadow.sv",
     "rtl/tru_regport.sv",
     "rtl/tru_regfile.sv",
+    "rtl/tru_watch_copy.sv",
     "rtl/tru_sequencer.sv",
     "rtl/tru_post_timer.sv",
     "rtl/tru_ring.sv",

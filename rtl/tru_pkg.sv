@@ -46,7 +46,7 @@ package tru_pkg;
   parameter int CH_SCAN_CH_CHAINS = 13;
   parameter int CH_SCAN_CORE_CHAINS = 1;
   parameter int CH_SCAN_PORTS = CH_SCAN_CH_CHAINS + CH_SCAN_CORE_CHAINS;
-  parameter int TOP_SCAN_CORE_CHAINS = 14;
+  parameter int TOP_SCAN_CORE_CHAINS = 17;
   parameter int TOP_SCAN_CFG_CHAINS = 1;
   parameter int TOP_OWN_SCAN_PORTS = TOP_SCAN_CORE_CHAINS + TOP_SCAN_CFG_CHAINS;
   parameter int TOP_SCAN_PORTS = TOP_OWN_SCAN_PORTS + CHANNELS * CH_SCAN_PORTS;

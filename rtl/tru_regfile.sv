@@ -1,7 +1,9 @@
 // Top register file
 module tru_regfile
   import tru_pkg::*;
-(
+#(
+  localparam int WATCH_REGS = 6
+) (
   input  logic                                        clk,
   input  logic                                        rst_n,
   input  logic                                        access_start,
@@ -32,6 +34,9 @@ module tru_regfile
   output logic [WATCHES-1:0][WORD_INDEX_W-1:0]        watch_hi,
   output logic [WATCHES-1:0][DATA_W-1:0]              watch_value,
   output logic [WATCHES-1:0][DATA_W-1:0]              watch_mask,
+  output logic [WATCHES*WATCH_REGS-1:0]               watch_write,
+  output logic [REG_DATA_W-1:0]                       watch_wdata,
+  output logic                                        watch_commit,
   output logic                                        img_req,
   output logic [WORD_INDEX_W-1:0]                     img_index,
   input  logic                                        img_ack,
@@ -64,7 +69,6 @@ module tru_regfile
   localparam int SELECT_POST = 6;
   localparam int SELECT_SEQ_CTRL = 7;
   localparam int SELECT_WATCH = 8;
-  localparam int WATCH_REGS = 6;
   localparam int SELECT_LEVEL = SELECT_WATCH + WATCH_REGS * WATCHES;
   localparam int LEVEL_REGS = 4;
   localparam int SELECTS = SELECT_LEVEL + LEVEL_REGS * LEVELS;
@@ -394,7 +398,22 @@ module tru_regfile
     end
   end
 
-  // write the staged watch settings
+  // pass the watch writes and COMMIT to the east copy
+  always_comb begin
+    for (int watch = 0; watch < WATCHES; watch++) begin
+      for (int offset = 0; offset < WATCH_REGS; offset++) begin
+        watch_write[WATCH_REGS * watch + offset] = top_write && register_select[SELECT_WATCH + WATCH_REGS * watch + offset];
+      end
+    end
+  end
+
+  assign watch_wdata = access_wdata;
+  assign watch_commit = commit;
+
+  // Write the staged watch settings. This process and the COMMIT copy carry
+  // keep, because flat synthesis would merge their flops with the equal ones
+  // of the east copy, and Yosys takes keep from a process, not a declaration.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_enable <= '0;
@@ -456,6 +475,7 @@ module tru_regfile
   end
 
   // copy the staged set to the active set on COMMIT
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       watch_enable <= '0;

@@ -20,6 +20,11 @@ module tru_shadow
   input  logic [WATCHES-1:0][WORD_INDEX_W-1:0]  watch_hi,
   input  logic [WATCHES-1:0][DATA_W-1:0]        watch_value,
   input  logic [WATCHES-1:0][DATA_W-1:0]        watch_mask,
+  input  logic [WATCHES-1:0]                    east_watch_enable,
+  input  logic [WATCHES-1:0][WORD_INDEX_W-1:0]  east_watch_lo,
+  input  logic [WATCHES-1:0][WORD_INDEX_W-1:0]  east_watch_hi,
+  input  logic [WATCHES-1:0][DATA_W-1:0]        east_watch_value,
+  input  logic [WATCHES-1:0][DATA_W-1:0]        east_watch_mask,
   input  logic                                  seed_start,
   input  logic                                  seed_abort,
   output logic                                  seed_active,
@@ -57,8 +62,13 @@ module tru_shadow
   logic [BANKS-1:0][CHANNELS-1:0]               granted_channel;
   logic [BANKS-1:0][ROW_W-1:0]                  granted_row;
 
-  logic [WATCHES-1:0][DATA_W-1:0]               watch_care_one;
-  logic [WATCHES-1:0][DATA_W-1:0]               watch_care_zero;
+  logic [1:0][WATCHES-1:0]                      side_enable;
+  logic [1:0][WATCHES-1:0][WORD_INDEX_W-1:0]    side_lo;
+  logic [1:0][WATCHES-1:0][WORD_INDEX_W-1:0]    side_hi;
+  logic [1:0][WATCHES-1:0][DATA_W-1:0]          side_value;
+  logic [1:0][WATCHES-1:0][DATA_W-1:0]          side_mask;
+  logic [1:0][WATCHES-1:0][DATA_W-1:0]          watch_care_one;
+  logic [1:0][WATCHES-1:0][DATA_W-1:0]          watch_care_zero;
   logic                                         image_clk;
   logic [DATA_W-1:0]                            image_word;
   logic [CHANNELS-1:0]                          window_write;
@@ -122,11 +132,27 @@ module tru_shadow
     end
   end
 
+  // Take the register file's settings for the west banks (side 0) and the
+  // east copy's for the east banks (side 1), so that only the copy's write
+  // port crosses the midline.
+  assign side_enable[0] = watch_enable;
+  assign side_lo[0] = watch_lo;
+  assign side_hi[0] = watch_hi;
+  assign side_value[0] = watch_value;
+  assign side_mask[0] = watch_mask;
+  assign side_enable[1] = east_watch_enable;
+  assign side_lo[1] = east_watch_lo;
+  assign side_hi[1] = east_watch_hi;
+  assign side_value[1] = east_watch_value;
+  assign side_mask[1] = east_watch_mask;
+
   // Split each watch into the bits that must be one and those that must be
-  // zero, once for all banks, so that a bank needs one gate per word bit.
-  for (genvar w = 0; w < WATCHES; w++) begin : g_watch
-    assign watch_care_one[w] = watch_value[w] & watch_mask[w];
-    assign watch_care_zero[w] = ~watch_value[w] & watch_mask[w];
+  // zero, once for each side, so that a bank needs one gate per word bit.
+  for (genvar s = 0; s < 2; s++) begin : g_side
+    for (genvar w = 0; w < WATCHES; w++) begin : g_watch
+      assign watch_care_one[s][w] = side_value[s][w] & side_mask[s][w];
+      assign watch_care_zero[s][w] = ~side_value[s][w] & side_mask[s][w];
+    end
   end
 
   // banks
@@ -147,11 +173,11 @@ module tru_shadow
       .image_request(image_request[b]),
       .image_row(img_index[10:3]),
       .image_grant(image_grant[b]),
-      .watch_enable(watch_enable),
-      .watch_lo(watch_lo),
-      .watch_hi(watch_hi),
-      .watch_care_one(watch_care_one),
-      .watch_care_zero(watch_care_zero),
+      .watch_enable(side_enable[b / (BANKS / 2)]),
+      .watch_lo(side_lo[b / (BANKS / 2)]),
+      .watch_hi(side_hi[b / (BANKS / 2)]),
+      .watch_care_one(watch_care_one[b / (BANKS / 2)]),
+      .watch_care_zero(watch_care_zero[b / (BANKS / 2)]),
       .granted_write(granted_write[b]),
       .granted_seed(granted_seed[b]),
       .granted_channel(granted_channel[b]),

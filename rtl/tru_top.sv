@@ -51,6 +51,7 @@ module tru_top
 );
 
   localparam int HIT_W = CHANNELS * COMPARATORS;
+  localparam int WATCH_REGS = 6;
 
   // resets
   logic                                        core_rst_sync_n;
@@ -96,6 +97,14 @@ module tru_top
   logic [WATCHES-1:0][WORD_INDEX_W-1:0]        watch_hi;
   logic [WATCHES-1:0][DATA_W-1:0]              watch_value;
   logic [WATCHES-1:0][DATA_W-1:0]              watch_mask;
+  logic [WATCHES*WATCH_REGS-1:0]               watch_write;
+  logic [REG_DATA_W-1:0]                       watch_wdata;
+  logic                                        watch_commit;
+  logic [WATCHES-1:0]                          east_watch_enable;
+  logic [WATCHES-1:0][WORD_INDEX_W-1:0]        east_watch_lo;
+  logic [WATCHES-1:0][WORD_INDEX_W-1:0]        east_watch_hi;
+  logic [WATCHES-1:0][DATA_W-1:0]              east_watch_value;
+  logic [WATCHES-1:0][DATA_W-1:0]              east_watch_mask;
   logic                                        seed_start;
   logic                                        seed_abort;
   logic                                        seed_active;
@@ -353,6 +362,9 @@ module tru_top
     .watch_hi(watch_hi),
     .watch_value(watch_value),
     .watch_mask(watch_mask),
+    .watch_write(watch_write),
+    .watch_wdata(watch_wdata),
+    .watch_commit(watch_commit),
     .img_req(img_req),
     .img_index(img_index),
     .img_ack(img_ack),
@@ -370,6 +382,22 @@ module tru_top
     .csr_ack(csr_ack),
     .csr_rdata(csr_rdata),
     .csr_err(csr_err)
+  );
+
+  // Give the east banks their own copy of the watch settings, written with the
+  // register file's writes, so that only that narrow write port crosses the
+  // midline and not the settings themselves.
+  tru_watch_copy u_watch_east (
+    .clk(core_clk),
+    .rst_n(core_rst_sync_n),
+    .watch_write(watch_write),
+    .watch_wdata(watch_wdata),
+    .watch_commit(watch_commit),
+    .watch_enable(east_watch_enable),
+    .watch_lo(east_watch_lo),
+    .watch_hi(east_watch_hi),
+    .watch_value(east_watch_value),
+    .watch_mask(east_watch_mask)
   );
 
   // shadow memory
@@ -392,6 +420,11 @@ module tru_top
     .watch_hi(watch_hi),
     .watch_value(watch_value),
     .watch_mask(watch_mask),
+    .east_watch_enable(east_watch_enable),
+    .east_watch_lo(east_watch_lo),
+    .east_watch_hi(east_watch_hi),
+    .east_watch_value(east_watch_value),
+    .east_watch_mask(east_watch_mask),
     .seed_start(seed_start),
     .seed_abort(seed_abort),
     .seed_active(seed_active),

@@ -133,12 +133,14 @@ export TRU_CHANNEL_SLOW_LIB = $(CHANNEL_SLOW_LIB)
 # 143.6 ps at TT after the route of top-route-6, so post_cts.tcl splits every
 # leaf net whose sinks see more than this at SS.
 export CLOCK_LEAF_SLEW = 55
-# Before the tree, pre_cts.tcl clones each clock gate whose registers spread
-# over more than CLOCK_GATE_SPAN um (half the perimeter of their box) into
-# gates placed with groups of them (clock_gates.tcl). In top-place-23 the
-# head-slot gates of channels 0 and 1 clocked 91 registers each over 165 to
-# 198 um.
-export CLOCK_GATE_SPAN = 50
+# Before the tree, pre_cts.tcl can clone each clock gate whose registers
+# spread over more than CLOCK_GATE_SPAN um (half the perimeter of their box)
+# into gates placed with groups of them (clock_gates.tcl); 0 leaves the gates
+# as they are. At 50 (top-cts-25) the tree step's estimate improved, but on
+# its global route setup missed by 101.8 ps on the trace port's inputs, whose
+# registers' gated clocks came out early, and hold repair left -5.27 ns
+# against -1.32 ns without the clones (runs/tru_top_route_11.rst).
+export CLOCK_GATE_SPAN = 0
 export CLOCK_GATE_MIN_SINKS = 4
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10

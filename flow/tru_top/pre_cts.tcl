@@ -63,7 +63,7 @@ if {[info commands ::tru_detailed_placement] eq ""} {
 # (clock_gates.tcl; review row 37), then connect the copies' supplies and
 # legalize them
 source [file join $::env(TRU_TOP_FLOW) .. scripts clock_gates.tcl]
-if {[tru_clone_clock_gates $::env(CLOCK_GATE_SPAN) $::env(CLOCK_GATE_MIN_SINKS)] > 0} {
+if {$::env(CLOCK_GATE_SPAN) > 0 && [tru_clone_clock_gates $::env(CLOCK_GATE_SPAN) $::env(CLOCK_GATE_MIN_SINKS)] > 0} {
   global_connect
   detailed_placement
 }
