@@ -436,8 +436,8 @@ The resets must be asserted when ``test_mode`` falls, because the flops still ho
 Scan
 ----
 
-The strip has 71 scan inputs and 71 scan outputs, and ``scan_in[n]`` and ``scan_out[n]`` are the two ends of chain *n*.
-The count is ``TOP_SCAN_PORTS`` in ``tru_pkg``, which is the top's 15 chains (``TOP_SCAN_CORE_CHAINS`` = 14 and ``TOP_SCAN_CFG_CHAINS`` = 1) followed by 14 chains for each partition (``CH_SCAN_CH_CHAINS`` = 13 and ``CH_SCAN_CORE_CHAINS`` = 1).
+The strip has 74 scan inputs and 74 scan outputs, and ``scan_in[n]`` and ``scan_out[n]`` are the two ends of chain *n*.
+The count is ``TOP_SCAN_PORTS`` in ``tru_pkg``, which is the top's 18 chains (``TOP_SCAN_CORE_CHAINS`` = 17 and ``TOP_SCAN_CFG_CHAINS`` = 1) followed by 14 chains for each partition (``CH_SCAN_CH_CHAINS`` = 13 and ``CH_SCAN_CORE_CHAINS`` = 1).
 Each level's flow reads its chain counts from the package (``SCAN_CHAINS`` in ``flow/tru_top/config.mk`` and ``flow/tru_channel/config.mk``) and stitches the chains after global placement, one clock domain at a time, ordered by clock net and then by location (``SCAN_ORDER = clock``).
 No chain crosses a clock domain, so the strip has no lockup latch.
 
@@ -527,7 +527,7 @@ The strip's pins are placed for its north edge to face the link receivers and it
      - They are static test controls.
    * - ``scan_in``, ``scan_out``
      - must not be shared
-     - Each strip's 71 chains need their own tester channels. A chain of one strip joined to a chain of the other would cross from one clock tree to the other, and no such join has been timed.
+     - Each strip's 74 chains need their own tester channels. A chain of one strip joined to a chain of the other would cross from one clock tree to the other, and no such join has been timed.
    * - supply
      - one chip grid
      - Each strip needs the bump array of the power feed section over its own outline, and the SRAMs of two strips take 176 mW at full load.

@@ -29,8 +29,8 @@ Levels and modules
    * - top
      - ``tru_top``
      - one
-     - 32,431 (measured, below)
-     - register port, register file, shadow memory, sequencer, four trace rings, drain
+     - 34,947 (measured, below)
+     - register port, register file and the east copy of its watch settings, shadow memory, sequencer, four trace rings, drain
 
 The partition is hardened once and placed four times, with no parameter override, so each width that depends on ``COMPARATORS`` comes from the package ``tru_pkg``.
 ``COMPARATORS`` may be set from 4 to 12 after the first synthesis, so that one partition comes nearest 24,000 cells.
@@ -49,6 +49,8 @@ The top contains these modules.
      - ``cfg_clk`` side of the register port and its crossing to ``core_clk``, ``PORT_STAT``
    * - ``tru_regfile``
      - decode, top registers, staging and ``COMMIT``, ``STATUS``, ``SHADOW_STALE``, ``PERF_CYC`` and ``PERF_WR``, channel accesses over ``csr_*``, image reads
+   * - ``tru_watch_copy``
+     - staged and active watch settings of the east banks (4 to 7), written with the register file's watch writes and ``COMMIT``
    * - ``tru_sequencer``
      - four levels and ``trig_out``
    * - ``tru_ring`` (4)
@@ -63,12 +65,12 @@ Size of the top
 
 The top has no sizing parameter.
 Its function is the one that the requirements ask for (four receive stages, eight banks with four watches each, the register file, the sequencer, four rings and the drain), and it is neither cut nor padded to reach a size.
-Its planned size is therefore its measured one, 32,431 standard cells after synthesis, of which 7,169 are flops and 188 are clock gates (``make top-synth`` of the final top run).
+Its planned size is therefore its measured one, 34,947 standard cells after synthesis, of which 8,377 are flops and 188 are clock gates (``make top-synth`` of top-place-24).
 The requirements' 18,000 cells was a first estimate.
 The locked setting ``cells`` of ``tru_top`` (36,000) is the ceiling of sign-off's size check, not the plan.
 
 The flat netlist keeps module names on its flops only, so ``make top-cells`` synthesizes the same RTL again with its hierarchy kept, with the flow's file list, black boxes and settings, mapped to the same LVT cells, and counts the cells of each instance.
-It finds the same 7,169 flops and 188 clock gates, but 40,331 cells, 24% more than the flat netlist.
+It finds the same 8,377 flops but 209 clock gates and 43,779 cells, 25% more than the flat netlist, which gives the east copy's registers the register file's clock gates.
 Flat synthesis shares and folds logic across instance boundaries (for example the inverted merged word, which the four watches of a bank share, and the constant bank bits of each watch's index compare) and maps the whole top in one pass, so read the cells below as shares.
 
 .. list-table::
@@ -83,72 +85,79 @@ Flat synthesis shares and folds logic across instance boundaries (for example th
    * - watches
      - ``u_shadow.g_bank[0..7].u_bank.g_watch[0..3].u_watch``
      - 10,368
-     - 25.7%
+     - 23.7%
      - 0
      - 0
    * - banks without their watches (arbiter, pipeline registers, forwarding and byte merge)
      - ``u_shadow.g_bank[0..7].u_bank``
      - 6,863
-     - 17.0%
+     - 15.7%
      - 936
      - 72
    * - register file
      - ``u_regfile``
-     - 6,288
-     - 15.6%
+     - 6,388
+     - 14.6%
      - 1,949
      - 42
+   * - east copy of the watch settings
+     - ``u_watch_east``
+     - 2,586
+     - 5.9%
+     - 1,208
+     - 21
    * - receive stages
      - ``u_shadow.g_channel[0..3].u_receive``
      - 5,284
-     - 13.1%
+     - 12.1%
      - 2,168
      - 16
    * - trace rings
      - ``u_ring0`` to ``u_ring3``
      - 3,915
-     - 9.7%
+     - 8.9%
      - 988
      - 44
    * - drain
      - ``u_drain``
      - 3,589
-     - 8.9%
+     - 8.2%
      - 547
      - 5
    * - rest of the shadow memory (watch settings, image read, throughput conditions, seed tracker, hit delay line)
      - ``u_shadow``, ``u_shadow.u_seed``, ``u_shadow.u_hit_delay``
-     - 2,638
-     - 6.5%
+     - 3,396
+     - 7.8%
      - 312
      - 3
    * - sequencer
      - ``u_sequencer``
      - 647
-     - 1.6%
+     - 1.5%
      - 65
      - 1
    * - register port
      - ``u_regport``
      - 551
-     - 1.4%
+     - 1.3%
      - 182
      - 4
    * - post-trigger timer, reset synchronizers and the top's own cells
      - ``u_post_timer``, ``u_core_reset``, ``u_cfg_reset``
      - 188
-     - 0.5%
+     - 0.4%
      - 22
      - 1
    * - total
      -
-     - 40,331
+     - 43,779
      -
-     - 7,169
-     - 188
+     - 8,377
+     - 209
 
 A quarter of the logic is the 32 watches, each a 64-bit masked compare and an index range compare on its bank's merged word.
-The flops sit mostly in the receive stages, which hold up to four events of each channel, and in the register file, which holds the active and staged settings.
+The flops sit mostly in the receive stages, which hold up to four events of each channel, and in the register file and the east copy, which hold the active and staged settings.
+The east copy exists for the route: the four watches' active settings and care bits (about 1,100 nets) used to run from the register file at the center's midline to all eight banks, and a column at the midline under banks 2 and 3 overflowed in every global route of the one-row floorplan (top-route-9: 948). With the copy only its write strobes, write data and ``COMMIT`` cross, and a trial global route of the placed top ended without overflow (``runs/tru_top_place_9.rst``).
 
 Clocks, modes and resets
 ------------------------
@@ -535,7 +544,7 @@ Pins and edges
 ^^^^^^^^^^^^^^
 
 Pins on a vertical edge use M4 and pins on a horizontal edge use M5, both on a 0.048 um track pitch in the kit's technology LEF.
-The counts come from the port lists of *Kepel-TRU interface* at ``COMPARATORS`` = 8 and from the scan port counts of ``tru_pkg`` (``CH_SCAN_PORTS`` = 14, ``TOP_SCAN_PORTS`` = 71; the package had 13 and 65 until the ch_clk chains were split into 13 to keep them near 500 flops).
+The counts come from the port lists of *Kepel-TRU interface* at ``COMPARATORS`` = 8 and from the scan port counts of ``tru_pkg`` (``CH_SCAN_PORTS`` = 14, ``TOP_SCAN_PORTS`` = 74; the package had 13 and 65 until the ch_clk chains were split into 13 to keep them near 500 flops, and 71 until the east copy of the watch settings took the top's core_clk chains from 14 to 17).
 
 .. list-table::
    :header-rows: 1
