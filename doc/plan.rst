@@ -29,7 +29,7 @@ Levels and modules
    * - top
      - ``tru_top``
      - one
-     - 34,947 (measured, below)
+     - 34,950 (measured, below)
      - register port, register file and the east copy of its watch settings, shadow memory, sequencer, four trace rings, drain
 
 The partition is hardened once and placed four times, with no parameter override, so each width that depends on ``COMPARATORS`` comes from the package ``tru_pkg``.
@@ -65,7 +65,7 @@ Size of the top
 
 The top has no sizing parameter.
 Its function is the one that the requirements ask for (four receive stages, eight banks with four watches each, the register file, the sequencer, four rings and the drain), and it is neither cut nor padded to reach a size.
-Its planned size is therefore its measured one, 34,947 standard cells after synthesis, of which 8,377 are flops and 188 are clock gates (``make top-synth`` of top-place-24).
+Its planned size is therefore its measured one, 34,950 standard cells after synthesis, of which 8,377 are flops and 188 are clock gates (``make top-synth`` of top-place-24).
 The requirements' 18,000 cells was a first estimate.
 The locked setting ``cells`` of ``tru_top`` (36,000) is the ceiling of sign-off's size check, not the plan.
 
