@@ -2576,17 +2576,61 @@ class tru_top_test;
     end
   endtask
 
+  // one full write; adds the trig_out pulses that the model expects of it
+  task watch_write(int ch, int index, logic [63:0] data, inout logic [3:0] expected);
+    logic [HITS_W-1:0] hits;
+    txn_t t;
+    t.cmd = CMD_WRITE;
+    t.addr = word_addr(index);
+    t.data = data;
+    t.be = 8'hFF;
+    hits = '0;
+    hits[ch * C +: C] = model.cmp_hits(ch, t);
+    expected |= model.seq_step(model.watch_vector(index, data), hits);
+    send(ch, CMD_WRITE, t.addr, data, 8'hFF);
+  endtask
+
+  // wait for the queued writes, then check every trig_out pulse since ARM
+  task watch_pulses(logic [3:0] expected, string what);
+    logic [3:0] seen;
+    wait_all_sent();
+    #40.0;
+    for (int b = 0; b < 4; b++) begin
+      seen[b] = pulse_count[b] != 0;
+      if (pulse_count[b] > 1) begin
+        error($sformatf("%s: trig_out[%0d] pulsed %0d times since ARM", what, b, pulse_count[b]));
+      end
+    end
+    if (seen !== expected) begin
+      error($sformatf("%s: trig_out pulses %b since ARM, expected %b", what, seen, expected));
+    end
+  endtask
+
   task test_commit();
     logic [63:0] v0;
     logic [63:0] v0_new;
     logic [63:0] v1;
     logic [63:0] top_byte;
     logic [31:0] value;
+    logic [63:0] values[4];
+    logic [63:0] hit_word[4];
+    logic [63:0] mask;
+    logic [3:0] expected;
+    logic [15:0] base;
+    int lows[4];
+    int highs[4];
     int words[$];
     v0 = 64'hA100_0000_0000_0000;
     v0_new = 64'hA200_0000_0000_0000;
     v1 = 64'hB100_0000_0000_0077;
     top_byte = 64'hFF00_0000_0000_0000;
+    values = '{64'h5A0F_3C96_E187_24DB, 64'hC3B4_1E69_7D28_96A5, 64'h2D78_E5C1_4B9E_703F, 64'h96E1_78A3_D25C_0F4B};
+    mask = 64'h0FF0_A55A_C33C_6996;
+
+    // watch bounds, odd and even in turn, each with both neighbours in its own half
+    lows = '{169, 414, 613, 850};
+    highs = '{1878, 1433, 1634, 1197};
+
     seed(0, 51);
     set_comparator(1, 0, word_addr(1500), word_addr(1500), 64'h0, 64'h0, 16'h0006, 1'b1);
     set_comparator(3, 1, word_addr(1600), word_addr(1700), 64'h0C00_0000_0000_0000, top_byte, 16'h0004, 1'b1);
@@ -2678,13 +2722,20 @@ class tru_top_test;
     probe(3, CMD_WRITE, 309, v0_new | 64'h2, "new value after COMMIT");
     probe(0, CMD_WRITE, 310, v0_new | 64'h3, "new value at level 1");
 
-    // every watch in every bank, with its range edges
-    note("commit: every watch in every bank");
-    for (int w = 0; w < 4; w++) begin
-      set_watch(w, 400 + 20 * w, 407 + 20 * w, 64'(8'hC1 + 8'(w)) << 56, 64'hFF00_0000_0000_0000, 1'b1);
-      set_level(w, 4'(1 << w), '0, 8);
+    // every watch bound and value bit, in both halves of the bank row
+    note("commit: watch bounds and value bits in every bank");
+    for (int ch = 0; ch < 4; ch++) begin
+      background_on[ch] = 0;
     end
+    settle(100.0);
+    set_level(0, 4'b1111, '0, 24);
+    set_level(1, 4'b1111, '0, 24);
+    set_level(2, 4'b1111, '0, 1);
+    set_level(3, 4'b1000, '0, 12);
     reg_write(REG_SEQ_CTRL, 32'd3);
+    for (int w = 0; w < 4; w++) begin
+      set_watch(w, lows[0], highs[0], values[w], '1, 1'b1);
+    end
 
     // accesses whose low address byte names a staged mask leave it alone
     for (int w = 0; w < 4; w++) begin
@@ -2692,17 +2743,86 @@ class tru_top_test;
       reg_expect(REG_WATCH + 16'(8 * w) + WATCH_MLO, model.top_readback(REG_WATCH + 16'(8 * w) + WATCH_MLO),
                  "staged WATCH_MLO after a channel write");
     end
-    commit();
-    arm();
+
+    // Each round moves the bounds of every watch, so that lo and hi are odd and even in
+    // turn in each half, and takes 48 hits: 24 at level 0, 24 at level 1, and level 2
+    // catches any extra hit.
+    for (int round = 0; round < 4; round++) begin
+      for (int w = 0; w < 4; w++) begin
+        base = REG_WATCH + 16'(8 * w);
+        if (round > 0) begin
+          reg_write(base + WATCH_RNG, {5'b0, 11'(highs[round]), 5'b0, 11'(lows[round])});
+        end
+        if (round == 1) begin
+          reg_write(base + WATCH_VLO, ~values[w][31:0]);
+          reg_write(base + WATCH_VHI, ~values[w][63:32]);
+        end else if (round > 1) begin
+          reg_write(base + WATCH_MLO, (round == 2) ? mask[31:0] : ~mask[31:0]);
+          reg_write(base + WATCH_MHI, (round == 2) ? mask[63:32] : ~mask[63:32]);
+        end
+      end
+      commit();
+      arm();
+      expected = '0;
+      for (int w = 0; w < 4; w++) begin
+        hit_word[w] = model.watch_active[w].value ^ ~model.watch_active[w].mask;
+      end
+
+      // flip one bit at a time under a full mask, on every channel and in every bank
+      if (round < 2) begin
+        for (int w = 0; w < 4; w++) begin
+          for (int b = 0; b < 64; b++) begin
+            for (int k = 0; k < 8; k++) begin
+              watch_write(w, 8 * (112 + w) + (k + 2 * w) % 8, hit_word[w] ^ (64'd1 << b), expected);
+            end
+          end
+        end
+        wait_all_sent();
+        #30.0;
+      end
+
+      // just below, at and just above each bound, then every bank
+      for (int place = 0; place < 6; place++) begin
+        for (int w = 0; w < 4; w++) begin
+          watch_write(round, ((place < 3) ? lows[round] : highs[round]) + place % 3 - 1, hit_word[w], expected);
+        end
+      end
+      for (int k = 0; k < 8; k++) begin
+        for (int w = 0; w < 4; w++) begin
+          watch_write(round, 1024 + k, hit_word[w], expected);
+        end
+      end
+      watch_pulses(expected, $sformatf("watches from %0d to %0d", lows[round], highs[round]));
+    end
+
+    // disabled watches never hit
     for (int w = 0; w < 4; w++) begin
-      logic [63:0] tag;
-      tag = 64'(8'hC1 + 8'(w)) << 56;
-      probe(w, CMD_WRITE, 399 + 20 * w, tag, $sformatf("watch %0d one word below its range", w));
-      probe((w + 1) % 4, CMD_WRITE, 408 + 20 * w, tag | 64'h1, $sformatf("watch %0d one word above its range", w));
-      for (int b = 0; b < 8; b++) begin
-        probe((w + b) % 4, CMD_WRITE, 400 + 20 * w + b, tag | 64'(b << 8), $sformatf("watch %0d, word %0d of its range", w, b));
+      reg_write(REG_WATCH + 16'(8 * w) + WATCH_CTL, 32'd0);
+    end
+    commit();
+    for (int k = 0; k < 8; k++) begin
+      for (int w = 0; w < 4; w++) begin
+        watch_write(0, 1024 + k, hit_word[w], expected);
       end
     end
+    watch_pulses(expected, "disabled watches");
+
+    // level 3 counts watch 3 alone
+    for (int w = 0; w < 4; w++) begin
+      reg_write(REG_WATCH + 16'(8 * w) + WATCH_CTL, 32'd1);
+    end
+    commit();
+    watch_write(1, 1024, hit_word[0], expected);
+    for (int n = 0; n < 12; n++) begin
+      for (int w = 0; w < 3; w++) begin
+        watch_write(1, 1024 + (n + w) % 8, hit_word[w], expected);
+      end
+    end
+    watch_pulses(expected, "level 3 with watches 0 to 2");
+    for (int n = 0; n < 12; n++) begin
+      watch_write(2, 1024 + n % 8, hit_word[3], expected);
+    end
+    watch_pulses(expected, "level 3 with watch 3");
     status_bit(ST_TRIGGERED, 1'b1, "after every watch");
 
     // commit is atomic: half of the change never matches
