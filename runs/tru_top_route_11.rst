@@ -46,3 +46,42 @@ Figures from the step's logs, with wires estimated from placement:
      - -0.64 and +6.19 ps (scan step: +10.03)
 
 Six of the twelve SRAM clocks stand only 26.0 to 34.1 ps before the mean, which is less than the planned offset; why the clock chains settled there was not read.
+
+Global route
+------------
+
+The global route step (``make top-grt``, 1 h 47 min) left overflow of 881 (M2 128, M4 367, M6 379), in the same column at the midline as top-route-9's 948, since the placement is the same.
+Its repairs ended worse than top-route-9's on the same placement:
+
+.. code-block:: text
+
+   pre_grt: repair_timing -setup ...
+   [INFO RSZ-0094] Found 124 endpoints with setup violations.
+       final |  7 | 389 | 36 | 9 | 19 | +0.0% | -101.799 | -9268.1 | -4819.5 | 75 | trace_data\[122\]$_DFF_P_/D
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   pre_grt: repair_timing -hold ... -max_passes 4
+   [INFO RSZ-0046] Found 793 endpoints with hold violations.
+       final |  0 |  15 | 0 | +0.3% | -43.421 | -5266.246 | u_shadow.g_channel[1].u_receive.grant_data[13]$_DFF_P_/D
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The worst setup path runs from ``trace_ready`` (500 ps input delay against the register nearest the mean arrival, ``u_ring3.restart_fill[0]`` at 552.9 ps at SS in a session on the tree step's database) to ``trace_data[122]``, whose clock comes through a copy of its gate, ``_54167__clone_4``, at 447.6 ps.
+The copies' trees are shallower than the one tree of the uncloned gate, so the registers behind them are clocked about 100 ps earlier than the port budget's reference, and the tree builder does not balance a gate's subtree against the others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - at the global route, 10 ps hold margin
+     - top-route-9 (no clones)
+     - top-route-11
+   * - setup after repair (SS)
+     - +0.8 ps
+     - -101.8 ps (75 endpoints)
+   * - hold after repair (FF)
+     - -39.1 ps, total -1,320.7 ps
+     - -43.4 ps, total -5,266.2 ps
+   * - overflow
+     - 948
+     - 881
+
+The cloning is switched off (``CLOCK_GATE_SPAN = 0``) and the run is not routed further.
+The gates' copies would need their subtrees balanced against the rest of the tree before they can serve; that was not tried.
