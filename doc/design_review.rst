@@ -264,5 +264,12 @@ The testbench figures are from ``signoff run signoff/tru_top.toml --only lock,de
      - medium
      - Found by reading the worst hold path of the global route; the placement of the receive stages' registers far from their clock gate is the cause.
        Before the tree, ``clock_gates.tcl`` (sourced by the top's ``pre_cts.tcl``) now clones each clock gate whose registers spread over more than 50 um (``CLOCK_GATE_SPAN``, half the perimeter of their box) and places each copy with its group, on the gate's own clock, enable and test-enable nets.
-       On top-place-23's placement the tree step top-cts-25 cloned 48 of the 188 gates into 118 copies, and no leaf net then needed a split (32 in top-cts-24); the top's ``core_clk`` registers spread 418.2 to 491.1 ps (435.3 to 550.7 ps in top-cts-24), and the hold repair of the tree and scan steps took 2,514 and 248 cells (3,062 and 511), in the tree step's estimate. Not yet judged on a route.
-     - diagnosis session on top-cts-23 (``runs/tru_top_route_8.rst``), top-cts-25 (``runs/tru_top_route_11.rst``); open until routed
+       On top-place-23's placement the tree step top-cts-25 cloned 48 of the 188 gates into 118 copies, and no leaf net then needed a split (32 in top-cts-24); the top's ``core_clk`` registers spread 418.2 to 491.1 ps (435.3 to 550.7 ps in top-cts-24), and the hold repair of the tree and scan steps took 2,514 and 248 cells (3,062 and 511), in the tree step's estimate.
+       On its global route (top-route-11) setup missed by 101.8 ps, on the trace port's inputs into registers behind the gates' copies, whose shallower trees clock them about 100 ps before the port budget's reference, and hold repair left a total of -5.27 ns (-1.32 ns in top-route-9). The cloning is switched off (``CLOCK_GATE_SPAN = 0``) until the copies' subtrees are balanced against the rest of the tree.
+     - diagnosis session on top-cts-23 (``runs/tru_top_route_8.rst``), top-cts-25 (``runs/tru_top_route_11.rst``); open
+   * - 38
+     - Every global route of the one-row floorplan overflowed in one column at the center's midline, under banks 2 and 3, although the cells there fill only 18 to 23% of the rows. Of 3,169 signal nets across the midline in top-place-23, about 1,100 were the four watches' active settings and care bits, which ran from the register file at the midline to all eight banks.
+     - high
+     - Banks 4 to 7 take their watch settings from a staged and active copy of their own (``tru_watch_copy``), which applies the register file's watch writes and ``COMMIT`` at the same edges, so only the write port crosses (RTL change after freeze, commit ``7c3c509``; the reason is the global route's congestion report of top-route-9).
+       A trial placement routed globally without overflow after 15 rounds (top-route-9: 948), with 811,555 um of wire. The copy adds 1,208 flops, and the top's ``core_clk`` chains go from 14 to 17. The commit test now checks every watch's bounds and bits in both halves, which the mutation check showed it had not.
+     - ``runs/tru_top_place_9.rst``; the route of top-place-24 is open
