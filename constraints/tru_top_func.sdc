@@ -71,12 +71,17 @@ set_input_delay {*}$core_outside -min 0 [get_ports {test_mode scan_en}]
 
 # scan chains
 # The top's own chains come first (core_clk, then cfg_clk), then each
-# channel's chains (its ch_clk chains, then its core_clk chain).
-set top_core_chains 14
+# channel's chains (its ch_clk chains, then its core_clk chain). The number
+# of the top's core_clk chains follows from the scan ports, so that it keeps
+# to TOP_SCAN_CORE_CHAINS of tru_pkg.
 set top_cfg_chains 1
 set channel_clk_chains 13
 set channel_core_chains 1
 set channel_chains [expr {$channel_clk_chains + $channel_core_chains}]
+set top_core_chains [expr {[llength [get_ports {scan_in[*]}]] - 4 * $channel_chains - $top_cfg_chains}]
+if {$top_core_chains < 1} {
+  error "tru_top: [llength [get_ports {scan_in[*]}]] scan inputs leave no core_clk chain of the top"
+}
 set top_chains [expr {$top_core_chains + $top_cfg_chains}]
 
 set chain_clock {}
