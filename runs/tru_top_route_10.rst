@@ -15,3 +15,17 @@ A line of the report that does not parse, a violation with no signal net near it
 
 On top-route-9's last report (passes 20), a dry run (``DRC_REPAIR_DRY_RUN = 1``) on the global route database chose 11 named signal nets and 178 nets in all; with a halo of 1 um and the layers beside the violation's it chose 516, clock nets among them, which is why it takes the violation's layer alone.
 The same dry run on a copy of that report with one box line garbled stopped with ``drc_repair: ... line 3 does not parse: bbox = garbage``.
+
+Detailed route
+--------------
+
+The detailed route started at 10:32 at fourteen threads.
+Its first fifteen passes repeated top-route-9's exactly, as a run at a fixed thread count should:
+
+.. code-block:: text
+
+   pass   0      1      2      3     4    5    6    7    8    9   10   11   12   13   14
+        35,336 11,422 11,394 2,433  983  527  408  365  241  170   66   63   54   54   18
+
+It was stopped at 14:00, in its sixteenth pass, because the global route of the RTL with the east copy of the watch settings (top-route-12) had ended without overflow and needed the machine's memory for its own detailed route.
+So the repair step has not yet run on a routed database, and the run has no routed database or sign-off.

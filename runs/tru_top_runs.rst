@@ -350,6 +350,36 @@ Overflow is the global placer's final density overflow, and area is the standard
      - 35,336, 11,422, 11,394, 2,433, 983, 527, 408, 365, 241, 170, 66, 63, 54, 54, 18, 20, 10, 10, 10, 10 and 10 after the first twenty-one passes
      - 34.4% of the center at the start
      - ``tru_top_route_9.rst``
+   * - top-route-10
+     - top-route-9's global route; detailed route stopped after 17 passes and the repair step before the filler cells (commit ``bc673f8``)
+     - detailed route, stopped in its sixteenth pass once top-route-12's global route had ended
+     - as top-route-9
+     - not reported
+     - as top-route-9
+     - 948 (global route of top-route-9)
+     - 35,336, 11,422, 11,394, 2,433, 983, 527, 408, 365, 241, 170, 66, 63, 54, 54 and 18 after fifteen passes, exactly as top-route-9
+     - 34.4% of the center at the start
+     - ``tru_top_route_10.rst``
+   * - top-route-11
+     - top-place-23's placement with the clock gates cloned by place before the tree (top-cts-25, commit ``6797aa5``)
+     - global route; not routed further
+     - -0.64 after the tree; -101.8 after the setup repair at global route (75 endpoints)
+     - -4,819.5 (setup, at global route)
+     - +6.19 after the tree; after the global route's repair a total of -5,266.2 and a worst of -43.4 with the 10 ps margin
+     - 881 (global route, 15 rounds)
+     - not routed
+     - 34.4% of the center at the start
+     - ``tru_top_route_11.rst``
+   * - top-route-12
+     - RTL of ``7c3c509`` with the east copy of the watch settings: top-place-24, top-cts-26, global route with the bounded hold repair
+     - detailed route, not finished when recorded
+     - +5.0 after the tree; +1.9 after the setup repair at global route
+     - 0.0 after the setup repair
+     - +9.5 after the tree; after the global route's repair a total of -275.5 and a worst of -18.3 with the 10 ps margin (847 endpoints before)
+     - 0 (global route, 15 rounds)
+     - not finished
+     - 38.2% of the center at the start
+     - ``tru_top_route_12.rst``
 
 Runs top-place-9 and top-place-10 place the top on the partition abstract with 14 scan pairs and stitch the top's own 15 chains after global placement.
 Top-place-10 has a 20 um band under the SRAM columns, which made the die 557.82 x 105.30 um, and it roughly halved the overflow of a trial global route (``tru_top_place_4.rst``).

@@ -1,0 +1,85 @@
+Top route of the east copy of the watch settings
+================================================
+
+Top-route-12 takes the RTL with the east copy of the watch settings (commit ``7c3c509``, design review row 38) from synthesis through placement (top-place-24), the tree step (top-cts-26) and the global route, at the Makefile's thread counts (eight threads, fourteen for the detailed route), in a work folder of its own.
+Its scripts are those of top-route-9, with the detailed route's pass limit and the repair step of top-route-10 and the gate cloning of top-route-11 switched off.
+Its scan-mode constraints still counted 14 of the top's ``core_clk`` chains where the RTL has 17; that reaches only the scan-mode hold repair of the tree step, and commit ``b679bf7`` corrects it (top-route-13 rebuilds the chain from there).
+
+Placement and tree step
+-----------------------
+
+Synthesis gave 34,950 standard cells with 8,377 flops, and ``outline.tcl`` kept the outline at 603.94 x 109.08 um with the center starting at 38.2%.
+The scan stitch made 17 ``core_clk`` chains of 486 or 487 flops and one ``cfg_clk`` chain of 89.
+
+Figures of the tree step, with wires estimated from placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-cts-24 (top-route-9)
+     - top-cts-26
+   * - leaf nets split
+     - 32
+     - 18
+   * - top's ``core_clk`` registers, SS
+     - 435.3 to 550.7 ps, mean 458.3
+     - 464.4 to 565.8 ps, mean 487.2
+   * - partitions' registers from the top's mean
+     - -10.4 to +25.1 ps
+     - -12.9 to +2.1 ps
+   * - SRAM clocks before the mean (planned 60 ps)
+     - 30.9 to 70.5 ps
+     - 16.0 to 74.7 ps (banks 1 and 2 at 16.0 and 16.7)
+   * - hold cells, tree step and scan step
+     - 3,062 and 511
+     - 3,010 and 606
+   * - setup and hold after the step
+     - -1.18 and +8.99 ps
+     - +5.0 and +9.5 ps
+
+Global route
+------------
+
+.. code-block:: text
+
+   [INFO GRT-0096] Final congestion report:
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              647881        262146           40.46%             0 /  0 /  0
+   M4              663305        268633           40.50%             0 /  0 /  0
+   M6             1287849        364383           28.29%             0 /  0 /  0
+   Total          5342024       1349568           25.26%             0 /  0 /  0
+
+   pre_grt: repair_timing -setup ...
+   [INFO RSZ-0094] Found 34 endpoints with setup violations.
+       final | ... |    1.910 | ... | u_shadow.g_channel\[1\].u_receive.u_skid_gate.u_icg/ENA
+   pre_grt: repair_timing -hold ... -max_passes 4
+   [INFO RSZ-0046] Found 847 endpoints with hold violations.
+       final | 0 | 106 | 0 | +0.2% | -18.291 | -275.473 | u_shadow.g_channel[1].u_receive.skid_cmd[2]$_DFF_P_/D
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - at the global route, 10 ps hold margin
+     - top-route-9
+     - top-route-12
+   * - overflow after 15 rounds
+     - 948
+     - 0
+   * - setup after repair (SS)
+     - +0.8 ps
+     - +1.9 ps
+   * - hold after repair (FF)
+     - -39.1 ps, total -1,320.7 ps
+     - -18.3 ps, total -275.5 ps
+   * - global route step
+     - 1 h 34 min
+     - 32 min
+
+The whole chain from synthesis to the global route took 64 minutes.
+
+Detailed route
+--------------
+
+The detailed route started at 14:01 and had not finished when this record was written.

@@ -11,37 +11,42 @@ The top (`tru_top`) keeps a shadow copy of a 16 KB window of the prototype's mem
 The design is **not signed off**.
 The partition is signed off: `signoff run signoff/tru_channel.toml` gives SIGNOFF PASS on its routed database after a scripted ECO (`make channel-eco`) that buffers its scan ports and delays its scan inputs, with the present locked limits, the die goal among them (channel-signoff-4), and with `--release` (channel-signoff-5).
 The top's routed database of record is still top-route-6 (RTL of commit `03098a9`, scripts of commit `1767092`): routed clean to GDS, with its routing, LVS and DRC passing sign-off, and its timing, clock slew, slew and IR drop open (top-signoff-6).
-The closure runs on the present RTL (commit `2d40b16`) use top-place-23's placement. Its first tree (top-cts-23) put the partitions on a macro tree, and its global route met hold misses of up to 146.8 ps (`runs/tru_top_route_7.rst`). Top-route-8 (`runs/tru_top_route_8.rst`, scripts of commit `158f911`) hangs the partitions' `core_clk` pins on chains of their own at the top's mean register arrival, which took the global route's hold misses from 1,612 endpoints (-146.8 ps) to 1,128 (-67.9 ps); its detailed route was stopped with the machine's session in its fifth pass. Top-route-9 (`runs/tru_top_route_9.rst`, scripts of commit `e5a2cf5`) takes the same tree step through a global route whose hold repair is bounded to four passes: it left the total at -1.32 ns (worst -39.1 ps, behind a leaf-split copy of the clock, review row 37) with 2,085 more cells, and its detailed route stood at 10 violations after its twenty-first pass (10 since the seventeenth), all in the column between banks 2 and 3, when this commit was made. No route of the present RTL has been judged by sign-off.
 
-**RTL freeze** was declared at commit `03098a9`. The RTL changed once since, at commit `2d40b16`, for the three setup paths that top-signoff-6 reported: the register file's read path, `trace_ready` into a clock gate of the drain, and the bank requests into the receive stages' clock gates (review row 28). The bench, coverage and mutants pass on it in CI.
+Every global route of the one-row floorplan overflowed in one column at the center's midline, where the four watches' settings ran from the register file to all eight banks (top-route-9: 948, and its detailed route stalled at ten violations there, `runs/tru_top_route_9.rst`).
+The RTL now gives banks 4 to 7 their own copy of the watch settings (commit `7c3c509`, design review row 38, `runs/tru_top_place_9.rst`), and the chain of the present RTL and scripts (top-place-24, top-cts-26, top-route-12) routes globally **without overflow**, with setup met after repair (+1.9 ps at SS) and hold at -18.3 ps (total -275.5 ps) with the 10 ps margin, in 32 minutes against 1 h 34 min for top-route-9.
+Its detailed route was running when this commit was made, and no route of the present RTL has been judged by sign-off.
+Top-route-10 (`runs/tru_top_route_10.rst`) repeated top-route-9's detailed route with a pass limit and a repair step for the last violations, and was stopped in its sixteenth pass, its first fifteen exactly as top-route-9's, once the new RTL's global route had ended; top-route-11 (`runs/tru_top_route_11.rst`) tried clock gates cloned by place, whose global route missed setup by 101.8 ps, so the cloning is switched off.
+
+**RTL freeze** was declared at commit `03098a9`. The RTL changed twice since: at commit `2d40b16`, for the three setup paths that top-signoff-6 reported (review row 28), and at commit `7c3c509`, for the midline's congestion in top-route-9's global route, with the east copy of the watch settings and 17 `core_clk` chains at the top to keep them near 500 flops (review row 38). The bench, coverage and mutants pass on it in CI, and the bench's commit test now checks every watch's bounds and bits in both halves of the bank row.
 
 ## Targets and measured results
 
 The partition's figures come from the RTL of commit `03098a9` with the partition's scripts of commit `fef83ba` (channel-route-3, then the ECO channel-eco-5) and `signoff run signoff/tru_channel.toml` on its final database (channel-signoff-4, on commit `d76cc84`'s configuration).
 The top's routed figures come from the scripts of commit `1767092` (top-place-20, top-cts-20), routed clean by top-route-6 and judged by `signoff run signoff/tru_top.toml --only ...` (top-signoff-6, `lvs` and `drc` in runs of their own), and from the project's own reports on that database (`make -k reports`).
 Figures marked *closure* are from the closure runs on the RTL of `2d40b16`: top-place-23 with its first tree step (top-cts-23), and top-route-8 on the same placement with the tree step of commit `95754a7` (top-cts-24), with wires estimated from placement unless a global route is named.
+Figures marked *present* are from the chain of the present RTL built from commit `7c3c509` (top-place-24, top-cts-26 and top-route-12's global route), whose scan-mode constraints still counted 14 of the top's chains (corrected in `b679bf7`; top-route-13 rebuilds the chain from that commit).
 Setup is at the slow corner (SS) and hold at the fast corner (FF), with 5% OCV and the clock uncertainty, unless stated.
 
 | target | required | measured | run |
 |---|---|---|---|
 | partition cells, `COMPARATORS` 4 to 12 | nearest 24,000 | 24,027 at 9 | `runs/channel_synth_1.rst` |
-| top cells | about 18,000 | 32,431 after synthesis (closure; 7,169 flops, 188 clock gates), 29,276 before the RTL change; the top has no sizing parameter (`doc/plan.rst`, `make top-cells`) | top-synth of the closure run |
+| top cells | about 18,000 | 34,950 after synthesis (present; 8,377 flops, 188 clock gates), 32,431 before the east copy of the watch settings and 29,276 before the first RTL change; the top has no sizing parameter (`doc/plan.rst`, `make top-cells`) | top-synth of top-place-24 |
 | partition starting utilization | 58% | 57.7% (86.04 x 85.86 um die), 64.0% routed after the ECO | `make utilization` |
-| top starting utilization (center region, plan's definition) | 52% | 34.4% (closure), 31.2% before the RTL change, 38.4% routed (top-route-6); missed: the row of twelve SRAMs and its logic channels set the center's width, and the bank pairs that start at 52% overflow (review row 25, `runs/tru_top_place_8.rst`) | `outline.tcl`, `make utilization` on top-route-6 |
+| top starting utilization (center region, plan's definition) | 52% | 38.2% (present), 34.4% (closure), 31.2% before the first RTL change, 38.4% routed (top-route-6); missed: the row of twelve SRAMs and its logic channels set the center's width, and the bank pairs that start at 52% overflow (review row 25, `runs/tru_top_place_8.rst`) | `outline.tcl`, `make utilization` on top-route-6 |
 | die area goal | at most 7,400 um2 (partition), 60,200 um2 (top) | 7,387.4 um2 (passes); 65,877.8 um2 at the top (missed, review row 34) | channel-signoff-4, `outline.tcl` |
 | strip outline | about 5 : 1 | 603.94 x 109.08 um, 5.5 : 1 | top-place-20, top-place-23 |
 | channels between partitions | at most 12 um | 5.98 um | `make channel-widths` |
-| scan chains | about 500 flops, per domain | 489 or 490 (partition `ch_clk`), 386 (partition `core_clk`), 505 (top `core_clk`, closure, not yet flushed; 465 or 466 before), 89 (`cfg_clk`) | `make top-scan-shift` and `make channel-scan-shift` flushed all 71 chains on top-route-6 and the partition |
+| scan chains | about 500 flops, per domain | 489 or 490 (partition `ch_clk`), 386 (partition `core_clk`), 486 or 487 in 17 chains (top `core_clk`, present, not yet flushed; 505 in 14 chains in the closure run), 89 (`cfg_clk`) | `make top-scan-shift` and `make channel-scan-shift` flushed all 71 chains on top-route-6 and the partition |
 | fixed latency, FIFO pop to `trig_out`, no contention | at most 8 core cycles | 7 cycles on every channel | `make bench-latency`, in CI |
 | partition setup and hold | met in both modes at SS, TT, FF | met: setup +55.7 ps (SS), hold +0.4 ps (FF) | channel-signoff-4 |
-| top setup and hold | met in both modes at SS, TT, FF | setup -76.7 ps (SS, 129 endpoints), hold -49.3 ps (FF, 547 endpoints) and -27.7 ps (SS) on top-route-6; closure: -1.18 ps and +8.99 ps after the tree step of top-cts-24; on its global route's parasitics setup met after repair (+0.8 ps) and hold -67.9 ps with the 10 ps margin (1,128 endpoints; -146.8 ps on 1,612 endpoints on top-cts-23's tree), repaired in top-route-9 to a total of -1.32 ns, worst -39.1 ps | top-signoff-6, top-route-8, top-route-9 |
-| detailed route | no violation | partition 0 (channel-eco-5); top 0 after ten passes (top-route-6); `routing`, `lvs` and `drc` pass at both levels; top-route-9 (present RTL): 35,336, 11,422, 11,394, 2,433, 983, 527, 408, 365, 241, 170, 66, 63, 54, 54, 18, 20, 10, 10, 10, 10 and 10 after its first twenty-one passes, in the column between banks 2 and 3 | top-route-6, top-signoff-6, top-route-9 |
+| top setup and hold | met in both modes at SS, TT, FF | setup -76.7 ps (SS, 129 endpoints), hold -49.3 ps (FF, 547 endpoints) and -27.7 ps (SS) on top-route-6; closure: -1.18 ps and +8.99 ps after the tree step of top-cts-24; on its global route's parasitics setup met after repair (+0.8 ps) and hold -67.9 ps with the 10 ps margin (1,128 endpoints; -146.8 ps on 1,612 endpoints on top-cts-23's tree), repaired in top-route-9 to a total of -1.32 ns, worst -39.1 ps; present: +5.0 ps and +9.5 ps after the tree step (top-cts-26), and on its global route's parasitics setup +1.9 ps after repair and hold -18.3 ps with the 10 ps margin (total -275.5 ps, from 847 endpoints) | top-signoff-6, top-route-8, top-route-9, top-route-12 |
+| detailed route | no violation | partition 0 (channel-eco-5); top 0 after ten passes (top-route-6); `routing`, `lvs` and `drc` pass at both levels; top-route-9 (present RTL): 35,336, 11,422, 11,394, 2,433, 983, 527, 408, 365, 241, 170, 66, 63, 54, 54, 18, 20, 10, 10, 10, 10 and 10 after its first twenty-one passes, in the column between banks 2 and 3; present: global route without overflow after 15 rounds (top-route-12), detailed route not yet finished | top-route-6, top-signoff-6, top-route-9, top-route-12 |
 | partition `ch_clk` insertion and skew | 350 ps, 80 ps | 263.8 ps, 52.5 ps (final, SS, worst copy) | `make clock-report` on top-route-6 |
 | partition `core_clk` skew | 80 ps | 24.5 ps (final, SS) | `make clock-report` on top-route-6 |
-| `core_clk` insertion, any sink | 600 ps | 625.1 ps at SS at ring 3's registers (missed, review row 26); the closure's tree clocks the top's registers from 435.3 to 550.7 ps in its estimate (top-cts-24; 490.9 to 611.6 ps in top-cts-23) | `make clock-report` on top-route-6, top-cts-24 |
-| `core_clk` skew across the hierarchy | 100 ps | 147.3 ps at SS over 8,135 registers, offsets apart (missed); in the closure's tree step the partitions' registers stand -10.4 to +25.1 ps from the top's mean (pin plus the view's 135.5 ps), and the top's own registers spread 115.4 ps (estimate, top-cts-24) | `make clock-report` on top-route-6, top-cts-24 |
-| scheduled offsets (SRAM clocks, 60 ps early planned) | at most 150 ps | 142.8 ps early (ring 2) to 10.7 ps late (ring 3) on top-route-6; eleven SRAMs 53.1 to 70.5 ps early and bank 5 30.9 ps early in the closure's tree step (top-cts-24), with no hold cell at an SRAM input | `make clock-report` on top-route-6, `doc/skew_schedule.rst`, `runs/tru_top_route_8.rst` |
-| clock slew | at most 60 ps at TT | 143.6 ps on 130 pins of top-route-6 (missed); the closure's leaf split leaves no leaf net over 55 ps at SS in the tree step's estimate (top-cts-24: 32 buffers) | top-signoff-6, review row 30 |
+| `core_clk` insertion, any sink | 600 ps | 625.1 ps at SS at ring 3's registers (missed, review row 26); the closure's tree clocks the top's registers from 435.3 to 550.7 ps in its estimate (top-cts-24; 490.9 to 611.6 ps in top-cts-23), the present one from 464.4 to 565.8 ps (top-cts-26) | `make clock-report` on top-route-6, top-cts-24, top-cts-26 |
+| `core_clk` skew across the hierarchy | 100 ps | 147.3 ps at SS over 8,135 registers, offsets apart (missed); in the closure's tree step the partitions' registers stand -10.4 to +25.1 ps from the top's mean (pin plus the view's 135.5 ps), and the top's own registers spread 115.4 ps (estimate, top-cts-24); present: partitions -12.9 to +2.1 ps from the top's mean, the top's registers spread 101.4 ps (estimate, top-cts-26) | `make clock-report` on top-route-6, top-cts-24, top-cts-26 |
+| scheduled offsets (SRAM clocks, 60 ps early planned) | at most 150 ps | 142.8 ps early (ring 2) to 10.7 ps late (ring 3) on top-route-6; eleven SRAMs 53.1 to 70.5 ps early and bank 5 30.9 ps early in the closure's tree step (top-cts-24), with no hold cell at an SRAM input; present: ten SRAMs 53.8 to 74.7 ps early and banks 1 and 2 16.0 and 16.7 ps early (top-cts-26) | `make clock-report` on top-route-6, `doc/skew_schedule.rst`, `runs/tru_top_route_8.rst` |
+| clock slew | at most 60 ps at TT | 143.6 ps on 130 pins of top-route-6 (missed); the closure's leaf split leaves no leaf net over 55 ps at SS in the tree step's estimate (top-cts-24: 32 buffers; top-cts-26: 18) | top-signoff-6, review row 30 |
 | hold buffers, partition | under 8% of cell area | 479 cells each copy, 48.89 um2, 1.09%, the ECO's delay cells included | `make hold-buffers` on channel-eco-5 |
 | hold buffers, top | under 10% of cell area | 4,149 cells, 423.45 um2, 7.18% (SRAM inputs 776, crossbar 388, scan 968, other 2,017) | `make hold-buffers` on top-route-6 |
 | flat timing across the hierarchy | met | setup -76.7 ps (SS, `core_clk`), hold -49.4 ps (FF, `core_clk`, 550 endpoints); `cfg_clk` and `ch*_clk` met in both modes, scan-mode hold +5.6 ps | `make flat-timing` sessions on top-route-6 |
@@ -56,24 +61,25 @@ Setup is at the slow corner (SS) and hold at the fast corner (FF), with 5% OCV a
 ## What is closed and what is open
 
 Closed:
-- The specification (`doc/interface.rst`), the plan with its derived sizes and margins and the top's measured size (`doc/plan.rst`), the review table (`doc/design_review.rst`, rows 1 to 37), the integration notes with the hand-off views (`doc/integration.rst`) and the skew schedule with its generated table (`doc/skew_schedule.rst`, `make skew-schedule`).
+- The specification (`doc/interface.rst`), the plan with its derived sizes and margins and the top's measured size (`doc/plan.rst`), the review table (`doc/design_review.rst`, rows 1 to 38), the integration notes with the hand-off views (`doc/integration.rst`) and the skew schedule with its generated table (`doc/skew_schedule.rst`, `make skew-schedule`).
 - The RTL of both levels at full size, with the self-checking testbench, its reference model, mutants and coverage in CI, and the pop-to-trigger latency in core cycles with a planted fault (`make bench-latency`).
 - The two Murphi models of the shadow memory's ordering (`make model`, outside CI).
 - The partition, signed off: SIGNOFF PASS in channel-signoff-4 and, with `--release`, in channel-signoff-5, with its GDS, LEF, Liberty views (one corner a session), netlist and SPEF, and its committed views equal to the ones just built (`rebuilt`).
 - The hand-off: `make handoff` writes GDS, DEF, netlist, LEF, Liberty and SPEF at SS, TT and FF, the SDC of each mode and the scan chains of both levels with a manifest, and fails on a missing or empty file (planted fault `handoff_missing_view`); the LEF and Liberty views are committed under `views/`.
-- The top's one-row floorplan, with three floorplans for 52% on record (`runs/tru_top_place_7.rst`, `runs/tru_top_place_8.rst`).
+- The top's one-row floorplan, with three floorplans for 52% on record (`runs/tru_top_place_7.rst`, `runs/tru_top_place_8.rst`), and the midline's congestion, which the east copy of the watch settings removed in global routing (`runs/tru_top_place_9.rst`, top-route-12).
 - The scan-mode port budgets: the scan constraints bound the channel reset paths between `core_clk` and the channel clocks (review row 32).
 - The project's own reports as make targets, each seen to fail on a bad input: `make reports-cases` caught all 11 planted faults, the new `hold_renamed` and `schedule_nominal_cut` among them; the hold-cell report now counts delay cells by what they are, so ECO cells are in it.
 
 Open:
-- The top's sign-off on the present RTL and scripts: top-route-9's detailed route had not converged when this commit was made (10 violations after its twenty-first pass, seven of them spacings or shorts against VDD on M6 and M4 at x = 287 to 304 um, from the 948 global-route overflow under banks 2 and 3, where the register file's cells sit), and no route of the present RTL has been judged. On top-route-6 sign-off misses setup (-76.7 ps), hold (-49.3 ps at FF), clock slew (143.6 ps at TT against 60), slew (394 pins at SS) and IR drop (4.59% and 4.72%); each change that answers one is in `runs/tru_top_route_7.rst` and review rows 28 to 31, and none has been judged by sign-off on a route.
-- The hold repair at global route leaves -1.32 ns on top-route-9 and stops at a worst endpoint behind a leaf-split copy; the hold cells (about 5,660 in the tree, scan and global route steps together) have not been counted against the 10% budget on that database.
+- The top's sign-off on the present RTL and scripts: top-route-12's detailed route had not finished when this commit was made, and no route of the present RTL has been judged. The last route of the earlier RTL (top-route-9) stalled at 10 violations in the midline's column, and top-route-10's repeat with a pass limit and the repair step (`drc_repair.tcl`) was stopped before the repair step ran, so that step has not yet run on a route. On top-route-6 sign-off misses setup (-76.7 ps), hold (-49.3 ps at FF), clock slew (143.6 ps at TT against 60), slew (394 pins at SS) and IR drop (4.59% and 4.72%); each change that answers one is in `runs/tru_top_route_7.rst` and review rows 28 to 31, and none has been judged by sign-off on a route.
+- The hold repair at global route leaves -275.5 ps with its 10 ps margin on top-route-12 (-1.32 ns on top-route-9, where it stopped at a worst endpoint behind a leaf-split copy); the hold cells (3,010 in the tree step and 606 in the scan step of top-cts-26, and the global route's) have not been counted against the 10% budget on a database of the present RTL.
 - The routed ECO (`make top-eco`): its route of the touched nets stopped on `DRT-1231` at the SE pin of an untouched flop in every try on top-route-6; in a fourth try the route went past that point once the pin's net had lost its wires too, and the ECO now routes in rounds of their own that do so (`make top-eco-route`, review row 33), which have not yet run.
-- The top's `core_clk` insertion (625.1 ps against 600) and skew across the hierarchy (147.3 ps against 100) on top-route-6: the partitions now hang on chains of their own at the top's mean (top-cts-24), which is not yet judged on a route; the top's own registers spread 115.4 ps in that tree's estimate, and partition 3 stands 25.1 ps late, with no earlier tap within reach.
-- The leaf split's copies of a gated leaf buffer sit on the same input net beside the far half of the sinks, so the head-slot gates of the receive stages drive wires across the center (223.1 ps through one copy at FF on top-cts-23's global route, review row 37).
-- The top's starting utilization (34.4% against 52%) and die goal (65,877.8 um2 against 60,200), with the three floorplans tried (review rows 25 and 34).
+- The top's `core_clk` insertion (625.1 ps against 600) and skew across the hierarchy (147.3 ps against 100) on top-route-6: the partitions now hang on chains of their own at the top's mean, which is not yet judged on a route; in top-cts-26's estimate the top's own registers spread 101.4 ps (464.4 to 565.8 ps) and the partitions stand -12.9 to +2.1 ps from the top's mean.
+- The leaf split's copies of a gated leaf buffer sit on the same input net beside the far half of the sinks, so the head-slot gates of the receive stages drive wires across the center (223.1 ps through one copy at FF on top-cts-23's global route, review row 37). Cloning the gates by place (`clock_gates.tcl`) removed the splits in the tree step's estimate but missed setup by 101.8 ps at global route (top-route-11) and is switched off.
+- The top's starting utilization (38.2% against 52%) and die goal (65,877.8 um2 against 60,200), with the three floorplans tried (review rows 25 and 34).
 - `make signoff` has not been run from a clean checkout, and `signoff run signoff/tru_top.toml --release` has not been run.
 - Every open item with its figure stands in `signoff/pending`.
+- The bench's commit test sets the top bit of every watch's bounds one way only, and tests bit 2 of a bound (which picks the half of the bank row) for one stuck value in each half.
 - Own-check weaknesses: the flat-timing sessions and the hold-cell report have not run on a final top database of the present RTL; the flow buffers the partition's ports before its chains are stitched (the partition's ECO is the workaround); the flow's scan-mode hold step saw none of the 14 scan-input misses that sign-off found in the partition; the partition's functional hold at FF has only 0.4 ps of margin; the pop-to-trigger measurement needs a probe build outside sign-off, because sign-off's bench may not reach inside the design; the hold-cell rule counts 50 `place*` buffers that a delay cell drives and would miss a lone hold buffer with no delay cell.
 - Four mutants survive that the testbench cannot see at the ports (`runs/bench_1.rst`), and four channels writing at full rate to random banks lose events to head-of-line blocking (review row 16), a limit of the architecture.
 
