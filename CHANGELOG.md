@@ -9,6 +9,12 @@ Not signed off.
 - The routed ECO (`make top-eco`) routes in sessions of their own (`flow/tru_top/eco_route.tcl`, `make top-eco-route`): a round that stops on `DRT-1231` names the pin's net, whose wires the next round destroys too, for at most seven rounds (`TOP_ECO_ROUNDS`, design review row 33).
 - Top-route-8 (`runs/tru_top_route_8.rst`) routed the RTL of `2d40b16` with the tree step's scripts and was stopped in its detailed route; top-route-9 (`runs/tru_top_route_9.rst`) adds the bounded hold repair, and its detailed route stood at 10 violations after twenty-one passes when recorded. Neither has been judged by sign-off.
 
+- The RTL gives banks 4 to 7 a staged and active copy of the watch settings of their own (`rtl/tru_watch_copy.sv`), written with the register file's watch writes and `COMMIT`, so that only that write port crosses the center's midline; the top has 17 `core_clk` scan chains instead of 14 to stay near 500 flops each, and the top's constraints take that count from the scan ports (design review row 38, `runs/tru_top_place_9.rst`). With it the top routes globally without overflow (top-route-12, `runs/tru_top_route_12.rst`).
+- The bench's commit test checks every watch's bounds at odd and even values and every value and mask bit in both halves of the bank row, after the mutation check found two gaps there.
+- The detailed route of the top stops after 17 passes, and `flow/tru_top/drc_repair.tcl` routes the nets at the remaining violations again before the filler cells (not yet run on a route, `runs/tru_top_route_10.rst`).
+- `flow/scripts/clock_gates.tcl` clones clock gates by the place of their registers before the tree; it is switched off (`CLOCK_GATE_SPAN = 0`) after its global route missed setup by 101.8 ps (`runs/tru_top_route_11.rst`).
+- The routed ECO can read sign-off's own SS and FF extractions (`ECO_SPEF_DIR`).
+
 ## 1.0
 
 Release 1.0 is recorded but not signed off: the partition passes sign-off and its release bars, and the top does not yet pass.
