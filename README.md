@@ -55,8 +55,8 @@ Setup is at the slow corner (SS) and hold at the fast corner (FF), with 5% OCV a
 | scan-mode port budgets | 0 to 4 ns | met at three corners on top-route-6 after the constraints change | sign-off `sdc` on top-route-6 with commit `d78d033`'s constraints |
 | shadow writes per 1,000 core cycles | at least 4,000 | 4,000 | `signoff --only bench`, `test=workload` |
 | testbench runs | all pass | all pass | `signoff --only lock,design,bench`, in CI |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (top); 30 of 30, 18 of 20 (partition) | `signoff --only mutants`, in CI on commit `140b48e` |
-| coverage | 90% of lines and of branches | 99.8% and 99.5% (top); 99.4% and 98.4% (partition) | `signoff --only coverage`, in CI |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (top, on the RTL of `7c3c509` with the bench of `07098d0`); 30 of 30, 18 of 20 (partition) | `signoff --only mutants`, in CI on commit `b679bf7` (top) and `140b48e` (partition) |
+| coverage | 90% of lines and of branches | 99.8% and 99.5% (top, CI on `b679bf7`); 99.4% and 98.4% (partition) | `signoff --only coverage`, in CI |
 
 ## What is closed and what is open
 
@@ -93,7 +93,7 @@ The test command is
     make ci
 
 which `.ci/run` calls with an empty home.
-On a clean clone of commit `06083d9`, `.ci/run` passed all ten steps in 4,693 s (78 minutes) on this machine, with an empty home, at the lowest priority beside the detailed route of top-route-9 on fourteen threads; on `95754a7` alone it took 1,454 s. The later commits change only documents.
+On a clean clone of commit `b679bf7`, `.ci/run` passed all ten steps in 1,802 s (30 minutes) on this machine, with an empty home, at the lowest priority beside the detailed route of top-route-12 on fourteen threads; on `95754a7` alone it took 1,454 s. The later commits change only documents and pictures. On `524a82d`, before the constraints took the top's chain count from the scan ports, its early sign-off run of the top failed (`constrained`: `scan_in[71]` to `scan_in[73]` had no input delay).
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the pop-to-trigger latency with its planted fault, the partition's flow through global placement with the flow's own checks, `signoff run --early` on the placed partition and on the synthesized top, the floorplan and scan check with its planted faults, and the four-state reset check with its planted fault.
 
 | target | does |
