@@ -79,6 +79,14 @@ Global route
 
 The whole chain from synthesis to the global route took 64 minutes.
 
+Rebuild from the corrected constraints (top-route-13)
+-----------------------------------------------------
+
+Top-route-13 builds the same chain from commit ``b679bf7`` in a work folder of its own.
+Its placement and its tree step's database before the scan-mode repair are the same as top-route-12's (the flow's checksums of ``3_5_place_dp.odb`` and ``4_1_cts.odb`` agree); the scan-mode hold repair, which now times every chain's ports against its own clock, put in 598 cells where top-route-12's put 606.
+Its global route has no overflow either, and its repairs ended at +0.7 ps of setup and at -9.3 ps of hold with the 10 ps margin (total -49.7 ps, from 741 endpoints).
+Its detailed route waits for the machine's memory after top-route-12's.
+
 Detailed route
 --------------
 

@@ -380,6 +380,16 @@ Overflow is the global placer's final density overflow, and area is the standard
      - not finished
      - 38.2% of the center at the start
      - ``tru_top_route_12.rst``
+   * - top-route-13
+     - top-route-12's chain rebuilt from commit ``b679bf7``, whose scan constraints count the top's 17 chains (top-place-25, the same placement, and top-cts-27)
+     - global route; detailed route waiting
+     - +0.7 after the setup repair at global route
+     - 0.0 after the setup repair
+     - after the global route's repair a total of -49.7 and a worst of -9.3 with the 10 ps margin (741 endpoints before)
+     - 0 (global route, 15 rounds)
+     - not routed yet
+     - 38.2% of the center at the start
+     - ``tru_top_route_12.rst``
 
 Runs top-place-9 and top-place-10 place the top on the partition abstract with 14 scan pairs and stitch the top's own 15 chains after global placement.
 Top-place-10 has a 20 um band under the SRAM columns, which made the die 557.82 x 105.30 um, and it roughly halved the overflow of a trial global route (``tru_top_place_4.rst``).
