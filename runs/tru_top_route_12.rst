@@ -90,4 +90,17 @@ Its detailed route waits for the machine's memory after top-route-12's.
 Detailed route
 --------------
 
-The detailed route started at 14:01 and had not finished when this record was written.
+The detailed route (``make top-route``, fourteen threads) started at 14:01 and ended clean after ten passes, in 1 h 27 min at a peak of 31.4 GB:
+
+.. code-block:: text
+
+   pass   0      1      2     3    4   5   6   7   8   9
+        26,330 7,515  6,166  588  101  23  20   8   8   0
+
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
+   drc_repair: 0 violations in .../reports/asap7/tru_top/base/5_route_drc.rpt
+
+Top-route-9 had 35,336 violations after its first pass and 10 after its seventeenth on the placement before the change.
+With nothing to repair, the repair step before the filler cells only read the report.
+The placed picture of top-place-24 is ``tru_top_placed.png``.

@@ -372,12 +372,12 @@ Overflow is the global placer's final density overflow, and area is the standard
      - ``tru_top_route_11.rst``
    * - top-route-12
      - RTL of ``7c3c509`` with the east copy of the watch settings: top-place-24, top-cts-26, global route with the bounded hold repair
-     - detailed route, not finished when recorded
+     - detailed route, clean after ten passes; fill and GDS
      - +5.0 after the tree; +1.9 after the setup repair at global route
      - 0.0 after the setup repair
      - +9.5 after the tree; after the global route's repair a total of -275.5 and a worst of -18.3 with the 10 ps margin (847 endpoints before)
      - 0 (global route, 15 rounds)
-     - not finished
+     - 26,330, 7,515, 6,166, 588, 101, 23, 20, 8, 8 and 0 after ten passes
      - 38.2% of the center at the start
      - ``tru_top_route_12.rst``
    * - top-route-13
