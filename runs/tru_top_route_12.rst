@@ -104,3 +104,10 @@ The detailed route (``make top-route``, fourteen threads) started at 14:01 and e
 Top-route-9 had 35,336 violations after its first pass and 10 after its seventeenth on the placement before the change.
 With nothing to repair, the repair step before the filler cells only read the report.
 The placed picture of top-place-24 is ``tru_top_placed.png``.
+
+Finish
+------
+
+The flow's finish stage (``make top-final``), started at 15:28 on the routed database, began to rebuild the chain from synthesis, because the constraints file had been changed after the chain started (commit ``b679bf7``) and the flow's synthesis depends on its date.
+It was stopped during the rebuild's global placement, before any of the placed, tree, global-route or routed databases was written again; its new synthesis netlist equals the chain's (same checksum).
+The fill, the final report and the GDS were then made from the routed database with the flow's own targets, which do not look upstream (``do-finish do-gds``).
