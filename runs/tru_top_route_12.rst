@@ -103,7 +103,7 @@ The detailed route (``make top-route``, fourteen threads) started at 14:01 and e
 
 Top-route-9 had 35,336 violations after its first pass and 10 after its seventeenth on the placement before the change.
 With nothing to repair, the repair step before the filler cells only read the report.
-The placed picture of top-place-24 is ``tru_top_placed.png``.
+The placed picture of top-place-24 is ``tru_top_placed.png`` and the routed one ``tru_top_routed.png`` (``make top-picture-routed`` on its GDS).
 
 Finish
 ------

@@ -6,7 +6,7 @@ The top (`tru_top`) keeps a shadow copy of a 16 KB window of the prototype's mem
 
 ![Routed partition: M2 blue, M3 red, M4 green, M5 orange](runs/tru_channel_routed.png)
 
-![Routed top: M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 teal](runs/tru_top_routed.png)
+![Routed top (top-route-12): M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 teal](runs/tru_top_routed.png)
 
 The design is **not signed off**.
 The partition is signed off: `signoff run signoff/tru_channel.toml` gives SIGNOFF PASS on its routed database after a scripted ECO (`make channel-eco`) that buffers its scan ports and delays its scan inputs, with the present locked limits, the die goal among them (channel-signoff-4), and with `--release` (channel-signoff-5).
