@@ -47,12 +47,12 @@ Setup is at the slow corner (SS) and hold at the fast corner (FF), with 5% OCV a
 | `core_clk` insertion, any sink | 600 ps | 625.1 ps at SS at ring 3's registers (missed, review row 26); the closure's tree clocks the top's registers from 435.3 to 550.7 ps in its estimate (top-cts-24; 490.9 to 611.6 ps in top-cts-23), the present one from 464.4 to 565.8 ps (top-cts-26) | `make clock-report` on top-route-6, top-cts-24, top-cts-26 |
 | `core_clk` skew across the hierarchy | 100 ps | 147.3 ps at SS over 8,135 registers, offsets apart (missed); in the closure's tree step the partitions' registers stand -10.4 to +25.1 ps from the top's mean (pin plus the view's 135.5 ps), and the top's own registers spread 115.4 ps (estimate, top-cts-24); present: partitions -12.9 to +2.1 ps from the top's mean, the top's registers spread 101.4 ps (estimate, top-cts-26) | `make clock-report` on top-route-6, top-cts-24, top-cts-26 |
 | scheduled offsets (SRAM clocks, 60 ps early planned) | at most 150 ps | 142.8 ps early (ring 2) to 10.7 ps late (ring 3) on top-route-6; eleven SRAMs 53.1 to 70.5 ps early and bank 5 30.9 ps early in the closure's tree step (top-cts-24), with no hold cell at an SRAM input; present: ten SRAMs 53.8 to 74.7 ps early and banks 1 and 2 16.0 and 16.7 ps early (top-cts-26) | `make clock-report` on top-route-6, `doc/skew_schedule.rst`, `runs/tru_top_route_8.rst` |
-| clock slew | at most 60 ps at TT | 143.6 ps on 130 pins of top-route-6 (missed); the closure's leaf split leaves no leaf net over 55 ps at SS in the tree step's estimate (top-cts-24: 32 buffers; top-cts-26: 18) | top-signoff-6, review row 30 |
+| clock slew | at most 60 ps at TT | 146.6 ps on 35 of 8,377 pins of top-route-12 (missed, at channel 0's receive stage), 143.6 ps on 130 pins of top-route-6; the closure's leaf split leaves no leaf net over 55 ps at SS in the tree step's estimate (top-cts-24: 32 buffers; top-cts-26: 18) | top-signoff-6, review row 30 |
 | hold buffers, partition | under 8% of cell area | 479 cells each copy, 48.89 um2, 1.09%, the ECO's delay cells included | `make hold-buffers` on channel-eco-5 |
 | hold buffers, top | under 10% of cell area | 4,149 cells, 423.45 um2, 7.18% (SRAM inputs 776, crossbar 388, scan 968, other 2,017) | `make hold-buffers` on top-route-6 |
 | flat timing across the hierarchy | met | setup -76.7 ps (SS, `core_clk`), hold -49.4 ps (FF, `core_clk`, 550 endpoints); `cfg_clk` and `ch*_clk` met in both modes, scan-mode hold +5.6 ps | `make flat-timing` sessions on top-route-6 |
 | SLVT share | at most 35% of cells | 0.7% (partition), 0.5% (top) | `make slvt-share` on top-route-6 |
-| static IR drop | 2% top, 1% partition | 0.18% partition; 4.59% VDD and 4.72% VSS at the top on the earlier grid (missed); the present grid reads 1.16% and 1.68% in the project's own analysis of the placed top, not yet in sign-off | channel-signoff-4, top-signoff-6, `make top-ir-trial` |
+| static IR drop | 2% top, 1% partition | 0.18% partition; 4.59% VDD and 4.72% VSS at the top on the earlier grid (missed); the present grid passes at 1.54% on VDD and 1.83% on VSS on top-route-12 (top-signoff-12), and read 1.16% and 1.68% in the project's own analysis of the placed top | channel-signoff-4, top-signoff-6, top-signoff-12 |
 | scan-mode port budgets | 0 to 4 ns | met at three corners on top-route-6 after the constraints change | sign-off `sdc` on top-route-6 with commit `d78d033`'s constraints |
 | shadow writes per 1,000 core cycles | at least 4,000 | 4,000 | `signoff --only bench`, `test=workload` |
 | testbench runs | all pass | all pass | `signoff --only lock,design,bench`, in CI |
@@ -72,7 +72,7 @@ Closed:
 - The project's own reports as make targets, each seen to fail on a bad input: `make reports-cases` caught all 11 planted faults, the new `hold_renamed` and `schedule_nominal_cut` among them; the hold-cell report now counts delay cells by what they are, so ECO cells are in it.
 
 Open:
-- The top's sign-off on the present RTL and scripts: top-route-12 is routed clean to GDS; its sign-off (top-signoff-12) leaves `slack` (setup -49.9 ps, hold -18.3 ps at FF on 59 endpoints, 3 scan inputs) and `electrical` (208 pins over the slew limit at SS) open, and its `ir`, `clocks`, `sdc` and `drc` results were not in when this commit was made. The routed ECO (`make top-eco`, with `ECO_SPEF_DIR` at sign-off's extraction) is the next step for the timing, and top-route-13 rebuilds the chain with the corrected scan constraints. The last route of the earlier RTL (top-route-9) stalled at 10 violations in the midline's column, and top-route-10's repeat with a pass limit and the repair step (`drc_repair.tcl`) was stopped before the repair step ran, so that step has not yet run on a route. On top-route-6 sign-off misses setup (-76.7 ps), hold (-49.3 ps at FF), clock slew (143.6 ps at TT against 60), slew (394 pins at SS) and IR drop (4.59% and 4.72%); each change that answers one is in `runs/tru_top_route_7.rst` and review rows 28 to 31, and none has been judged by sign-off on a route.
+- The top's sign-off on the present RTL and scripts: top-route-12 is routed clean to GDS; its sign-off (top-signoff-12) leaves `slack` (setup -49.9 ps, hold -18.3 ps at FF on 59 endpoints, 3 scan inputs) and `electrical` (208 pins over the slew limit at SS) open, `ir` passes (1.54% and 1.83%), as do `sdc`, `constrained` and `exceptions`; `clocks` is open (146.6 ps of clock slew at TT on 35 pins of the receive stages); `gatesim` fails two of the bench's eleven tests (bridge and resets) on both the synthesized and the final netlist, not yet diagnosed (the first gate-level run of the top, `signoff/pending`); `levels` failed because the partition's sign-off report predates the top's RTL change, and the partition's sign-off was running again when this commit was made; `drc` was still running. The routed ECO (`make top-eco`, with `ECO_SPEF_DIR` at sign-off's extraction) is the next step for the timing, and top-route-13 rebuilds the chain with the corrected scan constraints. The last route of the earlier RTL (top-route-9) stalled at 10 violations in the midline's column, and top-route-10's repeat with a pass limit and the repair step (`drc_repair.tcl`) was stopped before the repair step ran, so that step has not yet run on a route. On top-route-6 sign-off misses setup (-76.7 ps), hold (-49.3 ps at FF), clock slew (143.6 ps at TT against 60), slew (394 pins at SS) and IR drop (4.59% and 4.72%); each change that answers one is in `runs/tru_top_route_7.rst` and review rows 28 to 31, and none has been judged by sign-off on a route.
 - The hold repair at global route leaves -275.5 ps with its 10 ps margin on top-route-12 (-1.32 ns on top-route-9, where it stopped at a worst endpoint behind a leaf-split copy); the hold cells (3,010 in the tree step and 606 in the scan step of top-cts-26, and the global route's) have not been counted against the 10% budget on a database of the present RTL.
 - The routed ECO (`make top-eco`): its route of the touched nets stopped on `DRT-1231` at the SE pin of an untouched flop in every try on top-route-6; in a fourth try the route went past that point once the pin's net had lost its wires too, and the ECO now routes in rounds of their own that do so (`make top-eco-route`, review row 33), which have not yet run.
 - The top's `core_clk` insertion (625.1 ps against 600) and skew across the hierarchy (147.3 ps against 100) on top-route-6: the partitions now hang on chains of their own at the top's mean, which is not yet judged on a route; in top-cts-26's estimate the top's own registers spread 101.4 ps (464.4 to 565.8 ps) and the partitions stand -12.9 to +2.1 ps from the top's mean.
