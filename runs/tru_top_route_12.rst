@@ -111,3 +111,32 @@ Finish
 The flow's finish stage (``make top-final``), started at 15:28 on the routed database, began to rebuild the chain from synthesis, because the constraints file had been changed after the chain started (commit ``b679bf7``) and the flow's synthesis depends on its date.
 It was stopped during the rebuild's global placement, before any of the placed, tree, global-route or routed databases was written again; its new synthesis netlist equals the chain's (same checksum).
 The fill, the final report and the GDS were then made from the routed database with the flow's own targets, which do not look upstream (``do-finish do-gds``).
+
+Sign-off
+--------
+
+Top-signoff-12 ran ``signoff run signoff/tru_top.toml --record --only ...`` on the final database with every check but ``drc`` and ``lvs``, and those two in runs of their own (``build/signoff_top_12``, ``build/signoff_top_12_drc``, ``build/signoff_top_12_lvs``):
+
+.. code-block:: text
+
+   PASS  lvs
+   PASS  placement, size, structure, grid, crossings, equiv, rtl, parasitics, corners, macros, power, routing
+   PASS  constrained, exceptions, sdc
+   OPEN  electrical   fail slew/func/SS: 208 pins over; worst u_regfile.image_upper[7]$_SDFF_PN0_/SI 0.4437 ns (at most 0.32)
+   OPEN  slack        fail setup/func/SS: -0.049921 ns, u_regfile.window_base[15]$_SDFF_PN0_/QN to
+                        u_shadow.g_channel[1].u_receive.u_skid_gate.u_icg/ENA; 4 of 18676 endpoints miss
+                      fail hold/func/FF: -0.018315 ns, u_channel1/evt_cmd[2] to
+                        u_shadow.g_channel[1].u_receive.skid_cmd[2]$_DFF_P_/D; 59 of 18615 endpoints miss
+                      fail hold/scan/SS: -0.022962 ns, scan_in[7] to u_shadow.g_channel[0].u_receive.skid_be[7]$_DFF_P_/SI
+   FAIL  ir           drop/VDD 1.5394 % (at most 2), drop/VSS 1.827 % (at most 2);
+                      fail pending/*: nothing fails under the pending row tru_top:ir: remove the row
+   FAIL  gatesim      fail synth/test=bridge, synth/test=resets, final/test=bridge, final/test=resets
+   OPEN  clocks       fail slew/func/TT: 146.58 ps (at most 60), u_shadow.g_channel[0].u_receive.skid_addr[3]$_DFF_P_/CLK; 35 of 8377 pins over
+   FAIL  levels       tru_channel: .../signoff_channel_release/report.json says PASS, but changed since: rtl/tru_pkg.sv, ...
+   OPEN  goals        die_area_um2: 65877 (at most 60200)
+
+Against top-signoff-6 on top-route-6, the worst setup went from -76.7 to -49.9 ps, hold at FF from -49.3 ps on 547 endpoints to -18.3 ps on 59, slew from 394 pins to 208 at SS, and the IR drop from 4.59% and 4.72% to 1.54% and 1.83%, which passes, so its pending row was removed.
+The scan-mode hold misses at ``scan_in[7]`` are on a port that this chain's scan constraints timed against another chain's clock; top-route-13 repairs them with the corrected constraints.
+``gatesim`` is the first gate-level run of the top's bench: the tests bridge and resets fail from every start state, on the synthesized netlist as on the final one, while ``equiv`` and ``rtl`` prove the same netlists register by register. The cause was not found in this session.
+``levels`` failed because the partition's sign-off report was older than the top's RTL change, whose files the partition's bench reads too; the partition's sign-off was run again.
+The power on the workload was 151.7 mW.
