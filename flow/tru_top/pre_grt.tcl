@@ -41,6 +41,11 @@ if {[info commands ::tru_repair_timing] eq ""} {
     puts "pre_grt: repair_timing -setup $args"
     ::tru_repair_timing -setup {*}$args
     if {$::env(GRT_HOLD_MAX_PASSES) > 0} {
+      # The platform's *xp* pattern bars the HB delay cells again in this
+      # session, so top-route-12's repair here put in 1,097 BUFx2 hold
+      # buffers, which the hold-cell report's rule does not count. Free them
+      # as the tree step and the ECO do.
+      unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
       puts "pre_grt: repair_timing -hold $args -max_passes $::env(GRT_HOLD_MAX_PASSES)"
       ::tru_repair_timing -hold {*}$args -max_passes $::env(GRT_HOLD_MAX_PASSES)
     } else {
