@@ -49,7 +49,7 @@ Setup is at the slow corner (SS) and hold at the fast corner (FF), with 5% OCV a
 | scheduled offsets (SRAM clocks, 60 ps early planned) | at most 150 ps | 142.8 ps early (ring 2) to 10.7 ps late (ring 3) on top-route-6; eleven SRAMs 53.1 to 70.5 ps early and bank 5 30.9 ps early in the closure's tree step (top-cts-24), with no hold cell at an SRAM input; present: ten SRAMs 53.8 to 74.7 ps early and banks 1 and 2 16.0 and 16.7 ps early (top-cts-26) | `make clock-report` on top-route-6, `doc/skew_schedule.rst`, `runs/tru_top_route_8.rst` |
 | clock slew | at most 60 ps at TT | 146.6 ps on 35 of 8,377 pins of top-route-12 (missed, at channel 0's receive stage), 143.6 ps on 130 pins of top-route-6; the closure's leaf split leaves no leaf net over 55 ps at SS in the tree step's estimate (top-cts-24: 32 buffers; top-cts-26: 18) | top-signoff-6, review row 30 |
 | hold buffers, partition | under 8% of cell area | 479 cells each copy, 48.89 um2, 1.09%, the ECO's delay cells included | `make hold-buffers` on channel-eco-5 |
-| hold buffers, top | under 10% of cell area | 4,149 cells, 423.45 um2, 7.18% (SRAM inputs 776, crossbar 388, scan 968, other 2,017) | `make hold-buffers` on top-route-6 |
+| hold buffers, top | under 10% of cell area | present (top-route-12): 3,775 cells by the report's rule, 381.03 um2, 5.46% of 6,983.3 um2 (SRAM inputs 68, crossbar 545, scan 942, other 2,220), and the report fails because the global route's hold repair also put in 1,097 BUFx2 cells named hold<number> (80.0 um2), most of which the rule leaves out; with them about 450 um2, 6.5%; top-route-6: 4,149 cells, 423.45 um2, 7.18% | `make hold-buffers` on top-route-12 and top-route-6 |
 | flat timing across the hierarchy | met | setup -76.7 ps (SS, `core_clk`), hold -49.4 ps (FF, `core_clk`, 550 endpoints); `cfg_clk` and `ch*_clk` met in both modes, scan-mode hold +5.6 ps | `make flat-timing` sessions on top-route-6 |
 | SLVT share | at most 35% of cells | 0.7% (partition), 0.5% (top) | `make slvt-share` on top-route-6 |
 | static IR drop | 2% top, 1% partition | 0.18% partition; 4.59% VDD and 4.72% VSS at the top on the earlier grid (missed); the present grid passes at 1.54% on VDD and 1.83% on VSS on top-route-12 (top-signoff-12), and read 1.16% and 1.68% in the project's own analysis of the placed top | channel-signoff-4, top-signoff-6, top-signoff-12 |
@@ -94,7 +94,7 @@ The test command is
     make ci
 
 which `.ci/run` calls with an empty home.
-On a clean clone of commit `b679bf7`, `.ci/run` passed all ten steps in 1,802 s (30 minutes) on this machine, with an empty home, at the lowest priority beside the detailed route of top-route-12 on fourteen threads; on `95754a7` alone it took 1,454 s. The later commits change only documents and pictures. On `524a82d`, before the constraints took the top's chain count from the scan ports, its early sign-off run of the top failed (`constrained`: `scan_in[71]` to `scan_in[73]` had no input delay).
+On a clean clone of commit `b679bf7`, `.ci/run` passed all ten steps in 1,802 s (30 minutes) on this machine, with an empty home, at the lowest priority beside the detailed route of top-route-12 on fourteen threads; on `95754a7` alone it took 1,454 s. The later commits change documents, pictures and the top's global-route hook (`flow/tru_top/pre_grt.tcl`, which CI does not run). On `524a82d`, before the constraints took the top's chain count from the scan ports, its early sign-off run of the top failed (`constrained`: `scan_in[71]` to `scan_in[73]` had no input delay).
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the pop-to-trigger latency with its planted fault, the partition's flow through global placement with the flow's own checks, `signoff run --early` on the placed partition and on the synthesized top, the floorplan and scan check with its planted faults, and the four-state reset check with its planted fault.
 
 | target | does |
