@@ -44,13 +44,13 @@ Setup is at the slow corner (SS) and hold at the fast corner (FF), with 5% OCV a
 | detailed route | no violation | partition 0 (channel-eco-5); top 0 after ten passes (top-route-6, and top-route-12 on the present RTL); `routing`, `lvs` and `drc` pass at both levels on top-route-6, `routing` and `lvs` on top-route-12; top-route-9 (present RTL): 35,336, 11,422, 11,394, 2,433, 983, 527, 408, 365, 241, 170, 66, 63, 54, 54, 18, 20, 10, 10, 10, 10 and 10 after its first twenty-one passes, in the column between banks 2 and 3; present: global route without overflow after 15 rounds and detailed route clean after ten passes (26,330, 7,515, 6,166, 588, 101, 23, 20, 8, 8, 0; top-route-12) | top-route-6, top-signoff-6, top-route-9, top-route-12 |
 | partition `ch_clk` insertion and skew | 350 ps, 80 ps | 263.8 ps, 52.5 ps (final, SS, worst copy) | `make clock-report` on top-route-6 |
 | partition `core_clk` skew | 80 ps | 24.5 ps (final, SS) | `make clock-report` on top-route-6 |
-| `core_clk` insertion, any sink | 600 ps | 625.1 ps at SS at ring 3's registers (missed, review row 26); the closure's tree clocks the top's registers from 435.3 to 550.7 ps in its estimate (top-cts-24; 490.9 to 611.6 ps in top-cts-23), the present one from 464.4 to 565.8 ps (top-cts-26) | `make clock-report` on top-route-6, top-cts-24, top-cts-26 |
-| `core_clk` skew across the hierarchy | 100 ps | 147.3 ps at SS over 8,135 registers, offsets apart (missed); in the closure's tree step the partitions' registers stand -10.4 to +25.1 ps from the top's mean (pin plus the view's 135.5 ps), and the top's own registers spread 115.4 ps (estimate, top-cts-24); present: partitions -12.9 to +2.1 ps from the top's mean, the top's registers spread 101.4 ps (estimate, top-cts-26) | `make clock-report` on top-route-6, top-cts-24, top-cts-26 |
-| scheduled offsets (SRAM clocks, 60 ps early planned) | at most 150 ps | 142.8 ps early (ring 2) to 10.7 ps late (ring 3) on top-route-6; eleven SRAMs 53.1 to 70.5 ps early and bank 5 30.9 ps early in the closure's tree step (top-cts-24), with no hold cell at an SRAM input; present: ten SRAMs 53.8 to 74.7 ps early and banks 1 and 2 16.0 and 16.7 ps early (top-cts-26) | `make clock-report` on top-route-6, `doc/skew_schedule.rst`, `runs/tru_top_route_8.rst` |
+| `core_clk` insertion, any sink | 600 ps | 676.5 ps at SS at a receive-stage register of channel 1 on top-route-12 (missed), 625.1 ps at SS at ring 3's registers on top-route-6 (missed, review row 26); the closure's tree clocks the top's registers from 435.3 to 550.7 ps in its estimate (top-cts-24; 490.9 to 611.6 ps in top-cts-23), the present one from 464.4 to 565.8 ps (top-cts-26) | `make clock-report` on top-route-12 and top-route-6, top-cts-24, top-cts-26 |
+| `core_clk` skew across the hierarchy | 100 ps | 170.3 ps at SS over 9,899 registers on top-route-12 (missed; 506.3 ps at partition 1's registers to 676.5 ps), 147.3 ps at SS over 8,135 registers on top-route-6, offsets apart (missed); in the closure's tree step the partitions' registers stand -10.4 to +25.1 ps from the top's mean (pin plus the view's 135.5 ps), and the top's own registers spread 115.4 ps (estimate, top-cts-24); present: partitions -12.9 to +2.1 ps from the top's mean, the top's registers spread 101.4 ps (estimate, top-cts-26) | `make clock-report` on top-route-6, top-cts-24, top-cts-26 |
+| scheduled offsets (SRAM clocks, 60 ps early planned) | at most 150 ps | 33.5 ps (bank 2) to 118.0 ps (ring 1) early against the domain's mean of 568.6 ps at SS on top-route-12, all within 150; 142.8 ps early (ring 2) to 10.7 ps late (ring 3) on top-route-6; eleven SRAMs 53.1 to 70.5 ps early and bank 5 30.9 ps early in the closure's tree step (top-cts-24), with no hold cell at an SRAM input; present: ten SRAMs 53.8 to 74.7 ps early and banks 1 and 2 16.0 and 16.7 ps early (top-cts-26) | `make clock-report` on top-route-6, `doc/skew_schedule.rst`, `runs/tru_top_route_8.rst` |
 | clock slew | at most 60 ps at TT | 146.6 ps on 35 of 8,377 pins of top-route-12 (missed, at channel 0's receive stage), 143.6 ps on 130 pins of top-route-6; the closure's leaf split leaves no leaf net over 55 ps at SS in the tree step's estimate (top-cts-24: 32 buffers; top-cts-26: 18) | top-signoff-6, review row 30 |
 | hold buffers, partition | under 8% of cell area | 479 cells each copy, 48.89 um2, 1.09%, the ECO's delay cells included | `make hold-buffers` on channel-eco-5 |
 | hold buffers, top | under 10% of cell area | present (top-route-12): 3,775 cells by the report's rule, 381.03 um2, 5.46% of 6,983.3 um2 (SRAM inputs 68, crossbar 545, scan 942, other 2,220), and the report fails because the global route's hold repair also put in 1,097 BUFx2 cells named hold<number> (80.0 um2), most of which the rule leaves out; with them about 450 um2, 6.5%; top-route-6: 4,149 cells, 423.45 um2, 7.18% | `make hold-buffers` on top-route-12 and top-route-6 |
-| flat timing across the hierarchy | met | setup -76.7 ps (SS, `core_clk`), hold -49.4 ps (FF, `core_clk`, 550 endpoints); `cfg_clk` and `ch*_clk` met in both modes, scan-mode hold +5.6 ps | `make flat-timing` sessions on top-route-6 |
+| flat timing across the hierarchy | met | present (top-route-12): setup -49.9 ps (SS, `core_clk`, 4 endpoints), hold -42.2 ps (FF, `core_clk`, 234 endpoints; -18.3 ps with the partition's view alone), scan-mode hold -0.01 ps at an SRAM input, `cfg_clk` and `ch*_clk` met in both modes; top-route-6: setup -76.7 ps, hold -49.4 ps | `make flat-timing` sessions on top-route-12 and top-route-6 |
 | SLVT share | at most 35% of cells | 0.7% (partition), 0.5% (top) | `make slvt-share` on top-route-6 |
 | static IR drop | 2% top, 1% partition | 0.18% partition; 4.59% VDD and 4.72% VSS at the top on the earlier grid (missed); the present grid passes at 1.54% on VDD and 1.83% on VSS on top-route-12 (top-signoff-12), and read 1.16% and 1.68% in the project's own analysis of the placed top | channel-signoff-4, top-signoff-6, top-signoff-12 |
 | scan-mode port budgets | 0 to 4 ns | met at three corners on top-route-6 after the constraints change | sign-off `sdc` on top-route-6 with commit `d78d033`'s constraints |
