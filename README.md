@@ -15,7 +15,7 @@ The top's routed database of record is still top-route-6 (RTL of commit `03098a9
 Every global route of the one-row floorplan overflowed in one column at the center's midline, where the four watches' settings ran from the register file to all eight banks (top-route-9: 948, and its detailed route stalled at ten violations there, `runs/tru_top_route_9.rst`).
 The RTL now gives banks 4 to 7 their own copy of the watch settings (commit `7c3c509`, design review row 38, `runs/tru_top_place_9.rst`), and the chain of the present RTL and scripts (top-place-24, top-cts-26, top-route-12) routes globally **without overflow**, with setup met after repair (+1.9 ps at SS) and hold at -18.3 ps (total -275.5 ps) with the 10 ps margin, in 32 minutes against 1 h 34 min for top-route-9.
 Its detailed route ended **clean after ten passes** in 1 h 27 min (top-route-9's stood at 10 violations after seventeen).
-Its sign-off (top-signoff-12, `signoff run signoff/tru_top.toml --only ...` with `drc` and `lvs` in runs of their own) was partly through when this commit was made: `routing`, `lvs`, `equiv`, `rtl`, `crossings`, `grid`, `power`, `parasitics`, `corners`, `macros`, `placement`, `size` and `structure` pass; `slack` is open at -49.9 ps of setup at SS (4 of 18,676 endpoints, a register-file setting into a receive stage's clock gate) and -18.3 ps of hold at FF (59 endpoints, -296.6 ps in all), with 3 scan-input hold misses (-23.0 ps at SS) on the top's chains that the scan-mode constraints of this chain still mistimed; `electrical` is open with 208 pins over the slew limit at SS (394 on top-route-6).
+Its sign-off (top-signoff-12, `signoff run signoff/tru_top.toml --only ...` with `drc` and `lvs` in runs of their own): `routing`, `drc`, `lvs`, `equiv`, `rtl`, `crossings`, `grid`, `power`, `parasitics`, `corners`, `macros`, `placement`, `size` and `structure` pass; `slack` is open at -49.9 ps of setup at SS (4 of 18,676 endpoints, a register-file setting into a receive stage's clock gate) and -18.3 ps of hold at FF (59 endpoints, -296.6 ps in all), with 3 scan-input hold misses (-23.0 ps at SS) on the top's chains that the scan-mode constraints of this chain still mistimed; `electrical` is open with 208 pins over the slew limit at SS (394 on top-route-6).
 Top-route-10 (`runs/tru_top_route_10.rst`) repeated top-route-9's detailed route with a pass limit and a repair step for the last violations, and was stopped in its sixteenth pass, its first fifteen exactly as top-route-9's, once the new RTL's global route had ended; top-route-11 (`runs/tru_top_route_11.rst`) tried clock gates cloned by place, whose global route missed setup by 101.8 ps, so the cloning is switched off.
 
 **RTL freeze** was declared at commit `03098a9`. The RTL changed twice since: at commit `2d40b16`, for the three setup paths that top-signoff-6 reported (review row 28), and at commit `7c3c509`, for the midline's congestion in top-route-9's global route, with the east copy of the watch settings and 17 `core_clk` chains at the top to keep them near 500 flops (review row 38). The bench, coverage and mutants pass on it in CI, and the bench's commit test now checks every watch's bounds and bits in both halves of the bank row.
@@ -41,7 +41,7 @@ Setup is at the slow corner (SS) and hold at the fast corner (FF), with 5% OCV a
 | fixed latency, FIFO pop to `trig_out`, no contention | at most 8 core cycles | 7 cycles on every channel | `make bench-latency`, in CI |
 | partition setup and hold | met in both modes at SS, TT, FF | met: setup +55.7 ps (SS), hold +0.4 ps (FF) | channel-signoff-4 |
 | top setup and hold | met in both modes at SS, TT, FF | present, routed (top-signoff-12): setup -49.9 ps (SS, 4 endpoints), hold -18.3 ps (FF, 59 endpoints) and in the scan mode -23.0 ps (SS, 3 scan inputs); setup -76.7 ps (SS, 129 endpoints), hold -49.3 ps (FF, 547 endpoints) and -27.7 ps (SS) on top-route-6; closure: -1.18 ps and +8.99 ps after the tree step of top-cts-24; on its global route's parasitics setup met after repair (+0.8 ps) and hold -67.9 ps with the 10 ps margin (1,128 endpoints; -146.8 ps on 1,612 endpoints on top-cts-23's tree), repaired in top-route-9 to a total of -1.32 ns, worst -39.1 ps; present: +5.0 ps and +9.5 ps after the tree step (top-cts-26), and on its global route's parasitics setup +1.9 ps after repair and hold -18.3 ps with the 10 ps margin (total -275.5 ps, from 847 endpoints) | top-signoff-6, top-route-8, top-route-9, top-route-12 |
-| detailed route | no violation | partition 0 (channel-eco-5); top 0 after ten passes (top-route-6, and top-route-12 on the present RTL); `routing`, `lvs` and `drc` pass at both levels on top-route-6, `routing` and `lvs` on top-route-12; top-route-9 (present RTL): 35,336, 11,422, 11,394, 2,433, 983, 527, 408, 365, 241, 170, 66, 63, 54, 54, 18, 20, 10, 10, 10, 10 and 10 after its first twenty-one passes, in the column between banks 2 and 3; present: global route without overflow after 15 rounds and detailed route clean after ten passes (26,330, 7,515, 6,166, 588, 101, 23, 20, 8, 8, 0; top-route-12) | top-route-6, top-signoff-6, top-route-9, top-route-12 |
+| detailed route | no violation | partition 0 (channel-eco-5); top 0 after ten passes (top-route-6, and top-route-12 on the present RTL); `routing`, `lvs` and `drc` pass at both levels on top-route-6 and on top-route-12; top-route-9 (present RTL): 35,336, 11,422, 11,394, 2,433, 983, 527, 408, 365, 241, 170, 66, 63, 54, 54, 18, 20, 10, 10, 10, 10 and 10 after its first twenty-one passes, in the column between banks 2 and 3; present: global route without overflow after 15 rounds and detailed route clean after ten passes (26,330, 7,515, 6,166, 588, 101, 23, 20, 8, 8, 0; top-route-12) | top-route-6, top-signoff-6, top-route-9, top-route-12 |
 | partition `ch_clk` insertion and skew | 350 ps, 80 ps | 263.8 ps, 52.5 ps (final, SS, worst copy) | `make clock-report` on top-route-6 |
 | partition `core_clk` skew | 80 ps | 24.5 ps (final, SS) | `make clock-report` on top-route-6 |
 | `core_clk` insertion, any sink | 600 ps | 676.5 ps at SS at a receive-stage register of channel 1 on top-route-12 (missed), 625.1 ps at SS at ring 3's registers on top-route-6 (missed, review row 26); the closure's tree clocks the top's registers from 435.3 to 550.7 ps in its estimate (top-cts-24; 490.9 to 611.6 ps in top-cts-23), the present one from 464.4 to 565.8 ps (top-cts-26) | `make clock-report` on top-route-12 and top-route-6, top-cts-24, top-cts-26 |
@@ -72,10 +72,10 @@ Closed:
 - The project's own reports as make targets, each seen to fail on a bad input: `make reports-cases` caught all 11 planted faults, the new `hold_renamed` and `schedule_nominal_cut` among them; the hold-cell report now counts delay cells by what they are, so ECO cells are in it.
 
 Open:
-- The top's sign-off on the present RTL and scripts: top-route-12 is routed clean to GDS; its sign-off (top-signoff-12) leaves `slack` (setup -49.9 ps, hold -18.3 ps at FF on 59 endpoints, 3 scan inputs) and `electrical` (208 pins over the slew limit at SS) open, `ir` passes (1.54% and 1.83%), as do `sdc`, `constrained` and `exceptions`; `clocks` is open (146.6 ps of clock slew at TT on 35 pins of the receive stages); `gatesim` fails two of the bench's eleven tests (bridge and resets) on both the synthesized and the final netlist, not yet diagnosed (the first gate-level run of the top, `signoff/pending`); `levels` failed because the partition's sign-off report predates the top's RTL change, and the partition's sign-off was running again when this commit was made; `drc` was still running. The routed ECO (`make top-eco`, with `ECO_SPEF_DIR` at sign-off's extraction) is the next step for the timing, and top-route-13 rebuilds the chain with the corrected scan constraints. The last route of the earlier RTL (top-route-9) stalled at 10 violations in the midline's column, and top-route-10's repeat with a pass limit and the repair step (`drc_repair.tcl`) was stopped before the repair step ran, so that step has not yet run on a route. On top-route-6 sign-off misses setup (-76.7 ps), hold (-49.3 ps at FF), clock slew (143.6 ps at TT against 60), slew (394 pins at SS) and IR drop (4.59% and 4.72%); each change that answers one is in `runs/tru_top_route_7.rst` and review rows 28 to 31, and none has been judged by sign-off on a route.
+- The top's sign-off on the present RTL and scripts: top-route-12 is routed clean to GDS; its sign-off (top-signoff-12) leaves `slack` (setup -49.9 ps, hold -18.3 ps at FF on 59 endpoints, 3 scan inputs) and `electrical` (208 pins over the slew limit at SS) open, `ir` passes (1.54% and 1.83%), as do `sdc`, `constrained` and `exceptions`; `clocks` is open (146.6 ps of clock slew at TT on 35 pins of the receive stages); `gatesim` fails two of the bench's eleven tests (bridge and resets) on both the synthesized and the final netlist, not yet diagnosed (the first gate-level run of the top, `signoff/pending`); `levels` failed because the partition's sign-off report predates the top's RTL change, and the partition's sign-off was running again when this commit was made; `drc` passes (its own run, 72 minutes). The routed ECO (`make top-eco`, with `ECO_SPEF_DIR` at sign-off's extraction) is the next step for the timing, and top-route-13 rebuilds the chain with the corrected scan constraints. The last route of the earlier RTL (top-route-9) stalled at 10 violations in the midline's column, and top-route-10's repeat with a pass limit and the repair step (`drc_repair.tcl`) was stopped before the repair step ran, so that step has not yet run on a route. On top-route-6 sign-off misses setup (-76.7 ps), hold (-49.3 ps at FF), clock slew (143.6 ps at TT against 60), slew (394 pins at SS) and IR drop (4.59% and 4.72%); each change that answers one is in `runs/tru_top_route_7.rst` and review rows 28 to 31, and none has been judged by sign-off on a route.
 - The hold repair at global route leaves -275.5 ps with its 10 ps margin on top-route-12 (-1.32 ns on top-route-9, where it stopped at a worst endpoint behind a leaf-split copy); the hold cells (3,010 in the tree step and 606 in the scan step of top-cts-26, and the global route's) have not been counted against the 10% budget on a database of the present RTL.
 - The routed ECO (`make top-eco`): its route of the touched nets stopped on `DRT-1231` at the SE pin of an untouched flop in every try on top-route-6; in a fourth try the route went past that point once the pin's net had lost its wires too, and the ECO now routes in rounds of their own that do so (`make top-eco-route`, review row 33), which have not yet run.
-- The top's `core_clk` insertion (625.1 ps against 600) and skew across the hierarchy (147.3 ps against 100) on top-route-6: the partitions now hang on chains of their own at the top's mean, which is not yet judged on a route; in top-cts-26's estimate the top's own registers spread 101.4 ps (464.4 to 565.8 ps) and the partitions stand -12.9 to +2.1 ps from the top's mean.
+- The top's `core_clk` insertion (676.5 ps against 600 on top-route-12, 625.1 ps on top-route-6) and skew across the hierarchy (170.3 ps against 100 on top-route-12, 147.3 ps on top-route-6), both at a receive stage's registers on top-route-12: the partitions now hang on chains of their own at the top's mean, which is not yet judged on a route; in top-cts-26's estimate the top's own registers spread 101.4 ps (464.4 to 565.8 ps) and the partitions stand -12.9 to +2.1 ps from the top's mean.
 - The leaf split's copies of a gated leaf buffer sit on the same input net beside the far half of the sinks, so the head-slot gates of the receive stages drive wires across the center (223.1 ps through one copy at FF on top-cts-23's global route, review row 37). Cloning the gates by place (`clock_gates.tcl`) removed the splits in the tree step's estimate but missed setup by 101.8 ps at global route (top-route-11) and is switched off.
 - The top's starting utilization (38.2% against 52%) and die goal (65,877.8 um2 against 60,200), with the three floorplans tried (review rows 25 and 34).
 - `make signoff` has not been run from a clean checkout, and `signoff run signoff/tru_top.toml --release` has not been run.
