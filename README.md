@@ -10,7 +10,7 @@ The top (`tru_top`) keeps a shadow copy of a 16 KB window of the prototype's mem
 
 The design is **not signed off**.
 The partition is signed off: `signoff run signoff/tru_channel.toml` gives SIGNOFF PASS on its routed database after a scripted ECO (`make channel-eco`) that buffers its scan ports and delays its scan inputs, with the present locked limits, the die goal among them (channel-signoff-4), and with `--release` (channel-signoff-5).
-The top's routed database of record is still top-route-6 (RTL of commit `03098a9`, scripts of commit `1767092`): routed clean to GDS, with its routing, LVS and DRC passing sign-off, and its timing, clock slew, slew and IR drop open (top-signoff-6).
+The top's routed database of record is now top-route-12 (RTL and scripts of commit `7c3c509`), whose hand-off views are committed under `views/`; the one before it was top-route-6 (RTL of commit `03098a9`, scripts of commit `1767092`), routed clean with its timing, clock slew, slew and IR drop open (top-signoff-6).
 
 Every global route of the one-row floorplan overflowed in one column at the center's midline, where the four watches' settings ran from the register file to all eight banks (top-route-9: 948, and its detailed route stalled at ten violations there, `runs/tru_top_route_9.rst`).
 The RTL now gives banks 4 to 7 their own copy of the watch settings (commit `7c3c509`, design review row 38, `runs/tru_top_place_9.rst`), and the chain of the present RTL and scripts (top-place-24, top-cts-26, top-route-12) routes globally **without overflow**, with setup met after repair (+1.9 ps at SS) and hold at -18.3 ps (total -275.5 ps) with the 10 ps margin, in 32 minutes against 1 h 34 min for top-route-9.
@@ -23,7 +23,7 @@ Top-route-10 (`runs/tru_top_route_10.rst`) repeated top-route-9's detailed route
 ## Targets and measured results
 
 The partition's figures come from the RTL of commit `03098a9` with the partition's scripts of commit `fef83ba` (channel-route-3, then the ECO channel-eco-5) and `signoff run signoff/tru_channel.toml` on its final database (channel-signoff-4, on commit `d76cc84`'s configuration).
-The top's routed figures come from the scripts of commit `1767092` (top-place-20, top-cts-20), routed clean by top-route-6 and judged by `signoff run signoff/tru_top.toml --only ...` (top-signoff-6, `lvs` and `drc` in runs of their own), and from the project's own reports on that database (`make -k reports`).
+The top's figures marked *present* or named top-route-12 come from its chain and sign-off (below); the other routed figures come from the scripts of commit `1767092` (top-place-20, top-cts-20), routed clean by top-route-6 and judged by `signoff run signoff/tru_top.toml --only ...` (top-signoff-6, `lvs` and `drc` in runs of their own), and from the project's own reports on that database (`make -k reports`).
 Figures marked *closure* are from the closure runs on the RTL of `2d40b16`: top-place-23 with its first tree step (top-cts-23), and top-route-8 on the same placement with the tree step of commit `95754a7` (top-cts-24), with wires estimated from placement unless a global route is named.
 Figures marked *present* are from the chain of the present RTL built from commit `7c3c509` (top-place-24, top-cts-26 and top-route-12's global route), whose scan-mode constraints still counted 14 of the top's chains (corrected in `b679bf7`; top-route-13 rebuilds the chain from that commit).
 Setup is at the slow corner (SS) and hold at the fast corner (FF), with 5% OCV and the clock uncertainty, unless stated.
