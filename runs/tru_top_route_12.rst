@@ -138,5 +138,5 @@ Top-signoff-12 ran ``signoff run signoff/tru_top.toml --record --only ...`` on t
 Against top-signoff-6 on top-route-6, the worst setup went from -76.7 to -49.9 ps, hold at FF from -49.3 ps on 547 endpoints to -18.3 ps on 59, slew from 394 pins to 208 at SS, and the IR drop from 4.59% and 4.72% to 1.54% and 1.83%, which passes, so its pending row was removed.
 The scan-mode hold misses at ``scan_in[7]`` are on a port that this chain's scan constraints timed against another chain's clock; top-route-13 repairs them with the corrected constraints.
 ``gatesim`` is the first gate-level run of the top's bench: the tests bridge and resets fail from every start state, on the synthesized netlist as on the final one, while ``equiv`` and ``rtl`` prove the same netlists register by register. The cause was not found in this session.
-``levels`` failed because the partition's sign-off report was older than the top's RTL change, whose files the partition's bench reads too; the partition's sign-off was run again.
+``levels`` failed because the partition's sign-off report was older than the top's RTL change, whose files the partition's bench reads too; the partition's sign-off, run again on the present RTL, gave SIGNOFF PASS (channel-signoff-6, 29 passed, ``build/signoff/tru_channel``), and ``levels`` then passed in a run of its own (``build/signoff_top_12_levels``).
 The power on the workload was 151.7 mW.

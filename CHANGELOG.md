@@ -15,7 +15,7 @@ Not signed off.
 - `flow/scripts/clock_gates.tcl` clones clock gates by the place of their registers before the tree; it is switched off (`CLOCK_GATE_SPAN = 0`) after its global route missed setup by 101.8 ps (`runs/tru_top_route_11.rst`).
 - The routed ECO can read sign-off's own SS and FF extractions (`ECO_SPEF_DIR`).
 
-- Top-route-12 routes the present RTL clean to GDS and is the top's routed database of record, with its LEF and Liberty views committed. Top-signoff-12 passes `routing`, `drc`, `lvs`, `ir` (1.54% and 1.83%), `equiv`, `rtl` and the constraint checks, and leaves `slack` (-49.9 ps setup, -18.3 ps hold), `clocks`, `electrical` and `goals` open; `gatesim` fails two tests on the top's netlists (not yet diagnosed), and `levels` waits for the partition's sign-off again.
+- Top-route-12 routes the present RTL clean to GDS and is the top's routed database of record, with its LEF and Liberty views committed. Top-signoff-12 passes `routing`, `drc`, `lvs`, `ir` (1.54% and 1.83%), `equiv`, `rtl` and the constraint checks, and leaves `slack` (-49.9 ps setup, -18.3 ps hold), `clocks`, `electrical` and `goals` open; `gatesim` fails two tests on the top's netlists (not yet diagnosed), and `levels` passes once the partition's sign-off is run again on the present RTL (channel-signoff-6, SIGNOFF PASS).
 - The global route step frees the HB delay cells for its hold repair (not yet run).
 
 ## 1.0

@@ -9,7 +9,7 @@ The top (`tru_top`) keeps a shadow copy of a 16 KB window of the prototype's mem
 ![Routed top (top-route-12): M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 teal](runs/tru_top_routed.png)
 
 The design is **not signed off**.
-The partition is signed off: `signoff run signoff/tru_channel.toml` gives SIGNOFF PASS on its routed database after a scripted ECO (`make channel-eco`) that buffers its scan ports and delays its scan inputs, with the present locked limits, the die goal among them (channel-signoff-4), and with `--release` (channel-signoff-5).
+The partition is signed off: `signoff run signoff/tru_channel.toml` gives SIGNOFF PASS on its routed database after a scripted ECO (`make channel-eco`) that buffers its scan ports and delays its scan inputs, with the present locked limits, the die goal among them (channel-signoff-4, and channel-signoff-6 on the present RTL), and with `--release` (channel-signoff-5).
 The top's routed database of record is now top-route-12 (RTL and scripts of commit `7c3c509`), whose hand-off views are committed under `views/`; the one before it was top-route-6 (RTL of commit `03098a9`, scripts of commit `1767092`), routed clean with its timing, clock slew, slew and IR drop open (top-signoff-6).
 
 Every global route of the one-row floorplan overflowed in one column at the center's midline, where the four watches' settings ran from the register file to all eight banks (top-route-9: 948, and its detailed route stalled at ten violations there, `runs/tru_top_route_9.rst`).
@@ -72,7 +72,7 @@ Closed:
 - The project's own reports as make targets, each seen to fail on a bad input: `make reports-cases` caught all 11 planted faults, the new `hold_renamed` and `schedule_nominal_cut` among them; the hold-cell report now counts delay cells by what they are, so ECO cells are in it.
 
 Open:
-- The top's sign-off on the present RTL and scripts: top-route-12 is routed clean to GDS; its sign-off (top-signoff-12) leaves `slack` (setup -49.9 ps, hold -18.3 ps at FF on 59 endpoints, 3 scan inputs) and `electrical` (208 pins over the slew limit at SS) open, `ir` passes (1.54% and 1.83%), as do `sdc`, `constrained` and `exceptions`; `clocks` is open (146.6 ps of clock slew at TT on 35 pins of the receive stages); `gatesim` fails two of the bench's eleven tests (bridge and resets) on both the synthesized and the final netlist, not yet diagnosed (the first gate-level run of the top, `signoff/pending`); `levels` failed because the partition's sign-off report predates the top's RTL change, and the partition's sign-off was running again when this commit was made; `drc` passes (its own run, 72 minutes). The routed ECO (`make top-eco`, with `ECO_SPEF_DIR` at sign-off's extraction) is the next step for the timing, and top-route-13 rebuilds the chain with the corrected scan constraints. The last route of the earlier RTL (top-route-9) stalled at 10 violations in the midline's column, and top-route-10's repeat with a pass limit and the repair step (`drc_repair.tcl`) was stopped before the repair step ran, so that step has not yet run on a route. On top-route-6 sign-off misses setup (-76.7 ps), hold (-49.3 ps at FF), clock slew (143.6 ps at TT against 60), slew (394 pins at SS) and IR drop (4.59% and 4.72%); each change that answers one is in `runs/tru_top_route_7.rst` and review rows 28 to 31, and none has been judged by sign-off on a route.
+- The top's sign-off on the present RTL and scripts: top-route-12 is routed clean to GDS; its sign-off (top-signoff-12) leaves `slack` (setup -49.9 ps, hold -18.3 ps at FF on 59 endpoints, 3 scan inputs) and `electrical` (208 pins over the slew limit at SS) open, `ir` passes (1.54% and 1.83%), as do `sdc`, `constrained` and `exceptions`; `clocks` is open (146.6 ps of clock slew at TT on 35 pins of the receive stages); `gatesim` fails two of the bench's eleven tests (bridge and resets) on both the synthesized and the final netlist, not yet diagnosed (the first gate-level run of the top, `signoff/pending`); `levels` failed because the partition's sign-off report predated the top's RTL change, whose files the partition's bench reads too; the partition's sign-off run again on the present RTL gives SIGNOFF PASS (channel-signoff-6, 29 passed), and `levels` then passes in a run of its own; `drc` passes (its own run, 72 minutes). The routed ECO (`make top-eco`, with `ECO_SPEF_DIR` at sign-off's extraction) is the next step for the timing, and top-route-13 rebuilds the chain with the corrected scan constraints. The last route of the earlier RTL (top-route-9) stalled at 10 violations in the midline's column, and top-route-10's repeat with a pass limit and the repair step (`drc_repair.tcl`) was stopped before the repair step ran, so that step has not yet run on a route. On top-route-6 sign-off misses setup (-76.7 ps), hold (-49.3 ps at FF), clock slew (143.6 ps at TT against 60), slew (394 pins at SS) and IR drop (4.59% and 4.72%); each change that answers one is in `runs/tru_top_route_7.rst` and review rows 28 to 31, and none has been judged by sign-off on a route.
 - The hold repair at global route leaves -275.5 ps with its 10 ps margin on top-route-12 (-1.32 ns on top-route-9, where it stopped at a worst endpoint behind a leaf-split copy); the hold cells (3,010 in the tree step and 606 in the scan step of top-cts-26, and the global route's) have not been counted against the 10% budget on a database of the present RTL.
 - The routed ECO (`make top-eco`): on a copy of top-route-12, with sign-off's SS and FF extractions (`ECO_SPEF_DIR`), its repair took the 15 setup and 59 hold misses that it saw to none with 279 new or resized cells on 612 nets; its first route round stopped on `DRT-1231` at an untouched flop's SE pin (`u_shadow.g_bank[3].u_bank.granted_row[4]`), as in every try on top-route-6, and the second round, with that pin's net rerouted too (`make top-eco-route`, review row 33), was routing when this commit was made. Nothing of it is in this commit's figures.
 - The top's `core_clk` insertion (676.5 ps against 600 on top-route-12, 625.1 ps on top-route-6) and skew across the hierarchy (170.3 ps against 100 on top-route-12, 147.3 ps on top-route-6), both at a receive stage's registers on top-route-12: the partitions now hang on chains of their own at the top's mean, which is not yet judged on a route; in top-cts-26's estimate the top's own registers spread 101.4 ps (464.4 to 565.8 ps) and the partitions stand -12.9 to +2.1 ps from the top's mean.
