@@ -239,7 +239,8 @@ The testbench figures are from ``signoff run signoff/tru_top.toml --only lock,de
        The routed ECO is not in the closure: the option to route the whole top again on the guides (``ECO_REROUTE_ALL``) was written but its run did not reach the router.
        Two more tries on top-route-6, with ``pin_access`` before the route and with every preferred access point cleared, stopped at the same pin; the cells around that flop are as in the routed database, its scan-enable net is untouched and its pin has an access point stored, so the cause is inside the router and not found (``runs/tru_top_route_8.rst``).
        A fourth try on the same copy let the route go on past the error: the error is raised at the end of the pass, carrying only its number. Destroying the wires of that pin's net too and routing again in the same session passed the point of the stop (60% of the first pass, no second ``DRT-1231``) but started from the first route's unfinished state (2,547 violations at 10%); it was stopped to free the memory for top-route-9.
-       The ECO now routes in sessions of their own from the repaired database (``eco_route.tcl``, ``make top-eco-route``): a round that stops on ``DRT-1231`` names the pin's net, whose wires the next round destroys too, for at most seven rounds. This form has not yet run.
+       The ECO now routes in sessions of their own from the repaired database (``eco_route.tcl``, ``make top-eco-route``): a round that stops on ``DRT-1231`` names the pin's net, whose wires the next round destroys too, for at most seven rounds.
+       On a copy of top-route-12 the first round stopped on ``DRT-1231`` at ``u_shadow.g_bank[3].u_bank.granted_row[4]/SE``, and the second, with that net's wires destroyed too, went through its first pass without it (5,951 violations after the pass); its end was not reached in the session.
      - ``make top-eco``; open
    * - 34
      - The RTL change of row 28 adds 3,155 cells, so 52% of the center needs 197.83 um, and the outline that the starting utilizations give grows to about 60,983 um2, over the die goal of 60,200 um2 that was set from the earlier cell area.

@@ -74,7 +74,7 @@ Closed:
 Open:
 - The top's sign-off on the present RTL and scripts: top-route-12 is routed clean to GDS; its sign-off (top-signoff-12) leaves `slack` (setup -49.9 ps, hold -18.3 ps at FF on 59 endpoints, 3 scan inputs) and `electrical` (208 pins over the slew limit at SS) open, `ir` passes (1.54% and 1.83%), as do `sdc`, `constrained` and `exceptions`; `clocks` is open (146.6 ps of clock slew at TT on 35 pins of the receive stages); `gatesim` fails two of the bench's eleven tests (bridge and resets) on both the synthesized and the final netlist, not yet diagnosed (the first gate-level run of the top, `signoff/pending`); `levels` failed because the partition's sign-off report predated the top's RTL change, whose files the partition's bench reads too; the partition's sign-off run again on the present RTL gives SIGNOFF PASS (channel-signoff-6, 29 passed), and `levels` then passes in a run of its own; `drc` passes (its own run, 72 minutes). The routed ECO (`make top-eco`, with `ECO_SPEF_DIR` at sign-off's extraction) is the next step for the timing, and top-route-13 rebuilds the chain with the corrected scan constraints. The last route of the earlier RTL (top-route-9) stalled at 10 violations in the midline's column, and top-route-10's repeat with a pass limit and the repair step (`drc_repair.tcl`) was stopped before the repair step ran; on top-route-12 the step found nothing to repair, so it has not yet routed a net again. On top-route-6 sign-off misses setup (-76.7 ps), hold (-49.3 ps at FF), clock slew (143.6 ps at TT against 60), slew (394 pins at SS) and IR drop (4.59% and 4.72%); each change that answers one is in `runs/tru_top_route_7.rst` and review rows 28 to 31, and none has been judged by sign-off on a route.
 - The hold repair at global route leaves -275.5 ps with its 10 ps margin on top-route-12 (-1.32 ns on top-route-9, where it stopped at a worst endpoint behind a leaf-split copy); on top-route-12 the hold-cell report counts 5.46% of the cell area by its rule and fails on 1,097 BUFx2 hold buffers of the global route's repair that the rule leaves out (about 6.5% with them); the step now frees the delay cells for that repair, which has not yet run.
-- The routed ECO (`make top-eco`): on a copy of top-route-12, with sign-off's SS and FF extractions (`ECO_SPEF_DIR`), its repair took the 15 setup and 59 hold misses that it saw to none with 279 new or resized cells on 612 nets; its first route round stopped on `DRT-1231` at an untouched flop's SE pin (`u_shadow.g_bank[3].u_bank.granted_row[4]`), as in every try on top-route-6, and the second round, with that pin's net rerouted too (`make top-eco-route`, review row 33), was routing when this commit was made. Nothing of it is in this commit's figures.
+- The routed ECO (`make top-eco`): on a copy of top-route-12, with sign-off's SS and FF extractions (`ECO_SPEF_DIR`), its repair took the 15 setup and 59 hold misses that it saw to none with 279 new or resized cells on 612 nets; its first route round stopped on `DRT-1231` at an untouched flop's SE pin (`u_shadow.g_bank[3].u_bank.granted_row[4]`), as in every try on top-route-6, and the second round, with that pin's net rerouted too (`make top-eco-route`, review row 33), went through its first pass without `DRT-1231` (5,951 violations after it) and was in its repair passes when this commit was made. No repaired database of it is in this commit's figures.
 - The top's `core_clk` insertion (676.5 ps against 600 on top-route-12, 625.1 ps on top-route-6) and skew across the hierarchy (170.3 ps against 100 on top-route-12, 147.3 ps on top-route-6), both at a receive stage's registers on top-route-12: the partitions now hang on chains of their own at the top's mean, which is not yet judged on a route; in top-cts-26's estimate the top's own registers spread 101.4 ps (464.4 to 565.8 ps) and the partitions stand -12.9 to +2.1 ps from the top's mean.
 - The leaf split's copies of a gated leaf buffer sit on the same input net beside the far half of the sinks, so the head-slot gates of the receive stages drive wires across the center (223.1 ps through one copy at FF on top-cts-23's global route, review row 37). Cloning the gates by place (`clock_gates.tcl`) removed the splits in the tree step's estimate but missed setup by 101.8 ps at global route (top-route-11) and is switched off.
 - The top's starting utilization (38.2% against 52%) and die goal (65,877.8 um2 against 60,200), with the three floorplans tried (review rows 25 and 34).
