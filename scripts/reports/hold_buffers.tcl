@@ -7,7 +7,7 @@ set budget $::env(HOLD_BUDGET)
 load_database $::env(REPORT_ODB)
 sort_instances
 
-set rule "A hold cell is every delay cell (HB*) on a signal net that is not a port's own buffer, and every plain buffer (BUF*) on a signal net that a counted delay cell drives, whatever their names."
+set rule "A hold cell is every delay cell (HB*) on a signal net that is not a port's own buffer, whatever its name, every plain buffer (BUF*) on a signal net that a counted delay cell drives, and every plain buffer on a signal net that carries the hold resolver's name ($::env(HOLD_PREFIX)<number>): hold repair uses plain buffers where no delay cell is allowed, as at global route."
 say "rule: $rule"
 say "A port's own buffer is the plain buffer furthest from the port in the run of single-load buffers and delay cells at the port, or, in a run without one, the cell furthest from an input port or the cell that drives an output port."
 
@@ -106,9 +106,12 @@ proc hold_cells {block cells} {
     }
   }
   set found $delays
+  set named_pattern "^$::env(HOLD_PREFIX)\[0-9\]+\$"
   foreach inst $buffers {
     set driver [[lindex [cell_nets $inst] 0] getFirstOutput]
     if {$driver ne "NULL" && [dict exists $delays [$driver getInst]]} {
+      dict set found $inst 1
+    } elseif {[regexp $named_pattern [$inst getName]]} {
       dict set found $inst 1
     }
   }
