@@ -18,7 +18,7 @@ GATESIM_VERILATOR := verilator --binary --timing --timescale 1ns/1ps --x-initial
 # the virtual interface and feeds a clock gate's enable, only once at start-up.
 GATESIM_OPTIONS ?= tests/gatesim/bench_public.vlt
 
-.PHONY: gatesim-top gatesim-top-case
+.PHONY: gatesim-top gatesim-top-final gatesim-top-case
 
 # write the cell models from the kit's Liberty
 $(GATESIM_CELLS): tests/gatesim/make_cells.sh tb/models/ICGx1_ASAP7_75t_L.v
@@ -45,6 +45,10 @@ gatesim-top: $(GATESIM_DIR)/cells/check.log
 	tests/gatesim/run_bench.sh $(GATESIM_DIR)/bench/obj/tru_top_tb $(GATESIM_DIR)/bench/runs \
 	  $(GATESIM_TIMEOUT) $(GATESIM_JOBS) $(GATESIM_DIR)/bench/runs.txt
 	@echo "gatesim: PASS"
+
+# run the same on the final netlist
+gatesim-top-final:
+	$(MAKE) --no-print-directory gatesim-top GATESIM_NETLIST=$(TOP_RESULTS)/6_final.v GATESIM_DIR=$(CURDIR)/build/gatesim_final
 
 # break the PORT_STAT compare in a copy, which the bridge run must catch
 GATESIM_CASE := $(GATESIM_DIR)/case

@@ -2,7 +2,7 @@
 
 # the project's own checks, each a make target
 SIGNOFF_OWN_CHECKS ?= flat-timing clock-report hold-buffers slvt-share utilization channel-widths \
-  channel-scan-shift top-scan-shift xcheck
+  channel-scan-shift top-scan-shift xcheck gatesim-top gatesim-top-final
 export SIGNOFF_OWN_CHECKS
 
 .PHONY: signoff handoff
