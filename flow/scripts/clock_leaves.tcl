@@ -60,7 +60,7 @@ proc tru_centre {iterms} {
   list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
 }
 
-proc tru_split_clock_leaves {limit rounds} {
+proc tru_split_clock_leaves {limit rounds {estimate 1} {prefix clock_leaf}} {
   set block [ord::get_db_block]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set number 0
@@ -97,8 +97,8 @@ proc tru_split_clock_leaves {limit rounds} {
 
       # copy the buffer onto the same input net for the far half
       set input_net [[$driver findITerm A] getNet]
-      set copy [odb::dbInst_create $block [$driver getMaster] clock_leaf_buffer_$number]
-      set copy_net [odb::dbNet_create $block clock_leaf_$number]
+      set copy [odb::dbInst_create $block [$driver getMaster] ${prefix}_buffer_$number]
+      set copy_net [odb::dbNet_create $block ${prefix}_$number]
       $copy_net setSigType CLOCK
       [$copy findITerm A] connect $input_net
       [$copy findITerm Y] connect $copy_net
@@ -115,7 +115,9 @@ proc tru_split_clock_leaves {limit rounds} {
         $buffer setPlacementStatus PLACED
       }
     }
-    estimate_parasitics -placement
+    if {$estimate} {
+      estimate_parasitics -placement
+    }
   }
   set left [tru_clock_leaves $block $limit]
   puts "clock_leaves: $number buffers added, [llength $left] leaf nets still over $limit ps"

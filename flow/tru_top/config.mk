@@ -148,6 +148,9 @@ export HOLD_SLACK_MARGIN = 10
 # less margin. At 20 ps it put 4,642 delay cells on 5,818 endpoints of the
 # top-route-6 database, whose misses at FF were 547.
 export ECO_HOLD_MARGIN = 5
+# The ECO splits every clock leaf whose sinks see more than this many ps of
+# slew at SS on the extracted parasitics, before it repairs timing.
+export ECO_CLOCK_LEAF_SLEW = 55
 export SETUP_SLACK_MARGIN = 0
 
 # routing

@@ -39,7 +39,7 @@ report_worst_slack -min
 set block [ord::get_db_block]
 set masters {}
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set masters [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
 # free the sites and start the incremental route
@@ -52,17 +52,29 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+
+# split the clock leaves over the slew limit
+# Top-signoff-14 read up to 90.4 ps of clock slew at TT on 42 pins, on leaf
+# nets of the receive stages' gated trees whose sinks spread up to 78 um
+# along the row, where the tree step's estimate on M5 had kept them under
+# CLOCK_LEAF_SLEW. One round splits them on the extracted parasitics; its new
+# nets stay unestimated until the route.
+if {[env_var_exists_and_non_empty ECO_CLOCK_LEAF_SLEW]} {
+  source [file join $::env(TRU_TOP_FLOW) .. scripts clock_leaves.tcl]
+  # The tree step's splits already hold the names clock_leaf_*.
+  tru_split_clock_leaves $::env(ECO_CLOCK_LEAF_SLEW) 1 0 eco_clock_leaf
+}
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 puts "eco: [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold misses after the repair"
 
-# find the new and resized cells and their nets
+# find the new, resized and moved cells and their nets
 set changed {}
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
   dict set changed $name 1
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
