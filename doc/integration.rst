@@ -242,7 +242,7 @@ On the south edge the pins are spread evenly over the center region.
 From west to east they are ``trace_data[63:0]``, ``trig_out[3:0]``, ``trace_valid``, ``trace_ready`` and ``trace_data[127:64]``.
 
 On the west edge the pins are spread evenly over the die height.
-From south to north they are the scan pairs (``scan_in[0]``, ``scan_out[0]`` and so on up to bit 70), ``test_mode``, ``scan_en``, ``core_rst_n``, ``core_clk``, ``cfg_clk``, ``cfg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack`` and ``reg_rdata``.
+From south to north they are the scan pairs (``scan_in[0]``, ``scan_out[0]`` and so on up to bit 73), ``test_mode``, ``scan_en``, ``core_rst_n``, ``core_clk``, ``cfg_clk``, ``cfg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack`` and ``reg_rdata``.
 The scan pins take the south part of the edge because the partitions' scan pins are on their south edges.
 
 Layers
@@ -321,7 +321,7 @@ Each ``chI_clk`` is forwarded by the link receiver with its channel's data, and 
 Inside the strip, the tree builder's ``core_clk`` tree runs from its west pin to the center region's registers, and each partition's ``core_clk`` pin hangs on that tree through a chain of repeaters and buffers of its own, timed so that the partition's registers stand at the mean of the top's (``doc/skew_schedule.rst``); the planned trunk over the partitions is not built as a trunk of its own.
 
 The insertion delay targets are 600 ps on ``core_clk`` and 350 ps on ``ch_clk`` at any sink, and the ``core_clk`` skew target is 100 ps across the strip.
-On top-route-6, ``core_clk`` reaches its latest sink at 625.1 ps at SS and spreads 147.3 ps across the strip, and each ``chI_clk`` reaches its latest sink at 263.8 ps (``make clock-report``); the ``core_clk`` figures miss their targets.
+On top-route-12, whose placement and tree top-route-14 repeats, ``core_clk`` reaches its latest sink at 676.5 ps at SS and spreads 170.3 ps across the strip, both at the receive stages' registers, and on top-route-6 each ``chI_clk`` reaches its latest sink at 263.8 ps (``make clock-report``); the ``core_clk`` figures miss their targets.
 
 Port budgets
 ------------
@@ -449,35 +449,35 @@ No chain crosses a clock domain, so the strip has no lockup latch.
      - logic
      - flops per chain
      - ``scan_out`` against ``scan_in``
-   * - 0 to 13
+   * - 0 to 16
      - ``core_clk``
      - top
-     - 466 on chains 3, 6, 10 and 13, 465 on the others
-     - true on 466, inverted on 465
-   * - 14
+     - 486 on chain 0, 487 on the others
+     - true on 486, inverted on 487
+   * - 17
      - ``cfg_clk``
      - top
      - 89
      - inverted
-   * - 15 + 14 *I* + *k*, *k* = 0 to 12
+   * - 18 + 14 *I* + *k*, *k* = 0 to 12
      - ``chI_clk``
      - partition *I*
      - 490 for *k* = 3, 6, 9 and 12, 489 for the others
      - true on 490, inverted on 489
-   * - 15 + 14 *I* + 13
+   * - 18 + 14 *I* + 13
      - ``core_clk``
      - partition *I*
      - 386
      - true
 
 Every stage inverts, because the ASAP7 scan flop has only a QN output, so a chain of odd length delivers its ``scan_in`` bit inverted.
-The top's chains hold 6,603 flops and each partition's 6,747, so the strip has 33,591 scan flops, and the longest chain (490 flops) loads in 4.9 us at the 100 MHz shift clock.
-On the west edge the pins run in pairs from the south (``scan_in[0]``, ``scan_out[0]``, ``scan_in[1]`` and so on up to bit 70).
+The top's chains hold 8,367 flops and each partition's 6,747, so the strip has 35,355 scan flops, and the longest chain (490 flops) loads in 4.9 us at the 100 MHz shift clock.
+On the west edge the pins run in pairs from the south (``scan_in[0]``, ``scan_out[0]``, ``scan_in[1]`` and so on up to bit 73).
 Each level's chain list, flop by flop with its clock and inversion, is delivered as *L*\ ``_scan_chains.txt``.
 
 The lengths are from the ``scan_stitch`` lines of each level's placement log (``3_3_place_gp.log``).
 The partition's are from its database of record, which channel-eco-5 keeps.
-The top's are from top-place-20, which top-route-6 routed, and they will change with the top's final run, because the top's chains are stitched again at each placement.
+The top's are from the placement of top-route-14, and they will change with the top's final run, because the top's chains are stitched again at each placement.
 The inversion is from the parity column of the chain lists.
 ``make top-scan-shift`` flushed all 71 chains through the final netlists of top-route-6 and of the partition (``scan_shift: PASS, all 71 chains flushed``).
 
@@ -535,10 +535,11 @@ The strip's pins are placed for its north edge to face the link receivers and it
 Status
 ------
 
-The strip is not signed off. Its RTL is frozen at commit ``03098a9``.
-The partition is signed off (SIGNOFF PASS in run channel-signoff-3, on the database of its scan-port ECO), and its views are written from that database.
-The top is routed clean in top-route-6, and its ``routing``, ``lvs`` and ``drc`` checks pass (top-signoff-6), so its views are written from that database too.
-Its setup, hold, clock slew, slew, IR drop and scan-mode port budgets still miss their targets in top-signoff-6, with the figures listed in ``signoff/pending``, so the top's timing views describe a design that is not yet timing-clean.
+The strip is not signed off.
+Its RTL was frozen at commit ``03098a9`` and changed twice since for reasons from sign-off reports (design review rows 28 and 38).
+The partition is signed off, and its views are written from the database of its scan-port ECO, which the rebuild channel-route-4 and channel-eco-6 repeats.
+The top's views are written from top-route-14, which is routed clean.
+Its setup (-56.5 ps at SS on 11 endpoints), slew (277 pins at SS) and clock slew (90.4 ps at TT on 42 pins) still miss their targets in top-signoff-14, with the figures listed in ``signoff/pending``, so the top's timing views describe a design that is not yet timing-clean.
 Every view of the top will be written again from the top's final run with ``make handoff`` and ``make views``.
 
 The outline can still change, because any change of the partition or of the top's cell area moves it.

@@ -17,8 +17,9 @@ A chain starts with a BUFx12f repeater beside the nearest load of its tap when t
 BUFx4 buffers beside the pin then grow the chain a buffer at a time, about 25 ps each, until the pin is within 15 ps of its target, ahead of timing repair.
 A chain that is more than 15 ps late with a single buffer beside its pin is taken off and tapped again earlier by its lateness, and one that finds no earlier tap keeps its last.
 The chains already hung on a tree net do not count when the next tap is judged, so that no tap net runs along the SRAM row.
-Up to top-route-6 a single buffer on the net of the nearest arrival was used, which put ring 2 142.8 ps early and ring 3 10.7 ps late; in the tree step of top-place-23 the SRAM chains put all twelve SRAMs 56.0 to 74.0 ps early in the estimate.
-In the tree step of top-route-8 (top-cts-24) eleven SRAMs stand 53.1 to 70.5 ps early and bank 5 30.9 ps early, and the partitions' registers -10.4 to +25.1 ps from the top's mean, in the estimate (``runs/tru_top_route_8.rst``).
+Up to top-route-6 a single buffer on the net of the nearest arrival was used, which put ring 2 142.8 ps early and ring 3 10.7 ps late.
+With the chains, the tree step of the present chain (top-cts-26, repeated exactly by top-route-14) puts ten SRAMs 53.8 to 74.7 ps early and banks 1 and 2 16.0 and 16.7 ps early in its estimate, and the partitions' registers -12.9 to +2.1 ps from the top's mean.
+The routed figures below are from top-route-12, whose placement and tree are the same, but whose global route repaired hold with buffers only; the routed ECO then adds its own clock leaf splits (``runs/tru_top_route_14.rst``).
 
 Limits
 ------

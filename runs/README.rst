@@ -140,6 +140,16 @@ Area is the standard-cell area with taps.
      - 0 after the first pass; the sign-off deck clean on 36 of 81 windows
      - 4,459 (sign-off's cell area)
      - ``channel_signoff_1.rst``, ``channel_signoff_2.rst``
+   * - channel-route-4
+     - channel-route-3's scripts and RTL rebuilt from commit ``c03a261`` on a new machine, on eight threads
+     - GDS after the detailed route (4 h 32 min, peak 13.7 GB), then its ECO (channel-eco-6) and views
+     - as channel-route-3
+     - 0
+     - as channel-route-3
+     - 0 (global route)
+     - 12,732, 2,396, 1,670, 90, 23, 19 and 0, pass for pass as channel-route-3
+     - as channel-route-3
+     - ``tru_top_route_14.rst``
 
 After the die goal joined the locked limits and the partition's views were compared with the committed ones (``[[rebuilt]]``), channel-signoff-4 repeated the whole run on channel-eco-5 and gave SIGNOFF PASS (29 passed, ``die_area_um2`` 7,387.4 against 7,400), and channel-signoff-5 gave SIGNOFF PASS with ``--release`` (48 minutes at three jobs).
 

@@ -390,6 +390,16 @@ Overflow is the global placer's final density overflow, and area is the standard
      - not routed yet
      - 38.2% of the center at the start
      - ``tru_top_route_12.rst``
+   * - top-route-14
+     - commit ``c03a261`` rebuilt on a new machine on the partition's committed views: the same placement and tree step as top-cts-26, global route with the HB delay cells free for its hold repair (six threads, eight in the detailed route)
+     - detailed route, clean after nine passes; fill and final report; routed ECO on a copy (below)
+     - +0.7 after the setup repair at global route; -56.5 at sign-off (top-signoff-14)
+     - 0.0 after the setup repair
+     - +3.8 after the global route's repair, with the 10 ps margin (741 endpoints before, 705 delay cells); met at sign-off in both modes
+     - 0 (global route, 15 rounds)
+     - 26,624, 7,667, 6,446, 693, 207, 32, 20, 20 and 0 after nine passes
+     - 38.2% of the center at the start
+     - ``tru_top_route_14.rst``
 
 Runs top-place-9 and top-place-10 place the top on the partition abstract with 14 scan pairs and stitch the top's own 15 chains after global placement.
 Top-place-10 has a 20 um band under the SRAM columns, which made the die 557.82 x 105.30 um, and it roughly halved the overflow of a trial global route (``tru_top_place_4.rst``).

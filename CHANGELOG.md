@@ -16,7 +16,11 @@ Not signed off.
 - The routed ECO can read sign-off's own SS and FF extractions (`ECO_SPEF_DIR`).
 
 - Top-route-12 routes the present RTL clean to GDS and is the top's routed database of record, with its LEF and Liberty views committed. Top-signoff-12 passes `routing`, `drc`, `lvs`, `ir` (1.54% and 1.83%), `equiv`, `rtl` and the constraint checks, and leaves `slack` (-49.9 ps setup, -18.3 ps hold), `clocks`, `electrical` and `goals` open; `gatesim` fails two tests on the top's netlists (not yet diagnosed), and `levels` passes once the partition's sign-off is run again on the present RTL (channel-signoff-6, SIGNOFF PASS).
-- The global route step frees the HB delay cells for its hold repair (not yet run).
+- The global route step frees the HB delay cells for its hold repair; on top-route-14 it leaves no hold miss (worst +3.8 ps against its 10 ps margin, 705 delay cells), and sign-off meets hold at every corner in both modes.
+- Both levels were rebuilt from the committed files on a new machine (channel-route-4 repeats channel-route-3 pass for pass; top-route-14 repeats top-cts-26 exactly and routes clean after nine passes). Top-signoff-14 leaves `slack` (-56.5 ps setup at a receive stage's clock gate enable), `electrical` (277 pins at SS), `clocks` (90.4 ps at TT on 42 pins) and `goals` open.
+- The project's own gate-level run of the top's bench (`make gatesim-top`, `make gatesim-top-final`, planted fault `make gatesim-top-case`) passes on the synthesized and the final netlist; the command's `gatesim` misses on bridge and resets are a Verilator fault (a compare that feeds an inferred clock gate's enable, evaluated only at start-up), and that row of `signoff/pending` now starts with 'tool:' (`runs/tru_top_gatesim_1.rst`).
+- The hold-cell report also counts plain buffers that carry the hold resolver's name, which the global route's repair put in; on top-route-14's global route it passes at 6.50%.
+- The routed ECO splits the clock leaves over 55 ps at SS on the extracted parasitics before its repair (`ECO_CLOCK_LEAF_SLEW`), and reroutes the nets of moved cells too.
 
 ## 1.0
 
