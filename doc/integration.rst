@@ -13,7 +13,7 @@ Delivered views
 ``make handoff`` writes the views of each level into ``build/handoff/tru_channel/`` and ``build/handoff/tru_top/``.
 It then checks that every file in the table below is there and not empty, and writes ``manifest.tsv`` beside them with the name, size in bytes and SHA-256 sum of each file, so that you can check what you received.
 A level that fails the check gets no manifest.
-The sizes below are from the manifests of the hand-off made from the partition's database of record (channel-eco-5) and from top-route-6, and every file of the top will change with the top's final run.
+The sizes below are from the manifests of the hand-off made from the partition's rebuilt database of record (channel-eco-6) and from top-route-14, and every file of the top will change with the top's final run.
 
 .. list-table::
    :header-rows: 1
@@ -25,35 +25,35 @@ The sizes below are from the manifests of the hand-off made from the partition's
    * - layout
      - *L*\ ``.gds``
      - 39,822,314
-     - 124,817,344
+     - 133,901,994
    * - placed and routed design
      - *L*\ ``.def``
      - 32,650,023
-     - 71,072,696
+     - 79,347,757
    * - gate-level netlist
      - *L*\ ``.v``
      - 3,502,833
-     - 5,161,824
+     - 5,857,319
    * - abstract
      - *L*\ ``.lef``
      - 73,877
-     - 130,820
+     - 134,954
    * - timing view at SS, TT and FF
      - *L*\ ``_slow.lib``, *L*\ ``_typical.lib``, *L*\ ``_fast.lib``
      - 419,172, 418,859, 417,717
-     - 558,468, 557,142, 556,086
+     - 562,101, 560,859, 559,718
    * - parasitics at SS, TT and FF
      - *L*\ ``_slow.spef``, *L*\ ``_typical.spef``, *L*\ ``_fast.spef``
-     - 50,043,010 each
-     - 102,045,372 each
+     - 50,043,008 each
+     - 110,651,524 each
    * - constraints of the functional and scan modes
      - *L*\ ``_func.sdc``, *L*\ ``_scan.sdc``
      - 4,098, 3,169
-     - 5,390, 5,440
+     - 5,728, 5,778
    * - scan chain list
      - *L*\ ``_scan_chains.txt``
      - 357,781
-     - 410,542
+     - 516,676
 
 The layout, DEF and netlist are the flow's final ones.
 The top's GDS contains the partition's layout, but its two SRAM cells (``fakeram_256x64`` and ``fakeram_256x128``) are empty, because the kit's SRAMs are abstract views with no layout, so the chip must supply the memories' layout.
@@ -282,7 +282,7 @@ At full load the SRAMs take 88 mW (6 mW for each of the eight ``fakeram_256x64``
 The static IR drop limit is 2% in the top and 1% in each partition, which adds up to 3% for the strip, or 21 mV at the typical corner (0.70 V).
 On the clean route of top-route-6, with the earlier grid (1.6 um M9 straps and sparse 0.48 um M8 straps), sign-off reads a static drop of 4.59% on VDD and 4.72% on VSS at the top, at the bank SRAMs, against the top's 2%, with the bump array above as the only sources (review row 27).
 Most of that drop was the current spreading sideways on M8 from the bump columns.
-On the present grid the project's own analysis (``make top-ir-trial``, which reads 4.58% and 4.71% on the earlier grid) reads 1.16% on VDD and 1.68% on VSS on the placed database, and sign-off has not yet judged a route of this grid.
+On the present grid sign-off reads 1.30% on VDD and 1.83% on VSS on top-route-14 at 134.1 mW (top-signoff-14), and the project's own analysis of the placed database (``make top-ir-trial``) read 1.16% and 1.68%.
 The partition reads 0.18% on VDD and 0.16% on VSS in its own sign-off (channel-signoff-4), so the strip stays inside 3% on either figure.
 
 Clocks
@@ -479,7 +479,7 @@ The lengths are from the ``scan_stitch`` lines of each level's placement log (``
 The partition's are from its database of record, which channel-eco-5 keeps.
 The top's are from the placement of top-route-14, and they will change with the top's final run, because the top's chains are stitched again at each placement.
 The inversion is from the parity column of the chain lists.
-``make top-scan-shift`` flushed all 71 chains through the final netlists of top-route-6 and of the partition (``scan_shift: PASS, all 71 chains flushed``).
+``make top-scan-shift`` flushed all 74 chains through the final netlists of top-route-14 and of the partition (``scan_shift: PASS, all 74 chains flushed``).
 
 Registers
 ---------
