@@ -32,8 +32,8 @@ The release holds one design, the trigger-and-rebuild unit, at two hardened leve
 
 | level | module | instances in the strip | database |
 |---|---|---|---|
-| partition | `tru_channel` (`COMPARATORS` = 9) | `u_channel0` to `u_channel3`, 2 and 3 mirrored about the y axis | channel-eco-5 |
-| top | `tru_top` | one strip for each attached FPGA | top-route-6 (routed database of record); the closure run on the RTL of `2d40b16` is not yet routed |
+| partition | `tru_channel` (`COMPARATORS` = 9) | `u_channel0` to `u_channel3`, 2 and 3 mirrored about the y axis | channel-eco-5, rebuilt as channel-eco-6 |
+| top | `tru_top` | one strip for each attached FPGA | top-route-14 (routed database of record, RTL of `7c3c509`, scripts of `c03a261`) |
 
 `make handoff` writes the views of both levels into `build/handoff/tru_channel/` and `build/handoff/tru_top/`, each with a `manifest.tsv` of file names, sizes and SHA-256 sums.
 
@@ -64,17 +64,18 @@ Documents:
 | level | run | verdict | worst setup slack (SS) | worst hold slack (FF) | static IR drop | power on the workload |
 |---|---|---|---|---|---|---|
 | `tru_channel` | channel-signoff-4, and channel-signoff-5 with `--release` | SIGNOFF PASS (29 passed), both | +55.7 ps | +0.4 ps | 0.18% VDD, 0.16% VSS | 4.39 mW |
-| `tru_top` | top-signoff-6 on top-route-6, checks in three runs (`--only`) | open: slack, clocks, electrical, ir and sdc failed; the sdc item passes since with the constraints of `d78d033` | -76.7 ps | -49.3 ps | 4.59% VDD, 4.72% VSS | 152.1 mW |
+| `tru_top` | top-signoff-14 on top-route-14, checks in runs of their own (`--only`) | open: slack, clocks, electrical, goals, and gatesim on the command's simulator | -56.5 ps | met | 1.30% VDD, 1.83% VSS | 134.1 mW |
 
-`make signoff` has not been run from a clean checkout, and the top's `--release` run has not been made.
+`make signoff` has not been run from a clean checkout in one go; both levels were rebuilt from an empty build folder with its make targets, side by side (channel-route-4, top-route-14). The top's `--release` run has not been made.
 
 ### Open items
 
 The open items are the rows of `signoff/pending`, in plain words:
 
-- The SRAM clocks of top-route-6 stand from 142.8 ps early to 10.7 ps late, where 60 ps early is planned; the closure run's chains put all twelve 52.1 to 74.7 ps early in its tree step, not yet routed.
-- Hold after the route of top-route-6 misses by up to 49.3 ps at FF; the closure run repairs hold again at global route, and the routed ECO (`make top-eco`) stops on a pin without an access point.
-- `core_clk` insertion reaches 625.1 ps against 600, and its skew across the hierarchy is 147.3 ps against 100, because the planned trunk is not built.
-- Flat setup and hold across the hierarchy miss by 76.7 and 49.4 ps on top-route-6.
-- The top starts at 34.4% of its center region against 52%, and its die is 65,877.8 um2 against the goal of 60,200, with three floorplans tried.
-- On top-route-6, sign-off misses setup and hold, clock slew (143.6 ps at TT against 60), slew on 394 pins, and static IR drop (4.59% and 4.72% against 2%).
+- Setup misses by 56.5 ps at SS on 11 endpoints, all from the register file's `window_base` to a receive stage's clock gate; the routed ECO repairs them on a copy, and its route has not been run to the end.
+- 277 pins are over the slew limit at SS, and 42 clock pins over the clock slew limit at TT (90.4 ps against 60), on leaf nets of the receive stages' gated trees.
+- `core_clk` insertion reaches 676.5 ps against 600, and its skew across the hierarchy is 170.3 ps against 100 (top-route-12, whose tree top-route-14 repeats).
+- Flat setup and hold across the hierarchy miss on top-route-12; they have not been measured on top-route-14.
+- Banks 1 and 2 are clocked 16 ps early where 60 ps is planned, and the global route's hold repair stops at +3.8 ps against its 10 ps margin, with hold met at sign-off.
+- The top starts at 38.2% of its center region against 52%, and its die is 65,877.8 um2 against the goal of 60,200, with three floorplans tried.
+- The command's gate-level simulation fails two tests on a Verilator fault; the project's own gate-level run passes them on both netlists.
