@@ -63,7 +63,7 @@ Documents:
 
 | level | run | verdict | worst setup slack (SS) | worst hold slack (FF) | static IR drop | power on the workload |
 |---|---|---|---|---|---|---|
-| `tru_channel` | channel-signoff-4, and channel-signoff-5 with `--release` | SIGNOFF PASS (29 passed), both | +55.7 ps | +0.4 ps | 0.18% VDD, 0.16% VSS | 4.39 mW |
+| `tru_channel` | channel-signoff-4, channel-signoff-5 with `--release`, and channel-signoff-7 on the rebuild | SIGNOFF PASS (29 passed), all three | +55.7 ps | +0.4 ps | 0.18% VDD, 0.16% VSS | 4.39 mW |
 | `tru_top` | top-signoff-14 on top-route-14, checks in runs of their own (`--only`) | open: slack, clocks, electrical, goals, and gatesim on the command's simulator | -56.5 ps | met | 1.30% VDD, 1.83% VSS | 134.1 mW |
 
 `make signoff` has not been run from a clean checkout in one go; both levels were rebuilt from an empty build folder with its make targets, side by side (channel-route-4, top-route-14). The top's `--release` run has not been made.

@@ -15,8 +15,8 @@ The figures below come from commit `c03a261`'s RTL and scripts, rebuilt from an 
 
 | level | database | sign-off | verdict |
 |---|---|---|---|
-| `tru_channel` | channel-route-4 and its ECO channel-eco-6 | channel-signoff-7 (every check, eight jobs) was still running when this was written, and every check that had ended had passed, `rebuilt` among them; channel-signoff-6 gave SIGNOFF PASS on the same RTL and an identical database | signed off |
-| `tru_top` | top-route-14, routed clean | top-signoff-14, in runs of its own (`--only`): `slack`, `electrical`, `clocks` and `goals` open, `gatesim` open on the command's simulator ('tool:'); `equiv`, `rtl`, `structure`, `crossings`, `placement`, `macros`, `grid`, `routing`, `power`, `ir` (1.30% VDD, 1.83% VSS), `parasitics`, `corners`, `sdc`, `constrained` and `exceptions` pass; `drc` and `lvs` were still running when this was written (both passed on top-route-12) | not signed off |
+| `tru_channel` | channel-route-4 and its ECO channel-eco-6 | channel-signoff-7, every check in one run on eight jobs (20 minutes), `rebuilt` and `record` among them | SIGNOFF PASS, 29 passed |
+| `tru_top` | top-route-14, routed clean | top-signoff-14, in runs of its own (`--only`): `slack`, `electrical`, `clocks` and `goals` open, `gatesim` open on the command's simulator ('tool:'); `equiv`, `rtl`, `structure`, `crossings`, `placement`, `macros`, `grid`, `routing`, `power`, `ir` (1.30% VDD, 1.83% VSS), `parasitics`, `corners`, `sdc`, `constrained`, `exceptions`, `lvs`, `rebuilt` and `levels` pass; `drc` was still running when this was written (it passed on top-route-12) | not signed off |
 
 What keeps the top from SIGNOFF PASS, each item in `signoff/pending`:
 - `slack`: setup misses by 56.5 ps at SS on 11 of 18,676 endpoints, all from the register file's `window_base` to a receive stage's clock gate enable; hold is met at every corner in both modes.
@@ -57,7 +57,7 @@ Setup is at the slow corner (SS) and hold at the fast corner (FF), with 5% OCV a
 | channels between partitions | at most 12 um | 5.98 um | `make channel-widths` |
 | scan chains | about 500 flops, per domain | 489 or 490 (partition `ch_clk`), 386 (partition `core_clk`), 486 or 487 in 17 chains (top `core_clk`), 89 (`cfg_clk`); all 74 chains flushed through the final netlists | `make top-scan-shift` on top-route-14 |
 | fixed latency, FIFO pop to `trig_out`, no contention | at most 8 core cycles | 7 cycles on every channel | `make bench-latency`, in CI |
-| partition setup and hold | met in both modes at SS, TT, FF | met: setup +55.7 ps (SS), hold +0.4 ps (FF) | channel-signoff-4 |
+| partition setup and hold | met in both modes at SS, TT, FF | met: setup +55.7 ps (SS), hold +0.4 ps (FF) | channel-signoff-4, channel-signoff-7 |
 | top setup and hold | met in both modes at SS, TT, FF | setup -56.5 ps (SS, 11 endpoints, `window_base` to a receive stage's clock gate); hold met in both modes (top-route-12 missed it by 18.3 ps at FF) | top-signoff-14 |
 | detailed route | no violation | partition 0 (channel-route-4, as channel-route-3); top 0 after nine passes (26,624, 7,667, 6,446, 693, 207, 32, 20, 20, 0) | top-route-14 |
 | partition `ch_clk` insertion and skew | 350 ps, 80 ps | 263.8 ps, 52.5 ps (SS, worst copy) | `make clock-report` on top-route-6 |
@@ -70,7 +70,7 @@ Setup is at the slow corner (SS) and hold at the fast corner (FF), with 5% OCV a
 | hold buffers, top | under 10% of cell area | 4,478 cells, 452.91 um2, 6.50% of the cell area after the global route's repair (SRAM inputs 68, crossbar 721, scan 1,066, other 2,623) | `hold_buffers.tcl` on top-route-14's global route |
 | flat timing across the hierarchy | met | setup -49.9 ps, hold -42.2 ps at FF (234 endpoints) | `make flat-timing` on top-route-12 |
 | SLVT share | at most 35% of cells | 0.7% (partition), 0.4% (top) | `make slvt-share` on top-route-12 |
-| static IR drop | 2% top, 1% partition | 0.18% partition; 1.54% VDD and 1.83% VSS at the top | channel-signoff-4, top-signoff-12 |
+| static IR drop | 2% top, 1% partition | 0.18% partition; 1.30% VDD and 1.83% VSS at the top, 134.1 mW | channel-signoff-4, top-signoff-14 |
 | scan-mode port budgets | 0 to 4 ns | met at three corners | top-signoff-14 (`sdc`) |
 | shadow writes per 1,000 core cycles | at least 4,000 | 4,000 | `signoff --only bench`, `test=workload` |
 | testbench runs | all pass | all pass on RTL; on both netlists in the project's own gate-level run | `signoff --only lock,design,bench`, in CI; `make gatesim-top` |
@@ -85,7 +85,7 @@ Closed:
 - The specification (`doc/interface.rst`), the plan with its derived sizes and margins and the top's measured size (`doc/plan.rst`), the review table (`doc/design_review.rst`), the integration notes with the hand-off views (`doc/integration.rst`) and the skew schedule with its generated table (`doc/skew_schedule.rst`, `make skew-schedule`).
 - The RTL of both levels at full size, with the self-checking testbench, its reference model, mutants and coverage in CI, and the pop-to-trigger latency in core cycles with a planted fault (`make bench-latency`).
 - The two Murphi models of the shadow memory's ordering (`make model`, outside CI).
-- The partition, signed off, with its GDS, LEF, Liberty views (one corner a session), netlist and SPEF, and its committed views equal to the ones just built (`rebuilt`).
+- The partition, signed off (channel-signoff-7 on the rebuild, as channel-signoff-4 and -6 before it, and channel-signoff-5 with `--release`), with its GDS, LEF, Liberty views (one corner a session), netlist and SPEF, and its committed views equal to the ones just built (`rebuilt`).
 - The hand-off: `make handoff` writes GDS, DEF, netlist, LEF, Liberty and SPEF at SS, TT and FF, the SDC of each mode and the scan chains of both levels with a manifest, and fails on a missing or empty file (planted fault `handoff_missing_view`).
 - The top's one-row floorplan, with three floorplans for 52% on record (`runs/tru_top_place_7.rst`, `runs/tru_top_place_8.rst`), and the midline's congestion, which the east copy of the watch settings removed (`runs/tru_top_place_9.rst`).
 - The top's hold: the global route's hold repair, now free to use the HB delay cells, leaves no miss, and sign-off meets hold at every corner in both modes on top-route-14.
