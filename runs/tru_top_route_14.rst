@@ -99,6 +99,25 @@ Top-signoff-14 ran every check that needs no layout of the partition and no hand
 
 ``equiv``, ``rtl``, ``structure``, ``crossings``, ``placement``, ``macros``, ``grid``, ``routing``, ``parasitics``, ``corners``, ``sdc``, ``constrained`` and ``exceptions`` pass.
 ``power`` and ``ir`` could not run at that point, because they read the partition's GDS, which its route had not yet written.
+Once the partition's ECO had written it, the top's GDS was merged (``do-gds``), and runs of their own gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``power``
+     - pass, 134.1 mW
+   * - ``ir``
+     - pass, 1.30% on VDD and 1.83% on VSS (1.54% and 1.83% on top-route-12)
+   * - ``lvs``
+     - pass
+   * - ``rebuilt`` and ``levels``
+     - pass, after ``make handoff-top`` and ``make views`` (the top's Liberty views changed, its LEF did not) and channel-signoff-7
+   * - ``drc``
+     - still running when this record was written
+
+``make top-scan-shift`` flushed all 74 chains through the final netlists, and ``make gatesim-top-final`` passed all 15 runs on the final netlist.
 
 The setup miss is a clock gate's enable: ``window_base`` leaves the register file at 540 ps on the registers' tree and goes through the window compare to the receive stage's gate, whose clock pin sits 230 ps earlier in the tree at 310 ps, ahead of the gated subtree that it drives.
 The clock slew is on leaf nets of the receive stages' gated trees: the net at ``skid_addr[3]`` of channel 0 has a BUFx12f at one end and 15 more sinks spread 78 um along the row, which the tree step's estimate on M5 had kept under its 55 ps limit.
