@@ -1,7 +1,7 @@
 Top route on a new machine
 ==========================
 
-The build folder was empty at the start of this session, so both levels were rebuilt from the committed files of commit ``c03a261``: the partition with ``make channel-final``, ``channel-eco`` and ``channel-abstract`` on eight threads, and beside it the top from synthesis.
+The build folder was empty on a new machine, so both levels were rebuilt from the committed files of commit ``c03a261``: the partition with ``make channel-final``, ``channel-eco`` and ``channel-abstract`` on eight threads, and beside it the top from synthesis.
 The top started on the partition's committed LEF and Liberty views (``views/tru_channel``, copied to a folder named by ``CHANNEL_VIEWS``), since the partition's own were not yet written, and took the partition's GDS for its own once the partition's ECO had written it.
 Top-route-14 is the first chain that runs the global route's hold repair with the HB delay cells free (``flow/tru_top/pre_grt.tcl``) and the scan-mode constraints with the top's 17 chains.
 
