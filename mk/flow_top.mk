@@ -20,7 +20,7 @@ TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOM
 TOP_NETLIST = $(TOP_RESULTS)/1_2_yosys.v
 EARLY_TOP_INPUT ?= $(TOP_NETLIST)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-eco-route
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-eco-rc top-eco-route
 .PHONY: early-top top-trial-route top-timing top-regions top-check-floorplan top-picture top-picture-routed
 
 top-synth:
@@ -67,6 +67,13 @@ top-eco:
 	$(TOP_FLOW) run RUN_LOG_NAME_STEM=6_0_eco_timing RUN_SCRIPT=$(CURDIR)/flow/tru_top/eco_timing.tcl
 	$(MAKE) --no-print-directory top-eco-route
 	$(TOP_FLOW) do-6_report do-gds
+
+# the routed ECO on sign-off's own SS and FF extractions of the routed top,
+# as make signoff runs it
+TOP_ECO_RC = $(CURDIR)/build/signoff_top_eco_rc
+top-eco-rc:
+	signoff run signoff/tru_top.toml --only parasitics -j $(TOP_THREADS) --out $(TOP_ECO_RC)
+	$(MAKE) --no-print-directory top-eco ECO_SPEF_DIR=$(TOP_ECO_RC)/parasitics
 
 top-eco-route:
 	rm -f $(TOP_ECO_NETS)

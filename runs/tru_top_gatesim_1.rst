@@ -56,3 +56,10 @@ Without it, bridge and resets fail here as in sign-off's run.
 On the synthesized netlist of top-route-14 every one of the eleven runs passes from seed 1, and bridge and resets pass from seeds 2 and 3 as well (build 177 s, whole target 3 min 41 s on four threads).
 `make gatesim-top-case` changes the compare's NOR2 into an OR2 in a copy, and the bridge run on that copy ends with BENCH FAIL, so the case passes.
 The models have no delays, so the run checks function only.
+
+Second try
+----------
+
+The row was tried again on the top-route-14 netlists with the command's version 1.6d (``signoff run signoff/tru_top.toml --only gatesim -j 4``, 780 s).
+18 of 22 items pass; bridge and resets fail on the synthesized and on the final netlist from every start state, with the same messages as before (``first access after core reset reads 00000000``, ``PORT_STAT during core reset is 00000000``).
+The row stays.
