@@ -97,6 +97,10 @@ proc tru_split_clock_leaves {limit rounds {estimate 1} {prefix clock_leaf}} {
 
       # copy the buffer onto the same input net for the far half
       set input_net [[$driver findITerm A] getNet]
+      # a second ECO finds the first one's copies under the same names
+      while {[$block findInst ${prefix}_buffer_$number] ne "NULL" || [$block findNet ${prefix}_$number] ne "NULL"} {
+        incr number
+      }
       set copy [odb::dbInst_create $block [$driver getMaster] ${prefix}_buffer_$number]
       set copy_net [odb::dbNet_create $block ${prefix}_$number]
       $copy_net setSigType CLOCK

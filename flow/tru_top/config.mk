@@ -148,9 +148,23 @@ export HOLD_SLACK_MARGIN = 10
 # less margin. At 20 ps it put 4,642 delay cells on 5,818 endpoints of the
 # top-route-6 database, whose misses at FF were 547.
 export ECO_HOLD_MARGIN = 5
-# The ECO splits every clock leaf whose sinks see more than this many ps of
-# slew at SS on the extracted parasitics, before it repairs timing.
-export ECO_CLOCK_LEAF_SLEW = 55
+# With ECO_CLOCK_LEAF_SLEW set, the ECO splits every clock leaf whose sinks
+# see more than that many ps of slew at SS on the extracted parasitics,
+# before it repairs timing. On top-eco-2 (55 ps) the copies' input wires
+# loaded the level above to 52.4 fF and clocked the far halves up to 58 ps
+# later, which missed hold at SS, TT and FF (runs/tru_top_route_15.rst), so
+# the split is left out.
+export ECO_CLOCK_LEAF_SLEW =
+# The ECO sizes up the driver of every net over its slew or capacitance
+# limit, in at most this many rounds (eco_sizing.tcl), and holds clock pins
+# to ECO_CLOCK_SLEW ps at SS there, for sign-off's 60 ps at TT.
+export ECO_SLEW_ROUNDS = 3
+export ECO_CLOCK_SLEW = 55
+# The ECO's hold repair scales the partitions' early arcs by this factor in
+# place of the SDC's 0.95, since each arc of the partition's view is its
+# late path: flat timing read one output's early path at 0.82 of its arc
+# (eco_timing.tcl).
+export ECO_PARTITION_EARLY_DERATE = 0.80
 export SETUP_SLACK_MARGIN = 0
 
 # routing

@@ -32,6 +32,25 @@ if {[env_var_exists_and_non_empty ECO_SPEF_DIR]} {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
   }
 }
+# scale the partitions' early arcs
+# The partition's timing view has one arc an output, its late path, which
+# the top's hold analysis then takes as the early one too. Flat timing of
+# top-route-14 (make flat-timing, session flat_FF_func) read the path from
+# u_channel1's core_clk pin to evt_data[39] at 142.1 ps at FF, where the view
+# gives 173.5 ps before the SDC's early derate (0.82 of it), and missed hold
+# by 22.3 ps on 110 endpoints into the receive stages and trace rings that
+# the top alone met. With ECO_PARTITION_EARLY_DERATE set, the partitions'
+# early cell delays take that factor in place of the SDC's, so that hold
+# repair sees their outputs no later than flat timing does. Setup and the
+# check arcs at the partitions' inputs are not changed.
+if {[env_var_exists_and_non_empty ECO_PARTITION_EARLY_DERATE]} {
+  set partitions [get_cells -filter "ref_name == tru_channel" *]
+  if {![llength $partitions]} {
+    error "eco: no tru_channel instance for ECO_PARTITION_EARLY_DERATE"
+  }
+  set_timing_derate -early -cell_delay $::env(ECO_PARTITION_EARLY_DERATE) $partitions
+  puts "eco: early cell derate $::env(ECO_PARTITION_EARLY_DERATE) on [llength $partitions] partitions"
+}
 puts "eco: [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold misses before"
 report_worst_slack -max
 report_worst_slack -min
@@ -64,9 +83,26 @@ if {[env_var_exists_and_non_empty ECO_CLOCK_LEAF_SLEW]} {
   # The tree step's splits already hold the names clock_leaf_*.
   tru_split_clock_leaves $::env(ECO_CLOCK_LEAF_SLEW) 1 0 eco_clock_leaf
 }
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# repair with the extracted wires
+# The repair cannot estimate the nets that it creates while the extraction
+# is read (EST-0027 without a source of estimates, EST-0104 with the
+# placement's), so it takes them as wire loads. On top-eco-2 the repeaters
+# and load buffers of repair_design and the load splits of the setup repair
+# came out of the route with up to 35.9 fF and 0.72 ns of slew, and setup
+# 96.5 ps short (runs/tru_top_route_15.rst). So slew is repaired by sizing
+# up the drivers, whose nets keep their extracted wires, and setup by sizing
+# and Vt swaps alone. Pin swaps and buffer removal would rewire pins of cells
+# that keep their master and place, which the search for changed cells
+# below does not see, so both are left out. Hold repair adds delay cells at
+# the endpoints, on short new nets.
+source [file join $::env(TRU_TOP_FLOW) eco_sizing.tcl]
+set_max_transition -clock_path $::env(ECO_CLOCK_SLEW) [all_clocks]
+tru_size_up_slew_drivers $::env(ECO_SLEW_ROUNDS)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
+  -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap
+tru_size_up_slew_drivers 1
 puts "eco: [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold misses after the repair"
 
 # find the new, resized and moved cells and their nets
