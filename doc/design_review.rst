@@ -6,7 +6,7 @@ Each row below is a fault that a case showed, or a rule that a case made necessa
 Rows 1 to 10 were fixed in the plan.
 Rows 11 to 15 held for the plan and are fixed in *Kepel-TRU interface* as it now stands.
 Rows 16 and 17 were found in the first runs of the testbench and of the flow, and rows 18 and 19 by the Murphi models.
-Rows 20 to 24 come from working the floorplan change of top-place-17 (``runs/tru_top_place_6.rst``) through the same cases, on its placed database, rows 25 to 28 from the one row of SRAMs of top-place-20 (``runs/tru_top_place_7.rst``), on its floorplan and its tree database, and rows 29 to 34 from the sign-off of top-route-6 and the closure run that followed it (``runs/tru_top_route_7.rst``).
+Rows 20 to 24 come from working the floorplan change of top-place-17 (``runs/tru_top_place_6.rst``) through the same cases, on its placed database, rows 25 to 28 from the one row of SRAMs of top-place-20 (``runs/tru_top_place_7.rst``), on its floorplan and its tree database, rows 29 to 34 from the sign-off of top-route-6 and the closure run that followed it (``runs/tru_top_route_7.rst``), and rows 39 and 40 from the flat timing and the routed ECOs of top-route-14 (``runs/tru_top_route_15.rst``).
 
 Testbench runs are named by their ``+test=`` argument, the Murphi models run with ``make model``, and flow runs are recorded in ``runs/``.
 An entry stays "planned" until its run has been made and has passed.
@@ -274,3 +274,15 @@ The testbench figures are from ``signoff run signoff/tru_top.toml --only lock,de
      - Banks 4 to 7 take their watch settings from a staged and active copy of their own (``tru_watch_copy``), which applies the register file's watch writes and ``COMMIT`` at the same edges, so only the write port crosses (RTL change after freeze, commit ``7c3c509``; the reason is the global route's congestion report of top-route-9).
        A trial placement routed globally without overflow after 15 rounds (top-route-9: 948), with 811,555 um of wire. The copy adds 1,208 flops, and the top's ``core_clk`` chains go from 14 to 17. The commit test now checks every watch's bounds and bits in both halves, which the mutation check showed it had not.
      - ``runs/tru_top_place_9.rst``; the route of top-place-24 is open
+   * - 39
+     - The partition's timing view has one arc for each output, taken from the partition's late path, and the top's hold analysis takes that arc as the early path too.
+       Flat timing of top-route-14 (``make flat-timing``, session ``flat_FF_func``) read the path from ``u_channel1``'s ``core_clk`` pin to ``evt_data[39]`` at 142.1 ps at FF, where the view gives 173.5 ps before the early derate, and missed hold by 22.3 ps on 110 endpoints in channel 1's receive stage and the trace rings, which the top alone with the view met (+1.7 ps).
+     - high
+     - The routed ECO's hold repair scales the partitions' early cell delays by 0.80 in place of the SDC's 0.95 (``ECO_PARTITION_EARLY_DERATE``, ``eco_timing.tcl``), so that the partitions' outputs come no later than flat timing has them; the sign-off constraints are not changed.
+       The global route's hold repair in the flow does not yet do the same, so the ECO takes these misses.
+     - flat timing on top-route-14 and on top-eco-3 (``runs/tru_top_route_15.rst``)
+   * - 40
+     - The routed ECO repaired with sign-off's extraction read, and the nets that it created had no wire in its timing (EST-0027). On top-eco-2 its repeaters, load buffers and load split came out of the route with up to 35.9 fF and 0.72 ns of slew and setup 96.5 ps short; its clock leaf split hung the copies on the leaf's input net, which clocked the far halves 58 ps later and missed hold at every corner.
+     - high
+     - Slew is repaired by sizing up drivers (``eco_sizing.tcl``) and setup by sizing and Vt swaps, so that every net keeps its extracted wires; pin swaps and buffer removal are left out, and the clock leaf split is off in the ECO. A source of estimates beside the extraction stops the repair (EST-0104).
+     - top-eco-2 and top-eco-3 (``runs/tru_top_route_15.rst``)

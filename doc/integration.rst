@@ -13,7 +13,7 @@ Delivered views
 ``make handoff`` writes the views of each level into ``build/handoff/tru_channel/`` and ``build/handoff/tru_top/``.
 It then checks that every file in the table below is there and not empty, and writes ``manifest.tsv`` beside them with the name, size in bytes and SHA-256 sum of each file, so that you can check what you received.
 A level that fails the check gets no manifest.
-The sizes below are from the manifests of the hand-off made from the partition's rebuilt database of record (channel-eco-6) and from top-route-14, and every file of the top will change with the top's final run.
+The sizes below are from the manifests of the hand-off made from the partition's rebuilt database of record (channel-eco-6) and from the top's routed ECO top-eco-3, and every file of the top will change with the top's final run.
 
 .. list-table::
    :header-rows: 1
@@ -25,15 +25,15 @@ The sizes below are from the manifests of the hand-off made from the partition's
    * - layout
      - *L*\ ``.gds``
      - 39,822,314
-     - 133,901,994
+     - 134,124,890
    * - placed and routed design
      - *L*\ ``.def``
      - 32,650,023
-     - 79,347,757
+     - 79,504,031
    * - gate-level netlist
      - *L*\ ``.v``
      - 3,502,833
-     - 5,857,319
+     - 5,867,551
    * - abstract
      - *L*\ ``.lef``
      - 73,877
@@ -41,11 +41,11 @@ The sizes below are from the manifests of the hand-off made from the partition's
    * - timing view at SS, TT and FF
      - *L*\ ``_slow.lib``, *L*\ ``_typical.lib``, *L*\ ``_fast.lib``
      - 419,172, 418,859, 417,717
-     - 562,101, 560,859, 559,718
+     - 562,101, 560,858, 559,720
    * - parasitics at SS, TT and FF
      - *L*\ ``_slow.spef``, *L*\ ``_typical.spef``, *L*\ ``_fast.spef``
      - 50,043,008 each
-     - 110,651,524 each
+     - 110,929,915 each
    * - constraints of the functional and scan modes
      - *L*\ ``_func.sdc``, *L*\ ``_scan.sdc``
      - 4,098, 3,169
@@ -282,7 +282,7 @@ At full load the SRAMs take 88 mW (6 mW for each of the eight ``fakeram_256x64``
 The static IR drop limit is 2% in the top and 1% in each partition, which adds up to 3% for the strip, or 21 mV at the typical corner (0.70 V).
 On the clean route of top-route-6, with the earlier grid (1.6 um M9 straps and sparse 0.48 um M8 straps), sign-off reads a static drop of 4.59% on VDD and 4.72% on VSS at the top, at the bank SRAMs, against the top's 2%, with the bump array above as the only sources (review row 27).
 Most of that drop was the current spreading sideways on M8 from the bump columns.
-On the present grid sign-off reads 1.30% on VDD and 1.83% on VSS on top-route-14 at 134.1 mW (top-signoff-14), and the project's own analysis of the placed database (``make top-ir-trial``) read 1.16% and 1.68%.
+On the present grid sign-off reads 1.30% on VDD and 1.83% on VSS on top-eco-3 (top-signoff-15), as on top-route-14 at 134.1 mW (top-signoff-14), and the project's own analysis of the placed database (``make top-ir-trial``) read 1.16% and 1.68%.
 The partition reads 0.18% on VDD and 0.16% on VSS in its own sign-off (channel-signoff-4), so the strip stays inside 3% on either figure.
 
 Clocks
@@ -321,7 +321,7 @@ Each ``chI_clk`` is forwarded by the link receiver with its channel's data, and 
 Inside the strip, the tree builder's ``core_clk`` tree runs from its west pin to the center region's registers, and each partition's ``core_clk`` pin hangs on that tree through a chain of repeaters and buffers of its own, timed so that the partition's registers stand at the mean of the top's (``doc/skew_schedule.rst``); the planned trunk over the partitions is not built as a trunk of its own.
 
 The insertion delay targets are 600 ps on ``core_clk`` and 350 ps on ``ch_clk`` at any sink, and the ``core_clk`` skew target is 100 ps across the strip.
-On top-route-12, whose placement and tree top-route-14 repeats, ``core_clk`` reaches its latest sink at 676.5 ps at SS and spreads 170.3 ps across the strip, both at the receive stages' registers, and on top-route-6 each ``chI_clk`` reaches its latest sink at 263.8 ps (``make clock-report``); the ``core_clk`` figures miss their targets.
+On top-eco-3 ``core_clk`` reaches its latest sink at 563.7 ps at SS, at a receive stage's register of channel 1, and spreads 148.2 ps across the strip, from partition 1's ``csr_rdata`` registers at 415.5 ps to that register, and each ``chI_clk`` reaches its latest sink at 263.9 ps (``make clock-report``); the ``core_clk`` skew misses its target.
 
 Port budgets
 ------------
@@ -479,7 +479,7 @@ The lengths are from the ``scan_stitch`` lines of each level's placement log (``
 The partition's are from its database of record, which channel-eco-5 keeps.
 The top's are from the placement of top-route-14, and they will change with the top's final run, because the top's chains are stitched again at each placement.
 The inversion is from the parity column of the chain lists.
-``make top-scan-shift`` flushed all 74 chains through the final netlists of top-route-14 and of the partition (``scan_shift: PASS, all 74 chains flushed``).
+``make top-scan-shift`` flushed all 74 chains through the final netlists of top-eco-3 and of the partition (``scan_shift: PASS, all 74 chains flushed``).
 
 Registers
 ---------
@@ -538,8 +538,8 @@ Status
 The strip is not signed off.
 Its RTL was frozen at commit ``03098a9`` and changed twice since for reasons from sign-off reports (design review rows 28 and 38).
 The partition is signed off, and its views are written from the database of its scan-port ECO, which the rebuild channel-route-4 and channel-eco-6 repeats.
-The top's views are written from top-route-14, which is routed clean.
-Its setup (-56.5 ps at SS on 11 endpoints), slew (277 pins at SS) and clock slew (90.4 ps at TT on 42 pins) still miss their targets in top-signoff-14, with the figures listed in ``signoff/pending``, so the top's timing views describe a design that is not yet timing-clean.
+The top's views are written from top-eco-3, the routed ECO of top-route-14, which is routed clean.
+Its setup (-3.4 ps at SS on one endpoint), slew (28 pins at SS) and clock slew (90.4 ps at TT on 45 pins) still miss their targets in top-signoff-15, with the figures listed in ``signoff/pending``, so the top's timing views describe a design that is not yet timing-clean.
 Every view of the top will be written again from the top's final run with ``make handoff`` and ``make views``.
 
 The outline can still change, because any change of the partition or of the top's cell area moves it.

@@ -400,6 +400,26 @@ Overflow is the global placer's final density overflow, and area is the standard
      - 26,624, 7,667, 6,446, 693, 207, 32, 20, 20 and 0 after nine passes
      - 38.2% of the center at the start
      - ``tru_top_route_14.rst``
+   * - top-eco-2
+     - routed ECO on a copy of top-route-14 with sign-off's extraction: clock leaf split at 55 ps, ``repair_design``, setup and hold repair (eight threads)
+     - second route round clean after seven passes (65 minutes); not adopted
+     - -96.5 at sign-off (``--only`` run)
+     - not read
+     - -58.2 at SS, -59.9 at FF on 31 endpoints at sign-off
+     - not run (incremental)
+     - 5,107, 305, 170, 12, 9, 9 and 0
+     - as top-route-14, 205 cells changed
+     - ``tru_top_route_15.rst``
+   * - top-eco-3
+     - routed ECO on a copy of top-route-14 with sign-off's extraction (commit ``eeb75e7``): drivers sized up for slew, setup by sizing and Vt swaps, hold with the partitions' early arcs at 0.80 (eight threads)
+     - one route round, clean after eight passes (63 minutes, peak 29.3 GB); fill, final report and GDS; database of record
+     - -3.4 at sign-off (top-signoff-15)
+     - -3.4
+     - met at sign-off in both modes and in flat timing (+4.5 at FF)
+     - not run (incremental)
+     - 5,357, 531, 282, 27, 6, 5, 5 and 0
+     - 6,988.7 um2 cells; 254 cells changed
+     - ``tru_top_route_15.rst``
 
 Runs top-place-9 and top-place-10 place the top on the partition abstract with 14 scan pairs and stitch the top's own 15 chains after global placement.
 Top-place-10 has a 20 um band under the SRAM columns, which made the die 557.82 x 105.30 um, and it roughly halved the overflow of a trial global route (``tru_top_place_4.rst``).

@@ -62,13 +62,40 @@ proc tru_find_inst {block name} {
   return $inst
 }
 
-proc tru_size_up_slew_drivers {rounds} {
+# the drivers of the register and clock gate clock pins whose slew is over
+# a limit, as a dict of odb instances by name
+# report_check_types leaves out set_max_transition -clock_path, so the
+# clock pins are read one by one.
+proc tru_clock_slew_drivers {block limit} {
+  set drivers [dict create]
+  set pins 0
+  foreach pin [get_pins -quiet */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit} continue
+    incr pins
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set inst [tru_find_inst $block [get_full_name [get_cells -of_objects $driver]]]
+      if {$inst ne "NULL"} {
+        dict set drivers [$inst getName] $inst
+      }
+    }
+  }
+  puts "eco_sizing: $pins clock pins over $limit ps, [dict size $drivers] drivers"
+  return $drivers
+}
+
+proc tru_size_up_slew_drivers {rounds {clock_limit {}}} {
   set block [ord::get_db_block]
   for {set round 0} {$round < $rounds} {incr round} {
     sta::redirect_string_begin
     report_check_types -max_slew -max_capacitance -violators
     set text [sta::redirect_string_end]
     set drivers [dict create]
+    if {$clock_limit ne ""} {
+      set drivers [tru_clock_slew_drivers $block $clock_limit]
+    }
     set pins 0
     set unread 0
     foreach line [split $text "\n"] {

@@ -97,12 +97,11 @@ if {[env_var_exists_and_non_empty ECO_CLOCK_LEAF_SLEW]} {
 # below does not see, so both are left out. Hold repair adds delay cells at
 # the endpoints, on short new nets.
 source [file join $::env(TRU_TOP_FLOW) eco_sizing.tcl]
-set_max_transition -clock_path $::env(ECO_CLOCK_SLEW) [all_clocks]
-tru_size_up_slew_drivers $::env(ECO_SLEW_ROUNDS)
+tru_size_up_slew_drivers $::env(ECO_SLEW_ROUNDS) $::env(ECO_CLOCK_SLEW)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap
-tru_size_up_slew_drivers 1
+tru_size_up_slew_drivers 1 $::env(ECO_CLOCK_SLEW)
 puts "eco: [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold misses after the repair"
 
 # find the new, resized and moved cells and their nets

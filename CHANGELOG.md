@@ -21,6 +21,9 @@ Not signed off.
 - The project's own gate-level run of the top's bench (`make gatesim-top`, `make gatesim-top-final`, planted fault `make gatesim-top-case`) passes on the synthesized and the final netlist; the command's `gatesim` misses on bridge and resets are a Verilator fault (a compare that feeds an inferred clock gate's enable, evaluated only at start-up), and that row of `signoff/pending` now starts with 'tool:' (`runs/tru_top_gatesim_1.rst`).
 - The hold-cell report also counts plain buffers that carry the hold resolver's name, which the global route's repair put in; on top-route-14's global route it passes at 6.50%.
 - The routed ECO splits the clock leaves over 55 ps at SS on the extracted parasitics before its repair (`ECO_CLOCK_LEAF_SLEW`), and reroutes the nets of moved cells too.
+- The routed ECO now repairs on sign-off's extraction without creating unwired nets: slew by sizing up drivers (`flow/tru_top/eco_sizing.tcl`, clock pins held to 55 ps at SS), setup by sizing and Vt swaps, hold with delay cells, and the partitions' early arcs scaled by 0.80 for the hold repair, since the partition's view has only the late path (design review rows 39 and 40). The clock leaf split is off: on top-eco-2 it missed hold by 58 ps (`runs/tru_top_route_15.rst`).
+- `make signoff` runs the routed ECO on sign-off's own extraction (`make top-eco-rc`) before the top's hand-off.
+- The `gatesim` 'tool:' row was tried again with the command's 1.6d on top-route-14's netlists and stays.
 
 ## 1.0
 

@@ -6,41 +6,44 @@ The top (`tru_top`) keeps a shadow copy of a 16 KB window of the prototype's mem
 
 ![Routed partition: M2 blue, M3 red, M4 green, M5 orange](runs/tru_channel_routed.png)
 
-![Routed top (top-route-14): M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 teal](runs/tru_top_routed.png)
+![Routed top (top-eco-3): M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 teal](runs/tru_top_routed.png)
 
 ## Status
 
 The design is **not signed off**: the partition is, the top is not.
-The figures below come from commit `c03a261`'s RTL and scripts, rebuilt from an empty build folder as channel-route-4 and top-route-14 (`runs/tru_top_route_14.rst`), unless a row names another run.
+The partition's figures come from commit `c03a261`'s RTL and scripts, rebuilt from an empty build folder as channel-route-4.
+The top's database of record is top-eco-3, the routed ECO of top-route-14 with the scripts of commit `eeb75e7` (`runs/tru_top_route_15.rst`); top-route-14 is described in `runs/tru_top_route_14.rst`.
 
 | level | database | sign-off | verdict |
 |---|---|---|---|
 | `tru_channel` | channel-route-4 and its ECO channel-eco-6 | channel-signoff-7, every check in one run on eight jobs (20 minutes), `rebuilt` and `record` among them | SIGNOFF PASS, 29 passed |
-| `tru_top` | top-route-14, routed clean | top-signoff-14, in runs of its own (`--only`): `slack`, `electrical`, `clocks` and `goals` open, `gatesim` open on the command's simulator ('tool:'); `equiv`, `rtl`, `structure`, `crossings`, `placement`, `macros`, `grid`, `routing`, `power`, `ir` (1.30% VDD, 1.83% VSS), `parasitics`, `corners`, `sdc`, `constrained`, `exceptions`, `lvs`, `rebuilt` and `levels` pass; `drc` was still running when this was written (it passed on top-route-12) | not signed off |
+| `tru_top` | top-eco-3, routed clean | top-signoff-15, every check in one run on eight jobs with `--record`, cut off when its machine was shut down: of the checks that ended, `slack`, `electrical` and `clocks` fail and `gatesim` fails on the command's simulator ('tool:'), and 22 pass, `lvs`, `ir`, `power`, `sdc`, `routing` and `rebuilt` among them; `drc`, `mutants`, `levels`, `goals` and `record` had not ended | none (the run was cut off); not signed off |
 
 What keeps the top from SIGNOFF PASS, each item in `signoff/pending`:
-- `slack`: setup misses by 56.5 ps at SS on 11 of 18,676 endpoints, all from the register file's `window_base` to a receive stage's clock gate enable; hold is met at every corner in both modes.
-- `electrical`: 277 pins over the 320 ps slew limit at SS (10 at TT, 6 at FF), worst 452 ps.
-- `clocks`: 90.4 ps of clock slew at TT against 60 on 42 of 8,377 clock pins, on leaf nets of the receive stages' gated trees.
-- `goals`: the die is 65,877.8 um2 against the goal of 60,200 um2, because the row of twelve SRAMs sets the center's width.
-- `gatesim`: the command's gate-level simulator fails two of the bench's eleven tests on a compare that it evaluates only at start-up; the project's own gate-level run (`make gatesim-top`) passes all of them on the synthesized and the final netlist (`runs/tru_top_gatesim_1.rst`), so this row's reason starts with 'tool:'.
+- `slack`: setup misses by 3.4 ps at SS on one of 18,676 endpoints, a receive stage's clock gate enable; hold is met at every corner in both modes (top-route-14 missed setup by 56.5 ps on 11 endpoints).
+- `electrical`: 28 pins over the 320 ps slew limit at SS, 8 at TT and 15 at FF, worst 412 ps, on nets whose drivers are already the strongest of their family (277, 10 and 6 pins on top-route-14).
+- `clocks`: 90.4 ps of clock slew at TT against 60 on 45 of 8,377 clock pins, on leaf nets of the receive stages' gated trees.
+- `goals` (not ended in top-signoff-15; on top-route-14 it failed): the die is 65,877.8 um2 against the goal of 60,200 um2, because the row of twelve SRAMs sets the center's width.
+- `gatesim`: the command's gate-level simulator fails two of the bench's eleven tests on a compare that it evaluates only at start-up, again with its version 1.6d; the project's own gate-level run (`make gatesim-top`) passes all of them on the synthesized and the final netlist (`runs/tru_top_gatesim_1.rst`), so this row's reason starts with 'tool:'.
 
-The routed ECO (`make top-eco`), now with a clock leaf split on the extracted parasitics, took every setup and hold miss that it saw to none on a copy of top-route-14 (205 new or resized cells, 14 clock leaves split), and its route was stopped in its second round to give the machine to the sign-off runs, so its result is not judged (`runs/tru_top_route_14.rst`).
+The routed ECO (`make top-eco`, `flow/tru_top/eco_timing.tcl`) now repairs on sign-off's own extraction without creating nets that its timing cannot see: slew by sizing up drivers, setup by sizing and Vt swaps, hold with delay cells for which the partitions' early arcs are scaled to what flat timing reads (design review rows 39 and 40).
+An earlier form of it, top-eco-2, which split clock leaves and buffered long nets on wire loads, came out of the route with setup at -96.5 ps and hold at -59.9 ps, and was not adopted.
 
-The partition's figures are those of its database of record since channel-route-3, which this rebuild repeats pass for pass (12,732, 2,396, 1,670, 90, 23, 19 and 0 violations).
+The partition's figures are those of its database of record since channel-route-3, which its rebuild repeats pass for pass (12,732, 2,396, 1,670, 90, 23, 19 and 0 violations).
 RTL freeze was declared at commit `03098a9`; the RTL changed twice since, each time for a reason from a report (design review rows 28 and 38).
 
 ## Release 1.0
 
 Release 1.0 is recorded in `CHANGELOG.md`, on the partition's sign-off and the top's best routed database; it is not signed off.
 The open items, which are the rows of `signoff/pending`, in plain words:
-- The top misses setup by 56.5 ps at one receive stage's clock gate, has 277 pins over the slew limit and 42 clock pins over the clock slew limit (`tru_top:slack`, `tru_top:electrical`, `tru_top:clocks`).
-- `core_clk` reaches its latest sink after more than 600 ps, and its skew across the hierarchy is over 100 ps (`clock_insertion_core_clk`, `clock_skew_core_clk_hierarchy`).
-- The flat timing of both levels together missed setup by 49.9 ps and hold by 42.2 ps on top-route-12, and has not been measured on top-route-14 (`flat_setup_core_clk`, `flat_hold_core_clk`).
-- Two bank SRAMs are clocked 16 ps early where 60 ps is planned (`top_sram_input_hold`), and the global route's hold repair stops short of its margin (`top_hold_repair`).
-- The center region starts at 38.2% of its area against 52%, and the die misses its goal (`top_starting_utilization`, `tru_top:goals`).
+- The top misses setup by 3.4 ps at one receive stage's clock gate, has 28 pins over the slew limit and 45 clock pins over the clock slew limit (`tru_top:slack`, `tru_top:electrical`, `tru_top:clocks`).
+- The skew of `core_clk` across the hierarchy is 148.2 ps against 100 (`clock_skew_core_clk_hierarchy`); its insertion delay, 563.7 ps, is now within 600.
+- The flat timing of both levels together misses setup by 3.4 ps on the same path (`flat_setup_core_clk`); flat hold is met.
+- The global route's hold repair stops short of its margin, and the routed ECO takes the rest (`top_hold_repair`).
+- The center region starts at 39.0% of its area against 52%, and the die misses its goal (`top_starting_utilization`, `tru_top:goals`).
 - The command's gate-level simulation fails on a simulator fault; the project's own run stands in (`tru_top:gatesim`).
-- `make signoff` has not been run from a clean checkout in one go: it runs the levels one after the other, and the partition's detailed route alone takes about four hours, so both levels were rebuilt from an empty build folder with the same make targets side by side (channel-route-4, top-route-14).
+- `make signoff` has not been run from a clean checkout in one go: it runs the levels one after the other, and the partition's detailed route alone takes about four and a half hours, so both levels were rebuilt from an empty build folder with the same make targets side by side (channel-route-4, top-route-14), and the top's ECO was run on its own.
+- The top's `--release` run has not been made.
 
 ## Targets and measured results
 
@@ -51,33 +54,33 @@ Setup is at the slow corner (SS) and hold at the fast corner (FF), with 5% OCV a
 | partition cells, `COMPARATORS` 4 to 12 | nearest 24,000 | 24,027 at 9 | `runs/channel_synth_1.rst` |
 | top cells | about 18,000 | 34,950 after synthesis (8,377 flops, 188 clock gates); the top has no sizing parameter (`doc/plan.rst`, `make top-cells`) | top-route-14 |
 | partition starting utilization | 58% | 57.7% (86.04 x 85.86 um die), 64.0% routed after the ECO | `make utilization` |
-| top starting utilization (center region, plan's definition) | 52% | 38.2% (missed: the row of twelve SRAMs and its logic channels set the center's width, and the bank pairs that start at 52% overflow, review row 25, `runs/tru_top_place_8.rst`) | `outline.tcl` |
+| top starting utilization (center region, plan's definition) | 52% | 39.0% on top-route-14's floorplan, 45.9% routed (missed: the row of twelve SRAMs and its logic channels set the center's width, and the bank pairs that start at 52% overflow, review row 25, `runs/tru_top_place_8.rst`) | `make utilization` on top-eco-3 |
 | die area goal | at most 7,400 um2 (partition), 60,200 um2 (top) | 7,387.4 um2 (passes); 65,877.8 um2 at the top (missed, review row 34) | channel-signoff-4, `outline.tcl` |
 | strip outline | about 5 : 1 | 603.94 x 109.08 um, 5.5 : 1 | top-route-14 |
 | channels between partitions | at most 12 um | 5.98 um | `make channel-widths` |
-| scan chains | about 500 flops, per domain | 489 or 490 (partition `ch_clk`), 386 (partition `core_clk`), 486 or 487 in 17 chains (top `core_clk`), 89 (`cfg_clk`); all 74 chains flushed through the final netlists | `make top-scan-shift` on top-route-14 |
+| scan chains | about 500 flops, per domain | 489 or 490 (partition `ch_clk`), 386 (partition `core_clk`), 486 or 487 in 17 chains (top `core_clk`), 89 (`cfg_clk`); all 74 chains flushed through the final netlists | `make top-scan-shift` on top-eco-3 |
 | fixed latency, FIFO pop to `trig_out`, no contention | at most 8 core cycles | 7 cycles on every channel | `make bench-latency`, in CI |
 | partition setup and hold | met in both modes at SS, TT, FF | met: setup +55.7 ps (SS), hold +0.4 ps (FF) | channel-signoff-4, channel-signoff-7 |
-| top setup and hold | met in both modes at SS, TT, FF | setup -56.5 ps (SS, 11 endpoints, `window_base` to a receive stage's clock gate); hold met in both modes (top-route-12 missed it by 18.3 ps at FF) | top-signoff-14 |
-| detailed route | no violation | partition 0 (channel-route-4, as channel-route-3); top 0 after nine passes (26,624, 7,667, 6,446, 693, 207, 32, 20, 20, 0) | top-route-14 |
-| partition `ch_clk` insertion and skew | 350 ps, 80 ps | 263.8 ps, 52.5 ps (SS, worst copy) | `make clock-report` on top-route-6 |
-| partition `core_clk` skew | 80 ps | 24.5 ps (SS) | `make clock-report` on top-route-6 |
-| `core_clk` insertion, any sink | 600 ps | 676.5 ps at SS at a receive-stage register of channel 1 (missed) | `make clock-report` on top-route-12 |
-| `core_clk` skew across the hierarchy | 100 ps | 170.3 ps at SS over 9,899 registers (missed) | `make clock-report` on top-route-12 |
-| scheduled offsets (SRAM clocks, 60 ps early planned) | at most 150 ps | 33.5 ps (bank 2) to 118.0 ps (ring 1) early, all within 150 | `make skew-schedule` on top-route-12 |
-| clock slew | at most 60 ps at TT | 90.4 ps on 42 of 8,377 pins (missed; 146.6 ps on 35 pins on top-route-12) | top-signoff-14 |
-| hold buffers, partition | under 8% of cell area | 479 cells each copy, 48.89 um2, 1.09%, the ECO's delay cells included | `make hold-buffers` on channel-eco-5 |
-| hold buffers, top | under 10% of cell area | 4,478 cells, 452.91 um2, 6.50% of the cell area after the global route's repair (SRAM inputs 68, crossbar 721, scan 1,066, other 2,623) | `hold_buffers.tcl` on top-route-14's global route |
-| flat timing across the hierarchy | met | setup -49.9 ps, hold -42.2 ps at FF (234 endpoints) | `make flat-timing` on top-route-12 |
-| SLVT share | at most 35% of cells | 0.7% (partition), 0.4% (top) | `make slvt-share` on top-route-12 |
-| static IR drop | 2% top, 1% partition | 0.18% partition; 1.30% VDD and 1.83% VSS at the top, 134.1 mW | channel-signoff-4, top-signoff-14 |
-| scan-mode port budgets | 0 to 4 ns | met at three corners | top-signoff-14 (`sdc`) |
+| top setup and hold | met in both modes at SS, TT, FF | setup -3.4 ps (SS, 1 endpoint, a receive stage's clock gate enable; -56.5 ps on 11 endpoints on top-route-14); hold met in both modes | top-signoff-15 on top-eco-3 |
+| detailed route | no violation | partition 0 (channel-route-4, as channel-route-3); top 0 after nine passes (26,624, 7,667, 6,446, 693, 207, 32, 20, 20, 0), and 0 after the ECO's route (5,357, 531, 282, 27, 6, 5, 5, 0) | top-route-14, top-eco-3 |
+| partition `ch_clk` insertion and skew | 350 ps, 80 ps | 263.9 ps, 52.5 ps (SS, worst copy) | `make clock-report` on top-eco-3 |
+| partition `core_clk` skew | 80 ps | 24.5 ps (SS) | `make clock-report` on top-eco-3 |
+| `core_clk` insertion, any sink | 600 ps | 563.7 ps at SS at a receive-stage register of channel 1 (676.5 ps on top-route-12) | `make clock-report` on top-eco-3 |
+| `core_clk` skew across the hierarchy | 100 ps | 148.2 ps at SS over 9,899 registers (missed; 170.3 ps on top-route-12) | `make clock-report` on top-eco-3 |
+| scheduled offsets (SRAM clocks, 60 ps early planned) | at most 150 ps | 40.6 ps (bank 1) to 106.4 ps (ring 1) early, all within 150, and hold met at every SRAM input | `make skew-schedule` on top-eco-3 |
+| clock slew | at most 60 ps at TT | 90.4 ps on 45 of 8,377 pins (missed; 42 pins on top-route-14) | top-signoff-15 |
+| hold buffers, partition | under 8% of cell area | 479 cells each copy, 48.89 um2, 1.09%, the ECO's delay cells included | `make hold-buffers` on channel-eco-6 |
+| hold buffers, top | under 10% of cell area | 4,654 cells, 470.12 um2, 6.73% of the cell area, the routed ECO's included (SRAM inputs 68, crossbar 721, scan 1,068, other 2,797) | `make hold-buffers` on top-eco-3 |
+| flat timing across the hierarchy | met | setup -3.4 ps (SS, 1 endpoint, as the top alone); hold met, +4.5 ps at FF on `core_clk` (-22.3 ps on 110 endpoints on top-route-14) | `make flat-timing` on top-eco-3 |
+| SLVT share | at most 35% of cells | 0.7% (partition), 0.4% (top) | `make slvt-share` on top-eco-3 |
+| static IR drop | 2% top, 1% partition | 0.18% partition; 1.30% VDD and 1.83% VSS at the top, on 151.7 mW | channel-signoff-4, top-signoff-15 |
+| scan-mode port budgets | 0 to 4 ns | met at three corners | top-signoff-15 (`sdc`) |
 | shadow writes per 1,000 core cycles | at least 4,000 | 4,000 | `signoff --only bench`, `test=workload` |
 | testbench runs | all pass | all pass on RTL; on both netlists in the project's own gate-level run | `signoff --only lock,design,bench`, in CI; `make gatesim-top` |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (top); 30 of 30, 18 of 20 (partition) | `signoff --only mutants`, in CI on commit `b679bf7` (top) and `140b48e` (partition) |
 | coverage | 90% of lines and of branches | 99.8% and 99.5% (top); 99.4% and 98.4% (partition) | `signoff --only coverage`, in CI |
 
-The own reports of the table that name top-route-12 have not been run on top-route-14 yet.
+The own reports of the table ran on the final databases (channel-eco-6 and top-eco-3) in this form, and so did `make top-scan-shift` (all 74 chains flushed) and `make gatesim-top-final` (15 of 15 runs pass).
 
 ## What is closed and what is open
 
@@ -88,15 +91,16 @@ Closed:
 - The partition, signed off (channel-signoff-7 on the rebuild, as channel-signoff-4 and -6 before it, and channel-signoff-5 with `--release`), with its GDS, LEF, Liberty views (one corner a session), netlist and SPEF, and its committed views equal to the ones just built (`rebuilt`).
 - The hand-off: `make handoff` writes GDS, DEF, netlist, LEF, Liberty and SPEF at SS, TT and FF, the SDC of each mode and the scan chains of both levels with a manifest, and fails on a missing or empty file (planted fault `handoff_missing_view`).
 - The top's one-row floorplan, with three floorplans for 52% on record (`runs/tru_top_place_7.rst`, `runs/tru_top_place_8.rst`), and the midline's congestion, which the east copy of the watch settings removed (`runs/tru_top_place_9.rst`).
-- The top's hold: the global route's hold repair, now free to use the HB delay cells, leaves no miss, and sign-off meets hold at every corner in both modes on top-route-14.
-- The top's static IR drop (1.54% and 1.83% on top-route-12) and its scan-mode port budgets.
+- The top's hold: sign-off meets hold at every corner in both modes on top-eco-3, and so does flat timing of both levels together, now that the routed ECO's hold repair reads the partitions' early arcs as flat timing does (design review row 39).
+- The top's `core_clk` insertion delay (563.7 ps at SS against 600) and the SRAM clock offsets (40.6 to 106.4 ps early, hold met at every SRAM input), on top-eco-3.
+- The top's static IR drop (1.30% and 1.83% on top-eco-3), its scan-mode port budgets, `drc` (on top-route-14; its run on top-eco-3 had not ended when the machine was shut down) and `lvs`.
 - The gate-level run of the top's bench on its netlists, in the project's own check (`make gatesim-top`, `make gatesim-top-final`, planted fault `make gatesim-top-case`).
 - The project's own reports as make targets, each seen to fail on a bad input (`make reports-cases`); the hold-cell report counts delay cells by what they are and plain buffers that carry the hold resolver's name, so that the ECO's cells and the global route's are in it.
 
 Open:
-- The top's sign-off (top-signoff-14): `slack`, `electrical`, `clocks` and `goals`, with `gatesim` open on the command's simulator; the items are listed above.
-- The routed ECO on top-route-14: its repair and clock leaf split are done, and its route has to be run to the end and judged by sign-off.
-- The top's `core_clk` insertion (676.5 ps) and skew across the hierarchy (170.3 ps), both at the receive stages' registers on top-route-12: the tree builds the receive stages' gated trees under gates that sit early in the tree, which also costs the gates' enables 230 ps of setup (`runs/tru_top_route_14.rst`).
+- The top's sign-off (top-signoff-15 on top-eco-3): `slack` (-3.4 ps on one endpoint), `electrical` (28 pins), `clocks` (45 pins) and `goals`, with `gatesim` open on the command's simulator; the items are listed above. The run was cut off before `drc`, `mutants`, `levels`, `goals` and `record` ended, and its build folder was lost with the machine. The next step is a further round of the routed ECO, whose sizing now reads the clock pins too.
+- The top's `core_clk` skew across the hierarchy (148.2 ps): the receive stages' gated trees hang under gates that sit early in the tree, and the partitions' `csr_rdata` registers are the early end (`runs/tru_top_route_14.rst`).
+- The flow's own hold repair at global route does not read the partitions' early arcs as the ECO does, so a rebuild depends on the ECO for the flat hold misses (`top_hold_repair`).
 - The top's starting utilization and die goal, with the three floorplans tried (review rows 25 and 34).
 - `make signoff` in one run from a clean checkout, and the top's `--release` run.
 - The bench's commit test sets the top bit of every watch's bounds one way only, and tests bit 2 of a bound (which picks the half of the bank row) for one stuck value in each half.
@@ -113,7 +117,7 @@ The test command is
     make ci
 
 which `.ci/run` calls with an empty home.
-CI passed on the landing of commit `c03a261` in 1,495 s. The commits since then add make targets and scripts that CI does not run (`mk/gatesim.mk`, the ECO and report scripts), and `make -n ci` on a clean clone of them reads the same steps.
+CI passed on the landing of commit `3eff286` in 1,569 s. The commits since then change the top's ECO scripts and their settings, which CI does not run, the top's Liberty views and the pending list.
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the pop-to-trigger latency with its planted fault, the partition's flow through global placement with the flow's own checks, `signoff run --early` on the placed partition and on the synthesized top, the floorplan and scan check with its planted faults, and the four-state reset check with its planted fault.
 
 | target | does |
