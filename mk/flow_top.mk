@@ -4,9 +4,10 @@ TOP_CONFIG = $(CURDIR)/flow/tru_top/config.mk
 TOP_WORK = $(CURDIR)/build/flow/tru_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/tru_top/base
 TOP_THREADS ?= 8
-# The detailed route runs on fourteen threads (top-route-6: 67 minutes, 28 GB
-# at its peak), and every other stage on TOP_THREADS.
-TOP_ROUTE_THREADS ?= 14
+# The detailed route runs on TOP_THREADS too, so that a rebuild at the pinned
+# count repeats the route of record pass for pass (top-route-14 ran on eight
+# threads; top-route-6 ran on fourteen).
+TOP_ROUTE_THREADS ?= $(TOP_THREADS)
 
 # The platform sets its own DONT_USE_CELLS, so the list goes on the command
 # line, as for the partition. DFFHQx4 has no scan twin, so the flops stay

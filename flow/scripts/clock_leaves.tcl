@@ -1,13 +1,15 @@
 # Clock leaf splitting
 
 # Split each leaf net of the built tree whose sinks see more than
-# CLOCK_LEAF_SLEW ps of slew at the slow corner. The tree builder left
-# leaves of gated trees whose sinks, spread by the logic they serve, lay up
-# to 75 um from a buffer at one end (top-cts-20: 130 clock pins over the
-# limit). The sinks are cut in two along their longer spread, a copy of the
-# buffer on the same input net takes the far half, and each buffer moves to
-# the middle of its own sinks. The cells are legalized by the detailed
-# placement that follows timing repair.
+# CLOCK_LEAF_SLEW ps of slew at the slow corner, or, with a span given,
+# whose sinks' box is more than that many um in half perimeter. The tree
+# builder left leaves of gated trees whose sinks, spread by the logic they
+# serve, lay up to 75 um from a buffer at one end (top-cts-20: 130 clock pins
+# over the limit). The sinks are cut in two along their longer spread, where
+# the larger of the two halves' spreads is least, a copy of the buffer on the
+# same input net takes the far half, and each buffer moves to the middle of
+# its own sinks. The cells are legalized by the detailed placement that
+# follows timing repair.
 proc tru_pin_slew {iterm} {
   set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   if {$pin eq ""} {
@@ -16,8 +18,9 @@ proc tru_pin_slew {iterm} {
   return [get_property $pin slew_max_rise]
 }
 
-proc tru_clock_leaves {block limit} {
+proc tru_clock_leaves {block limit {span {}}} {
   set leaves {}
+  set dbu [$block getDbUnitsPerMicron]
   foreach net [$block getNets] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
@@ -41,7 +44,16 @@ proc tru_clock_leaves {block limit} {
       lappend sinks $iterm
       set worst [expr {max($worst, [tru_pin_slew $iterm])}]
     }
-    if {$leaf && [llength $sinks] && $worst > $limit} {
+    if {!$leaf || ![llength $sinks]} continue
+    set wide 0
+    if {$span ne "" && [llength $sinks] > 1} {
+      set xs [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 0}]
+      set ys [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 1}]
+      set half_perimeter [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+      set wide [expr {$half_perimeter > $span}]
+    }
+    if {$worst > $limit || $wide} {
       lappend leaves [list $net $inst $sinks $worst]
     }
   }
@@ -60,13 +72,17 @@ proc tru_centre {iterms} {
   list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
 }
 
-proc tru_split_clock_leaves {limit rounds {estimate 1} {prefix clock_leaf}} {
+proc tru_split_clock_leaves {limit rounds {estimate 1} {prefix clock_leaf} {span {}}} {
   set block [ord::get_db_block]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set number 0
   for {set round 0} {$round < $rounds} {incr round} {
-    set leaves [tru_clock_leaves $block $limit]
-    puts "clock_leaves: round $round, [llength $leaves] leaf nets over $limit ps"
+    set leaves [tru_clock_leaves $block $limit $span]
+    if {$span eq ""} {
+      puts "clock_leaves: round $round, [llength $leaves] leaf nets over $limit ps"
+    } else {
+      puts "clock_leaves: round $round, [llength $leaves] leaf nets over $limit ps or $span um"
+    }
     if {![llength $leaves]} break
     foreach leaf $leaves {
       lassign $leaf net driver sinks worst
@@ -86,7 +102,22 @@ proc tru_split_clock_leaves {limit rounds {estimate 1} {prefix clock_leaf}} {
       set sorted [lsort -integer -command [list apply {{axis a b} {
         expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}
       }} $axis] $sinks]
-      set half [expr {[llength $sorted] / 2}]
+      # the cut where the larger spread of the two halves is least, the
+      # more even one among equals
+      set positions [lmap iterm $sorted {lindex [[$iterm getInst] getLocation] $axis}]
+      set count [llength $sorted]
+      set half [expr {$count / 2}]
+      set best_spread {}
+      for {set cut 1} {$cut < $count} {incr cut} {
+        set spread [expr {max([lindex $positions [expr {$cut - 1}]] - [lindex $positions 0], \
+          [lindex $positions end] - [lindex $positions $cut])}]
+        set balance [expr {abs(2 * $cut - $count)}]
+        if {$best_spread eq "" || $spread < $best_spread || ($spread == $best_spread && $balance < $best_balance)} {
+          set best_spread $spread
+          set best_balance $balance
+          set half $cut
+        }
+      }
       set near [lrange $sorted 0 [expr {$half - 1}]]
       foreach iterm [$net getITerms] {
         if {[string match clkload* [[$iterm getInst] getName]]} {
@@ -123,8 +154,8 @@ proc tru_split_clock_leaves {limit rounds {estimate 1} {prefix clock_leaf}} {
       estimate_parasitics -placement
     }
   }
-  set left [tru_clock_leaves $block $limit]
-  puts "clock_leaves: $number buffers added, [llength $left] leaf nets still over $limit ps"
+  set left [tru_clock_leaves $block $limit $span]
+  puts "clock_leaves: $number buffers added, [llength $left] leaf nets still over $limit ps or the span"
   foreach leaf $left {
     lassign $leaf net driver sinks worst
     puts [format "clock_leaves: %s drives %d sinks at up to %.1f ps" [$net getName] [llength $sinks] $worst]

@@ -133,6 +133,14 @@ export TRU_CHANNEL_SLOW_LIB = $(CHANNEL_SLOW_LIB)
 # 143.6 ps at TT after the route of top-route-6, so post_cts.tcl splits every
 # leaf net whose sinks see more than this at SS.
 export CLOCK_LEAF_SLEW = 55
+# The estimate understates the routed leaves: on top-route-14 the tree step
+# kept every leaf under 55 ps at SS, and sign-off read up to 90.4 ps at TT on
+# 42 clock pins of receive-stage leaves whose sinks spread 40 to 57 um (the
+# leaf report, flow/tru_top/leaf_report.tcl, on the tree step's database of
+# its rebuild). So a leaf whose sinks' box is more than CLOCK_LEAF_SPAN um in
+# half perimeter is split too, whatever its estimate (54 of 521 leaves at
+# 30 um).
+export CLOCK_LEAF_SPAN = 30
 # Before the tree, pre_cts.tcl can clone each clock gate whose registers
 # spread over more than CLOCK_GATE_SPAN um (half the perimeter of their box)
 # into gates placed with groups of them (clock_gates.tcl); 0 leaves the gates
@@ -195,6 +203,13 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # 2,981 endpoints in 39 minutes, on top of the tree step's 2,398, which
 # would take the top past its 10% budget of hold cells.
 export GRT_HOLD_SLACK_MARGIN = 10
+# The step's repair_design met the slew limit on the global route's
+# parasitics of top-route-14, and sign-off read 277 pins over it after the
+# detailed route, up to 41% over (0.452 ns against 0.32). It aims this many
+# percent under the limit (pre_grt.tcl): on the same tree step it found 524
+# slew misses in place of 160 and put in 816 buffers in place of 294, with
+# no overflow after (trial grtB).
+export GRT_SLEW_MARGIN = 30
 # The hold repair at global route of top-route-8's first try went on without
 # moving its total after about 760 iterations, and a bound on its iterations
 # bounded each pass only, so the step repairs setup first and then hold with

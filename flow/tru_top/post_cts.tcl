@@ -6,8 +6,14 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # split the clock leaves whose sinks lie far apart
+# by the estimated slew, and with CLOCK_LEAF_SPAN set also by the spread of
+# their sinks, which the estimate understates (config.mk)
 source [file join $::env(TRU_TOP_FLOW) .. scripts clock_leaves.tcl]
-tru_split_clock_leaves $::env(CLOCK_LEAF_SLEW) 4
+set leaf_span {}
+if {[env_var_exists_and_non_empty CLOCK_LEAF_SPAN]} {
+  set leaf_span $::env(CLOCK_LEAF_SPAN)
+}
+tru_split_clock_leaves $::env(CLOCK_LEAF_SLEW) 4 1 clock_leaf $leaf_span
 
 # Return the clock port that drives a net through buffers, or an empty
 # string if the way up passes any other cell. With gates set, the way may

@@ -22,6 +22,17 @@ puts "pre_grt: non-default rule taken off $cleared nets"
 # endpoints can still miss after the route.
 set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_SLACK_MARGIN)
 
+# repair slew with a margin
+# Top-route-14's repair here met the slew limit on the global route's
+# parasitics (160 violations repaired), and sign-off of its detailed route
+# read 277 pins over the limit at SS, up to 0.452 ns against 0.32, 41% over.
+# With GRT_SLEW_MARGIN the step's repair_design aims that many percent under
+# the limit.
+if {[env_var_exists_and_non_empty GRT_SLEW_MARGIN]} {
+  set ::env(SLEW_MARGIN) $::env(GRT_SLEW_MARGIN)
+  puts "pre_grt: repair_design with a slew margin of $::env(SLEW_MARGIN)%"
+}
+
 # bound the hold repair at global route by its passes
 # In the first try of top-route-8 the hold repair took the total from
 # -11,632 to -1,328 ps in about 760 iterations, and then went on putting in
@@ -46,6 +57,20 @@ if {[info commands ::tru_repair_timing] eq ""} {
       # buffers, which the hold-cell report's rule does not count. Free them
       # as the tree step and the ECO do.
       unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+      # The partition's view has one arc an output, its late path, which
+      # hold analysis takes as the early one too; flat timing read one
+      # output's early path at 0.82 of its arc (design review row 39). As in
+      # the routed ECO, the partitions' early cell delays take
+      # ECO_PARTITION_EARLY_DERATE for the hold repair, and the step's own
+      # reports after it keep that derate.
+      if {[env_var_exists_and_non_empty ECO_PARTITION_EARLY_DERATE]} {
+        set partitions [get_cells -filter "ref_name == tru_channel" *]
+        if {![llength $partitions]} {
+          error "pre_grt: no tru_channel instance for ECO_PARTITION_EARLY_DERATE"
+        }
+        set_timing_derate -early -cell_delay $::env(ECO_PARTITION_EARLY_DERATE) $partitions
+        puts "pre_grt: early cell derate $::env(ECO_PARTITION_EARLY_DERATE) on [llength $partitions] partitions for the hold repair"
+      }
       puts "pre_grt: repair_timing -hold $args -max_passes $::env(GRT_HOLD_MAX_PASSES)"
       ::tru_repair_timing -hold {*}$args -max_passes $::env(GRT_HOLD_MAX_PASSES)
     } else {

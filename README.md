@@ -124,7 +124,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, 
 |---|---|
 | `make bench-top`, `make bench-channel` | `signoff` lock, design and bench checks |
 | `make channel-synth`, `channel-floorplan`, `channel-place`, `channel-cts`, `channel-grt`, `channel-route`, `channel-final`, `channel-eco`, `channel-abstract`, `channel-picture-routed` | the partition's flow stages to GDS, the ECO on its scan ports, its LEF and Liberty views from the routed database (one corner a session), and its routed picture |
-| `make top-synth`, `top-floorplan`, `top-place`, `top-trial-route`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-eco`, `top-timing`, `top-picture`, `top-ir-trial` | the top's flow stages (eight threads, fourteen for the detailed route) and reports, a trial global route of its placement, the ECO that splits long clock leaves and repairs slew, setup and hold on its routed database, the placed picture (with a route's overflow, `PICTURE_CONGESTION`), and the project's own static IR analysis of a grid on the placed top |
+| `make top-synth`, `top-floorplan`, `top-place`, `top-trial-route`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-eco`, `top-timing`, `top-picture`, `top-ir-trial` | the top's flow stages (eight threads, the detailed route too) and reports, a trial global route of its placement, the ECO that sizes up drivers for slew and repairs setup and hold on its routed database, the placed picture (with a route's overflow, `PICTURE_CONGESTION`), and the project's own static IR analysis of a grid on the placed top |
 | `make early-channel`, `make early-top` | `signoff run --early` on each level |
 | `make check-floorplan` | the floorplan, pin, layer and scan check |
 | `make channel-scan-shift`, `top-scan-shift`, `channel-scan-cases`, `top-scan-cases` | the shift simulation of every chain on the flow's netlists, and its planted faults |
