@@ -63,3 +63,10 @@ Second try
 The row was tried again on the top-route-14 netlists with the command's version 1.6d (``signoff run signoff/tru_top.toml --only gatesim -j 4``, 780 s).
 18 of 22 items pass; bridge and resets fail on the synthesized and on the final netlist from every start state, with the same messages as before (``first access after core reset reads 00000000``, ``PORT_STAT during core reset is 00000000``).
 The row stays.
+
+Third try
+---------
+
+On the next machine the row was tried again, with the command's version 1.6d, on the netlists of the rebuilt top-route-14 (``signoff run signoff/tru_top.toml --only gatesim -j 2``, 1,470 s, out folder ``build/signoff_gatesim``).
+The result is the same: 18 of 22 items pass, and bridge and resets fail on both netlists from every start state (``first access after core reset reads 00000000``, ``PORT_STAT during core reset is 00000000``).
+The row stays.
