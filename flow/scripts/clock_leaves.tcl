@@ -2,7 +2,8 @@
 
 # Split each leaf net of the built tree whose sinks see more than
 # CLOCK_LEAF_SLEW ps of slew at the slow corner, or, with a span given,
-# whose sinks' box is more than that many um in half perimeter. The tree
+# whose box of driver and sinks is more than that many um in half
+# perimeter. The tree
 # builder left leaves of gated trees whose sinks, spread by the logic they
 # serve, lay up to 75 um from a buffer at one end (top-cts-20: 130 clock pins
 # over the limit). The sinks are cut in two along their longer spread, where
@@ -46,9 +47,16 @@ proc tru_clock_leaves {block limit {span {}}} {
     }
     if {!$leaf || ![llength $sinks]} continue
     set wide 0
-    if {$span ne "" && [llength $sinks] > 1} {
+    if {$span ne ""} {
+      # the box of the driver and its sinks, as the leaf report measures it:
+      # on top-route-15, whose split measured the sinks alone, leaves whose
+      # driver and sinks span 42.7 by 13.0 um, with the sinks alone within
+      # 30 um, stayed unsplit and read up to 76.6 ps at SS after the route
       set xs [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 0}]
       set ys [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 1}]
+      lassign [$inst getLocation] driver_x driver_y
+      lappend xs $driver_x
+      lappend ys $driver_y
       set half_perimeter [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
         + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
       set wide [expr {$half_perimeter > $span}]

@@ -137,9 +137,10 @@ export CLOCK_LEAF_SLEW = 55
 # kept every leaf under 55 ps at SS, and sign-off read up to 90.4 ps at TT on
 # 42 clock pins of receive-stage leaves whose sinks spread 40 to 57 um (the
 # leaf report, flow/tru_top/leaf_report.tcl, on the tree step's database of
-# its rebuild). So a leaf whose sinks' box is more than CLOCK_LEAF_SPAN um in
-# half perimeter is split too, whatever its estimate (54 of 521 leaves at
-# 30 um).
+# its rebuild). So a leaf whose box of driver and sinks is more than
+# CLOCK_LEAF_SPAN um in half perimeter is split too, whatever its estimate.
+# Top-route-15 measured the sinks alone, split 140 leaves, and still read
+# 27 clock pins over at sign-off (runs/tru_top_route_16.rst).
 export CLOCK_LEAF_SPAN = 30
 # Before the tree, pre_cts.tcl can clone each clock gate whose registers
 # spread over more than CLOCK_GATE_SPAN um (half the perimeter of their box)
