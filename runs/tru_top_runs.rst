@@ -420,6 +420,46 @@ Overflow is the global placer's final density overflow, and area is the standard
      - 5,357, 531, 282, 27, 6, 5, 5 and 0
      - 6,988.7 um2 cells; 254 cells changed
      - ``tru_top_route_15.rst``
+   * - top-route-14 rebuilt
+     - commit ``6647cf9``'s targets on the next machine, from an empty build folder, on a copy of the committed partition views (eight threads)
+     - detailed route, clean after nine passes (1 h 10 min); fill and final report; lost with the machine
+     - +0.7 after the setup repair at global route; -56.5 at sign-off (``--only`` run), as top-route-14
+     - 0.0 after the setup repair
+     - +3.8 after the global route's repair (741 endpoints, 705 delay cells), as top-route-14
+     - 0 (global route)
+     - 26,624, 7,667, ..., 20, 20 and 0 after nine passes, as top-route-14
+     - as top-route-14
+     - ``tru_top_route_16.rst``
+   * - ctsA, grtB
+     - trials on the rebuilt placement: tree step with clusters of 12 sinks and 25 um; global route with a 30% slew margin
+     - tree step and global route; not adopted as they stood (grtB's margin went into top-route-15)
+     - not judged (ctsA); -3.5 on two endpoints after grtB's repairs
+     - not judged
+     - not judged
+     - 0 (grtB)
+     - not routed
+     - not judged
+     - ``tru_top_route_16.rst``
+   * - top-route-15
+     - commit ``87769b0``'s tree step (leaves wider than 30 um split, the sinks' box alone) and global route step (30% slew margin, partition early arcs at 0.80 for the hold repair), from the rebuilt placement (eight threads)
+     - detailed route, clean after nine passes (1 h 41 min); fill and final report; lost with the machine
+     - +3.5 after the setup repair at global route; -78.0 on 6 endpoints at sign-off (``--only`` run)
+     - 0.0 after the setup repair
+     - +6.1 after the global route's repair (861 endpoints, 144 delay cells); -1.0 at FF on one endpoint at sign-off
+     - 0 (global route)
+     - 27,207, 7,610, 6,355, 617, 75, 7, 6, 6 and 0 after nine passes
+     - 38.2% of the center at the start; 16, 10 and 13 slew pins and 27 clock pins over 60 ps at sign-off
+     - ``tru_top_route_16.rst``
+   * - top-eco-5
+     - routed ECO on top-route-15 with sign-off's extraction (``make top-eco-rc``, eight threads)
+     - third route round clean after seven passes (the first two stopped on DRT-1231); fill, final report and GDS; its sign-off had not ended when the machine was replaced, and it was lost
+     - 35 setup misses before the repair, 0 after it in the ECO's own timing; not judged at sign-off
+     - not judged
+     - 19 hold misses before, 0 after in the ECO's own timing; not judged at sign-off
+     - not run (incremental)
+     - 1,529, 89, 50, 12, 12, 14 and 0
+     - 137 cells changed; 13 data pins still over the slew limit at the strongest drivers, 34 clock pins over 55 ps at SS in the ECO's reading
+     - ``tru_top_route_16.rst``
 
 Runs top-place-9 and top-place-10 place the top on the partition abstract with 14 scan pairs and stitch the top's own 15 chains after global placement.
 Top-place-10 has a 20 um band under the SRAM columns, which made the die 557.82 x 105.30 um, and it roughly halved the overflow of a trial global route (``tru_top_place_4.rst``).

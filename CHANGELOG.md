@@ -24,6 +24,10 @@ Not signed off.
 - The routed ECO now repairs on sign-off's extraction without creating unwired nets: slew by sizing up drivers (`flow/tru_top/eco_sizing.tcl`, clock pins held to 55 ps at SS), setup by sizing and Vt swaps, hold with delay cells, and the partitions' early arcs scaled by 0.80 for the hold repair, since the partition's view has only the late path (design review rows 39 and 40). The clock leaf split is off: on top-eco-2 it missed hold by 58 ps (`runs/tru_top_route_15.rst`).
 - `make signoff` runs the routed ECO on sign-off's own extraction (`make top-eco-rc`) before the top's hand-off.
 - The `gatesim` 'tool:' row was tried again with the command's 1.6d on top-route-14's netlists and stays.
+- Both levels were rebuilt from an empty build folder on the next machine with the committed targets: the partition's views come out equal to the committed ones, and the top's route and its sign-off figures (`slack`, `electrical`, `clocks`) repeat top-route-14's to the last digit (`runs/tru_top_route_16.rst`).
+- `flow/tru_top/leaf_report.tcl` lists the clock leaves with their spread and slew; on the rebuilt top every routed leaf over 55 ps at SS was wider than 30 um in half perimeter, and every narrower one stayed under 42.1 ps. The tree step now splits the wider leaves too (`CLOCK_LEAF_SPAN = 30`), cut where the larger half's spread is least.
+- The global route step repairs slew with a 30% margin (`GRT_SLEW_MARGIN`) and scales the partitions' early arcs by 0.80 for its hold repair, as the routed ECO does; the detailed route runs on the pinned eight threads.
+- The `gatesim` 'tool:' row was tried a third time on the rebuilt netlists and stays.
 
 ## 1.0
 
