@@ -91,12 +91,12 @@ These outcomes are fixed:
 
 * Requests from one channel take effect in order.
 * A write or compare that follows a write to the same word sees that write's merged data, however close behind it is.
-* Two requests to one bank in one cycle are ordered by that bank's round-robin pointer over the channels, which moves past each channel that it grants.
-* When the channel at the pointer has a reading request that the read rule holds back, the pointer stays on it and the bank grants nothing else until that request is granted, which is at most two cycles later, or three when an image read comes first.
+* Each bank serves the first channel with a request at or after its round-robin pointer, and the pointer moves past each channel that it grants.
+* When that request reads and the read rule holds it back, the pointer moves onto its channel and the bank grants nothing else until that request is granted, which is at most two cycles later, or three when an image read comes first.
   Each requester ahead of a request at its bank takes at most three cycles, so a request is granted within 15 core cycles whatever the other channels send.
 * The order of two channels' writes to one word is free, because the channels are asynchronous and their FIFOs can hold different backlogs.
   The word ends with the value of whichever the bank grants last.
-* A channel whose head waits for its bank holds back that channel's later events, so a channel's events leave its FIFO in order.
+* While a channel's request waits for its bank, the top takes at most three later events of that channel from its FIFO (four in all with the waiting one), and takes no more until the request is granted.
   So four channels that each send one write per ``ch_clk`` cycle to random banks collide at the heads often enough to fill their FIFOs and lose events.
   Full-rate traffic is carried without loss only while the channels' heads fall in distinct banks most of the time.
 * A compare needs no write slot, so a bank takes one compare per cycle.
@@ -110,9 +110,10 @@ Only a seed clears it.
 
 A seed starts with a write of 1 to ``CTRL.SEED_START``.
 It is then the ``SEED`` commands of words 0 to 2047 of the window, in ascending order, on one channel.
-When the seed of word 2047 is granted, and no window ``WRITE`` on any channel has been granted since the start, no event has been lost and every seed came in order, ``SHADOW_STALE`` is cleared.
+A ``SEED`` outside the window, on any channel, changes nothing and neither advances nor fails a seed.
+When the seed of word 2047 is granted, and no window ``WRITE`` on any channel has been granted since the start, no event has been lost and every seed came in order, the seed completes: ``SEED_ACTIVE`` falls and ``SHADOW_STALE`` is cleared.
 Otherwise the seed fails: ``STATUS.SEED_FAILED`` is set and ``SEED_ACTIVE`` falls in the cycle of the failing grant or loss, ``SHADOW_STALE`` stays 1, and you must start a new seed.
-A ``SEED`` command granted outside a seed still writes its word, but it fails like a stray seed: it sets ``SEED_FAILED`` and ``SHADOW_STALE``, because it may have overwritten a newer write.
+A ``SEED`` command granted while no seed is active still writes its word, but it fails like a stray seed: it sets ``SEED_FAILED`` and ``SHADOW_STALE``, because it may have overwritten a newer write.
 You must write ``SEED_START`` only when no ``SEED`` or ``WRITE`` of earlier traffic is still in flight, because a seed readback still in flight is taken as the new seed's word 0.
 A lost event reaches the core a few cycles after its capture, so ``SHADOW_STALE`` can read 0 for a few cycles after a seed completes before it rises again.
 A seed out of order, on a second channel, or while a channel is in reset fails.
@@ -145,6 +146,8 @@ A cycle in which the condition is met counts once, whatever number of bits match
 When level *L* has counted ``COUNT_L`` such cycles (0 counts as 1), ``trig_out[L]`` is 1 for one core cycle and the sequencer moves to level *L* + 1.
 A level takes its ``COUNT`` when it is entered, so a ``COMMIT`` changes the count of the current level only at its next entry.
 When the level is ``SEQ_CTRL.LAST``, ``trig_out[LAST]`` pulses in the same way and the sequencer triggers: ``STATUS.TRIGGERED`` is set and the sequencer stops.
+
+When a ``COMMIT`` sets ``LAST`` below the level that the sequencer has reached, the sequencer runs on and triggers at level 3.
 
 Inside a channel an event reaches the head of an empty event FIFO at most 3 ``ch_clk`` cycles and 4 ``core_clk`` cycles after the edge that captures it.
 Without contention, ``trig_out[L]`` rises seven core cycles after the rising edge at which the event that completes level *L* leaves its channel FIFO (``evt_valid`` and ``evt_ready`` both high), which is within the required eight.
@@ -199,7 +202,7 @@ A transaction is traced when ``TRACE_FILTER.CMD_MASK[cmd]`` is 1 and either ``TR
 Rings, freeze and drain
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-A write of 1 to ``CTRL.ARM`` clears every ring and the sequencer and starts recording.
+A write of 1 to ``CTRL.ARM`` clears every ring, the sequencer, ``TRIGGERED``, ``FROZEN`` and ``DRAINED``, and starts recording.
 While armed and not frozen, each beat that a channel delivers is written into its ring of 256 beats, which overwrites its oldest beat once it is full.
 When the sequencer triggers, one timer counts ``TRACE_POST`` core cycles, and then every ring freezes in the same cycle, whether or not its channel is busy.
 Beats taken at the edge that sets ``TRIGGERED`` and up to ``TRACE_POST`` edges after it are recorded, and count as written after the trigger.
@@ -235,12 +238,13 @@ You then lower ``reg_req``, and ``reg_ack`` falls in the next cycle.
 You may raise ``reg_req`` again once ``reg_ack`` is 0.
 An access takes several ``cfg_clk`` cycles, because it crosses to ``core_clk`` and back, and a channel register crosses on to that channel's clock.
 
-A read of an unmapped address returns 0, and a write there is ignored.
+Unmapped addresses and the bits outside a register's listed fields read 0, and writes to them are ignored.
 
 Top registers
 ^^^^^^^^^^^^^
 
-All top registers but ``PORT_STATUS`` are in the core domain.
+All top registers but ``PORT_STAT`` are in the core domain.
+The register port answers ``PORT_STAT`` itself, also while the core is in reset (``CORE_DOWN`` 1), and an access to it never sets ``CORE_DOWN_ERR``.
 Settings marked *staged* are written to the staging copy and read back from it.
 
 ================  =========  =======  ===================================================================
@@ -251,7 +255,7 @@ address           name       kind     fields
                                       4 ``PERF_CLEAR``; bits 1 to 4 act when written 1 and read 0
 0x0002            STATUS     RO/W1C   0 ``SHADOW_STALE``, 1 ``SEED_ACTIVE``, 2 ``SEED_FAILED`` (W1C),
                                       3 ``ARMED``, 4 ``TRIGGERED``, 5 ``FROZEN``, 6 ``DRAINED``,
-                                      11:8 ``CH_RESET`` (W1C, a channel has been in reset),
+                                      11:8 ``CH_RESET`` (W1C, the core has seen the channel in reset),
                                       15:12 ``CH_ERR`` (W1C, a channel register access failed),
                                       19:16 ``CH_UNAVAILABLE``, 23:20 ``CH_DOWN`` (now in reset)
 0x0003            WINDOW     RW       31:14 ``WINDOW_BASE``
@@ -270,14 +274,16 @@ address           name       kind     fields
 0x0043 + 4L       SEQ_CNT    RW st    15:0 ``COUNT``
 0x0050            SEQ_CTRL   RW st    1:0 ``LAST``
 0x1000 to 0x1FFF  IMAGE      RO       shadow image read, above
-0x4000 + 256I     CHANNEL    RW       channel *I* register at ``reg_addr[7:0]``, below
-0xFFFF            PORT_STAT  RW       cfg domain: 0 ``CORE_DOWN_ERR`` (W1C), 1 ``CORE_DOWN`` (RO)
+0x4000 to 0x43FF  CHANNEL    RW       channel *I* = ``reg_addr[9:8]``, its register at ``reg_addr[7:0]``, below
+0xFFFF            PORT_STAT  RW       ``cfg_clk`` domain: 0 ``CORE_DOWN_ERR`` (W1C), 1 ``CORE_DOWN`` (RO)
 ================  =========  =======  ===================================================================
 
 After a core reset every core register is 0, except ``SHADOW_STALE``, which is 1.
 ``ARMED`` is set by ``ARM`` and cleared only by a core reset.
+``SEED_FAILED`` is cleared only by a write of 1, and ``SEED_START`` leaves it as it is.
+``CH_RESET[I]`` is set whenever the core, out of reset, sees channel *I* in reset, so also at power-up when the channel's reset is released after the core's, and a channel reset that lies wholly inside a core reset leaves it 0.
 A write to ``CTRL`` with both ``COMMIT`` and ``ARM`` commits first.
-``SEQ_HHI`` holds the hit selects above bit 31, which are 4 bits at *C* = 9, and its other bits read 0.
+``SEQ_HHI`` holds the hit selects above bit 31, which are 4 bits at *C* = 9.
 ``PERF_CYC`` and ``PERF_WR`` are 32 bits wide and wrap.
 
 ``PERF_CYC`` counts the core cycles in which ``EVENT_HOLD`` is 0, the core is out of reset, and the four channels' event heads (``evt_valid`` 1) are all ``WRITE`` commands inside the window to four distinct banks.
@@ -285,7 +291,8 @@ A change of ``EVENT_HOLD`` reaches ``evt_ready`` one core cycle after the regist
 ``PERF_WR`` adds, in each such cycle, the number of those heads that leave their FIFOs.
 ``EVENT_HOLD`` stops the top taking events, for the throughput measurement.
 A channel's event FIFO holds 16 events, so at one transaction per ``ch_clk`` cycle it overflows about 20 ns after ``EVENT_HOLD`` is set, and you must not use the hold for setting changes in live traffic.
-The throughput figure is the top's capacity over a backlog.
+The throughput figure (``PERF_WR`` over ``PERF_CYC``) is the top's capacity over a backlog when no request waits for its bank, as for full writes to distinct banks.
+Where requests wait (partial writes, compares behind writes), the figure can run above the banks' rate, because the counters see events leave the FIFOs, and the top takes events from a FIFO ahead of their grants (Shadow memory, above).
 Four channels at 800 MHz offer at most 3.2 writes per core cycle.
 
 Channel registers
@@ -318,6 +325,7 @@ Events that arrive while the core is in reset are dropped and not counted, becau
 
 A channel access completes at once, in the core cycle after the request, with zero read data, and sets ``CH_ERR``, when the channel is in reset (``CH_DOWN``) or unavailable.
 A write answers with zero read data.
+An address at which no channel register is listed is still a channel access, so it reads 0 from a running channel and fails like any other while the channel is in reset or unavailable.
 An access that has no answer within 256 core cycles (the channel clock has stopped) completes with zero data, sets ``CH_ERR`` and makes the channel unavailable until the next reset of the channel or of the core, since either realigns both toggles of the bridge.
 If the channel clock starts again before that reset, a timed-out write can still take effect, once.
 
@@ -343,14 +351,16 @@ A core reset alone:
 * returns every core register to its reset value, sets ``SHADOW_STALE``, clears the rings and the sequencer and stops a drain (``trace_valid`` 0);
 * empties every channel's FIFO read side; each write side drops its entries and takes nothing until it sees the core out of reset, and the channel's first beat afterwards is a restart beat;
 * resets both sides of every bridge, which clears its unavailable flag, but keeps the channel registers;
-* makes the register port complete an open access once, with zero read data, and set ``PORT_STAT.CORE_DOWN_ERR``; while the core is in reset every new access does the same at once.
+* makes the register port complete an open access once, with zero read data, and set ``PORT_STAT.CORE_DOWN_ERR``; while the core is in reset every new access but one to ``PORT_STAT`` does the same at once.
 
 A reset of channel *I* alone:
 
 * clears that channel's registers, dictionary and packer, and both sides of its FIFOs, so that its events and beats in flight are lost;
 * sets ``SHADOW_STALE`` and ``CH_RESET[I]``, shows ``CH_DOWN[I]`` while it lasts, and clears ``CH_UNAVAILABLE[I]``;
-* makes an access to the channel that is open, or that starts while the channel is in reset, complete once with zero read data and set ``CH_ERR[I]``;
+* makes an access to the channel complete once with zero read data and set ``CH_ERR[I]`` when the access is waiting for the channel's answer as the reset starts, or reaches the channel while the channel is in reset;
 * leaves the other channels and the top running.
+
+An access reaches the channel within two ``cfg_clk`` cycles of ``reg_req`` rising (later only behind one that a register port reset abandoned), so one raised just before a short channel reset can also complete normally after it.
 
 A register port reset alone abandons an access in flight: ``reg_ack`` stays 0, and the core finishes the access without an acknowledge, so a write may or may not take effect.
 The core side of the port takes no new access until it sees the port out of reset.
