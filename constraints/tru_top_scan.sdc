@@ -104,8 +104,10 @@ foreach clock $chain_clock {
 # register port crossing
 # No chain crosses between clocks, so the paths between cfg_clk and core_clk
 # are the functional ones, which shift does not use. They stay unrelated and
-# are bounded to one shift period, since the reset bypass brings each reset
-# pin to registers of the other clock as well. Hold has no meaning for them.
+# are bounded to one shift period, since each reset pin also reaches
+# registers of the other clock, cfg_rst_n through the reset bypass and
+# core_rst_n through the register port's sample of it. Hold has no meaning
+# for them.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]

@@ -123,7 +123,8 @@
       "+test=resets",
       "+test=reset_min +seed=1",
       "+test=commit",
-      "+test=random +seed=7"
+      "+test=random +seed=7",
+      "+test=hit_order,window_move"
     ]
   },
   "spec": "doc/interface.rst",

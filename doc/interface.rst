@@ -105,7 +105,7 @@ These outcomes are fixed:
 * Events that left their FIFO before a channel reset are still applied.
 
 The shadow memory is current only when ``SHADOW_STALE`` is 0.
-``SHADOW_STALE`` is set by a core reset, by any reset of a channel, by any event lost to an event FIFO overflow, by the start of a seed and by a failed seed.
+``SHADOW_STALE`` is set by a core reset, by any reset of a channel, by any event lost to an event FIFO overflow, by a write to ``WINDOW`` that changes ``WINDOW_BASE``, by the start of a seed and by a failed seed.
 Only a seed clears it.
 
 A seed starts with a write of 1 to ``CTRL.SEED_START``.
@@ -116,7 +116,7 @@ Otherwise the seed fails: ``STATUS.SEED_FAILED`` is set and ``SEED_ACTIVE`` fall
 A ``SEED`` command granted while no seed is active still writes its word, but it fails like a stray seed: it sets ``SEED_FAILED`` and ``SHADOW_STALE``, because it may have overwritten a newer write.
 You must write ``SEED_START`` only when no ``SEED`` or ``WRITE`` of earlier traffic is still in flight, because a seed readback still in flight is taken as the new seed's word 0.
 A lost event reaches the core a few cycles after its capture, so ``SHADOW_STALE`` can read 0 for a few cycles after a seed completes before it rises again.
-A seed out of order, on a second channel, or while a channel is in reset fails.
+A seed out of order, on a second channel, while a channel is in reset, or across a change of ``WINDOW_BASE`` fails.
 A grant or a lost event in the cycle of the write to ``SEED_START`` counts against the new seed, and a new ``SEED_START`` during a seed starts it again.
 The seed needs quiet channels because a write captured on one channel can be newer or older than a seed readback captured on another, and the unit cannot tell which.
 
@@ -139,8 +139,12 @@ Sequencer
 ---------
 
 The sequencer has four levels, 0 to 3, and runs while the trace is armed and has not triggered.
-In every core cycle it takes the watch vector ``W[3:0]`` and the channel hit vector ``H[4C-1:0]``, in which bit ``I*C + k`` is comparator *k* of channel *I* on an event that the top took in that cycle.
-An event's comparator hits reach the sequencer in the same cycle as its watch hits when its bank grants it without waiting.
+In every core cycle it takes the watch vector ``W[3:0]`` and the channel hit vector ``H[4C-1:0]``, in which bit ``I*C + k`` is comparator *k* of channel *I* on the event of that channel whose hits reach the sequencer in that cycle.
+Behind its event FIFO, a channel's events leave its head one at a time and in the order of capture.
+An event with a bank request leaves at the edge at which its bank grants it.
+An event with no bank request (outside the window, or a command other than ``READ``, ``WRITE`` and ``SEED``) leaves at the edge after it becomes the head, so it waits behind the channel's earlier events as a request does.
+An event's comparator hits and the watch hits on its merged word reach the sequencer together, four core cycles after the edge at which it leaves, and a ``trig_out`` pulse that they cause rises one cycle later.
+The sequencer therefore sees one channel's events in that order, each in a later cycle than the one before it.
 At level *L* the condition is met when ``(W & WATCH_SEL_L) != 0`` or ``(H & HIT_SEL_L) != 0``.
 A cycle in which the condition is met counts once, whatever number of bits match.
 When level *L* has counted ``COUNT_L`` such cycles (0 counts as 1), ``trig_out[L]`` is 1 for one core cycle and the sequencer moves to level *L* + 1.
@@ -321,7 +325,7 @@ Comparator *k* hits on a transaction when it is enabled, ``CMP_LO <= addr <= CMP
 After a channel reset every channel register is 0.
 
 ``EVT_LOST`` and ``BEAT_LOST`` are 32 bits wide and saturate.
-Events that arrive while the core is in reset are dropped and not counted, because the FIFO is held in reset, not full.
+Events that arrive while the FIFO's write side is held in a core reset are dropped and not counted, because the FIFO is held in reset, not full.
 
 A channel access completes at once, in the core cycle after the request, with zero read data, and sets ``CH_ERR``, when the channel is in reset (``CH_DOWN``) or unavailable.
 A write answers with zero read data.
@@ -349,9 +353,10 @@ No port takes a transfer while the logic behind it is in reset: ``trace_valid``,
 A core reset alone:
 
 * returns every core register to its reset value, sets ``SHADOW_STALE``, clears the rings and the sequencer and stops a drain (``trace_valid`` 0);
-* empties every channel's FIFO read side; each write side drops its entries and takes nothing until it sees the core out of reset, and the channel's first beat afterwards is a restart beat;
+* empties every channel's FIFO read side; each write side samples the reset on ``chI_clk`` and sees it two or three cycles after the fall, then drops its entries and takes nothing until it sees the core out of reset, and the channel's first beat afterwards is a restart beat;
 * resets both sides of every bridge, which clears its unavailable flag, but keeps the channel registers;
-* makes the register port complete an open access once, with zero read data, and set ``PORT_STAT.CORE_DOWN_ERR``; while the core is in reset every new access but one to ``PORT_STAT`` does the same at once.
+* makes the register port complete an open access once, with zero read data, and set ``PORT_STAT.CORE_DOWN_ERR``.
+  The port samples ``core_rst_n`` with ``cfg_clk``, so ``reg_ack`` rises at the third or fourth rising edge of ``cfg_clk`` after the fall, and until the second or third edge after the rise every new access but one to ``PORT_STAT`` completes the same way at once.
 
 A reset of channel *I* alone:
 

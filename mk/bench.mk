@@ -27,3 +27,11 @@ bench-channel:
 bench-latency:
 	tb/run_pop_latency.sh build/bench_latency/clean
 	tb/run_pop_latency.sh build/bench_latency/fault tests/cases/trigger_late_pulse.patch
+
+# Split the register port's state at a core reset that falls during a read, on
+# a bench built with the split module, which the sign-off bench may not hold,
+# and see the planted fault of a state that never recovers fail it.
+.PHONY: bench-port-split
+bench-port-split:
+	tb/run_port_split.sh build/bench_port_split/clean
+	tb/run_port_split.sh build/bench_port_split/fault tests/cases/port_split_hang.patch

@@ -44,6 +44,7 @@ module tru_channel
   // resets
   logic ch_reset_n;
   logic core_reset_ch_n;
+  logic core_seen_ch_n;
   logic core_reset_n;
   logic ch_reset_core_n;
   logic ch_side_n;
@@ -110,12 +111,16 @@ module tru_channel
     .rst_sync_n(ch_reset_n)
   );
 
-  tru_reset_sync u_core_reset_ch (
+  // Sample the core reset as it asserts too. The register writes and loss
+  // counts that the channel side gates are kept through a core reset, so a
+  // fall inside a setup window must not leave them half updated.
+  tru_sync u_core_reset_ch (
     .clk(ch_clk),
-    .rst_n(core_rst_n),
-    .test_mode(test_mode),
-    .rst_sync_n(core_reset_ch_n)
+    .d(core_rst_n),
+    .q(core_seen_ch_n)
   );
+
+  assign core_reset_ch_n = test_mode ? core_rst_n : core_seen_ch_n;
 
   tru_reset_sync u_core_reset (
     .clk(core_clk),

@@ -2,26 +2,28 @@
 module tru_receive
   import tru_pkg::*;
 (
-  input  logic                clk,
-  input  logic                rst_n,
-  input  logic                scan_en,
-  input  logic                evt_valid,
-  output logic                evt_ready,
-  input  logic [CMD_W-1:0]    evt_cmd,
-  input  logic [31:3]         evt_addr,
-  input  logic [DATA_W-1:0]   evt_data,
-  input  logic [BE_W-1:0]     evt_be,
-  input  logic                ch_down,
-  input  logic                event_hold,
-  input  logic [31:14]        window_base,
-  input  logic                head_granted,
-  output logic [BANKS-1:0]    head_request,
-  output logic                head_reads,
-  output logic                head_writes,
-  output logic                head_watched,
-  output logic [ROW_W-1:0]    head_row,
-  output logic [BE_W-1:0]     write_take,
-  output logic [DATA_W-1:0]   write_data
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+  input  logic                    evt_valid,
+  output logic                    evt_ready,
+  input  logic [CMD_W-1:0]        evt_cmd,
+  input  logic [31:3]             evt_addr,
+  input  logic [DATA_W-1:0]       evt_data,
+  input  logic [BE_W-1:0]         evt_be,
+  input  logic [COMPARATORS-1:0]  evt_hit,
+  input  logic                    ch_down,
+  input  logic                    event_hold,
+  input  logic [31:14]            window_base,
+  input  logic                    head_granted,
+  output logic [BANKS-1:0]        head_request,
+  output logic                    head_reads,
+  output logic                    head_writes,
+  output logic                    head_watched,
+  output logic [ROW_W-1:0]        head_row,
+  output logic [BE_W-1:0]         write_take,
+  output logic [DATA_W-1:0]       write_data,
+  output logic [COMPARATORS-1:0]  release_hit
 );
 
   localparam int SLOTS = 2;
@@ -37,28 +39,35 @@ module tru_receive
   logic                skid_clk;
   logic                receive_clk;
 
-  logic                receive_valid;
-  logic [CMD_W-1:0]    receive_cmd;
-  logic [31:3]         receive_addr;
-  logic [DATA_W-1:0]   receive_data;
-  logic [BE_W-1:0]     receive_be;
+  logic                     receive_valid;
+  logic [CMD_W-1:0]         receive_cmd;
+  logic [31:3]              receive_addr;
+  logic [DATA_W-1:0]        receive_data;
+  logic [BE_W-1:0]          receive_be;
+  logic [COMPARATORS-1:0]   receive_hit;
 
-  logic                skid_valid;
-  logic [CMD_W-1:0]    skid_cmd;
-  logic [31:3]         skid_addr;
-  logic [DATA_W-1:0]   skid_data;
-  logic [BE_W-1:0]     skid_be;
+  logic                     skid_valid;
+  logic [CMD_W-1:0]         skid_cmd;
+  logic [31:3]              skid_addr;
+  logic [DATA_W-1:0]        skid_data;
+  logic [BE_W-1:0]          skid_be;
+  logic [COMPARATORS-1:0]   skid_hit;
 
-  logic [SLOTS-1:0]                slot_valid;
-  logic                            head_slot;
-  logic [SLOTS-1:0]                slot_clk;
-  logic [SLOTS-1:0][BANKS-1:0]     slot_request;
-  logic [SLOTS-1:0]                slot_reads;
-  logic [SLOTS-1:0]                slot_writes;
-  logic [SLOTS-1:0]                slot_watched;
-  logic [SLOTS-1:0][ROW_W-1:0]     slot_row;
-  logic [SLOTS-1:0][BE_W-1:0]      slot_take;
-  logic [SLOTS-1:0][DATA_W-1:0]    slot_data;
+  logic [SLOTS-1:0]                    slot_valid;
+  logic                                head_slot;
+  logic [SLOTS-1:0]                    slot_clk;
+  logic [SLOTS-1:0][BANKS-1:0]         slot_request;
+  logic [SLOTS-1:0]                    slot_reads;
+  logic [SLOTS-1:0]                    slot_writes;
+  logic [SLOTS-1:0]                    slot_watched;
+  logic [SLOTS-1:0][ROW_W-1:0]         slot_row;
+  logic [SLOTS-1:0][BE_W-1:0]          slot_take;
+  logic [SLOTS-1:0][DATA_W-1:0]        slot_data;
+  logic [SLOTS-1:0]                    slot_passes;
+  logic [SLOTS-1:0][COMPARATORS-1:0]   slot_hit;
+  logic                                head_passes;
+  logic                                head_leaves;
+  logic                                released;
 
   logic [BE_W-1:0]     grant_take;
   logic [DATA_W-1:0]   grant_data;
@@ -73,12 +82,13 @@ module tru_receive
   // Flow control. The head has two slots, and the receive register moves on
   // whenever one of them was free at the start of the cycle. This keeps the
   // grant of the cycle out of every clock gate's enable, because it reaches
-  // only the slot flags and head_slot.
+  // only the slot flags, head_slot and released. Every event takes a slot, also
+  // one without a bank request, so that none passes an earlier one that waits.
   assign take = evt_valid & evt_ready;
   assign slot_free = ~&slot_valid;
-  assign push = bank_access & slot_free;
+  assign push = receive_valid & slot_free;
   assign push_slot = slot_valid[head_slot] ? ~head_slot : head_slot;
-  assign receive_load = ~bank_access | slot_free;
+  assign receive_load = ~receive_valid | slot_free;
   assign skid_next = ~receive_load & (skid_valid | take);
   assign skid_load = take & ~receive_load;
   assign receive_fill = receive_load & (skid_valid | take);
@@ -114,6 +124,7 @@ module tru_receive
     skid_addr <= evt_addr;
     skid_data <= evt_data;
     skid_be <= evt_be;
+    skid_hit <= evt_hit;
   end
 
   // load the receive register, skid entry first
@@ -138,11 +149,13 @@ module tru_receive
       receive_addr <= skid_addr;
       receive_data <= skid_data;
       receive_be <= skid_be;
+      receive_hit <= skid_hit;
     end else begin
       receive_cmd <= evt_cmd;
       receive_addr <= evt_addr;
       receive_data <= evt_data;
       receive_be <= evt_be;
+      receive_hit <= evt_hit;
     end
   end
 
@@ -154,23 +167,29 @@ module tru_receive
   assign full_write = is_write & (&receive_be);
   assign bank_access = receive_valid & in_window & (is_read | is_write | is_seed);
 
-  // A slot is filled only while it is empty, and emptied when its request is
-  // granted, so a push and a grant never meet in one slot.
+  // let a head without a bank request leave at once
+  assign head_passes = slot_valid[head_slot] & slot_passes[head_slot];
+  assign head_leaves = head_granted | head_passes;
+
+  // A slot is filled only while it is empty, and emptied when its head leaves,
+  // so a push and a grant never meet in one slot.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_valid <= '0;
       head_slot <= 1'b0;
+      released <= 1'b0;
     end else begin
       for (int slot = 0; slot < SLOTS; slot++) begin
         if (push && push_slot == 1'(slot)) begin
           slot_valid[slot] <= 1'b1;
-        end else if (head_granted && head_slot == 1'(slot)) begin
+        end else if (head_leaves && head_slot == 1'(slot)) begin
           slot_valid[slot] <= 1'b0;
         end
       end
-      if (head_granted) begin
+      if (head_leaves) begin
         head_slot <= ~head_slot;
       end
+      released <= head_leaves;
     end
   end
 
@@ -186,13 +205,15 @@ module tru_receive
     );
 
     always_ff @(posedge slot_clk[slot]) begin
-      slot_request[slot] <= BANKS'(1) << receive_addr[5:3];
+      slot_request[slot] <= bank_access ? BANKS'(1) << receive_addr[5:3] : '0;
+      slot_passes[slot] <= ~bank_access;
       slot_reads[slot] <= is_read | (is_write & ~full_write);
       slot_writes[slot] <= is_write | is_seed;
       slot_watched[slot] <= is_read | is_write;
       slot_row[slot] <= receive_addr[13:6];
       slot_take[slot] <= (is_seed | full_write) ? '1 : (is_write ? receive_be : '0);
       slot_data[slot] <= receive_data;
+      slot_hit[slot] <= receive_hit;
     end
   end
 
@@ -210,6 +231,13 @@ module tru_receive
     grant_data <= slot_data[head_slot];
     write_take <= grant_take;
     write_data <= grant_data;
+  end
+
+  // Release the hits of the head that left one edge before. Its slot is the
+  // one that head_slot has just turned from, and a push can refill it only at
+  // this edge, so the flops still read its hits.
+  always_ff @(posedge clk) begin
+    release_hit <= released ? slot_hit[~head_slot] : '0;
   end
 
 endmodule

@@ -110,6 +110,7 @@ module tru_regfile
   logic                               arm_request;
   logic                               commit;
   logic                               perf_clear;
+  logic                               window_moved;
   logic                               shadow_stale;
   logic                               seed_failed_flag;
   logic [CHANNELS-1:0]                ch_reset_flag;
@@ -174,7 +175,8 @@ module tru_regfile
     end
   end
 
-  assign seed_abort = |down_seen || |dropped_seen;
+  // fail a seed on a down channel, a lost event or a window move
+  assign seed_abort = |down_seen || |dropped_seen || window_moved;
 
   // decode the register address
   always_comb begin
@@ -324,12 +326,14 @@ module tru_regfile
       perf_clear <= 1'b0;
       arm <= 1'b0;
       window_base <= '0;
+      window_moved <= 1'b0;
       trace_post <= '0;
     end else begin
       seed_start <= 1'b0;
       arm_request <= 1'b0;
       commit <= 1'b0;
       perf_clear <= 1'b0;
+      window_moved <= 1'b0;
 
       // Arm one cycle after the other actions, so that a CTRL write with both
       // COMMIT and ARM starts the sequencer from the new COUNT of level 0.
@@ -344,6 +348,7 @@ module tru_regfile
       end
       if (top_write && register_select[SELECT_WINDOW]) begin
         window_base <= access_wdata[31:14];
+        window_moved <= access_wdata[31:14] != window_base;
       end
       if (top_write && register_select[SELECT_POST]) begin
         trace_post <= access_wdata[15:0];

@@ -33,6 +33,9 @@ module tru_regport
   } port_state_t;
 
   // cfg side
+  // Keep the binary code, so that synthesis does not recode the states one-hot
+  // and drop the recovery from the unused code.
+  (* fsm_encoding = "none" *)
   port_state_t            port_state;
   logic                   core_up;
   logic                   request_toggle;
@@ -53,12 +56,13 @@ module tru_regport
   logic                   pending;
   logic                   issued;
 
-  // see the core reset from the cfg domain
-  tru_reset_sync u_core_seen (
+  // Sample the raw core reset with two plain flops, so that it asserts on a
+  // cfg_clk edge too and every decision below reads one flop. The second
+  // stage is a scan flop, so test mode needs no bypass.
+  tru_sync #(.WIDTH(1)) u_core_seen (
     .clk(cfg_clk),
-    .rst_n(core_rst_raw_n),
-    .test_mode(test_mode),
-    .rst_sync_n(core_up)
+    .d(core_rst_raw_n),
+    .q(core_up)
   );
 
   tru_sync #(.WIDTH(1)) u_answer_sync (
@@ -119,9 +123,21 @@ module tru_regport
           end
         end
 
-        default: begin
+        PORT_ACK: begin
           if (!reg_req) begin
             reg_ack <= 1'b0;
+            port_state <= PORT_IDLE;
+          end
+        end
+
+        // Resume from the unused code in the state that the outputs and the
+        // toggles show, so that a held request still completes.
+        default: begin
+          if (reg_ack) begin
+            port_state <= PORT_ACK;
+          end else if (request_toggle != answer_seen) begin
+            port_state <= PORT_WAIT;
+          end else begin
             port_state <= PORT_IDLE;
           end
         end
@@ -144,6 +160,9 @@ module tru_regport
     .rst_sync_n(cfg_up)
   );
 
+  // Let the cfg reset assert here at once, so that this side is in reset
+  // before the request toggle, which that reset clears, can pass its
+  // synchronizer. It reaches the flops below only as their reset.
   assign side_rst_n = core_rst_n && cfg_up;
 
   tru_sync #(.WIDTH(1)) u_request_sync (

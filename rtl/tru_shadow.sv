@@ -49,6 +49,7 @@ module tru_shadow
   logic [CHANNELS-1:0][ROW_W-1:0]               head_row;
   logic [CHANNELS-1:0][BE_W-1:0]                write_take;
   logic [CHANNELS-1:0][DATA_W-1:0]              write_data;
+  logic [CHANNELS-1:0][COMPARATORS-1:0]         release_hit;
 
   logic [BANKS-1:0][CHANNELS-1:0]               bank_request;
   logic [BANKS-1:0][CHANNELS-1:0]               bank_grant;
@@ -93,6 +94,7 @@ module tru_shadow
       .evt_addr(evt_addr[c][31:3]),
       .evt_data(evt_data[c]),
       .evt_be(evt_be[c]),
+      .evt_hit(evt_hit[c]),
       .ch_down(ch_down[c]),
       .event_hold(event_hold),
       .window_base(window_base),
@@ -103,7 +105,8 @@ module tru_shadow
       .head_watched(head_watched[c]),
       .head_row(head_row[c]),
       .write_take(write_take[c]),
-      .write_data(write_data[c])
+      .write_data(write_data[c]),
+      .release_hit(release_hit[c])
     );
   end
 
@@ -238,11 +241,10 @@ module tru_shadow
     end
   end
 
-  // delay the channel hits to meet the watch hits
+  // delay the released channel hits to meet the watch hits
   tru_hit_delay u_hit_delay (
     .clk(clk),
-    .take(take),
-    .evt_hit(evt_hit),
+    .release_hit(release_hit),
     .chan_hit(chan_hit)
   );
 

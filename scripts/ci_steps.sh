@@ -15,6 +15,9 @@ step function-top signoff run signoff/tru_top.toml --only "$CI_TOP_CHECKS" -j 8 
 # pop-to-trigger latency in core cycles, and its planted fault
 step bench-latency make bench-latency
 
+# register port answer after a core reset that splits its state
+step bench-port-split make bench-port-split
+
 # partition through global placement, and the early checks
 step flow-channel make ci-flow-channel
 step early-channel make early-channel
@@ -27,5 +30,9 @@ step floorplan make check-floorplan
 # no unknown control output after reset, and its planted fault
 step xcheck make xcheck
 step xcheck-fault make xcheck-fault
+
+# one plain sample of the core reset in the register port and the channel, and their planted faults
+step reset-samples make reset-samples
+step reset-samples-fault make reset-samples-fault
 
 summary

@@ -26,6 +26,15 @@ class tru_ref_model;
   logic [31:0] trace_filt[4];
   logic [C-1:0] trace_hits[4];
 
+  // status bits that must be set; each claim ends when the model can no longer tell
+  bit window_stale;
+  bit seed_running;
+  bit seed_fail_due;
+  realtime window_moved;
+
+  // core cycles from an uncontended pop to the trig_out pulse of its hits
+  localparam int POP_TO_TRIGGER = 7;
+
   // sequencer state
   bit seq_armed;
   bit seq_triggered;
@@ -65,6 +74,9 @@ class tru_ref_model;
   // core reset keeps the banks but clears every core setting
   function void reset_core();
     window_base = '0;
+    window_stale = 0;
+    seed_running = 0;
+    seed_fail_due = 0;
     post = '0;
     for (int w = 0; w < 4; w++) begin
       watch_staged[w] = '0;
@@ -95,10 +107,18 @@ class tru_ref_model;
     int unit;
     int field;
     if (addr == REG_WINDOW) begin
-      window_base = {data[31:14], 14'b0};
+      move_window(data);
     end else if (addr == REG_POST) begin
       post = data[15:0];
+    end else if (addr == REG_STATUS) begin
+      if (data[ST_SEED_FAILED]) begin
+        seed_fail_due = 0;
+        seed_running = 0;
+      end
     end else if (addr == REG_CTRL) begin
+      if (data[CTRL_SEED_START]) begin
+        seed_running = 1;
+      end
       if (data[CTRL_COMMIT]) begin
         commit();
       end
@@ -135,6 +155,32 @@ class tru_ref_model;
       level_staged[unit].hitsel = wide[HITS_W-1:0];
     end else if (addr == REG_SEQ_CTRL) begin
       last_staged = data[1:0];
+    end
+  endfunction
+
+  // The shadow belongs to the old window after a move, so a write that changes
+  // WINDOW_BASE makes it stale and fails a running seed.
+  function void move_window(logic [31:0] data);
+    if (data[31:14] != window_base[31:14]) begin
+      window_stale = 1;
+      window_moved = $realtime;
+      if (seed_running) begin
+        seed_running = 0;
+        seed_fail_due = 1;
+      end
+    end
+    window_base = {data[31:14], 14'b0};
+  endfunction
+
+  // check a STATUS read against the bits that must be set
+  function void check_status(logic [31:0] value);
+    if (window_stale && !value[ST_SHADOW_STALE]) begin
+      fail($sformatf("STATUS %08h: SHADOW_STALE is 0, but WINDOW_BASE moved at %0.3f ns and no seed of the new window has ended since",
+                     value, window_moved));
+    end
+    if (seed_fail_due && (!value[ST_SEED_FAILED] || value[ST_SEED_ACTIVE])) begin
+      fail($sformatf("STATUS %08h: a seed was running when WINDOW_BASE moved at %0.3f ns, so SEED_FAILED must be 1 and SEED_ACTIVE 0",
+                     value, window_moved));
     end
   endfunction
 
@@ -301,6 +347,43 @@ class tru_ref_model;
     return pulses;
   endfunction
 
+  // Watch hits of one event: the merged word of a WRITE or the word of a READ
+  // inside the window. A word whose value the model does not know is refused
+  // unless no watch that covers it looks at any of its bits.
+  function logic [3:0] event_watches(txn_t t);
+    int index;
+    bit known;
+    logic [63:0] word;
+    logic [63:0] mask;
+    if (!in_window(t.addr) || !(t.cmd == CMD_READ || t.cmd == CMD_WRITE)) begin
+      return 4'b0;
+    end
+    index = word_of(t.addr);
+    known = known_value(index, word);
+    if (t.cmd == CMD_WRITE) begin
+      mask = byte_mask(t.be);
+      word = (word & ~mask) | (t.data & mask);
+      known = known || t.be == 8'hFF;
+    end
+    for (int w = 0; w < 4; w++) begin
+      if (!known && watch_active[w].enable && index >= int'(watch_active[w].lo) && index <= int'(watch_active[w].hi)
+          && watch_active[w].mask != 64'b0) begin
+        fail($sformatf("watch %0d on word %0d cannot be predicted, since the word is not known", w, index));
+      end
+    end
+    return watch_vector(index, word);
+  endfunction
+
+  // One event's comparator hits and watch hits count in the same sequencer
+  // step, and a channel's events count in the order in which it captured them,
+  // so call this once for each event, in capture order.
+  function logic [3:0] event_step(int ch, txn_t t);
+    logic [HITS_W-1:0] hits;
+    hits = '0;
+    hits[ch * C +: C] = cmp_hits(ch, t);
+    return seq_step(event_watches(t), hits);
+  endfunction
+
   // shadow window
   function bit in_window(logic [31:0] addr);
     return addr[31:14] == window_base[31:14];
@@ -316,6 +399,10 @@ class tru_ref_model;
     op_t op;
     int index;
     hits = cmp_hits(ch, t);
+    if (t.cmd == CMD_SEED && in_window(t.addr) && word_of(t.addr) == WORDS - 1) begin
+      seed_running = 0;
+      window_stale = 0;
+    end
     if (!maybe && is_traced(ch, t, hits)) begin
       traced[ch].push_back(t);
       traced_ps[ch].push_back(int'(captured * 1000.0));

@@ -153,6 +153,11 @@ package tru_tb_pkg;
   bit pop_probe_bound;
   realtime pop_edges [4][$];
 
+  // register port state split, forced only when the split module is built in
+  bit port_split_bound;
+  bit port_split_request;
+  logic [1:0] port_split_state;
+
   // expand byte enables to a bit mask
   function automatic logic [63:0] byte_mask(logic [7:0] be);
     logic [63:0] mask;

@@ -325,6 +325,9 @@ class tru_top_test;
   task reg_read(logic [15:0] addr, output logic [31:0] data);
     int status;
     reg_access(1'b0, addr, 32'h0, data, status);
+    if (status == 0 && addr == REG_STATUS) begin
+      model.check_status(data);
+    end
   endtask
 
   task reg_expect(logic [15:0] addr, logic [31:0] expected, string what);
@@ -3122,6 +3125,9 @@ class tru_top_test;
     if (cycles > 8) begin
       error($sformatf("trig_out[%0d] rises %0d core cycles after channel %0d's pop, over 8",
                       level, cycles, ch));
+    end else if (cycles != tru_ref_model::POP_TO_TRIGGER) begin
+      error($sformatf("trig_out[%0d] rises %0d core cycles after channel %0d's pop, not %0d",
+                      level, cycles, ch, tru_ref_model::POP_TO_TRIGGER));
     end
   endtask
 
@@ -3187,23 +3193,263 @@ class tru_top_test;
   endtask
 
   // ---------------------------------------------------------------
+  // hit order
+
+  function txn_t transaction(logic [3:0] cmd, logic [31:0] addr, logic [63:0] data, logic [7:0] be);
+    txn_t t;
+    t.cmd = cmd;
+    t.addr = addr;
+    t.data = data;
+    t.be = be;
+    return t;
+  endfunction
+
+  // Channel 3 captures the events back to back under EVENT_HOLD, and they leave
+  // its FIFO in consecutive core cycles once the hold is cleared. Only the last
+  // event hits the comparator of level 0 and only the one before it the watch of
+  // level 1, so level 1 completes only if a later event's hit counts first.
+  task hit_order_case(string what, txn_t events[$]);
+    logic [3:0] expected;
+    logic [3:0] seen;
+
+    // commit and arm in one write, which commits first
+    trace_drop_ok = 1;
+    reg_write(REG_CTRL, (32'd1 << CTRL_ARM) | (32'd1 << CTRL_COMMIT));
+    trace_beats.delete();
+    clear_pulses();
+    repeat (2) @(negedge vif.core_clk);
+    trace_drop_ok = 0;
+
+    // predict the pulses in capture order
+    expected = '0;
+    foreach (events[n]) begin
+      expected |= model.event_step(3, events[n]);
+    end
+    if (expected != 4'b0001) begin
+      error($sformatf("%s: the model expects trig_out pulses %b, not trig_out[0] alone", what, expected));
+    end
+
+    // hold the events in the FIFO, then release them together
+    note($sformatf("hit_order: %s", what));
+    set_hold(1);
+    foreach (events[n]) begin
+      send(3, events[n].cmd, events[n].addr, events[n].data, events[n].be);
+    end
+    wait_sent(3);
+    #40.0;
+    set_hold(0);
+    #200.0;
+
+    // level 0 completes on Y, and level 1 never
+    for (int b = 0; b < 4; b++) begin
+      seen[b] = pulse_count[b] != 0;
+    end
+    if (pulse_count[0] != 1) begin
+      error($sformatf("%s: trig_out[0] pulsed %0d times, expected once", what, pulse_count[0]));
+    end
+    if (pulse_count[1] != 0) begin
+      error($sformatf("%s: trig_out[1] pulsed %0.1f ns after trig_out[0], so the watch hit of X counted after the comparator hit of Y, which channel 3 captured later",
+                      what, pulse_time[1] - pulse_time[0]));
+    end
+    if (seen !== expected) begin
+      error($sformatf("%s: trig_out pulses %b, expected %b", what, seen, expected));
+    end
+    status_bit(ST_TRIGGERED, 1'b0, what);
+  endtask
+
+  task test_hit_order();
+    int x_word;
+    int words[$];
+    logic [31:0] y_addr;
+    txn_t events[$];
+    x_word = 1492;
+    set_window(32'h6DC8_C000);
+    seed(0, 81);
+
+    // level 0 on comparator 0 of channel 3, level 1 on watch 1 over word X alone
+    set_watch(1, x_word, x_word, 64'h0, 64'h0, 1'b1);
+    set_level(0, 4'b0000, hit_bit(3, 0), 1);
+    set_level(1, 4'b0010, '0, 1);
+    reg_write(REG_SEQ_CTRL, 32'd1);
+
+    // W1, W2 and X are partial writes to bank 4, and Y is a command 0 outside the window
+    y_addr = (model.window_base ^ 32'h0040_0000) + 32'h0000_2A48;
+    if (model.in_window(y_addr)) begin
+      error($sformatf("address %08h is inside the window", y_addr));
+    end
+    set_comparator(3, 0, y_addr, y_addr, 64'h0, 64'h0, 16'hFFFF, 1'b1);
+    events = {transaction(CMD_WRITE, word_addr(x_word - 8), 64'h5101_0000_0000_1111, 8'h0F),
+              transaction(CMD_WRITE, word_addr(x_word - 16), 64'h5202_0000_0000_2222, 8'h0F),
+              transaction(CMD_WRITE, word_addr(x_word), 64'h5303_0000_0000_3333, 8'h0F),
+              transaction(4'h0, y_addr, 64'h0, 8'h00)};
+    hit_order_case("Y a command 0 outside the window", events);
+
+    // Y a full write to bank 5, which could take it at once
+    y_addr = word_addr(x_word + 1);
+    set_comparator(3, 0, y_addr, y_addr, 64'h0, 64'h0, 16'hFFFF, 1'b1);
+    events = {transaction(CMD_WRITE, word_addr(x_word - 8), 64'h5404_0000_0000_4444, 8'h0F),
+              transaction(CMD_WRITE, word_addr(x_word - 16), 64'h5505_0000_0000_5555, 8'h0F),
+              transaction(CMD_WRITE, word_addr(x_word), 64'h5606_0000_0000_6666, 8'h0F),
+              transaction(CMD_WRITE, y_addr, 64'h5707_0000_0000_7777, 8'hFF)};
+    hit_order_case("Y a full write to another bank", events);
+
+    // the shadow took every write
+    settle(100.0);
+    words = {x_word - 16, x_word - 8, x_word, x_word + 1};
+    check_words(words);
+  endtask
+
+  // ---------------------------------------------------------------
+  // core reset under an open register access
+
+  // A read of 0x0010 waits for the core when core_rst_n falls 10 ps before a
+  // cfg_clk edge, and tb/tru_port_split.sv stores the port's unused state code
+  // at that edge with reg_ack 0. The port must still answer the read once, with
+  // zero data and CORE_DOWN_ERR, while the core is in reset.
+  task test_port_core_reset();
+    logic [31:0] value;
+    int cycles;
+    int limit;
+    bit answered;
+    limit = 200;
+    if (!port_split_bound) begin
+      error("the bench was built without tb/tru_port_split.sv, so the port state cannot be split");
+      return;
+    end
+    watchdog_ns = $realtime + 20000.0;
+
+    // a value that a normal answer would return
+    reg_write(REG_WATCH + WATCH_RNG, {5'b0, 11'd1492, 5'b0, 11'd7});
+    reg_expect(REG_WATCH + WATCH_RNG, model.top_readback(REG_WATCH + WATCH_RNG), "WATCH_RNG before the reset");
+
+    // open the read and let the port take it
+    note("port_core_reset: read of 0010 open, core reset 10 ps before a cfg_clk edge");
+    reg_busy = 1;
+    @(negedge vif.cfg_clk);
+    vif.reg_we = 1'b0;
+    vif.reg_addr = REG_WATCH + WATCH_RNG;
+    vif.reg_wdata = rand32();
+    vif.reg_req = 1'b1;
+    @(posedge vif.cfg_clk);
+    #(2.0 * CFG_HALF - 0.010);
+    if (vif.reg_ack !== 1'b0) begin
+      error("the read was answered before the core reset, so the case is not the one meant");
+    end
+
+    // fall 10 ps before the edge, split the state at the edge, rise 40 ns later
+    core_reset_begin();
+    port_split_request = 1;
+    fork
+      begin
+        #40.0;
+        core_reset_end();
+      end
+    join_none
+
+    // wait for the answer, holding reg_req; the count is of edges after the split
+    answered = 0;
+    cycles = 0;
+    @(negedge vif.cfg_clk);
+    if (port_split_state !== 2'b11) begin
+      error($sformatf("port_state reads %b after the split, not 11", port_split_state));
+    end
+    while (!answered && cycles < limit) begin
+      if (vif.reg_ack === 1'b1) begin
+        answered = 1;
+      end else begin
+        @(negedge vif.cfg_clk);
+        cycles++;
+      end
+    end
+    if (!answered) begin
+      error($sformatf("reg_ack is still 0 with reg_req held, %0d cfg_clk cycles after the core reset fell (port_state %b)",
+                      limit, port_split_state));
+    end else begin
+      note($sformatf("port_core_reset: reg_ack rises %0d cfg_clk cycles after the edge of the split", cycles));
+      if (vif.reg_rdata !== 32'h0) begin
+        error($sformatf("the read cut by the core reset returns %08h, expected 0", vif.reg_rdata));
+      end
+      if (cycles > 4) begin
+        error($sformatf("reg_ack rises %0d cfg_clk cycles after the core reset fell, not within the 4 of its minimum length",
+                        cycles));
+      end
+    end
+
+    // end the handshake
+    vif.reg_req = 1'b0;
+    @(negedge vif.cfg_clk);
+    if (answered && vif.reg_ack !== 1'b0) begin
+      error("reg_ack did not fall in the cycle after reg_req");
+    end
+    reg_busy = 0;
+    #60.0;
+
+    // the access set CORE_DOWN_ERR, and the port works again
+    reg_read(REG_PORT_STAT, value);
+    if (value !== 32'h1) begin
+      error($sformatf("PORT_STAT after the core reset is %08h, expected CORE_DOWN_ERR alone", value));
+    end
+    reg_write(REG_PORT_STAT, 32'h1);
+    reg_expect(REG_PORT_STAT, 32'h0, "PORT_STAT after clearing CORE_DOWN_ERR");
+    reg_expect(REG_ID, ID_VALUE, "ID after the core reset");
+    reg_expect(REG_WATCH + WATCH_RNG, 32'h0, "WATCH_RNG after the core reset");
+  endtask
+
+  // ---------------------------------------------------------------
+  // window move
+
+  task test_window_move();
+    logic [31:0] value;
+    logic [31:0] first;
+    logic [31:0] second;
+    first = 32'h6DC8_C000;
+    second = 32'h3B64_8000;
+    set_window(first);
+    seed(1, 91);
+
+    // a write of the same base keeps the shadow current
+    note("window_move: WINDOW written with its own base");
+    reg_write(REG_WINDOW, first | 32'h0000_2468);
+    status_read(value);
+    if (value[ST_SHADOW_STALE] !== 1'b0) begin
+      error($sformatf("a write of the same WINDOW_BASE leaves STATUS %08h, expected SHADOW_STALE 0", value));
+    end
+
+    // a move after a good seed makes it stale
+    note($sformatf("window_move: WINDOW_BASE from %08h to %08h after a good seed", first, second));
+    set_window(second);
+    status_read(value);
+    if (value[ST_SHADOW_STALE] !== 1'b1 || value[ST_SEED_ACTIVE] !== 1'b0 || value[ST_SEED_FAILED] !== 1'b0) begin
+      error($sformatf("a move of WINDOW_BASE after a good seed leaves STATUS %08h, expected SHADOW_STALE 1 alone", value));
+    end
+
+    // a seed of the new window makes it current again
+    seed(1, 92);
+
+    // a move during a seed fails it
+    note($sformatf("window_move: WINDOW_BASE from %08h to %08h during a seed", second, first));
+    ctrl(CTRL_SEED_START);
+    send_seed(2, 93);
+    #1200.0;
+    status_read(value);
+    if (value[ST_SEED_ACTIVE] !== 1'b1) begin
+      error($sformatf("STATUS %08h halfway through the seed, expected SEED_ACTIVE 1", value));
+    end
+    set_window(first);
+    settle(100.0);
+    status_read(value);
+    if (value[ST_SHADOW_STALE] !== 1'b1 || value[ST_SEED_ACTIVE] !== 1'b0 || value[ST_SEED_FAILED] !== 1'b1) begin
+      error($sformatf("a move of WINDOW_BASE during a seed leaves STATUS %08h, expected SHADOW_STALE and SEED_FAILED 1, SEED_ACTIVE 0",
+                      value));
+    end
+    reg_write(REG_STATUS, 32'h1 << ST_SEED_FAILED);
+    status_bit(ST_SEED_FAILED, 1'b0, "after clearing SEED_FAILED");
+  endtask
+
+  // ---------------------------------------------------------------
   // main
 
-  task run();
-    real period;
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
-    end
-    if ($value$plusargs("seed=%d", run_seed)) begin
-      note($sformatf("seed %0d", run_seed));
-    end
-    rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(run_seed) * 64'hBF58_476D_1CE4_E5B9);
-    if ($value$plusargs("period_ns=%f", period)) begin
-      note($sformatf("period_ns %0.3f given; every clock runs at its own period", period));
-    end
-    watchdog_ns = 400000.0;
-    start_up();
-    trace_drop_ok = 0;
+  task run_test();
     case (test_name)
       "workload": test_workload();
       "bank_rates": test_bank_rates();
@@ -3217,8 +3463,51 @@ class tru_top_test;
       "commit": test_commit();
       "random": test_random();
       "pop_latency": test_pop_latency();
+      "hit_order": test_hit_order();
+      "port_core_reset": test_port_core_reset();
+      "window_move": test_window_move();
       default: error($sformatf("no test named %s", test_name));
     endcase
+  endtask
+
+  // Runs every test of a comma-separated list, each from its own power-on
+  // reset and with a fresh model, since the bench takes twelve runs at most.
+  task run();
+    real period;
+    string names;
+    string queue[$];
+    int from;
+    if (!$value$plusargs("test=%s", names)) begin
+      names = "workload";
+    end
+    from = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == ",") begin
+        queue.push_back(names.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+    if ($value$plusargs("seed=%d", run_seed)) begin
+      note($sformatf("seed %0d", run_seed));
+    end
+    rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(run_seed) * 64'hBF58_476D_1CE4_E5B9);
+    if ($value$plusargs("period_ns=%f", period)) begin
+      note($sformatf("period_ns %0.3f given; every clock runs at its own period", period));
+    end
+    foreach (queue[n]) begin
+      test_name = queue[n];
+      if (n > 0) begin
+        errors += model.errors;
+        model = new();
+        watching = 0;
+        hold = 0;
+      end
+      watchdog_ns = $realtime + 400000.0;
+      start_up();
+      trace_drop_ok = 0;
+      run_test();
+    end
+    test_name = names;
     finish_test();
   endtask
 

@@ -118,7 +118,7 @@ The test command is
 
 which `.ci/run` calls with an empty home.
 CI passed on the landing of commit `3eff286` in 1,569 s. The commits since then change the top's ECO scripts and their settings, which CI does not run, the top's Liberty views and the pending list.
-It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the pop-to-trigger latency with its planted fault, the partition's flow through global placement with the flow's own checks, `signoff run --early` on the placed partition and on the synthesized top, the floorplan and scan check with its planted faults, and the four-state reset check with its planted fault.
+It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the pop-to-trigger latency with its planted fault, the register port's answer to a core reset that splits its state with its planted fault, the partition's flow through global placement with the flow's own checks, `signoff run --early` on the placed partition and on the synthesized top, the floorplan and scan check with its planted faults, the four-state reset check with its planted fault, and the sample of the core reset in the register port and on the partition's channel side with their planted faults.
 
 | target | does |
 |---|---|
@@ -131,11 +131,13 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, 
 | `make flat-timing`, `clock-report`, `skew-schedule`, `hold-buffers`, `slvt-share`, `utilization`, `channel-widths`, `top-cells`, `reports-cases` | the project's own reports on the final databases (`skew-schedule` rewrites the generated table of `doc/skew_schedule.rst`), the top's cells by module, and their planted faults |
 | `make gatesim-top`, `gatesim-top-final`, `gatesim-top-case` | the project's own gate-level run of the top's bench on the synthesized and the final netlist, with cell models from the kit's Liberty, and its planted fault |
 | `make bench-latency` | the pop-to-trigger latency in core cycles on a probe build of the bench, and its planted fault |
+| `make bench-port-split` | a register read cut by a core reset, with the register port's state forced into its unused code, on a build of the bench with the split module, and its planted fault |
 | `make handoff`, `handoff-channel`, `handoff-top`, `handoff-case`, `views` | the hand-off views of each level with their manifest, the check's planted fault, and the committed LEF and Liberty views |
 | `make feed-points` | the top's bump feed points, written into its sign-off configuration from its outline |
 | `make signoff` | every level from a clean checkout to GDS, the `signoff` command at both levels, the project's own reports, and the hand-off views (`make handoff`) |
 | `make model` | the two Murphi models of the shadow memory's ordering |
 | `make xcheck`, `make xcheck-fault` | no control output unknown after reset, in Icarus |
+| `make reset-samples`, `make reset-samples-fault` | with `test_mode` at 0, the core reset reaches exactly one flop through logic, a plain flop on the sampling clock that feeds one more, in `tru_regport` (`core_rst_raw_n` on `cfg_clk`) and in `tru_channel` (`core_rst_n` on `ch_clk`, `core_clk` flops left out), by a Yosys netlist walk, and a planted fault for each |
 
 Build output goes to `build/`, which is not committed.
 
