@@ -6,7 +6,7 @@ Each row below is a fault that a case showed, or a rule that a case made necessa
 Rows 1 to 10 were fixed in the plan.
 Rows 11 to 15 held for the plan and are fixed in *Kepel-TRU interface* as it now stands.
 Rows 16 and 17 were found in the first runs of the testbench and of the flow, and rows 18 and 19 by the Murphi models.
-Rows 20 to 24 come from working the floorplan change of top-place-17 (``runs/tru_top_place_6.rst``) through the same cases, on its placed database, rows 25 to 28 from the one row of SRAMs of top-place-20 (``runs/tru_top_place_7.rst``), on its floorplan and its tree database, rows 29 to 34 from the sign-off of top-route-6 and the closure run that followed it (``runs/tru_top_route_7.rst``), and rows 39 and 40 from the flat timing and the routed ECOs of top-route-14 (``runs/tru_top_route_15.rst``).
+Rows 20 to 24 come from working the floorplan change of top-place-17 (``runs/tru_top_place_6.rst``) through the same cases, on its placed database, rows 25 to 28 from the one row of SRAMs of top-place-20 (``runs/tru_top_place_7.rst``), on its floorplan and its tree database, rows 29 to 34 from the sign-off of top-route-6 and the closure run that followed it (``runs/tru_top_route_7.rst``), rows 39 and 40 from the flat timing and the routed ECOs of top-route-14 (``runs/tru_top_route_15.rst``), rows 41 and 42 from the rebuild of top-route-14 and top-route-15 (``runs/tru_top_route_16.rst``), and rows 43 to 45 from directed cases on the RTL.
 
 Testbench runs are named by their ``+test=`` argument, the Murphi models run with ``make model``, and flow runs are recorded in ``runs/``.
 An entry stays "planned" until its run has been made and has passed.
@@ -116,6 +116,7 @@ The testbench figures are from ``signoff run signoff/tru_top.toml --only lock,de
      - high
      - The register port completes an open access once, with zero read data, and sets ``PORT_STAT.CORE_DOWN_ERR``.
        It takes no new access until the core is out of reset, and each access meanwhile completes the same way at once.
+       Every decision of its ``cfg_clk`` side reads one copy of the core reset, sampled by two plain flops, and the unused state code resumes (row 43).
      - ``test=resets`` and ``test=reset_min`` pass
    * - 15
      - Changing watch or sequencer settings under ``EVENT_HOLD`` in live traffic overflows the 16-entry event FIFOs in about 20 ns.
@@ -286,3 +287,28 @@ The testbench figures are from ``signoff run signoff/tru_top.toml --only lock,de
      - high
      - Slew is repaired by sizing up drivers (``eco_sizing.tcl``) and setup by sizing and Vt swaps, so that every net keeps its extracted wires; pin swaps and buffer removal are left out, and the clock leaf split is off in the ECO. A source of estimates beside the extraction stops the repair (EST-0104).
      - top-eco-2 and top-eco-3 (``runs/tru_top_route_15.rst``)
+   * - 41
+     - The tree step judged clock leaves by the placement's estimate, which every leaf met, yet 14 leaves of the rebuilt top-route-14 read over 55 ps at SS after the route, up to 97.6 ps on a receive stage's leaf of 77.5 by 3.0 um. All 14 were wider than 30 um in half perimeter, and the 759 narrower leaves read at most 42.1 ps.
+     - medium
+     - ``clock_leaves.tcl`` also splits every leaf whose box of driver and sinks is wider than ``CLOCK_LEAF_SPAN`` (30 um), cut where the larger half's spread is least. Measured on the sinks alone (top-route-15) it left five receive-stage leaves with their driver off to the side, so the box now holds the driver too.
+     - ``flow/tru_top/leaf_report.tcl`` on top-route-14's rebuild and top-route-15 (``runs/tru_top_route_16.rst``)
+   * - 42
+     - The global route's slew repair met the limit on the route's estimate, and 277 pins were over it at SS after the detailed route, by up to 41%.
+     - medium
+     - The step repairs slew with a 30% margin (``GRT_SLEW_MARGIN``); on top-route-15 the routed misses fell to 16 pins at SS, for about 550 more buffers.
+     - top-route-15 (``runs/tru_top_route_16.rst``)
+   * - 43
+     - A core reset that falls inside the setup window of a ``cfg_clk`` edge during a register access can split the register port's state, because six flops read the core's state from a synchronizer with asynchronous assertion. The port can store its unused code with ``reg_ack`` 0 and then waits for ``reg_req`` to fall, which the requester never does. The partition's channel side used the same kind of synchronizer to gate register writes and loss counts into registers that a core reset keeps.
+     - high
+     - Both sample the core reset with two plain flops, so that every decision reads one flop, and the port's unused code resumes in the state that ``reg_ack`` and the toggles show.
+     - ``make bench-port-split`` (``test=port_core_reset``), ``make reset-samples``
+   * - 44
+     - An event's comparator hits reached the sequencer a fixed six cycles after it left its FIFO, and its watch hits four cycles after its grant. A write that waited at its bank had its watch hit counted after the comparator hit of a later event of the same channel, and an event with no bank request passed requests that waited in the head slots.
+     - high
+     - Each event carries its hits through the receive stage and head slots and releases them with its grant, and an event with no bank request queues in the head slots and leaves as the head. Pop to ``trig_out`` stays seven core cycles without contention.
+     - ``test=hit_order``, ``make bench-latency``
+   * - 45
+     - A write to ``WINDOW`` after a good seed left ``SHADOW_STALE`` at 0, while the banks still held the old window.
+     - high
+     - A write that changes ``WINDOW_BASE`` sets ``SHADOW_STALE`` and fails a running seed.
+     - ``test=window_move``

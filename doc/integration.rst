@@ -412,7 +412,7 @@ To start the strip in functional use, hold ``test_mode`` and ``scan_en`` at 0 an
 Then hold every reset low for at least its minimum time from *Kepel-TRU interface*, section Resets, and release the resets in any order.
 The two levels release ``core_rst_n`` in their own synchronizers, so the two sides of an interface between them can leave reset up to one core cycle apart.
 Every valid/ready interface keeps valid and ready low on the side that is still in reset, so no transfer is lost at the release.
-After a core reset ``SHADOW_STALE`` is 1 until a seed completes, and while the core is in reset every register access but one to ``PORT_STAT`` completes at once with zero read data and sets ``PORT_STAT.CORE_DOWN_ERR``.
+After a core reset ``SHADOW_STALE`` is 1 until a seed completes, and while the core is in reset every register access but one to ``PORT_STAT`` completes with zero read data and sets ``PORT_STAT.CORE_DOWN_ERR``, from the second or third ``cfg_clk`` edge after ``core_rst_n`` falls (*Kepel-TRU interface*, Resets).
 You can later assert any reset alone, with the outcome that the specification gives for it.
 
 Treat ``test_mode`` and ``scan_en`` as static.
