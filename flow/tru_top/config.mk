@@ -8,15 +8,16 @@ export DESIGN_NICKNAME = tru_top
 export PLATFORM = asap7
 
 # partition abstract
-# The channel partition comes in as a hardened block, from the views that its
-# own flow writes from its placed or routed database. Synthesis keeps it a
-# black box and runs without them, while the floorplan stops if they are
-# missing.
-CHANNEL_VIEWS ?= $(TRU_ROOT)/build/flow/tru_channel/results/asap7/tru_channel/base
+# The channel partition comes in as a hardened block. The top is laid out on
+# the committed copies of its views in channel_views, so that a new partition
+# layout does not move the top's, and takes the GDS from the partition's
+# build. Synthesis keeps it a black box and runs without them.
+CHANNEL_VIEWS ?= $(TRU_ROOT)/flow/tru_top/channel_views
+CHANNEL_BUILD ?= $(TRU_ROOT)/build/flow/tru_channel/results/asap7/tru_channel/base
 CHANNEL_LEF = $(wildcard $(CHANNEL_VIEWS)/tru_channel.lef)
 CHANNEL_SLOW_LIB = $(wildcard $(CHANNEL_VIEWS)/tru_channel_slow.lib)
 CHANNEL_FAST_LIB = $(wildcard $(CHANNEL_VIEWS)/tru_channel_fast.lib)
-CHANNEL_GDS = $(wildcard $(CHANNEL_VIEWS)/6_final.gds)
+CHANNEL_GDS = $(wildcard $(CHANNEL_BUILD)/6_final.gds)
 
 # memories
 SRAM_NAMES = fakeram_256x64 fakeram_256x128
