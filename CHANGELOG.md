@@ -28,6 +28,11 @@ Not signed off.
 - `flow/tru_top/leaf_report.tcl` lists the clock leaves with their spread and slew; on the rebuilt top every routed leaf over 55 ps at SS was wider than 30 um in half perimeter, and every narrower one stayed under 42.1 ps. The tree step now splits the wider leaves too (`CLOCK_LEAF_SPAN = 30`), cut where the larger half's spread is least.
 - The global route step repairs slew with a 30% margin (`GRT_SLEW_MARGIN`) and scales the partitions' early arcs by 0.80 for its hold repair, as the routed ECO does; the detailed route runs on the pinned eight threads.
 - The `gatesim` 'tool:' row was tried a third time on the rebuilt netlists and stays.
+- An event's comparator hits travel with it through the receive stage and head slots and reach the sequencer with its watch hits, four cycles after its grant; an event with no bank request queues in the head slots and leaves as the head, so the sequencer sees each channel's events in capture order (design review row 44, `test=hit_order`). Pop to `trig_out` stays seven core cycles without contention.
+- The register port and the partition's channel side sample the core reset with two plain flops, so that every decision reads one flop, and the port's unused state code resumes (design review row 43, `make bench-port-split`, `make reset-samples`). The partition is laid out again for it.
+- A write to `WINDOW` that changes `WINDOW_BASE` sets `SHADOW_STALE` and fails a running seed (design review row 45, `test=window_move`).
+- The interface states twelve behaviours that it misstated or left out, among them the channel-reset races on register access and the events that the top takes ahead of a waiting request.
+- The top is laid out on committed copies of the partition's views (`flow/tru_top/channel_views`), so that a new partition layout does not move the top's layout; sign-off times it with the partition's views as built.
 
 ## 1.0
 
