@@ -119,12 +119,12 @@
       "+test=trace_wrap",
       "+test=image_stale",
       "+test=bridge",
-      "+test=freeze",
+      "+test=freeze,hit_walk",
       "+test=resets",
       "+test=reset_min +seed=1",
       "+test=commit",
       "+test=random +seed=7",
-      "+test=hit_order,window_move"
+      "+test=hit_order,window_move,core_reset_channels,core_reset_test_mode"
     ]
   },
   "spec": "doc/interface.rst",

@@ -301,12 +301,12 @@ The testbench figures are from ``signoff run signoff/tru_top.toml --only lock,de
      - A core reset that falls inside the setup window of a ``cfg_clk`` edge during a register access can split the register port's state, because six flops read the core's state from a synchronizer with asynchronous assertion. The port can store its unused code with ``reg_ack`` 0 and then waits for ``reg_req`` to fall, which the requester never does. The partition's channel side used the same kind of synchronizer to gate register writes and loss counts into registers that a core reset keeps.
      - high
      - Both sample the core reset with two plain flops, so that every decision reads one flop, and the port's unused code resumes in the state that ``reg_ack`` and the toggles show.
-     - ``make bench-port-split`` (``test=port_core_reset``), ``make reset-samples``
+     - ``make bench-port-split`` (``test=port_core_reset``), ``make reset-samples``, ``test=core_reset_channels``, ``test=core_reset_test_mode``
    * - 44
      - An event's comparator hits reached the sequencer a fixed six cycles after it left its FIFO, and its watch hits four cycles after its grant. A write that waited at its bank had its watch hit counted after the comparator hit of a later event of the same channel, and an event with no bank request passed requests that waited in the head slots.
      - high
      - Each event carries its hits through the receive stage and head slots and releases them with its grant, and an event with no bank request queues in the head slots and leaves as the head. Pop to ``trig_out`` stays seven core cycles without contention.
-     - ``test=hit_order``, ``make bench-latency``
+     - ``test=hit_order``, ``test=hit_walk``, ``make bench-latency``
    * - 45
      - A write to ``WINDOW`` after a good seed left ``SHADOW_STALE`` at 0, while the banks still held the old window.
      - high

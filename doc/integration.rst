@@ -427,8 +427,9 @@ To shift the chains:
    The scan constraints allow the tester up to 4 ns after the edge of a chain's clock to drive its inputs, and keep 4 ns of each period for it to take ``scan_out``.
 
 This is the sequence that the shift simulation runs (``tests/scan``), with the resets low for four shift cycles.
-Only shift is constrained and simulated.
-A capture cycle (``scan_en`` at 0 with ``test_mode`` at 1) has no timing sign-off and no simulation, and no test patterns have been generated for the strip.
+Only shift is constrained.
+A capture cycle (``scan_en`` at 0 with ``test_mode`` at 1) has no timing sign-off, and no test patterns have been generated for the strip.
+The only simulation with ``test_mode`` at 1 and ``scan_en`` at 0 is the testbench's ``test=core_reset_test_mode``, which checks that a core reset reaches every partition's ``ch_clk`` logic straight from its pin.
 
 To return to functional use, assert every reset, set ``scan_en`` and ``test_mode`` to 0, start the functional clocks and release the resets as above.
 The resets must be asserted when ``test_mode`` falls, because the flops still hold shifted values and each synchronized reset is then taken from its synchronizer again.

@@ -10,6 +10,7 @@ interface tru_tb_if;
   logic ch_rst_n [4];
   bit ch_run [4];
   realtime ch_half [4];
+  logic test_mode;
 
   // channel ports
   logic ch_valid [4];

@@ -6,7 +6,6 @@ module tru_top_tb;
   tru_tb_if ports();
   tru_top_test bench;
 
-  logic test_mode;
   logic scan_en;
   logic [SCAN-1:0] scan_in;
   logic [SCAN-1:0] scan_out;
@@ -54,7 +53,7 @@ module tru_top_tb;
     .trace_data(ports.trace_data),
     .trace_ready(ports.trace_ready),
     .trig_out(ports.trig_out),
-    .test_mode(test_mode),
+    .test_mode(ports.test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in),
     .scan_out(scan_out)
@@ -146,7 +145,7 @@ module tru_top_tb;
 
   // run the test named by +test
   initial begin
-    test_mode = 1'b0;
+    ports.test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
     ports.core_rst_n = 1'b0;

@@ -659,16 +659,18 @@ class tru_top_test;
     vif.cfg_rst_n = 1'b1;
   endtask
 
-  // power-on reset and first checks
-  task start_up();
+  // power-on reset and first checks; test_mode changes only while every reset is low
+  task start_up(bit test_mode = 1'b0);
     logic [31:0] value;
-    note($sformatf("%s: reset", test_name));
+    note($sformatf("%s: reset%s", test_name, test_mode ? " into test_mode" : ""));
     vif.core_rst_n = 1'b0;
     vif.cfg_rst_n = 1'b0;
     for (int ch = 0; ch < 4; ch++) begin
       vif.ch_rst_n[ch] = 1'b0;
     end
-    #60.0;
+    #10.0;
+    vif.test_mode = test_mode;
+    #50.0;
     vif.cfg_rst_n = 1'b1;
     #0.37;
     vif.core_rst_n = 1'b1;
@@ -3447,6 +3449,176 @@ class tru_top_test;
   endtask
 
   // ---------------------------------------------------------------
+  // core reset across every channel
+
+  // Every channel traces and writes the shadow up to a core reset and keeps
+  // writing one word of its own during it. Those writes must be dropped and not
+  // counted, and each channel's first beat afterwards must be a restart beat.
+  // In test_mode the core reset reaches the channel side straight from its pin.
+  task core_reset_channels(bit test_mode);
+    string mode;
+    int kept_word [4];
+    logic [63:0] kept_value [4];
+    logic [63:0] value;
+    logic [31:0] count;
+    realtime fall;
+    mode = test_mode ? "in test_mode" : "in functional mode";
+    if (test_mode) begin
+      start_up(1'b1);
+    end
+
+    // trace every command, and give each channel a word of its own
+    set_window(32'h0000_0000);
+    for (int ch = 0; ch < 4; ch++) begin
+      ch_write(ch, CH_TRACE_FILT, 32'h8000_FFFF);
+      kept_word[ch] = 8 * (200 + ch) + 2 * ch;
+      kept_value[ch] = 64'h4B45_5054_0000_0000 | 64'(rand32());
+      send(ch, CMD_WRITE, word_addr(kept_word[ch]), kept_value[ch], 8'hFF);
+    end
+    settle(100.0);
+
+    // run traced writes in each channel's own banks into the reset
+    note($sformatf("%s: core reset %s with four channels in traffic", test_name, mode));
+    for (int ch = 0; ch < 4; ch++) begin
+      for (int n = 0; n < 160; n++) begin
+        send(ch, CMD_WRITE, word_addr(8 * (32 * ch + int'(pick(32))) + 2 * ch + int'(pick(2))), sparse64(), 8'hFF);
+      end
+    end
+    #(60.0 + real'(pick(40)));
+    core_reset_begin();
+    fall = $realtime;
+
+    // write the kept words while every write side must be in reset
+    #10.0;
+    for (int ch = 0; ch < 4; ch++) begin
+      drive_q[ch].delete();
+      for (int n = 0; n < 48; n++) begin
+        send(ch, CMD_WRITE, word_addr(kept_word[ch]), 64'hBAD0_0000_0000_0000 | 64'(n) | (64'(ch) << 32), 8'hFF);
+      end
+    end
+    wait_all_sent();
+    if ($realtime - fall > 90.0) begin
+      error($sformatf("the writes in reset ended %0.1f ns after the fall, too close to the rise", $realtime - fall));
+    end
+    #(fall + 100.0 - $realtime);
+    core_reset_end();
+    #100.0;
+
+    // nothing captured during the reset was counted or reached the shadow
+    for (int ch = 0; ch < 4; ch++) begin
+      ch_read(ch, CH_EVT_LOST, count);
+      if (count !== 32'h0) begin
+        error($sformatf("%s: channel %0d EVT_LOST counts %0d, but its traffic cannot fill its FIFO, so it counted events that arrived in the core reset",
+                        mode, ch, count));
+      end
+      ch_read(ch, CH_BEAT_LOST, count);
+      if (count !== 32'h0) begin
+        error($sformatf("%s: channel %0d BEAT_LOST counts %0d after the core reset", mode, ch, count));
+      end
+      ch_expect(ch, CH_TRACE_FILT, "TRACE_FILT kept over a core reset");
+      image_read(kept_word[ch], value);
+      if (value !== kept_value[ch]) begin
+        error($sformatf("%s: word %0d of channel %0d reads %016h after the core reset, expected %016h, so a write captured in the reset reached the shadow",
+                        mode, kept_word[ch], ch, value, kept_value[ch]));
+      end
+    end
+
+    // each channel's first beat after the reset is a restart beat
+    set_comparator(0, C - 1, 32'hFFFF_FFE0, 32'hFFFF_FFE0, 64'h0, 64'h0, 16'h8000, 1'b1);
+    set_level(0, 4'b0000, hit_bit(0, C - 1), 1);
+    reg_write(REG_POST, 32'd100);
+    commit();
+    arm();
+    for (int ch = 0; ch < 4; ch++) begin
+      for (int n = 0; n < 40; n++) begin
+        send(ch, 4'h6, 32'h3300_0000 + 32'(ch << 16) + 32'(n * 16), 64'(n + 1), 8'hFF);
+      end
+    end
+    idle(0, 8);
+    send(0, 4'hF, 32'hFFFF_FFE0, 64'h0, 8'h00);
+    collect_drain();
+    for (int ch = 0; ch < 4; ch++) begin
+      if (ring_header[ch][56:48] === 9'h1FF) begin
+        error($sformatf("%s: ring %0d holds %0d beats and no restart beat, but the first beat after the core reset must be one",
+                        mode, ch, ring_header[ch][24:16]));
+      end else if (ring_header[ch][56:48] !== 9'd0) begin
+        error($sformatf("%s: ring %0d oldest restart is beat %0d, but the first beat after the core reset must be one",
+                        mode, ch, ring_header[ch][56:48]));
+      end else begin
+        void'(check_ring(ch, 1'b0, 30));
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------
+  // hit walk
+
+  // Comparator k of every channel hits command 4 + k at address 0 and nothing
+  // else. Level I counts the C hit bits of channel I, C times, so it completes
+  // only if every one of them reaches the sequencer.
+  task test_hit_walk();
+    logic [3:0] expected;
+    realtime last_capture;
+    txn_t t;
+    int tag;
+    int found;
+    for (int ch = 0; ch < 4; ch++) begin
+      for (int k = 0; k < C; k++) begin
+        ch_write(ch, CH_CMP + 8'(8 * k) + CMP_CTL, 32'h8000_0000 | (32'd1 << (4 + k)));
+      end
+    end
+    for (int level = 0; level < 4; level++) begin
+      set_level(level, 4'b0000, HITS_W'({C{1'b1}}) << (level * C), C);
+    end
+    reg_write(REG_SEQ_CTRL, 32'd3);
+    commit();
+    arm();
+
+    // walk the hit bits of one channel at a time
+    for (int ch = 0; ch < 4; ch++) begin
+      note($sformatf("hit_walk: hit bits %0d to %0d of channel %0d", ch * C, ch * C + C - 1, ch));
+      expected = '0;
+      for (int k = 0; k < C; k++) begin
+        t = transaction(4'(4 + k), 32'h0, rand64(), 8'(rand32()));
+        if (model.cmp_hits(ch, t) != (C'(1) << k)) begin
+          error($sformatf("channel %0d comparator hits %b on command %0d, expected comparator %0d alone",
+                          ch, model.cmp_hits(ch, t), 4 + k, k));
+        end
+        expected |= model.event_step(ch, t);
+        tag = 7000 + ch * C + k;
+        send(ch, t.cmd, t.addr, t.data, t.be, tag);
+      end
+      if (expected != (4'b1 << ch)) begin
+        error($sformatf("the model expects trig_out pulses %b, not trig_out[%0d] alone", expected, ch));
+      end
+      found = errors;
+      wait_sent(ch);
+      #40.0;
+      last_capture = tag_time[tag];
+      if (pulse_count[ch] == 0) begin
+        error($sformatf("channel %0d walked: trig_out[%0d] did not pulse, so a hit bit from %0d to %0d did not reach the sequencer",
+                        ch, ch, ch * C, ch * C + C - 1));
+      end
+      for (int b = 0; b < 4; b++) begin
+        if (pulse_count[b] != ((b <= ch) ? 1 : 0) && !(b == ch && pulse_count[b] == 0)) begin
+          error($sformatf("channel %0d walked: trig_out[%0d] pulsed %0d times since ARM, expected %0d",
+                          ch, b, pulse_count[b], (b <= ch) ? 1 : 0));
+        end
+      end
+      if (pulse_count[ch] == 1 && pulse_time[ch] < last_capture) begin
+        error($sformatf("trig_out[%0d] pulsed %0.1f ns before the last hit of channel %0d was captured",
+                        ch, last_capture - pulse_time[ch], ch));
+      end
+
+      // stop at the first channel that fails, since the later levels are not reached
+      if (errors != found) begin
+        return;
+      end
+    end
+    status_bit(ST_TRIGGERED, 1'b1, "after every hit bit");
+  endtask
+
+  // ---------------------------------------------------------------
   // main
 
   task run_test();
@@ -3466,6 +3638,9 @@ class tru_top_test;
       "hit_order": test_hit_order();
       "port_core_reset": test_port_core_reset();
       "window_move": test_window_move();
+      "core_reset_channels": core_reset_channels(1'b0);
+      "core_reset_test_mode": core_reset_channels(1'b1);
+      "hit_walk": test_hit_walk();
       default: error($sformatf("no test named %s", test_name));
     endcase
   endtask

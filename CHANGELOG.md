@@ -33,6 +33,7 @@ Not signed off.
 - A write to `WINDOW` that changes `WINDOW_BASE` sets `SHADOW_STALE` and fails a running seed (design review row 45, `test=window_move`).
 - The interface states twelve behaviours that it misstated or left out, among them the channel-reset races on register access and the events that the top takes ahead of a waiting request.
 - The top is laid out on committed copies of the partition's views (`flow/tru_top/channel_views`), so that a new partition layout does not move the top's layout; sign-off times it with the partition's views as built.
+- Three bench tests close two gaps that the mutation check found. `hit_walk` (in the freeze run) hits every comparator of every channel once and needs all 36 bits of the channel hit vector to complete the sequencer's four levels. `core_reset_channels` and `core_reset_test_mode` (in the hit_order run) reset the core while all four channels trace and write, and check on each channel that nothing captured in the reset is counted in `EVT_LOST` or `BEAT_LOST` or reaches the shadow, and that the first beat afterwards is a restart beat. The second runs with `test_mode` at 1, where the core reset reaches the partitions' `ch_clk` logic straight from its pin.
 
 ## 1.0
 
