@@ -64,9 +64,11 @@ if {![llength $unmatched]} {
   puts "check_flow: ok   every name in the SDC matches"
 }
 
-# Find the ports that a false path of their own starts from, in the
-# constraints as the tool holds them, so that an endpoint fed only by such
-# ports counts as excepted rather than unconstrained.
+# Find the ports that a false path or a max delay of their own starts from,
+# in the constraints as the tool holds them, so that an endpoint fed only by
+# such ports counts as excepted rather than unconstrained. check_setup lists
+# an endpoint of an unclocked port although a max delay from the port times
+# it, as for a reset port into a plain synchronizer.
 set written [file join [file dirname $::env(CHECK_ODB)] check_flow_written.sdc]
 write_sdc $written
 set stream [open $written]
@@ -75,7 +77,8 @@ close $stream
 file delete $written
 set false_from {}
 foreach command [split $text "\n"] {
-  if {[regexp {^set_false_path\s+-from\s+(.*)$} [string trim $command] -> rest]
+  if {([regexp {^set_false_path\s+-from\s+(.*)$} [string trim $command] -> rest]
+       || [regexp {^set_max_delay\s+(?:-ignore_clock_latency\s+)?-from\s+(.*)$} [string trim $command] -> rest])
       && ![regexp -- {-(to|through|setup|hold|rise|fall)\M} $rest]} {
     foreach {match port} [regexp -all -inline {get_ports \{([^\}]+)\}} $rest] {
       lappend false_from $port
@@ -99,7 +102,7 @@ foreach line [split $report "\n"] {
     }
   } elseif {$section eq "endpoints" && [string trim $line] ne ""} {
     # An endpoint passes only if every start point of its fan-in is a port
-    # that an explicit false path starts from.
+    # that an explicit false path or max delay starts from.
     set endpoint [string trim $line]
     set object [get_pins -quiet $endpoint]
     if {![llength $object]} {
@@ -131,7 +134,7 @@ if {$gaps > 20} {
   fail "[expr {$gaps - 20}] more unconstrained endpoints"
 }
 if {$gaps == 0} {
-  puts "check_flow: ok   no unconstrained endpoint, unclocked register or loop ($excepted endpoints fed only by false-path ports)"
+  puts "check_flow: ok   no unconstrained endpoint, unclocked register or loop ($excepted endpoints fed only by false-path or max-delay ports)"
 }
 
 # check the macros
