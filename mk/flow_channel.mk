@@ -53,10 +53,23 @@ channel-route:
 channel-final:
 	$(CHANNEL_FLOW) finish
 
-# buffer the scan ports of the routed partition, and write its final
-# database and GDS again
+# buffer the scan ports of the routed partition, route them in rounds as the
+# top's ECO does, and write its final database and GDS again
+CHANNEL_ECO_ROUNDS ?= 7
+CHANNEL_ECO_NETS = $(CHANNEL_RESULTS)/6_0_eco_access_nets.txt
+CHANNEL_ECO_MARK = $(CHANNEL_RESULTS)/6_0_eco_access_mark.txt
 channel-eco:
 	$(CHANNEL_FLOW) run RUN_LOG_NAME_STEM=6_0_eco_scan_ports RUN_SCRIPT=$(CURDIR)/flow/tru_channel/eco_scan_ports.tcl
+	rm -f $(CHANNEL_ECO_NETS)
+	@round=1; while :; do \
+	  rm -f $(CHANNEL_ECO_MARK); \
+	  $(CHANNEL_FLOW) run RUN_LOG_NAME_STEM=6_0_eco_route_$$round ECO_ACCESS_NETS=$(CHANNEL_ECO_NETS) \
+	    ECO_ACCESS_MARK=$(CHANNEL_ECO_MARK) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl && break; \
+	  test -f $(CHANNEL_ECO_MARK) || { echo "channel-eco: route round $$round failed"; exit 1; }; \
+	  test $$round -lt $(CHANNEL_ECO_ROUNDS) || { echo "channel-eco: DRT-1231 in all $$round rounds"; exit 1; }; \
+	  echo "channel-eco: round $$round stopped on DRT-1231 at $$(cat $(CHANNEL_ECO_MARK)), route again"; \
+	  round=$$((round + 1)); \
+	done
 	$(CHANNEL_FLOW) do-6_report do-gds
 
 # Write the views one corner a session, from the final database and its

@@ -81,7 +81,7 @@ top-eco-route:
 	@round=1; while :; do \
 	  rm -f $(TOP_ECO_MARK); \
 	  $(TOP_FLOW) run RUN_LOG_NAME_STEM=6_0_eco_route_$$round ECO_ACCESS_NETS=$(TOP_ECO_NETS) \
-	    ECO_ACCESS_MARK=$(TOP_ECO_MARK) RUN_SCRIPT=$(CURDIR)/flow/tru_top/eco_route.tcl && break; \
+	    ECO_ACCESS_MARK=$(TOP_ECO_MARK) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl && break; \
 	  test -f $(TOP_ECO_MARK) || { echo "top-eco: route round $$round failed"; exit 1; }; \
 	  test $$round -lt $(TOP_ECO_ROUNDS) || { echo "top-eco: DRT-1231 in all $$round rounds"; exit 1; }; \
 	  echo "top-eco: round $$round stopped on DRT-1231 at $$(cat $(TOP_ECO_MARK)), route again"; \

@@ -123,15 +123,5 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: cleared the non-default rule of $ruled nets"
-set route_args {}
-if {[info exists ::env(ECO_ROUTE_END_ITERATION)]} {
-  lappend route_args -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
-}
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -drc_report_iter_step 1 -verbose 1 {*}$route_args
-
-# fill and connect the supplies again
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_antennas
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-puts "eco: wrote $::env(RESULTS_DIR)/6_1_fill.odb"
+write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
+puts "eco: wrote $::env(RESULTS_DIR)/6_0_eco_placed.odb; eco_route.tcl routes it"

@@ -1,14 +1,14 @@
-# TRU top ECO: detailed route of the repaired database
+# Detailed route of an ECO's placed database
 
-# The route of the ECO's touched nets stopped on pins of untouched nets
-# without an access point (DRT-1231, review row 33). Such a pin's net then
+# The route of an ECO's touched nets can stop on a pin of an untouched net
+# that has no access point (DRT-1231, review row 33). Such a pin's net then
 # loses its wires as well and the route starts again, in a new session from
-# the database that eco_timing.tcl wrote: a second detailed_route in the
-# same session started from the first one's unfinished state (2,547
-# violations already at 10% of its first pass). This session routes once.
-# On DRT-1231 it adds the pin's net to ECO_ACCESS_NETS and writes
-# ECO_ACCESS_MARK, so that make starts the next round; any other error
-# stops the stage.
+# the database that the ECO's placement step wrote (6_0_eco_placed.odb): a
+# second detailed_route in the same session started from the first one's
+# unfinished state (2,547 violations already at 10% of its first pass).
+# This session routes once. On DRT-1231 it adds the pin's net to
+# ECO_ACCESS_NETS and writes ECO_ACCESS_MARK, so that make starts the next
+# round; any other error stops the stage.
 source $::env(SCRIPTS_DIR)/load.tcl
 read_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
 set block [ord::get_db_block]
