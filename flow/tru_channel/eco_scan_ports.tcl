@@ -87,13 +87,43 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: buffered $count scan ports"
 
+# size up the drivers of nets over the slew limit
+# The partition's layout for the sampled core reset left 15 pins up to 19 ps
+# over the 320 ps limit at SS at sign-off, on nets whose drivers the flow
+# left small. The drivers are sized up on the flow's extraction against
+# 290 ps, which covers its difference from sign-off's.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+set_max_transition 290 [current_design]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+source [file join [file dirname $::env(PRE_GLOBAL_ROUTE_TCL)] .. tru_top eco_sizing.tcl]
+tru_size_up_slew_drivers 3
+set resized [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+  dict set resized $name 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend changed $net
+    }
+  }
+}
+puts "eco: sized up [dict size $resized] drivers"
+
 # legalize the new cells and route the changed nets again
 # The other cells are locked meanwhile, since a neighbour that moved would
 # keep wires that no longer meet its pins.
 source [file join [file dirname $::env(PRE_GLOBAL_ROUTE_TCL)] .. scripts connect_supplies.tcl]
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_* [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_* [$inst getName]]
+      && ![dict exists $resized [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
