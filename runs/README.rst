@@ -150,6 +150,36 @@ Area is the standard-cell area with taps.
      - 12,732, 2,396, 1,670, 90, 23, 19 and 0, pass for pass as channel-route-3
      - as channel-route-3
      - ``tru_top_route_14.rst``
+   * - channel-route-5
+     - the partition's RTL with its sampled core reset (design review row 43), from an empty build folder on eight threads
+     - GDS after the detailed route (1 h 37 min), then its ECOs
+     - as channel-eco-8 below
+     - 0
+     - as channel-eco-8 below
+     - 0 (global route)
+     - 11,874, 2,235, 1,630, 189, 35, 14, 8, 8 and 0
+     - 23,766 cells after synthesis
+     - ``channel_route_2.rst``
+   * - channel-eco-7
+     - channel-route-5 with the scan-port ECO, routed in rounds
+     - second route round clean (58, 1, 5, 0); channel-signoff-9 failed ``electrical``; not adopted
+     - +57.95 at SS
+     - 0
+     - +0.43 at FF
+     - not run (incremental)
+     - 0
+     - 4,461.6 (sign-off's cell area)
+     - ``channel_route_2.rst``
+   * - channel-eco-8
+     - channel-route-5's route, fill and final report again, with the scan-port ECO and drivers sized up against 290 ps of slew
+     - one route round clean (576, 39, 24, 1, 1, 0); views committed; channel-signoff-10 gave SIGNOFF PASS (28 passed, ``--record``)
+     - +57.95 at SS
+     - 0
+     - +0.43 at FF
+     - not run (incremental)
+     - 0
+     - 4,461.8 (sign-off's cell area)
+     - ``channel_route_2.rst``
 
 After the die goal joined the locked limits and the partition's views were compared with the committed ones (``[[rebuilt]]``), channel-signoff-4 repeated the whole run on channel-eco-5 and gave SIGNOFF PASS (29 passed, ``die_area_um2`` 7,387.4 against 7,400), and channel-signoff-5 gave SIGNOFF PASS with ``--release`` (48 minutes at three jobs).
 

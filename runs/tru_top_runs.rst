@@ -460,6 +460,26 @@ Overflow is the global placer's final density overflow, and area is the standard
      - 1,529, 89, 50, 12, 12, 14 and 0
      - 137 cells changed; 13 data pins still over the slew limit at the strongest drivers, 34 clock pins over 55 ps at SS in the ECO's reading
      - ``tru_top_route_16.rst``
+   * - top-route-16
+     - the RTL of design review rows 43 to 45 at commit ``ab9cf41``'s scripts, on the committed copies of channel-route-4's views, from an empty build folder (eight threads)
+     - detailed route, clean after nine passes (54 min 34 s); fill and final report
+     - +0.4 after the setup repair at global route; -53.8 on 7 endpoints at sign-off (``--only`` run)
+     - 0.0 after the setup repair
+     - +6.4 after the global route's repair (441 endpoints, 106 delay cells); -15.0 at FF on 15 endpoints at sign-off
+     - 2 gcells over by one track after the repairs
+     - 26,355, 6,950, 5,921, 451, 28, 14, 2, 2 and 0 after nine passes
+     - 34,710 cells after synthesis; 44, 10 and 13 slew pins; clock slew met
+     - ``tru_top_route_17.rst``
+   * - top-eco-6
+     - routed ECO on top-route-16 with sign-off's extraction (``make top-eco-rc``, eight threads)
+     - one route round, clean after six passes; fill, final report and GDS; database of record
+     - met at sign-off (top-signoff-16)
+     - 0
+     - -15.0 at FF on 12 endpoints at the partition's new ``ch_addr`` hold requirement, -5.4 in the scan mode at SS
+     - not run (incremental)
+     - 780, 36, 11, 2, 2 and 0
+     - 79 cells changed; 1, 1 and 4 slew pins
+     - ``tru_top_route_17.rst``
 
 Runs top-place-9 and top-place-10 place the top on the partition abstract with 14 scan pairs and stitch the top's own 15 chains after global placement.
 Top-place-10 has a 20 um band under the SRAM columns, which made the die 557.82 x 105.30 um, and it roughly halved the overflow of a trial global route (``tru_top_place_4.rst``).

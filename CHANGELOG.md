@@ -34,6 +34,10 @@ Not signed off.
 - The interface states twelve behaviours that it misstated or left out, among them the channel-reset races on register access and the events that the top takes ahead of a waiting request.
 - The top is laid out on committed copies of the partition's views (`flow/tru_top/channel_views`), so that a new partition layout does not move the top's layout; sign-off times it with the partition's views as built.
 - Three bench tests close two gaps that the mutation check found. `hit_walk` (in the freeze run) hits every comparator of every channel once and needs all 36 bits of the channel hit vector to complete the sequencer's four levels. `core_reset_channels` and `core_reset_test_mode` (in the hit_order run) reset the core while all four channels trace and write, and check on each channel that nothing captured in the reset is counted in `EVT_LOST` or `BEAT_LOST` or reaches the shadow, and that the first beat afterwards is a restart beat. The second runs with `test_mode` at 1, where the core reset reaches the partitions' `ch_clk` logic straight from its pin.
+- CI's flow check counts an endpoint fed only by ports with a max delay of their own as excepted, since `check_setup` lists the partition's new reset sample as unconstrained although the reset ports' max delay times it.
+- The partition's ECO routes in rounds past `DRT-1231` with the top's route script (now `flow/scripts/eco_route.tcl`) and sizes up the drivers of nets over the slew limit.
+- The partition was laid out again (channel-route-5, channel-eco-8) and passes sign-off (channel-signoff-10, SIGNOFF PASS); its views are committed.
+- The top was laid out again on the repaired RTL (top-route-16, top-eco-6, `runs/tru_top_route_17.rst`): setup and clock slew are met, and its sign-off fails where the partition's new views differ from the ones it was laid out on.
 
 ## 1.0
 

@@ -6,44 +6,42 @@ The top (`tru_top`) keeps a shadow copy of a 16 KB window of the prototype's mem
 
 ![Routed partition: M2 blue, M3 red, M4 green, M5 orange](runs/tru_channel_routed.png)
 
-![Routed top (top-eco-3): M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 teal](runs/tru_top_routed.png)
+![Routed top (top-eco-6): M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 teal](runs/tru_top_routed.png)
 
 ## Status
 
 The design is **not signed off**: the partition is, the top is not.
-The partition's figures come from commit `c03a261`'s RTL and scripts, rebuilt from an empty build folder as channel-route-4.
-The top's database of record is top-eco-3, the routed ECO of top-route-14 with the scripts of commit `eeb75e7` (`runs/tru_top_route_15.rst`); top-route-14 is described in `runs/tru_top_route_14.rst`.
+Every figure below comes from commit `bf41654`'s RTL and scripts (with this README's commit, which changes records and the pending list only), built from an empty build folder on this machine.
+The partition's database of record is channel-eco-8, the top's is top-eco-6, the routed ECO of top-route-16 (`runs/channel_route_2.rst`, `runs/tru_top_route_17.rst`).
 
 | level | database | sign-off | verdict |
 |---|---|---|---|
-| `tru_channel` | channel-route-4 and its ECO channel-eco-6 | channel-signoff-7, every check in one run on eight jobs (20 minutes), `rebuilt` and `record` among them | SIGNOFF PASS, 29 passed |
-| `tru_top` | top-eco-3, routed clean | top-signoff-15, every check in one run on eight jobs with `--record`, cut off when its machine was shut down: of the checks that ended, `slack`, `electrical` and `clocks` fail and `gatesim` fails on the command's simulator ('tool:'), and 22 pass, `lvs`, `ir`, `power`, `sdc`, `routing` and `rebuilt` among them; `drc`, `mutants`, `levels`, `goals` and `record` had not ended | none (the run was cut off); not signed off |
+| `tru_channel` | channel-route-5 and its ECO channel-eco-8 | channel-signoff-10, every check in one run on four jobs with `--record`, `rebuilt` among them | SIGNOFF PASS, 28 passed |
+| `tru_top` | top-eco-6, routed clean | top-signoff-16, every check in one run on eight jobs with `--record` | not signed off; the failing checks are listed below |
 
 What keeps the top from SIGNOFF PASS, each item in `signoff/pending`:
-- `slack`: setup misses by 3.4 ps at SS on one of 18,676 endpoints, a receive stage's clock gate enable; hold is met at every corner in both modes (top-route-14 missed setup by 56.5 ps on 11 endpoints).
-- `electrical`: 28 pins over the 320 ps slew limit at SS, 8 at TT and 15 at FF, worst 412 ps, on nets whose drivers are already the strongest of their family (277, 10 and 6 pins on top-route-14).
-- `clocks`: 90.4 ps of clock slew at TT against 60 on 45 of 8,377 clock pins, on leaf nets of the receive stages' gated trees.
-- `goals` (not ended in top-signoff-15; on top-route-14 it failed): the die is 65,877.8 um2 against the goal of 60,200 um2, because the row of twelve SRAMs sets the center's width.
-- `gatesim`: the command's gate-level simulator fails two of the bench's eleven tests on a compare that it evaluates only at start-up, again with its version 1.6d; the project's own gate-level run (`make gatesim-top`) passes all of them on the synthesized and the final netlist (`runs/tru_top_gatesim_1.rst`), so this row's reason starts with 'tool:'.
+- `macros`, `lvs`, `drc` and `levels`: the top is laid out on committed copies of the partition's earlier views (`flow/tru_top/channel_views`, channel-route-4's), and the partition was laid out again for its sampled core reset, so its LEF differs in the west edge of its obstructions and the top's GDS holds the partition's earlier drawing. The top must be laid out again on the new views.
+- `slack`: setup is met at every corner in both modes; hold misses by 15.0 ps at FF on 12 endpoints at `u_channel3`'s `ch_addr` inputs, whose hold requirement rose from 51.1 to 72.9 ps with the partition's new layout, and by 5.4 ps on one scan input in the scan mode.
+- `electrical`: 1 pin over the 320 ps slew limit at SS, 1 at TT and 4 at FF, worst 375 ps, on the clock gates' test-enable net, whose drivers are at the strongest size of their family.
+- `goals`: the die is 65,877.8 um2 against the goal of 60,200 um2, because the row of twelve SRAMs sets the center's width.
+- `gatesim`: the command's gate-level simulator fails the tests `bridge` and `resets` on a compare that it evaluates only at start-up ('tool:', `runs/tru_top_gatesim_1.rst`); the run that carries `core_reset_test_mode` also fails on both netlists, and is listed in the same row until it is diagnosed.
 
-The routed ECO (`make top-eco`, `flow/tru_top/eco_timing.tcl`) now repairs on sign-off's own extraction without creating nets that its timing cannot see: slew by sizing up drivers, setup by sizing and Vt swaps, hold with delay cells for which the partitions' early arcs are scaled to what flat timing reads (design review rows 39 and 40).
-An earlier form of it, top-eco-2, which split clock leaves and buffered long nets on wire loads, came out of the route with setup at -96.5 ps and hold at -59.9 ps, and was not adopted.
-
-The partition's figures are those of its database of record since channel-route-3, which its rebuild repeats pass for pass (12,732, 2,396, 1,670, 90, 23, 19 and 0 violations).
-RTL freeze was declared at commit `03098a9`; the RTL changed twice since, each time for a reason from a report (design review rows 28 and 38).
+The clock slew of the top is met for the first time (top-signoff-16 `clocks` passes), since the tree step splits clock leaves wider than 30 um with their driver in the box.
+RTL freeze was declared at commit `03098a9`; the RTL changed since for reasons from reports and failing tests (design review rows 28, 38 and 43 to 45).
 
 ## Release 1.0
 
-Release 1.0 is recorded in `CHANGELOG.md`, on the partition's sign-off and the top's best routed database; it is not signed off.
-The open items, which are the rows of `signoff/pending`, in plain words:
-- The top misses setup by 3.4 ps at one receive stage's clock gate, has 28 pins over the slew limit and 45 clock pins over the clock slew limit (`tru_top:slack`, `tru_top:electrical`, `tru_top:clocks`).
-- The skew of `core_clk` across the hierarchy is 148.2 ps against 100 (`clock_skew_core_clk_hierarchy`); its insertion delay, 563.7 ps, is now within 600.
-- The flat timing of both levels together misses setup by 3.4 ps on the same path (`flat_setup_core_clk`); flat hold is met.
+Release 1.0 is recorded in `CHANGELOG.md`, on the partition's sign-off and the top's best routed database of its day (top-eco-3); it is not signed off.
+The changes since are under Unreleased in `CHANGELOG.md`.
+The open items now, which are the rows of `signoff/pending`, in plain words:
+- The top was laid out on the partition's earlier views, so its sign-off rejects the partition's LEF, GDS and hold requirements as they now stand (`tru_top:macros`, `tru_top:lvs`, `tru_top:drc`, `tru_top:levels`, `tru_top:slack`).
+- The top has 1, 1 and 4 pins over the slew limit at SS, TT and FF on the test-enable net (`tru_top:electrical`).
+- The skew of `core_clk` across the hierarchy is 148.2 ps against 100 on top-eco-3 (`clock_skew_core_clk_hierarchy`).
+- The flat timing of both levels together missed setup by 3.4 ps on top-eco-3 (`flat_setup_core_clk`).
 - The global route's hold repair stops short of its margin, and the routed ECO takes the rest (`top_hold_repair`).
 - The center region starts at 39.0% of its area against 52%, and the die misses its goal (`top_starting_utilization`, `tru_top:goals`).
-- The command's gate-level simulation fails on a simulator fault; the project's own run stands in (`tru_top:gatesim`).
-- `make signoff` has not been run from a clean checkout in one go: it runs the levels one after the other, and the partition's detailed route alone takes about four and a half hours, so both levels were rebuilt from an empty build folder with the same make targets side by side (channel-route-4, top-route-14), and the top's ECO was run on its own.
-- The top's `--release` run has not been made.
+- The command's gate-level simulation fails on a simulator fault, and one more of its runs fails on top-eco-6, not yet diagnosed; the project's own run passes all of them (`tru_top:gatesim`).
+- `make signoff` has not been run from a clean checkout in one go; the levels were built from an empty build folder with the same make targets side by side, and the top's `--release` run has not been made.
 
 ## Targets and measured results
 
@@ -51,34 +49,34 @@ Setup is at the slow corner (SS) and hold at the fast corner (FF), with 5% OCV a
 
 | target | required | measured | run |
 |---|---|---|---|
-| partition cells, `COMPARATORS` 4 to 12 | nearest 24,000 | 24,027 at 9 | `runs/channel_synth_1.rst` |
-| top cells | about 18,000 | 34,950 after synthesis (8,377 flops, 188 clock gates); the top has no sizing parameter (`doc/plan.rst`, `make top-cells`) | top-route-14 |
+| partition cells, `COMPARATORS` 4 to 12 | nearest 24,000 | 24,027 at 9 in the sizing run; 23,766 in the synthesis of channel-route-5 (sign-off `size` passes) | `runs/channel_synth_1.rst`, channel-signoff-10 |
+| top cells | about 18,000 | 34,694 after synthesis in sign-off (34,710 in the flow); the top has no sizing parameter (`doc/plan.rst`, `make top-cells`) | top-signoff-16 |
 | partition starting utilization | 58% | 57.7% (86.04 x 85.86 um die), 64.0% routed after the ECO | `make utilization` |
 | top starting utilization (center region, plan's definition) | 52% | 39.0% on top-route-14's floorplan, 45.9% routed (missed: the row of twelve SRAMs and its logic channels set the center's width, and the bank pairs that start at 52% overflow, review row 25, `runs/tru_top_place_8.rst`) | `make utilization` on top-eco-3 |
 | die area goal | at most 7,400 um2 (partition), 60,200 um2 (top) | 7,387.4 um2 (passes); 65,877.8 um2 at the top (missed, review row 34) | channel-signoff-4, `outline.tcl` |
 | strip outline | about 5 : 1 | 603.94 x 109.08 um, 5.5 : 1 | top-route-14 |
 | channels between partitions | at most 12 um | 5.98 um | `make channel-widths` |
 | scan chains | about 500 flops, per domain | 489 or 490 (partition `ch_clk`), 386 (partition `core_clk`), 486 or 487 in 17 chains (top `core_clk`), 89 (`cfg_clk`); all 74 chains flushed through the final netlists | `make top-scan-shift` on top-eco-3 |
-| fixed latency, FIFO pop to `trig_out`, no contention | at most 8 core cycles | 7 cycles on every channel | `make bench-latency`, in CI |
-| partition setup and hold | met in both modes at SS, TT, FF | met: setup +55.7 ps (SS), hold +0.4 ps (FF) | channel-signoff-4, channel-signoff-7 |
-| top setup and hold | met in both modes at SS, TT, FF | setup -3.4 ps (SS, 1 endpoint, a receive stage's clock gate enable; -56.5 ps on 11 endpoints on top-route-14); hold met in both modes | top-signoff-15 on top-eco-3 |
-| detailed route | no violation | partition 0 (channel-route-4, as channel-route-3); top 0 after nine passes (26,624, 7,667, 6,446, 693, 207, 32, 20, 20, 0), and 0 after the ECO's route (5,357, 531, 282, 27, 6, 5, 5, 0) | top-route-14, top-eco-3 |
+| fixed latency, FIFO pop to `trig_out`, no contention | at most 8 core cycles | 7 cycles on every channel, with the hits now released with the grant | `make bench-latency`, in CI |
+| partition setup and hold | met in both modes at SS, TT, FF | met: setup +58.0 ps (SS), hold +0.4 ps (FF) | channel-signoff-10 on channel-eco-8 |
+| top setup and hold | met in both modes at SS, TT, FF | setup met, +5.5 ps (SS); hold -15.0 ps at FF on 12 endpoints at `u_channel3`'s `ch_addr` inputs, whose requirement rose with the partition's new layout, and -5.4 ps on one scan input in the scan mode | top-signoff-16 on top-eco-6 |
+| detailed route | no violation | partition 0 after nine passes (channel-route-5), 0 after its ECO's route; top 0 after nine passes (26,355, 6,950, 5,921, 451, 28, 14, 2, 2, 0), and 0 after the ECO's route (780, 36, 11, 2, 2, 0) | channel-route-5, top-route-16, top-eco-6 |
 | partition `ch_clk` insertion and skew | 350 ps, 80 ps | 263.9 ps, 52.5 ps (SS, worst copy) | `make clock-report` on top-eco-3 |
 | partition `core_clk` skew | 80 ps | 24.5 ps (SS) | `make clock-report` on top-eco-3 |
 | `core_clk` insertion, any sink | 600 ps | 563.7 ps at SS at a receive-stage register of channel 1 (676.5 ps on top-route-12) | `make clock-report` on top-eco-3 |
 | `core_clk` skew across the hierarchy | 100 ps | 148.2 ps at SS over 9,899 registers (missed; 170.3 ps on top-route-12) | `make clock-report` on top-eco-3 |
 | scheduled offsets (SRAM clocks, 60 ps early planned) | at most 150 ps | 40.6 ps (bank 1) to 106.4 ps (ring 1) early, all within 150, and hold met at every SRAM input | `make skew-schedule` on top-eco-3 |
-| clock slew | at most 60 ps at TT | 90.4 ps on 45 of 8,377 pins (missed; 42 pins on top-route-14) | top-signoff-15 |
+| clock slew | at most 60 ps at TT | met on every clock pin of both levels (90.4 ps on 45 pins on top-eco-3) | top-signoff-16, channel-signoff-10 (`clocks`) |
 | hold buffers, partition | under 8% of cell area | 479 cells each copy, 48.89 um2, 1.09%, the ECO's delay cells included | `make hold-buffers` on channel-eco-6 |
 | hold buffers, top | under 10% of cell area | 4,654 cells, 470.12 um2, 6.73% of the cell area, the routed ECO's included (SRAM inputs 68, crossbar 721, scan 1,068, other 2,797) | `make hold-buffers` on top-eco-3 |
 | flat timing across the hierarchy | met | setup -3.4 ps (SS, 1 endpoint, as the top alone); hold met, +4.5 ps at FF on `core_clk` (-22.3 ps on 110 endpoints on top-route-14) | `make flat-timing` on top-eco-3 |
 | SLVT share | at most 35% of cells | 0.7% (partition), 0.4% (top) | `make slvt-share` on top-eco-3 |
-| static IR drop | 2% top, 1% partition | 0.18% partition; 1.30% VDD and 1.83% VSS at the top, on 151.7 mW | channel-signoff-4, top-signoff-15 |
-| scan-mode port budgets | 0 to 4 ns | met at three corners | top-signoff-15 (`sdc`) |
+| static IR drop | 2% top, 1% partition | 0.29% partition; 1.92% at the top, on 134.0 mW | channel-signoff-10, top-signoff-16 |
+| scan-mode port budgets | 0 to 4 ns | met at three corners | top-signoff-16 (`sdc`) |
 | shadow writes per 1,000 core cycles | at least 4,000 | 4,000 | `signoff --only bench`, `test=workload` |
-| testbench runs | all pass | all pass on RTL; on both netlists in the project's own gate-level run | `signoff --only lock,design,bench`, in CI; `make gatesim-top` |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (top); 30 of 30, 18 of 20 (partition) | `signoff --only mutants`, in CI on commit `b679bf7` (top) and `140b48e` (partition) |
-| coverage | 90% of lines and of branches | 99.8% and 99.5% (top); 99.4% and 98.4% (partition) | `signoff --only coverage`, in CI |
+| testbench runs | all pass | all 12 runs pass on RTL; on both netlists in the project's own gate-level run (16 runs on the final netlist) | `signoff --only lock,design,bench`, in CI; `make gatesim-top-final` on top-eco-6 |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (top); 30 of 30, 18 of 20 (partition) | top-signoff-16, channel-signoff-10 |
+| coverage | 90% of lines and of branches | 99.2% and 98.8% (top); 99.4% and 97.6% (partition) | top-signoff-16, channel-signoff-10 |
 
 The own reports of the table ran on the final databases (channel-eco-6 and top-eco-3) in this form, and so did `make top-scan-shift` (all 74 chains flushed) and `make gatesim-top-final` (15 of 15 runs pass).
 
@@ -88,17 +86,18 @@ Closed:
 - The specification (`doc/interface.rst`), the plan with its derived sizes and margins and the top's measured size (`doc/plan.rst`), the review table (`doc/design_review.rst`), the integration notes with the hand-off views (`doc/integration.rst`) and the skew schedule with its generated table (`doc/skew_schedule.rst`, `make skew-schedule`).
 - The RTL of both levels at full size, with the self-checking testbench, its reference model, mutants and coverage in CI, and the pop-to-trigger latency in core cycles with a planted fault (`make bench-latency`).
 - The two Murphi models of the shadow memory's ordering (`make model`, outside CI).
-- The partition, signed off (channel-signoff-7 on the rebuild, as channel-signoff-4 and -6 before it, and channel-signoff-5 with `--release`), with its GDS, LEF, Liberty views (one corner a session), netlist and SPEF, and its committed views equal to the ones just built (`rebuilt`).
+- The partition, signed off (channel-signoff-10 on channel-eco-8, its new layout for the sampled core reset; channel-signoff-4 to -8 on the earlier layout, and channel-signoff-5 with `--release`), with its GDS, LEF, Liberty views (one corner a session), netlist and SPEF, and its committed views equal to the ones just built (`rebuilt`).
 - The hand-off: `make handoff` writes GDS, DEF, netlist, LEF, Liberty and SPEF at SS, TT and FF, the SDC of each mode and the scan chains of both levels with a manifest, and fails on a missing or empty file (planted fault `handoff_missing_view`).
 - The top's one-row floorplan, with three floorplans for 52% on record (`runs/tru_top_place_7.rst`, `runs/tru_top_place_8.rst`), and the midline's congestion, which the east copy of the watch settings removed (`runs/tru_top_place_9.rst`).
-- The top's hold: sign-off meets hold at every corner in both modes on top-eco-3, and so does flat timing of both levels together, now that the routed ECO's hold repair reads the partitions' early arcs as flat timing does (design review row 39).
+- The top's setup: sign-off meets it at every corner in both modes on top-eco-6 (+5.5 ps at SS).
+- The top's clock slew: met on every clock pin on top-eco-6, with the tree step's split of wide clock leaves (design review row 41).
 - The top's `core_clk` insertion delay (563.7 ps at SS against 600) and the SRAM clock offsets (40.6 to 106.4 ps early, hold met at every SRAM input), on top-eco-3.
-- The top's static IR drop (1.30% and 1.83% on top-eco-3), its scan-mode port budgets, `drc` (on top-route-14; its run on top-eco-3 had not ended when the machine was shut down) and `lvs`.
+- The top's static IR drop (1.92% on top-eco-6) and its scan-mode port budgets.
 - The gate-level run of the top's bench on its netlists, in the project's own check (`make gatesim-top`, `make gatesim-top-final`, planted fault `make gatesim-top-case`).
 - The project's own reports as make targets, each seen to fail on a bad input (`make reports-cases`); the hold-cell report counts delay cells by what they are and plain buffers that carry the hold resolver's name, so that the ECO's cells and the global route's are in it.
 
 Open:
-- The top's sign-off (top-signoff-15 on top-eco-3): `slack` (-3.4 ps on one endpoint), `electrical` (28 pins), `clocks` (45 pins) and `goals`, with `gatesim` open on the command's simulator; the items are listed above. The run was cut off before `drc`, `mutants`, `levels`, `goals` and `record` ended, and its build folder was lost with the machine. The next step is a further round of the routed ECO, whose sizing now reads the clock pins too.
+- The top's sign-off (top-signoff-16 on top-eco-6): `macros`, `lvs`, `drc` and `levels`, because the top was laid out on the partition's earlier views; `slack` (hold at the partition's new `ch_addr` requirement), `electrical` (1, 1 and 4 pins), `goals` and `gatesim`; the items are listed above. The next step is to copy `views/tru_channel` into `flow/tru_top/channel_views` and lay the top out again (`make top-route`, `make top-final`, `make top-eco-rc`), about three hours here.
 - The top's `core_clk` skew across the hierarchy (148.2 ps): the receive stages' gated trees hang under gates that sit early in the tree, and the partitions' `csr_rdata` registers are the early end (`runs/tru_top_route_14.rst`).
 - The flow's own hold repair at global route does not read the partitions' early arcs as the ECO does, so a rebuild depends on the ECO for the flat hold misses (`top_hold_repair`).
 - The top's starting utilization and die goal, with the three floorplans tried (review rows 25 and 34).
@@ -117,7 +116,7 @@ The test command is
     make ci
 
 which `.ci/run` calls with an empty home.
-CI passed on the landing of commit `3eff286` in 1,569 s. The commits since then change the top's ECO scripts and their settings, which CI does not run, the top's Liberty views and the pending list.
+CI passed on the landing of commit `3eff286` in 1,569 s. A local run of `.ci/run` in a clean clone with an empty environment passed all 13 steps on commit `6245933` in 17 min 57 s, beside the layout runs; the commits after it change the partition's ECO scripts, which CI does not run, the committed views, the run records and the pending list.
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the pop-to-trigger latency with its planted fault, the register port's answer to a core reset that splits its state with its planted fault, the partition's flow through global placement with the flow's own checks, `signoff run --early` on the placed partition and on the synthesized top, the floorplan and scan check with its planted faults, the four-state reset check with its planted fault, and the sample of the core reset in the register port and on the partition's channel side with their planted faults.
 
 | target | does |
