@@ -65,29 +65,29 @@ The nominal arrival of each domain is the mean latency of its registers across t
      - nominal at SS (ps)
      - nominal at FF (ps)
    * - ``cfg_clk``
-     - 94
-     - 246.9
-     - 158.1
+     - 93
+     - 231.7
+     - 146.2
    * - ``ch0_clk``
      - 6,375
-     - 234.4
-     - 139.0
+     - 229.9
+     - 136.0
    * - ``ch1_clk``
      - 6,375
-     - 234.8
-     - 139.2
+     - 230.2
+     - 136.2
    * - ``ch2_clk``
      - 6,375
-     - 234.9
-     - 139.5
+     - 230.5
+     - 136.6
    * - ``ch3_clk``
      - 6,375
-     - 234.8
-     - 139.5
+     - 230.3
+     - 136.5
    * - ``core_clk``
-     - 9,899
-     - 475.1
-     - 308.3
+     - 9,948
+     - 515.8
+     - 342.5
 
 Every scheduled offset, its size against the nominal and the 150 ps limit, and the worst slack of the paths that it serves, setup at SS and hold at FF, before (the offset taken out) and after (as built), in ps.
 
@@ -102,89 +102,89 @@ Every scheduled offset, its size against the nominal and the 150 ps limit, and t
      - out of, setup before / after
      - out of, hold before / after
    * - ring 0
-     - -98.3 / -78.2
+     - -68.8 / -37.9
      - yes
-     - 341.6 / 256.0
-     - -31.1 / 55.0
-     - 180.8 / 291.9
-     - 165.8 / 95.5
+     - 408.9 / 350.0
+     - -37.3 / 5.3
+     - 300.2 / 378.9
+     - 181.1 / 148.0
    * - ring 1
-     - -106.4 / -71.0
+     - -54.3 / -33.5
      - yes
-     - 371.0 / 276.6
-     - -25.1 / 52.7
-     - 245.0 / 363.4
-     - 188.9 / 124.7
+     - 410.6 / 364.0
+     - -31.9 / 5.3
+     - 295.7 / 357.6
+     - 190.6 / 161.0
    * - ring 2
-     - -90.2 / -52.0
+     - -62.7 / -34.6
      - yes
-     - 328.6 / 248.2
-     - -9.3 / 47.5
-     - 248.7 / 348.8
-     - 203.9 / 156.8
+     - 303.1 / 247.9
+     - -27.2 / 11.1
+     - 268.1 / 338.3
+     - 178.4 / 147.5
    * - ring 3
-     - -62.6 / -30.5
+     - -72.4 / -40.8
      - yes
-     - 298.2 / 244.4
-     - -19.5 / 14.8
-     - 239.1 / 310.5
-     - 211.7 / 185.1
+     - 292.9 / 230.0
+     - -39.7 / 5.7
+     - 277.7 / 359.5
+     - 191.3 / 155.1
    * - bank 0
-     - -104.8 / -69.6
+     - -88.5 / -65.0
      - yes
-     - 416.7 / 323.9
-     - -4.4 / 72.0
-     - 565.4 / 682.1
-     - 157.8 / 94.9
+     - 448.1 / 371.1
+     - -20.8 / 50.7
+     - 565.9 / 665.9
+     - 156.8 / 98.5
    * - bank 1
-     - -40.6 / -24.5
+     - -78.3 / -55.4
      - yes
-     - 464.9 / 429.6
-     - 3.5 / 30.3
-     - 587.0 / 632.9
-     - 176.2 / 154.1
+     - 415.4 / 346.4
+     - -3.0 / 57.6
+     - 589.3 / 677.0
+     - 149.7 / 99.6
    * - bank 2
-     - -42.3 / -25.6
+     - -59.6 / -39.2
      - yes
-     - 494.1 / 457.2
-     - 5.9 / 33.9
-     - 586.7 / 634.4
-     - 179.8 / 156.5
+     - 485.4 / 433.9
+     - -14.0 / 29.4
+     - 571.5 / 639.3
+     - 166.7 / 131.8
    * - bank 3
-     - -93.8 / -62.9
+     - -92.6 / -64.5
      - yes
-     - 463.8 / 380.6
-     - -4.0 / 64.9
-     - 549.9 / 654.4
-     - 174.1 / 117.2
+     - 424.1 / 341.9
+     - -18.2 / 52.3
+     - 579.7 / 682.8
+     - 159.4 / 100.8
    * - bank 4
-     - -102.2 / -61.0
+     - -44.2 / -25.3
      - yes
-     - 409.8 / 318.0
-     - -2.3 / 64.0
-     - 588.1 / 700.7
-     - 169.1 / 113.3
+     - 480.6 / 442.9
+     - -3.6 / 24.8
+     - 589.4 / 640.0
+     - 167.3 / 145.2
    * - bank 5
-     - -94.1 / -59.4
+     - -51.1 / -30.7
      - yes
-     - 487.6 / 404.3
-     - 13.7 / 78.8
-     - 583.0 / 687.9
-     - 170.2 / 116.6
+     - 445.0 / 400.7
+     - -11.3 / 22.8
+     - 603.0 / 660.8
+     - 165.5 / 138.2
    * - bank 6
-     - -100.1 / -59.9
+     - -59.2 / -35.1
      - yes
-     - 509.1 / 419.4
-     - 3.1 / 68.3
-     - 603.9 / 714.3
-     - 168.4 / 113.8
+     - 486.8 / 436.8
+     - -12.7 / 27.1
+     - 596.6 / 665.0
+     - 152.4 / 121.8
    * - bank 7
-     - -77.9 / -47.6
+     - -91.2 / -59.9
      - yes
-     - 414.4 / 345.5
-     - -7.2 / 45.2
-     - 553.6 / 640.4
-     - 158.2 / 115.4
+     - 459.1 / 378.4
+     - -15.1 / 50.5
+     - 550.1 / 651.8
+     - 149.8 / 95.5
 
 The worst path of each check runs from or to these registers.
 
@@ -217,28 +217,28 @@ The worst path of each check runs from or to these registers.
      - ``trace_data``
      - ``u_drain.queue_beat``
    * - bank 0
-     - ``u_shadow.g_bank[0].u_bank.granted_row``
+     - ``u_shadow.g_bank[0].u_bank.g_watch[0].u_watch.word``
      - ``u_shadow.g_bank[0].u_bank.g_watch[0].u_watch.word``
      - ``u_shadow.g_bank[0].u_bank.g_watch[0].u_watch.word``
      - ``u_shadow.g_bank[0].u_bank.g_watch[0].u_watch.word``
    * - bank 1
-     - ``u_shadow.g_bank[1].u_bank.granted_row``
+     - ``u_shadow.g_bank[1].u_bank.g_watch[0].u_watch.word``
      - ``u_shadow.g_bank[1].u_bank.g_watch[0].u_watch.word``
      - ``u_shadow.g_bank[1].u_bank.g_watch[0].u_watch.word``
      - ``u_shadow.g_bank[1].u_bank.g_watch[0].u_watch.word``
    * - bank 2
-     - ``u_shadow.g_bank[2].u_bank.granted_row``
      - ``u_shadow.g_bank[2].u_bank.g_watch[0].u_watch.word``
+     - ``u_shadow.g_bank[2].u_bank.request_reads``
      - ``u_shadow.g_bank[2].u_bank.g_watch[0].u_watch.word``
      - ``u_shadow.g_bank[2].u_bank.g_watch[0].u_watch.word``
    * - bank 3
      - ``u_shadow.g_bank[3].u_bank.g_watch[0].u_watch.word``
-     - ``u_shadow.g_bank[3].u_bank.g_watch[0].u_watch.word``
+     - ``u_shadow.g_bank[3].u_bank.request_reads``
      - ``u_shadow.g_bank[3].u_bank.g_watch[0].u_watch.word``
      - ``u_shadow.g_bank[3].u_bank.g_watch[0].u_watch.word``
    * - bank 4
      - ``u_shadow.g_bank[4].u_bank.g_watch[0].u_watch.word``
-     - ``u_shadow.g_bank[4].u_bank.g_watch[0].u_watch.word``
+     - ``u_shadow.g_bank[4].u_bank.g_watch[0].u_watch.index``
      - ``u_shadow.g_bank[4].u_bank.g_watch[0].u_watch.word``
      - ``u_shadow.g_bank[4].u_bank.g_watch[0].u_watch.word``
    * - bank 5
@@ -268,38 +268,38 @@ The merge registers are not scheduled, and their arrival against the nominal is 
      - mean (range) at FF
    * - bank 0
      - 66
-     - +16.0 (-1.2 to +46.7)
-     - +8.9 (-2.0 to +29.2)
+     - +12.2 (-22.2 to +37.6)
+     - +5.1 (-15.0 to +20.9)
    * - bank 1
      - 66
-     - +10.7 (-10.0 to +46.5)
-     - +5.9 (-5.9 to +28.9)
+     - +22.6 (+7.6 to +37.9)
+     - +11.2 (-3.6 to +21.2)
    * - bank 2
      - 66
-     - +13.9 (-9.0 to +46.5)
-     - +7.9 (-5.3 to +28.9)
+     - +22.1 (+10.0 to +36.8)
+     - +11.1 (-4.9 to +20.6)
    * - bank 3
      - 66
-     - +0.1 (-5.5 to +44.6)
-     - -0.9 (-4.2 to +27.3)
+     - +18.8 (+5.4 to +21.9)
+     - +10.7 (-9.5 to +13.1)
    * - bank 4
      - 66
-     - +17.7 (-0.4 to +42.2)
-     - +8.0 (-1.5 to +23.3)
+     - +27.3 (+6.4 to +40.7)
+     - +14.7 (-8.8 to +22.6)
    * - bank 5
      - 66
-     - +21.0 (-3.5 to +46.3)
-     - +9.0 (-5.2 to +28.3)
+     - +23.8 (+1.7 to +40.8)
+     - +13.7 (-8.5 to +26.0)
    * - bank 6
      - 66
-     - +14.3 (-4.4 to +49.4)
-     - +5.5 (-5.3 to +31.7)
+     - +27.9 (+5.7 to +41.5)
+     - +17.0 (-9.6 to +26.3)
    * - bank 7
      - 66
-     - +9.0 (-9.2 to +46.5)
-     - +2.6 (-7.9 to +28.7)
+     - +22.2 (+5.0 to +43.0)
+     - +13.0 (-8.2 to +23.6)
 
-At SS, 13 register groups stand further from their domain's nominal than half their skew target.
+At SS, 4 register groups stand further from their domain's nominal than half their skew target.
 None of them is scheduled, so they count as skew of the tree, and the furthest are listed below.
 
 .. list-table::
@@ -310,37 +310,21 @@ None of them is scheduled, so they count as skew of the tree, and the furthest a
      - registers
      - offset (ps)
    * - ``core_clk``
+     - ``u_shadow.g_channel[1].u_receive.slot_watched``
+     - 2
+     - +101.2
+   * - ``core_clk``
      - ``u_shadow.g_channel[1].u_receive.slot_reads``
      - 2
-     - +85.5
-   * - ``core_clk``
-     - ``u_shadow.g_channel[1].u_receive.slot_writes``
-     - 2
-     - +83.2
+     - +98.1
    * - ``core_clk``
      - ``u_shadow.g_channel[1].u_receive.slot_request``
      - 16
-     - +82.3
+     - +97.8
    * - ``core_clk``
-     - ``u_shadow.g_channel[1].u_receive.slot_watched``
+     - ``u_shadow.g_channel[1].u_receive.slot_passes``
      - 2
-     - +78.5
-   * - ``core_clk``
-     - ``u_channel1/csr_rdata``
-     - 32
-     - -59.5
-   * - ``core_clk``
-     - ``u_shadow.g_channel[2].u_receive.slot_watched``
-     - 2
-     - -55.4
-   * - ``core_clk``
-     - ``u_shadow.g_channel[2].u_receive.slot_writes``
-     - 2
-     - -52.6
-   * - ``core_clk``
-     - ``u_shadow.g_channel[2].u_receive.slot_row``
-     - 16
-     - -52.2
+     - +95.7
 
 .. end generated schedule
 

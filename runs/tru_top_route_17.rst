@@ -68,4 +68,34 @@ Top-eco-6
    eco: 79 new or resized cells on 168 nets
    eco_route: 780, 36, 11, 2, 2 and 0 violations, one round
 
-The partition's sign-off and the top's full sign-off on top-eco-6 follow in the sections below.
+
+Sign-off of top-eco-6
+---------------------
+
+The partition's new layout was signed off first (channel-signoff-10 on channel-eco-8, SIGNOFF PASS, ``channel_route_2.rst``), its views and the top's hand-off views were written and committed (``make handoff-top``, ``make views``), and top-signoff-16 ran every check on eight jobs with ``--record``, beside the partition's run on four:
+
+.. code-block:: text
+
+   FAIL  lvs          1 of 3 items passed: tru_channel is not drawn as in its library
+   OPEN  electrical   slew/func/SS: 1 pins over; worst u_shadow.g_channel[3].u_receive.u_skid_gate.u_icg/SE 0.3666 ns (at most 0.32)
+   OPEN  slack        hold/func/FF: -0.014961 ns, ch3_addr[13] to u_channel3/ch_addr[13]; 12 of 18712 endpoints miss
+                      hold/scan/SS: -0.005381 ns, scan_in[8] to u_shadow.g_channel[1].u_receive.slot_data[39]/SI
+   FAIL  macros       lef/tru_channel: 9 differences from the LEF that the layout was made with: the obstructions on LVTN, ...
+   FAIL  clocks       16 of 17 items passed: nothing fails under the pending row tru_top:clocks: remove the row
+   OPEN  gatesim      18 of 24 items passed (bridge, resets and the run with core_reset_test_mode, on both netlists)
+   FAIL  drc          2 of 3 items passed: tru_channel is not drawn as in its library
+   FAIL  levels       tru_channel: no run of its own has judged this GDS
+   OPEN  goals        die_area_um2: 65877 (at most 60200)
+   SIGNOFF FAIL tru_top (not signed off): 21 passed; failed: macros, drc, lvs, clocks, levels; open: gatesim, slack, electrical, goals
+   figures: setup_slack_ns=0.005468 hold_slack_ns=-0.014961 power_mw=134.045 ir_drop_pct=1.92
+
+Setup is met at every corner, and ``clocks`` fails only on its pending row, which is now removed.
+
+``macros``, ``lvs``, ``drc`` and ``levels`` fail for one cause.
+The top is laid out on the committed copies of channel-route-4's views, and its GDS took the partition's GDS as it stood at the top's ECO (channel-eco-7).
+The partition's final layout (channel-eco-8) has its obstructions 0.054 um further west on nine layers, and its drawing differs from channel-eco-7's.
+The hold misses at ``u_channel3/ch_addr`` have the same cause: the new view asks for 72.9 ps of hold at ``ch_addr[13]`` at FF, where the copy that the top was repaired against asks for 51.1 ps.
+Sign-off holds the top to the partition as built, so the top must be laid out again on the new views; with this machine's times that is about three hours of flow and one of sign-off, which did not fit in this session.
+
+The command's gate-level simulator fails ``bridge`` and ``resets`` as before ('tool:' row), and also the run that carries ``core_reset_test_mode``, where register accesses get no acknowledge after ``test_mode`` rises; the project's own gate-level run passes all 16 runs on the final netlist (``make gatesim-top-final``).
+That failure is not yet diagnosed.

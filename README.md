@@ -36,8 +36,7 @@ The changes since are under Unreleased in `CHANGELOG.md`.
 The open items now, which are the rows of `signoff/pending`, in plain words:
 - The top was laid out on the partition's earlier views, so its sign-off rejects the partition's LEF, GDS and hold requirements as they now stand (`tru_top:macros`, `tru_top:lvs`, `tru_top:drc`, `tru_top:levels`, `tru_top:slack`).
 - The top has 1, 1 and 4 pins over the slew limit at SS, TT and FF on the test-enable net (`tru_top:electrical`).
-- The skew of `core_clk` across the hierarchy is 148.2 ps against 100 on top-eco-3 (`clock_skew_core_clk_hierarchy`).
-- The flat timing of both levels together missed setup by 3.4 ps on top-eco-3 (`flat_setup_core_clk`).
+- The skew of `core_clk` across the hierarchy is 144.9 ps against 100, and its insertion delay 620.1 ps against 600, on top-eco-6 (`clock_skew_core_clk_hierarchy`, `clock_insertion_core_clk`).
 - The global route's hold repair stops short of its margin, and the routed ECO takes the rest (`top_hold_repair`).
 - The center region starts at 39.0% of its area against 52%, and the die misses its goal (`top_starting_utilization`, `tru_top:goals`).
 - The command's gate-level simulation fails on a simulator fault, and one more of its runs fails on top-eco-6, not yet diagnosed; the project's own run passes all of them (`tru_top:gatesim`).
@@ -51,26 +50,26 @@ Setup is at the slow corner (SS) and hold at the fast corner (FF), with 5% OCV a
 |---|---|---|---|
 | partition cells, `COMPARATORS` 4 to 12 | nearest 24,000 | 24,027 at 9 in the sizing run; 23,766 in the synthesis of channel-route-5 (sign-off `size` passes) | `runs/channel_synth_1.rst`, channel-signoff-10 |
 | top cells | about 18,000 | 34,694 after synthesis in sign-off (34,710 in the flow); the top has no sizing parameter (`doc/plan.rst`, `make top-cells`) | top-signoff-16 |
-| partition starting utilization | 58% | 57.7% (86.04 x 85.86 um die), 64.0% routed after the ECO | `make utilization` |
-| top starting utilization (center region, plan's definition) | 52% | 39.0% on top-route-14's floorplan, 45.9% routed (missed: the row of twelve SRAMs and its logic channels set the center's width, and the bank pairs that start at 52% overflow, review row 25, `runs/tru_top_place_8.rst`) | `make utilization` on top-eco-3 |
-| die area goal | at most 7,400 um2 (partition), 60,200 um2 (top) | 7,387.4 um2 (passes); 65,877.8 um2 at the top (missed, review row 34) | channel-signoff-4, `outline.tcl` |
-| strip outline | about 5 : 1 | 603.94 x 109.08 um, 5.5 : 1 | top-route-14 |
-| channels between partitions | at most 12 um | 5.98 um | `make channel-widths` |
+| partition starting utilization | 58% | 57.7% (86.04 x 85.86 um die), 64.0% routed after the ECO | `make utilization` on channel-eco-8 |
+| top starting utilization (center region, plan's definition) | 52% | 39.0% on top-route-16's floorplan, 46.4% routed (missed: the row of twelve SRAMs and its logic channels set the center's width, and the bank pairs that start at 52% overflow, review row 25, `runs/tru_top_place_8.rst`) | `make utilization` on top-eco-6 |
+| die area goal | at most 7,400 um2 (partition), 60,200 um2 (top) | 7,387.4 um2 (passes); 65,877.8 um2 at the top (missed, review row 34) | channel-signoff-10, top-signoff-16 (`goals`) |
+| strip outline | about 5 : 1 | 603.94 x 109.08 um, 5.5 : 1 | top-route-16 (the outline of top-route-14) |
+| channels between partitions | at most 12 um | 5.98 um | `make channel-widths` on top-eco-6 |
 | scan chains | about 500 flops, per domain | 489 or 490 (partition `ch_clk`), 386 (partition `core_clk`), 486 or 487 in 17 chains (top `core_clk`), 89 (`cfg_clk`); all 74 chains flushed through the final netlists | `make top-scan-shift` on top-eco-3 |
 | fixed latency, FIFO pop to `trig_out`, no contention | at most 8 core cycles | 7 cycles on every channel, with the hits now released with the grant | `make bench-latency`, in CI |
 | partition setup and hold | met in both modes at SS, TT, FF | met: setup +58.0 ps (SS), hold +0.4 ps (FF) | channel-signoff-10 on channel-eco-8 |
 | top setup and hold | met in both modes at SS, TT, FF | setup met, +5.5 ps (SS); hold -15.0 ps at FF on 12 endpoints at `u_channel3`'s `ch_addr` inputs, whose requirement rose with the partition's new layout, and -5.4 ps on one scan input in the scan mode | top-signoff-16 on top-eco-6 |
 | detailed route | no violation | partition 0 after nine passes (channel-route-5), 0 after its ECO's route; top 0 after nine passes (26,355, 6,950, 5,921, 451, 28, 14, 2, 2, 0), and 0 after the ECO's route (780, 36, 11, 2, 2, 0) | channel-route-5, top-route-16, top-eco-6 |
-| partition `ch_clk` insertion and skew | 350 ps, 80 ps | 263.9 ps, 52.5 ps (SS, worst copy) | `make clock-report` on top-eco-3 |
-| partition `core_clk` skew | 80 ps | 24.5 ps (SS) | `make clock-report` on top-eco-3 |
-| `core_clk` insertion, any sink | 600 ps | 563.7 ps at SS at a receive-stage register of channel 1 (676.5 ps on top-route-12) | `make clock-report` on top-eco-3 |
-| `core_clk` skew across the hierarchy | 100 ps | 148.2 ps at SS over 9,899 registers (missed; 170.3 ps on top-route-12) | `make clock-report` on top-eco-3 |
-| scheduled offsets (SRAM clocks, 60 ps early planned) | at most 150 ps | 40.6 ps (bank 1) to 106.4 ps (ring 1) early, all within 150, and hold met at every SRAM input | `make skew-schedule` on top-eco-3 |
+| partition `ch_clk` insertion and skew | 350 ps, 80 ps | 260.6 ps, 54.6 ps (SS, worst copy) | `make clock-report` on top-eco-6 |
+| partition `core_clk` skew | 80 ps | 23.3 ps (SS) | `make clock-report` on top-eco-6 |
+| `core_clk` insertion, any sink | 600 ps | 620.1 ps at SS at a head-slot flag of channel 1's receive stage (missed; 563.7 ps on top-eco-3) | `make clock-report` on top-eco-6 |
+| `core_clk` skew across the hierarchy | 100 ps | 144.9 ps at SS over 9,948 registers (missed; 148.2 ps on top-eco-3) | `make clock-report` on top-eco-6 |
+| scheduled offsets (SRAM clocks, 60 ps early planned) | at most 150 ps | 44.2 ps (bank 4) to 92.6 ps (bank 3) early, all within 150 | `make skew-schedule` on top-eco-6 |
 | clock slew | at most 60 ps at TT | met on every clock pin of both levels (90.4 ps on 45 pins on top-eco-3) | top-signoff-16, channel-signoff-10 (`clocks`) |
-| hold buffers, partition | under 8% of cell area | 479 cells each copy, 48.89 um2, 1.09%, the ECO's delay cells included | `make hold-buffers` on channel-eco-6 |
-| hold buffers, top | under 10% of cell area | 4,654 cells, 470.12 um2, 6.73% of the cell area, the routed ECO's included (SRAM inputs 68, crossbar 721, scan 1,068, other 2,797) | `make hold-buffers` on top-eco-3 |
-| flat timing across the hierarchy | met | setup -3.4 ps (SS, 1 endpoint, as the top alone); hold met, +4.5 ps at FF on `core_clk` (-22.3 ps on 110 endpoints on top-route-14) | `make flat-timing` on top-eco-3 |
-| SLVT share | at most 35% of cells | 0.7% (partition), 0.4% (top) | `make slvt-share` on top-eco-3 |
+| hold buffers, partition | under 8% of cell area | 535 cells each copy, 54.59 um2, 1.21%, the ECO's delay cells included | `make hold-buffers` on channel-eco-8 |
+| hold buffers, top | under 10% of cell area | 4,209 cells, 429.44 um2, 6.05% of the cell area, the routed ECO's included (SRAM inputs 226, crossbar 486, scan 1,278, other 2,219) | `make hold-buffers` on top-eco-6 |
+| flat timing across the hierarchy | met | met: setup +5.5 ps on `core_clk` at SS, hold +0.4 ps at FF (at a partition's FIFO entry) | `make flat-timing` on top-eco-6 and channel-eco-8 |
+| SLVT share | at most 35% of cells | 0.6% (partition), 0.9% (top) | `make slvt-share` on top-eco-6 |
 | static IR drop | 2% top, 1% partition | 0.29% partition; 1.92% at the top, on 134.0 mW | channel-signoff-10, top-signoff-16 |
 | scan-mode port budgets | 0 to 4 ns | met at three corners | top-signoff-16 (`sdc`) |
 | shadow writes per 1,000 core cycles | at least 4,000 | 4,000 | `signoff --only bench`, `test=workload` |
@@ -78,7 +77,7 @@ Setup is at the slow corner (SS) and hold at the fast corner (FF), with 5% OCV a
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (top); 30 of 30, 18 of 20 (partition) | top-signoff-16, channel-signoff-10 |
 | coverage | 90% of lines and of branches | 99.2% and 98.8% (top); 99.4% and 97.6% (partition) | top-signoff-16, channel-signoff-10 |
 
-The own reports of the table ran on the final databases (channel-eco-6 and top-eco-3) in this form, and so did `make top-scan-shift` (all 74 chains flushed) and `make gatesim-top-final` (15 of 15 runs pass).
+The own reports of the table ran on the final databases (channel-eco-8 and top-eco-6) in this form, and so did `make gatesim-top-final` (16 of 16 runs pass); `make clock-report` fails on the two `core_clk` rows above.
 
 ## What is closed and what is open
 
@@ -91,14 +90,14 @@ Closed:
 - The top's one-row floorplan, with three floorplans for 52% on record (`runs/tru_top_place_7.rst`, `runs/tru_top_place_8.rst`), and the midline's congestion, which the east copy of the watch settings removed (`runs/tru_top_place_9.rst`).
 - The top's setup: sign-off meets it at every corner in both modes on top-eco-6 (+5.5 ps at SS).
 - The top's clock slew: met on every clock pin on top-eco-6, with the tree step's split of wide clock leaves (design review row 41).
-- The top's `core_clk` insertion delay (563.7 ps at SS against 600) and the SRAM clock offsets (40.6 to 106.4 ps early, hold met at every SRAM input), on top-eco-3.
+- The SRAM clock offsets (44.2 to 92.6 ps early, within 150) and flat timing across the hierarchy (setup and hold met), on top-eco-6.
 - The top's static IR drop (1.92% on top-eco-6) and its scan-mode port budgets.
 - The gate-level run of the top's bench on its netlists, in the project's own check (`make gatesim-top`, `make gatesim-top-final`, planted fault `make gatesim-top-case`).
 - The project's own reports as make targets, each seen to fail on a bad input (`make reports-cases`); the hold-cell report counts delay cells by what they are and plain buffers that carry the hold resolver's name, so that the ECO's cells and the global route's are in it.
 
 Open:
 - The top's sign-off (top-signoff-16 on top-eco-6): `macros`, `lvs`, `drc` and `levels`, because the top was laid out on the partition's earlier views; `slack` (hold at the partition's new `ch_addr` requirement), `electrical` (1, 1 and 4 pins), `goals` and `gatesim`; the items are listed above. The next step is to copy `views/tru_channel` into `flow/tru_top/channel_views` and lay the top out again (`make top-route`, `make top-final`, `make top-eco-rc`), about three hours here.
-- The top's `core_clk` skew across the hierarchy (148.2 ps): the receive stages' gated trees hang under gates that sit early in the tree, and the partitions' `csr_rdata` registers are the early end (`runs/tru_top_route_14.rst`).
+- The top's `core_clk` skew across the hierarchy (144.9 ps) and insertion delay (620.1 ps, within 600 on top-eco-3): the receive stages' gated trees hang under gates that sit early in the tree, and the partitions' `csr_rdata` registers are the early end (`runs/tru_top_route_14.rst`).
 - The flow's own hold repair at global route does not read the partitions' early arcs as the ECO does, so a rebuild depends on the ECO for the flat hold misses (`top_hold_repair`).
 - The top's starting utilization and die goal, with the three floorplans tried (review rows 25 and 34).
 - `make signoff` in one run from a clean checkout, and the top's `--release` run.
