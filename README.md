@@ -55,7 +55,7 @@ Setup is at the slow corner (SS) and hold at the fast corner (FF), with 5% OCV a
 | die area goal | at most 7,400 um2 (partition), 60,200 um2 (top) | 7,387.4 um2 (passes); 65,877.8 um2 at the top (missed, review row 34) | channel-signoff-10, top-signoff-16 (`goals`) |
 | strip outline | about 5 : 1 | 603.94 x 109.08 um, 5.5 : 1 | top-route-16 (the outline of top-route-14) |
 | channels between partitions | at most 12 um | 5.98 um | `make channel-widths` on top-eco-6 |
-| scan chains | about 500 flops, per domain | 489 or 490 (partition `ch_clk`), 386 (partition `core_clk`), 486 or 487 in 17 chains (top `core_clk`), 89 (`cfg_clk`); all 74 chains flushed through the final netlists | `make top-scan-shift` on top-eco-3 |
+| scan chains | about 500 flops, per domain | 489 or 490 (partition `ch_clk`), 386 (partition `core_clk`), 489 or 490 in 17 chains (top `core_clk`), 89 (`cfg_clk`); all 74 chains flushed through the final netlists | `make channel-scan-shift`, `make top-scan-shift` on channel-eco-8 and top-eco-6 |
 | fixed latency, FIFO pop to `trig_out`, no contention | at most 8 core cycles | 7 cycles on every channel, with the hits now released with the grant | `make bench-latency`, in CI |
 | partition setup and hold | met in both modes at SS, TT, FF | met: setup +58.0 ps (SS), hold +0.4 ps (FF) | channel-signoff-10 on channel-eco-8 |
 | top setup and hold | met in both modes at SS, TT, FF | setup met, +5.5 ps (SS); hold -15.0 ps at FF on 12 endpoints at `u_channel3`'s `ch_addr` inputs, whose requirement rose with the partition's new layout, and -5.4 ps on one scan input in the scan mode | top-signoff-16 on top-eco-6 |
@@ -77,7 +77,7 @@ Setup is at the slow corner (SS) and hold at the fast corner (FF), with 5% OCV a
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (top); 30 of 30, 18 of 20 (partition) | top-signoff-16, channel-signoff-10 |
 | coverage | 90% of lines and of branches | 99.2% and 98.8% (top); 99.4% and 97.6% (partition) | top-signoff-16, channel-signoff-10 |
 
-The own reports of the table ran on the final databases (channel-eco-8 and top-eco-6) in this form, and so did `make gatesim-top-final` (16 of 16 runs pass); `make clock-report` fails on the two `core_clk` rows above.
+The own reports of the table ran on the final databases (channel-eco-8 and top-eco-6) in this form, and so did `make channel-scan-shift` and `make top-scan-shift` (all 74 chains flushed) and `make gatesim-top-final` (16 of 16 runs pass); `make clock-report` fails on the two `core_clk` rows above.
 
 ## What is closed and what is open
 
