@@ -22,7 +22,7 @@ TOP_NETLIST = $(TOP_RESULTS)/1_2_yosys.v
 EARLY_TOP_INPUT ?= $(TOP_NETLIST)
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-eco-rc top-eco-route
-.PHONY: early-top top-trial-route top-timing top-regions top-check-floorplan top-picture top-picture-routed
+.PHONY: top-channel-check early-top top-trial-route top-timing top-regions top-check-floorplan top-picture top-picture-routed
 
 top-synth:
 	$(TOP_FLOW) $(TOP_NETLIST)
@@ -39,6 +39,14 @@ top-cts:
 	$(TOP_FLOW) cts
 	test $(TOP_RESULTS)/4_2_scan_hold.odb -nt $(TOP_RESULTS)/4_1_cts.odb || \
 	  $(TOP_FLOW) run RUN_LOG_NAME_STEM=4_2_scan_hold RUN_SCRIPT=$(CURDIR)/flow/scripts/scan_hold.tcl
+	$(MAKE) --no-print-directory top-channel-check
+
+# The floorplan recorded the checksums of the partition's LEF, views and GDS
+# (outline.tcl). A partition laid out again since then fails this check, and
+# the top must then be laid out again from its floorplan.
+top-channel-check:
+	@sha256sum --check --strict $(TOP_RESULTS)/channel_inputs.sha256 || \
+	  { echo "top-channel-check: FAIL the partition differs from the one that the top's floorplan recorded"; exit 1; }
 
 top-grt: top-cts
 top-route: top-cts
@@ -46,13 +54,16 @@ top-final: top-cts
 
 top-grt:
 	$(TOP_FLOW) grt
+	$(MAKE) --no-print-directory top-channel-check
 
 top-route:
 	$(TOP_FLOW) route NUM_CORES=$(TOP_ROUTE_THREADS)
+	$(MAKE) --no-print-directory top-channel-check
 
 # fill, the final report and the GDS
 top-final:
 	$(TOP_FLOW) finish
+	$(MAKE) --no-print-directory top-channel-check
 
 # repair timing and slew on the routed top, and write its final database and
 # GDS again
@@ -68,6 +79,7 @@ top-eco:
 	$(TOP_FLOW) run RUN_LOG_NAME_STEM=6_0_eco_timing RUN_SCRIPT=$(CURDIR)/flow/tru_top/eco_timing.tcl
 	$(MAKE) --no-print-directory top-eco-route
 	$(TOP_FLOW) do-6_report do-gds
+	$(MAKE) --no-print-directory top-channel-check
 
 # the routed ECO on sign-off's own SS and FF extractions of the routed top,
 # as make signoff runs it

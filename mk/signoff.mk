@@ -52,7 +52,7 @@ handoff:
 handoff-channel:
 	@$(call handoff_cells,tru_channel) $(HANDOFF_RUN) tru_channel $(CHANNEL_FINAL) $(CHANNEL_REPORTS) $(HANDOFF)/tru_channel $(HANDOFF_WORK)/tru_channel
 
-handoff-top:
+handoff-top: top-channel-check
 	@$(call handoff_cells,tru_top) $(HANDOFF_RUN) tru_top $(TOP_FINAL) $(TOP_REPORTS) $(HANDOFF)/tru_top $(HANDOFF_WORK)/tru_top
 
 # The completeness check must reject a hand-off with a view removed and one

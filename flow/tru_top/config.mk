@@ -7,17 +7,19 @@ export DESIGN_NAME = tru_top
 export DESIGN_NICKNAME = tru_top
 export PLATFORM = asap7
 
-# partition abstract
-# The channel partition comes in as a hardened block. The top is laid out on
-# the committed copies of its views in channel_views, so that a new partition
-# layout does not move the top's, and takes the GDS from the partition's
-# build. Synthesis keeps it a black box and runs without them.
-CHANNEL_VIEWS ?= $(TRU_ROOT)/flow/tru_top/channel_views
+# partition
+# The channel partition comes in as a hardened block. Its LEF, its slow and
+# fast timing views and its GDS all come from the partition's build, which is
+# the layout that its own sign-off judges. The floorplan records their
+# checksums, and make checks them after every later stage, so that the top is
+# never finished on another partition layout than the one it was placed on.
+# Synthesis keeps the partition a black box and runs without them.
 CHANNEL_BUILD ?= $(TRU_ROOT)/build/flow/tru_channel/results/asap7/tru_channel/base
-CHANNEL_LEF = $(wildcard $(CHANNEL_VIEWS)/tru_channel.lef)
-CHANNEL_SLOW_LIB = $(wildcard $(CHANNEL_VIEWS)/tru_channel_slow.lib)
-CHANNEL_FAST_LIB = $(wildcard $(CHANNEL_VIEWS)/tru_channel_fast.lib)
+CHANNEL_LEF = $(wildcard $(CHANNEL_BUILD)/tru_channel.lef)
+CHANNEL_SLOW_LIB = $(wildcard $(CHANNEL_BUILD)/tru_channel_slow.lib)
+CHANNEL_FAST_LIB = $(wildcard $(CHANNEL_BUILD)/tru_channel_fast.lib)
 CHANNEL_GDS = $(wildcard $(CHANNEL_BUILD)/6_final.gds)
+export CHANNEL_INPUTS = $(CHANNEL_LEF) $(CHANNEL_SLOW_LIB) $(CHANNEL_FAST_LIB) $(CHANNEL_GDS)
 
 # memories
 SRAM_NAMES = fakeram_256x64 fakeram_256x128

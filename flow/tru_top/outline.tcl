@@ -1,5 +1,13 @@
 # TRU top outline
 
+# record the partition's views and GDS
+set channel_inputs $::env(CHANNEL_INPUTS)
+if {[llength $channel_inputs] != 4} {
+  error "outline: the partition's LEF, slow and fast views and GDS are needed, found: $channel_inputs"
+}
+exec sha256sum {*}$channel_inputs > $::env(RESULTS_DIR)/channel_inputs.sha256
+puts "outline: partition inputs recorded in $::env(RESULTS_DIR)/channel_inputs.sha256"
+
 source $::env(SCAN_SWAP_TCL)
 source $::env(TRU_TOP_FLOW)/strip.tcl
 
