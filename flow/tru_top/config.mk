@@ -129,6 +129,13 @@ export POST_CTS_TCL = $(TRU_TOP_FLOW)/post_cts.tcl
 export TRU_FUNC_SDC = $(TRU_ROOT)/constraints/tru_top_func.sdc
 export TRU_SCAN_SDC = $(TRU_ROOT)/constraints/tru_top_scan.sdc
 export SRAM_CLOCK_OFFSET = 60
+# post_cts.tcl then trims the latest branches of core_clk's tree, by hanging
+# clock gates higher and sizing buffers up, until the latest register is
+# within CLOCK_TAIL_CAP ps at SS in the tree step's estimate. Sign-off's SS
+# arrivals of top-eco-6 ran about 55 ps over that estimate at the head slots
+# of the receive stages, so 525 leaves room under the 600 ps target.
+export CLOCK_TAIL_CLOCK = core_clk
+export CLOCK_TAIL_CAP = 525
 # post_cts.tcl reads the partition's core_clk latency from its slow view.
 export TRU_CHANNEL_SLOW_LIB = $(CHANNEL_SLOW_LIB)
 # Sign-off limits clock slew to 60 ps at TT. The leaves of the gated trees
