@@ -14,11 +14,17 @@ GATESIM_VERILATOR := verilator --binary --timing --timescale 1ns/1ps --x-initial
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -j $(GATESIM_JOBS)
 
 # Make the bench interface public to writes, because Verilator 5.046 otherwise
-# evaluates the netlist's PORT_STAT address compare, which reads reg_addr from
-# the virtual interface and feeds a clock gate's enable, only once at start-up.
+# evaluates netlist logic whose inputs are all bench interface pins only once
+# at start-up: the PORT_STAT address compare, which reads reg_addr and feeds a
+# clock gate's enable, and the reset bypass gates of test_mode with cfg_rst_n
+# and core_rst_n. gatesim-vif-probe shows the second on a small model.
 GATESIM_OPTIONS ?= tests/gatesim/bench_public.vlt
 
-.PHONY: gatesim-top gatesim-top-final gatesim-top-case
+.PHONY: gatesim-top gatesim-top-final gatesim-top-case gatesim-vif-probe
+
+# build the small model three ways and show the reset held in the plain one
+gatesim-vif-probe:
+	tests/cases/gatesim_vif_delay.sh $(GATESIM_DIR)/vif_delay
 
 # write the cell models from the kit's Liberty
 $(GATESIM_CELLS): tests/gatesim/make_cells.sh tb/models/ICGx1_ASAP7_75t_L.v
