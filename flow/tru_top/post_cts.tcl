@@ -49,194 +49,6 @@ proc tru_location {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Return the earliest and latest arrival of the registers that a clock net
-# reaches through buffers and clock gates.
-proc tru_cone_arrivals {net} {
-  set earliest 1e12
-  set latest -1e12
-  set nets [list $net]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|CLKBUF)} $master]} {
-        set next [[$inst findITerm Y] getNet]
-      } elseif {[string match ICG* $master]} {
-        set next [[$inst findITerm GCLK] getNet]
-      } elseif {[regexp {^(SDFH|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-        set arrival [tru_arrival "[$inst getName]/CLK"]
-        set earliest [expr {min($earliest, $arrival)}]
-        set latest [expr {max($latest, $arrival)}]
-        continue
-      } else {
-        continue
-      }
-      if {$next ne "NULL"} {
-        lappend nets $next
-      }
-    }
-  }
-  list $earliest $latest
-}
-
-# trim the latest branches of the clock tree
-# The leaf split above moves buffer copies into the middle of far sinks, and
-# the gated trees of the receive stages' head slots reach sinks across the
-# whole center, so on top-eco-6 their far leaves came out 45 ps behind the
-# bulk, at 620.1 ps at SS. Each round takes the latest register and tries,
-# going up its way, first to hang its clock gate one level higher, on the
-# input net of the buffer that drives the gate, and else to give a buffer the
-# next larger size. A change stays only if it makes the register at least
-# 2 ps earlier, no other register later than it was, and every register
-# below it no earlier than the clock's earliest register, so the spread does
-# not widen. Rounds stop when
-# the latest register is within CLOCK_TAIL_CAP ps at SS. Moving single
-# registers higher, or accepting a change without looking at the other
-# registers, was tried on top-eco-6's tree database: each move loaded the net
-# above and made other registers later.
-proc tru_cone_arrivals {net} {
-  set earliest 1e12
-  set latest -1e12
-  set nets [list $net]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    if {$net eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|CLKBUF)} $master]} {
-        lappend nets [[$inst findITerm Y] getNet]
-      } elseif {[string match ICG* $master]} {
-        lappend nets [[$inst findITerm GCLK] getNet]
-      } elseif {[regexp {^(SDFH|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-        set arrival [tru_arrival "[$inst getName]/CLK"]
-        set earliest [expr {min($earliest, $arrival)}]
-        set latest [expr {max($latest, $arrival)}]
-      }
-    }
-  }
-  list $earliest $latest
-}
-
-proc tru_latest {names} {
-  tcl::mathfunc::max {*}[lmap name $names {tru_arrival $name/CLK}]
-}
-
-set tail_clock $::env(CLOCK_TAIL_CLOCK)
-set tail_cap $::env(CLOCK_TAIL_CAP)
-set tail_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set tail_registers {}
-foreach inst [$block getInsts] {
-  if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} continue
-  set net [[$inst findITerm CLK] getNet]
-  if {$net eq "NULL" || [tru_clock_root $net 1] ne $tail_clock} continue
-  lappend tail_registers [$inst getName]
-}
-if {![llength $tail_registers]} {
-  error "post_cts: no register found on $tail_clock"
-}
-set tail_floor [tcl::mathfunc::min {*}[lmap name $tail_registers {tru_arrival $name/CLK}]]
-set tail_changes 0
-set tail_tries 0
-for {set round 0} {$round < 60 && $tail_tries < 150} {incr round} {
-  set latest_name ""
-  set latest -1e12
-  foreach name $tail_registers {
-    set arrival [tru_arrival $name/CLK]
-    if {$arrival > $latest} {
-      set latest $arrival
-      set latest_name $name
-    }
-  }
-  if {$latest <= $tail_cap} break
-
-  # collect the way up from the register
-  set way {}
-  set net [[[$block findInst $latest_name] findITerm CLK] getNet]
-  for {set hops 0} {$hops < 64 && $net ne "NULL"} {incr hops} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} break
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      lappend way [list gate $inst $net]
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|CLKBUF)} $master]} {
-      lappend way [list buffer $inst $net]
-      set net [[$inst findITerm A] getNet]
-    } else {
-      break
-    }
-  }
-
-  # hang the nearest clock gate one level higher
-  set change ""
-  foreach step $way {
-    lassign $step kind inst output
-    if {$kind ne "gate"} continue
-    set pin [$inst findITerm CLK]
-    set input [$pin getNet]
-    set driver [$input getFirstOutput]
-    if {$driver eq "NULL"} break
-    set parent [$driver getInst]
-    if {![regexp {^(BUF|CLKBUF)} [[$parent getMaster] getName]]} break
-    set higher [[$parent findITerm A] getNet]
-    set shift [expr {[tru_arrival "[$parent getName]/Y"] - [tru_arrival "[$parent getName]/A"]}]
-    lassign [tru_cone_arrivals $output] earliest before
-    if {$earliest - $shift < $tail_floor} break
-    incr tail_tries
-    $pin disconnect
-    $pin connect $higher
-    estimate_parasitics -placement
-    lassign [tru_cone_arrivals $output] earliest after
-    if {$after < $before - 2.0 && $earliest >= $tail_floor && [tru_latest $tail_registers] < $latest} {
-      set change [format "hung %s above %s (%.1f to %.1f ps)" [$inst getName] [$parent getName] $before $after]
-    } else {
-      $pin disconnect
-      $pin connect $input
-      estimate_parasitics -placement
-    }
-    break
-  }
-
-  # else give the nearest buffer that can grow the next size
-  if {$change eq ""} {
-    foreach step $way {
-      lassign $step kind inst output
-      if {$kind ne "buffer"} continue
-      set master [$inst getMaster]
-      set size [lsearch $tail_sizes [$master getName]]
-      if {$size < 0 || $size == [llength $tail_sizes] - 1} continue
-      set larger [[ord::get_db] findMaster [lindex $tail_sizes [expr {$size + 1}]]]
-      set before [tru_arrival $latest_name/CLK]
-      incr tail_tries
-      $inst swapMaster $larger
-      estimate_parasitics -placement
-      lassign [tru_cone_arrivals $output] earliest latest_below
-      set after [tru_arrival $latest_name/CLK]
-      if {$after < $before - 2.0 && $earliest >= $tail_floor && [tru_latest $tail_registers] < $latest} {
-        set change [format "sized %s to %s (%.1f to %.1f ps)" [$inst getName] [$larger getName] $before $after]
-        break
-      }
-      $inst swapMaster $master
-      estimate_parasitics -placement
-      if {$tail_tries >= 150} break
-    }
-  }
-  if {$change eq ""} {
-    puts [format "post_cts: %s at %.1f ps, no change on its way helps" $latest_name $latest]
-    break
-  }
-  incr tail_changes
-  puts "post_cts: $change"
-}
-set latest [tru_latest $tail_registers]
-puts [format "post_cts: %d changes in %d tries on %s, registers from %.1f to %.1f ps" \
-  $tail_changes $tail_tries $tail_clock $tail_floor $latest]
-
 # find the mean arrival of each clock at the top's registers
 # Only the slow corner's late arrival is used, as for the port budgets.
 report_worst_slack -max
@@ -626,6 +438,166 @@ for {set round 0} {$round < 30} {incr round} {
 if {$changed} {
   error "post_cts: the clock chains did not settle in $round rounds"
 }
+
+# trim the latest branches of the clock tree
+# The leaf split moves buffer copies into the middle of far sinks, and the
+# gated trees of the receive stages' head slots reach sinks across the whole
+# center, so on top-eco-6 their far leaves came out 45 ps behind the bulk,
+# at 620.1 ps at SS. Each round takes the latest register and tries, going
+# up its way, first to hang its clock gate one level higher, on the input net
+# of the buffer that drives the gate, and else to give a buffer the next
+# larger size. A change stays only if it makes the register at least 2 ps
+# earlier, no other register later than it was, and every register below it
+# no earlier than the clock's earliest register, so the spread does not
+# widen. Rounds stop when the latest register is within CLOCK_TAIL_CAP ps at
+# SS. This runs after the chains are hung, whose loads made the registers up
+# to 30 ps later on the first tree step of top-route-18 (latest 513.2 ps at
+# the leaf split, 543.3 ps after the chains). Moving single registers
+# higher, or accepting a change without looking at the other registers, was
+# tried on top-eco-6's tree database: each move loaded the net above and
+# made other registers later.
+# Return the earliest and latest arrival of the registers that a clock net
+# reaches through buffers and clock gates.
+proc tru_cone_arrivals {net} {
+  set earliest 1e12
+  set latest -1e12
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|CLKBUF)} $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master]} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {[regexp {^(SDFH|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set arrival [tru_arrival "[$inst getName]/CLK"]
+        set earliest [expr {min($earliest, $arrival)}]
+        set latest [expr {max($latest, $arrival)}]
+      }
+    }
+  }
+  list $earliest $latest
+}
+
+proc tru_latest {names} {
+  tcl::mathfunc::max {*}[lmap name $names {tru_arrival $name/CLK}]
+}
+
+set tail_clock $::env(CLOCK_TAIL_CLOCK)
+set tail_cap $::env(CLOCK_TAIL_CAP)
+set tail_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set tail_registers {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL" || [tru_clock_root $net 1] ne $tail_clock} continue
+  lappend tail_registers [$inst getName]
+}
+if {![llength $tail_registers]} {
+  error "post_cts: no register found on $tail_clock"
+}
+set tail_floor [tcl::mathfunc::min {*}[lmap name $tail_registers {tru_arrival $name/CLK}]]
+set tail_changes 0
+set tail_tries 0
+for {set round 0} {$round < 60 && $tail_tries < 150} {incr round} {
+  set latest_name ""
+  set latest -1e12
+  foreach name $tail_registers {
+    set arrival [tru_arrival $name/CLK]
+    if {$arrival > $latest} {
+      set latest $arrival
+      set latest_name $name
+    }
+  }
+  if {$latest <= $tail_cap} break
+
+  # collect the way up from the register
+  set way {}
+  set net [[[$block findInst $latest_name] findITerm CLK] getNet]
+  for {set hops 0} {$hops < 64 && $net ne "NULL"} {incr hops} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      lappend way [list gate $inst $net]
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|CLKBUF)} $master]} {
+      lappend way [list buffer $inst $net]
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+
+  # hang the nearest clock gate one level higher
+  set change ""
+  foreach step $way {
+    lassign $step kind inst output
+    if {$kind ne "gate"} continue
+    set pin [$inst findITerm CLK]
+    set input [$pin getNet]
+    set driver [$input getFirstOutput]
+    if {$driver eq "NULL"} break
+    set parent [$driver getInst]
+    if {![regexp {^(BUF|CLKBUF)} [[$parent getMaster] getName]]} break
+    set higher [[$parent findITerm A] getNet]
+    set shift [expr {[tru_arrival "[$parent getName]/Y"] - [tru_arrival "[$parent getName]/A"]}]
+    lassign [tru_cone_arrivals $output] earliest before
+    if {$earliest - $shift < $tail_floor} break
+    incr tail_tries
+    $pin disconnect
+    $pin connect $higher
+    estimate_parasitics -placement
+    lassign [tru_cone_arrivals $output] earliest after
+    if {$after < $before - 2.0 && $earliest >= $tail_floor && [tru_latest $tail_registers] < $latest} {
+      set change [format "hung %s above %s (%.1f to %.1f ps)" [$inst getName] [$parent getName] $before $after]
+    } else {
+      $pin disconnect
+      $pin connect $input
+      estimate_parasitics -placement
+    }
+    break
+  }
+
+  # else give the nearest buffer that can grow the next size
+  if {$change eq ""} {
+    foreach step $way {
+      lassign $step kind inst output
+      if {$kind ne "buffer"} continue
+      set master [$inst getMaster]
+      set size [lsearch $tail_sizes [$master getName]]
+      if {$size < 0 || $size == [llength $tail_sizes] - 1} continue
+      set larger [[ord::get_db] findMaster [lindex $tail_sizes [expr {$size + 1}]]]
+      set before [tru_arrival $latest_name/CLK]
+      incr tail_tries
+      $inst swapMaster $larger
+      estimate_parasitics -placement
+      lassign [tru_cone_arrivals $output] earliest latest_below
+      set after [tru_arrival $latest_name/CLK]
+      if {$after < $before - 2.0 && $earliest >= $tail_floor && [tru_latest $tail_registers] < $latest} {
+        set change [format "sized %s to %s (%.1f to %.1f ps)" [$inst getName] [$larger getName] $before $after]
+        break
+      }
+      $inst swapMaster $master
+      estimate_parasitics -placement
+      if {$tail_tries >= 150} break
+    }
+  }
+  if {$change eq ""} {
+    puts [format "post_cts: %s at %.1f ps, no change on its way helps" $latest_name $latest]
+    break
+  }
+  incr tail_changes
+  puts "post_cts: $change"
+}
+set latest [tru_latest $tail_registers]
+puts [format "post_cts: %d changes in %d tries on %s, registers from %.1f to %.1f ps" \
+  $tail_changes $tail_tries $tail_clock $tail_floor $latest]
 
 # report the spread of the register arrivals and the partition clock pins
 set spread [dict create]
