@@ -21,7 +21,7 @@ TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOM
 TOP_NETLIST = $(TOP_RESULTS)/1_2_yosys.v
 EARLY_TOP_INPUT ?= $(TOP_NETLIST)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-eco-rc top-eco-route
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-eco-rc top-eco-scan-rc top-eco-route
 .PHONY: top-channel-check early-top top-trial-route top-timing top-regions top-check-floorplan top-picture top-picture-routed
 
 top-synth:
@@ -72,11 +72,15 @@ top-final:
 # wires the next round destroys too. At most TOP_ECO_ROUNDS rounds run.
 # ECO_SPEF_DIR=build/<sign-off folder>/parasitics has the repair read sign-off's
 # own SS and FF extractions in place of the flow's one.
+# ECO_MODE=scan repairs hold in the scan mode alone, on the final database
+# that the functional ECO wrote (eco_timing.tcl); its logs are named 6_0_eco_scan_*.
 TOP_ECO_ROUNDS ?= 7
 TOP_ECO_NETS = $(TOP_RESULTS)/6_0_eco_access_nets.txt
 TOP_ECO_MARK = $(TOP_RESULTS)/6_0_eco_access_mark.txt
+ECO_MODE ?= func
+TOP_ECO_STEM = 6_0_eco$(if $(filter scan,$(ECO_MODE)),_scan)
 top-eco:
-	$(TOP_FLOW) run RUN_LOG_NAME_STEM=6_0_eco_timing RUN_SCRIPT=$(CURDIR)/flow/tru_top/eco_timing.tcl
+	$(TOP_FLOW) run RUN_LOG_NAME_STEM=$(TOP_ECO_STEM)_timing ECO_MODE=$(ECO_MODE) RUN_SCRIPT=$(CURDIR)/flow/tru_top/eco_timing.tcl
 	$(MAKE) --no-print-directory top-eco-route
 	$(TOP_FLOW) do-6_report do-gds
 	$(MAKE) --no-print-directory top-channel-check
@@ -88,11 +92,18 @@ top-eco-rc:
 	signoff run signoff/tru_top.toml --only parasitics -j $(TOP_THREADS) --out $(TOP_ECO_RC)
 	$(MAKE) --no-print-directory top-eco ECO_SPEF_DIR=$(TOP_ECO_RC)/parasitics
 
+# the scan mode's hold ECO on sign-off's extraction of the functional ECO's
+# final database
+TOP_ECO_SCAN_RC = $(CURDIR)/build/signoff_top_eco_scan_rc
+top-eco-scan-rc:
+	signoff run signoff/tru_top.toml --only parasitics -j $(TOP_THREADS) --out $(TOP_ECO_SCAN_RC)
+	$(MAKE) --no-print-directory top-eco ECO_MODE=scan ECO_SPEF_DIR=$(TOP_ECO_SCAN_RC)/parasitics
+
 top-eco-route:
 	rm -f $(TOP_ECO_NETS)
 	@round=1; while :; do \
 	  rm -f $(TOP_ECO_MARK); \
-	  $(TOP_FLOW) run RUN_LOG_NAME_STEM=6_0_eco_route_$$round ECO_ACCESS_NETS=$(TOP_ECO_NETS) \
+	  $(TOP_FLOW) run RUN_LOG_NAME_STEM=$(TOP_ECO_STEM)_route_$$round ECO_ACCESS_NETS=$(TOP_ECO_NETS) \
 	    ECO_ACCESS_MARK=$(TOP_ECO_MARK) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl && break; \
 	  test -f $(TOP_ECO_MARK) || { echo "top-eco: route round $$round failed"; exit 1; }; \
 	  test $$round -lt $(TOP_ECO_ROUNDS) || { echo "top-eco: DRT-1231 in all $$round rounds"; exit 1; }; \

@@ -10,8 +10,24 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 
+# With ECO_MODE=scan the session reads the scan mode's constraints and
+# repairs hold alone. The functional SDC declares the scan inputs false paths,
+# so the functional ECO leaves the shift paths from the scan ports to the
+# scan mode; top-signoff-16 found one of them 5.4 ps short at SS on top-eco-6
+# (scan_in[8]). Port delays with a reference pin cannot be replaced within a
+# session (scan_hold.tcl), so the scan mode is an ECO of its own, on the
+# functional ECO's final database.
 set ::clock_tree_built 1
-read_sdc $::env(TRU_FUNC_SDC)
+set eco_scan [expr {[env_var_exists_and_non_empty ECO_MODE] && $::env(ECO_MODE) eq "scan"}]
+if {[env_var_exists_and_non_empty ECO_MODE] && $::env(ECO_MODE) ni {func scan}} {
+  error "eco: ECO_MODE is $::env(ECO_MODE), not func or scan"
+}
+if {$eco_scan} {
+  read_sdc $::env(TRU_SCAN_SDC)
+} else {
+  read_sdc $::env(TRU_FUNC_SDC)
+}
+puts "eco: [expr {$eco_scan ? {scan} : {functional}}] mode"
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(PRE_FINAL_REPORT_TCL)
 set_propagated_clock [all_clocks]
@@ -78,7 +94,7 @@ unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 # along the row, where the tree step's estimate on M5 had kept them under
 # CLOCK_LEAF_SLEW. One round splits them on the extracted parasitics; its new
 # nets stay unestimated until the route.
-if {[env_var_exists_and_non_empty ECO_CLOCK_LEAF_SLEW]} {
+if {!$eco_scan && [env_var_exists_and_non_empty ECO_CLOCK_LEAF_SLEW]} {
   source [file join $::env(TRU_TOP_FLOW) .. scripts clock_leaves.tcl]
   # The tree step's splits already hold the names clock_leaf_*.
   tru_split_clock_leaves $::env(ECO_CLOCK_LEAF_SLEW) 1 0 eco_clock_leaf
@@ -97,11 +113,15 @@ if {[env_var_exists_and_non_empty ECO_CLOCK_LEAF_SLEW]} {
 # below does not see, so both are left out. Hold repair adds delay cells at
 # the endpoints, on short new nets.
 source [file join $::env(TRU_TOP_FLOW) eco_sizing.tcl]
-tru_size_up_slew_drivers $::env(ECO_SLEW_ROUNDS) $::env(ECO_CLOCK_SLEW)
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
-  -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+if {!$eco_scan} {
+  tru_size_up_slew_drivers $::env(ECO_SLEW_ROUNDS) $::env(ECO_CLOCK_SLEW)
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap
-tru_size_up_slew_drivers 1 $::env(ECO_CLOCK_SLEW)
+if {!$eco_scan} {
+  tru_size_up_slew_drivers 1 $::env(ECO_CLOCK_SLEW)
+}
 puts "eco: [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold misses after the repair"
 
 # find the new, resized and moved cells and their nets
