@@ -66,8 +66,8 @@ The nominal arrival of each domain is the mean latency of its registers across t
      - nominal at FF (ps)
    * - ``cfg_clk``
      - 93
-     - 231.7
-     - 146.2
+     - 292.3
+     - 199.3
    * - ``ch0_clk``
      - 6,375
      - 229.9
@@ -78,7 +78,7 @@ The nominal arrival of each domain is the mean latency of its registers across t
      - 136.2
    * - ``ch2_clk``
      - 6,375
-     - 230.5
+     - 230.6
      - 136.6
    * - ``ch3_clk``
      - 6,375
@@ -86,8 +86,8 @@ The nominal arrival of each domain is the mean latency of its registers across t
      - 136.5
    * - ``core_clk``
      - 9,948
-     - 515.8
-     - 342.5
+     - 475.0
+     - 313.0
 
 Every scheduled offset, its size against the nominal and the 150 ps limit, and the worst slack of the paths that it serves, setup at SS and hold at FF, before (the offset taken out) and after (as built), in ps.
 
@@ -102,89 +102,89 @@ Every scheduled offset, its size against the nominal and the 150 ps limit, and t
      - out of, setup before / after
      - out of, hold before / after
    * - ring 0
-     - -68.8 / -37.9
+     - -120.9 / -96.6
      - yes
-     - 408.9 / 350.0
-     - -37.3 / 5.3
-     - 300.2 / 378.9
-     - 181.1 / 148.0
+     - 316.6 / 210.0
+     - -45.0 / 60.9
+     - 240.7 / 375.9
+     - 145.5 / 58.1
    * - ring 1
-     - -54.3 / -33.5
+     - -110.3 / -78.8
      - yes
-     - 410.6 / 364.0
-     - -31.9 / 5.3
-     - 295.7 / 357.6
-     - 190.6 / 161.0
+     - 367.4 / 269.5
+     - -52.7 / 33.5
+     - 231.6 / 354.4
+     - 161.5 / 90.2
    * - ring 2
-     - -62.7 / -34.6
+     - -90.8 / -57.0
      - yes
-     - 303.1 / 247.9
-     - -27.2 / 11.1
-     - 268.1 / 338.3
-     - 178.4 / 147.5
+     - 254.1 / 174.4
+     - -51.8 / 11.1
+     - 232.2 / 334.1
+     - 160.3 / 109.1
    * - ring 3
-     - -72.4 / -40.8
+     - -61.8 / -32.2
      - yes
-     - 292.9 / 230.0
-     - -39.7 / 5.7
-     - 277.7 / 359.5
-     - 191.3 / 155.1
+     - 209.8 / 157.3
+     - -28.7 / 7.6
+     - 268.7 / 339.7
+     - 183.3 / 155.2
    * - bank 0
-     - -88.5 / -65.0
+     - -108.1 / -76.6
      - yes
-     - 448.1 / 371.1
-     - -20.8 / 50.7
-     - 565.9 / 665.9
-     - 156.8 / 98.5
+     - 426.3 / 330.6
+     - 6.1 / 90.0
+     - 582.6 / 703.1
+     - 136.5 / 67.3
    * - bank 1
-     - -78.3 / -55.4
+     - -52.1 / -26.8
      - yes
-     - 415.4 / 346.4
-     - -3.0 / 57.6
-     - 589.3 / 677.0
-     - 149.7 / 99.6
+     - 458.1 / 414.3
+     - -16.5 / 14.2
+     - 597.4 / 657.9
+     - 149.7 / 126.8
    * - bank 2
-     - -59.6 / -39.2
+     - -51.6 / -26.8
      - yes
-     - 485.4 / 433.9
-     - -14.0 / 29.4
-     - 571.5 / 639.3
-     - 166.7 / 131.8
+     - 467.0 / 423.8
+     - 10.6 / 41.4
+     - 607.9 / 667.8
+     - 151.2 / 128.3
    * - bank 3
-     - -92.6 / -64.5
+     - -112.2 / -77.7
      - yes
-     - 424.1 / 341.9
-     - -18.2 / 52.3
-     - 579.7 / 682.8
-     - 159.4 / 100.8
+     - 446.1 / 345.8
+     - -22.6 / 62.0
+     - 565.7 / 689.7
+     - 143.0 / 72.3
    * - bank 4
-     - -44.2 / -25.3
+     - -97.6 / -58.8
      - yes
-     - 480.6 / 442.9
-     - -3.6 / 24.8
-     - 589.4 / 640.0
-     - 167.3 / 145.2
+     - 465.7 / 379.2
+     - -35.5 / 29.0
+     - 597.6 / 706.2
+     - 161.5 / 108.4
    * - bank 5
-     - -51.1 / -30.7
+     - -98.1 / -59.2
      - yes
-     - 445.0 / 400.7
-     - -11.3 / 22.8
-     - 603.0 / 660.8
-     - 165.5 / 138.2
+     - 489.9 / 402.9
+     - -25.5 / 39.4
+     - 605.9 / 714.9
+     - 161.3 / 107.8
    * - bank 6
-     - -59.2 / -35.1
+     - -103.1 / -70.5
      - yes
-     - 486.8 / 436.8
-     - -12.7 / 27.1
-     - 596.6 / 665.0
-     - 152.4 / 121.8
+     - 434.8 / 342.9
+     - -15.7 / 61.2
+     - 562.5 / 676.9
+     - 143.4 / 79.4
    * - bank 7
-     - -91.2 / -59.9
+     - -90.3 / -58.5
      - yes
-     - 459.1 / 378.4
-     - -15.1 / 50.5
-     - 550.1 / 651.8
-     - 149.8 / 95.5
+     - 469.9 / 389.5
+     - -23.3 / 40.7
+     - 586.1 / 686.3
+     - 146.3 / 93.2
 
 The worst path of each check runs from or to these registers.
 
@@ -223,12 +223,12 @@ The worst path of each check runs from or to these registers.
      - ``u_shadow.g_bank[0].u_bank.g_watch[0].u_watch.word``
    * - bank 1
      - ``u_shadow.g_bank[1].u_bank.g_watch[0].u_watch.word``
-     - ``u_shadow.g_bank[1].u_bank.g_watch[0].u_watch.word``
+     - ``u_shadow.g_bank[1].u_bank.request_reads``
      - ``u_shadow.g_bank[1].u_bank.g_watch[0].u_watch.word``
      - ``u_shadow.g_bank[1].u_bank.g_watch[0].u_watch.word``
    * - bank 2
      - ``u_shadow.g_bank[2].u_bank.g_watch[0].u_watch.word``
-     - ``u_shadow.g_bank[2].u_bank.request_reads``
+     - ``u_shadow.g_bank[2].u_bank.merge_writes``
      - ``u_shadow.g_bank[2].u_bank.g_watch[0].u_watch.word``
      - ``u_shadow.g_bank[2].u_bank.g_watch[0].u_watch.word``
    * - bank 3
@@ -238,7 +238,7 @@ The worst path of each check runs from or to these registers.
      - ``u_shadow.g_bank[3].u_bank.g_watch[0].u_watch.word``
    * - bank 4
      - ``u_shadow.g_bank[4].u_bank.g_watch[0].u_watch.word``
-     - ``u_shadow.g_bank[4].u_bank.g_watch[0].u_watch.index``
+     - ``u_shadow.g_bank[4].u_bank.request_reads``
      - ``u_shadow.g_bank[4].u_bank.g_watch[0].u_watch.word``
      - ``u_shadow.g_bank[4].u_bank.g_watch[0].u_watch.word``
    * - bank 5
@@ -248,12 +248,12 @@ The worst path of each check runs from or to these registers.
      - ``u_shadow.g_bank[5].u_bank.g_watch[0].u_watch.word``
    * - bank 6
      - ``u_shadow.g_bank[6].u_bank.g_watch[0].u_watch.word``
-     - ``u_shadow.g_bank[6].u_bank.request_reads``
+     - ``u_shadow.g_bank[6].u_bank.merge_writes``
      - ``u_shadow.g_bank[6].u_bank.g_watch[0].u_watch.word``
      - ``u_shadow.g_bank[6].u_bank.g_watch[0].u_watch.word``
    * - bank 7
      - ``u_shadow.g_bank[7].u_bank.g_watch[0].u_watch.word``
-     - ``u_shadow.g_bank[7].u_bank.g_watch[0].u_watch.word``
+     - ``u_shadow.g_bank[7].u_bank.request_reads``
      - ``u_shadow.g_bank[7].u_bank.g_watch[0].u_watch.word``
      - ``u_shadow.g_bank[7].u_bank.g_watch[0].u_watch.word``
 
@@ -268,38 +268,38 @@ The merge registers are not scheduled, and their arrival against the nominal is 
      - mean (range) at FF
    * - bank 0
      - 66
-     - +12.2 (-22.2 to +37.6)
-     - +5.1 (-15.0 to +20.9)
+     - +37.9 (+2.0 to +51.2)
+     - +26.5 (-10.2 to +34.6)
    * - bank 1
      - 66
-     - +22.6 (+7.6 to +37.9)
-     - +11.2 (-3.6 to +21.2)
+     - +40.4 (+1.0 to +53.9)
+     - +27.8 (-11.2 to +36.1)
    * - bank 2
      - 66
-     - +22.1 (+10.0 to +36.8)
-     - +11.1 (-4.9 to +20.6)
+     - +35.8 (-0.7 to +49.1)
+     - +26.2 (-12.7 to +33.3)
    * - bank 3
      - 66
-     - +18.8 (+5.4 to +21.9)
-     - +10.7 (-9.5 to +13.1)
+     - +15.8 (-12.7 to +35.5)
+     - +10.8 (-12.5 to +28.4)
    * - bank 4
      - 66
-     - +27.3 (+6.4 to +40.7)
-     - +14.7 (-8.8 to +22.6)
+     - +27.8 (-3.4 to +34.3)
+     - +16.4 (-16.2 to +21.1)
    * - bank 5
      - 66
-     - +23.8 (+1.7 to +40.8)
-     - +13.7 (-8.5 to +26.0)
+     - +28.1 (-3.2 to +36.0)
+     - +17.1 (-15.9 to +24.1)
    * - bank 6
      - 66
-     - +27.9 (+5.7 to +41.5)
-     - +17.0 (-9.6 to +26.3)
+     - +20.7 (-3.0 to +35.6)
+     - +13.7 (-15.7 to +23.7)
    * - bank 7
      - 66
-     - +22.2 (+5.0 to +43.0)
-     - +13.0 (-8.2 to +23.6)
+     - +20.4 (-11.3 to +35.6)
+     - +14.0 (-15.9 to +23.9)
 
-At SS, 4 register groups stand further from their domain's nominal than half their skew target.
+At SS, 97 register groups stand further from their domain's nominal than half their skew target.
 None of them is scheduled, so they count as skew of the tree, and the furthest are listed below.
 
 .. list-table::
@@ -312,19 +312,35 @@ None of them is scheduled, so they count as skew of the tree, and the furthest a
    * - ``core_clk``
      - ``u_shadow.g_channel[1].u_receive.slot_watched``
      - 2
-     - +101.2
-   * - ``core_clk``
-     - ``u_shadow.g_channel[1].u_receive.slot_reads``
-     - 2
-     - +98.1
-   * - ``core_clk``
-     - ``u_shadow.g_channel[1].u_receive.slot_request``
-     - 16
-     - +97.8
+     - +81.0
    * - ``core_clk``
      - ``u_shadow.g_channel[1].u_receive.slot_passes``
      - 2
-     - +95.7
+     - +77.0
+   * - ``core_clk``
+     - ``u_shadow.g_channel[1].u_receive.slot_request``
+     - 16
+     - +76.6
+   * - ``core_clk``
+     - ``u_shadow.g_channel[1].u_receive.slot_reads``
+     - 2
+     - +76.3
+   * - ``core_clk``
+     - ``u_channel0/csr_rdata``
+     - 32
+     - -73.4
+   * - ``core_clk``
+     - ``u_channel1/csr_rdata``
+     - 32
+     - -72.1
+   * - ``core_clk``
+     - ``u_shadow.g_channel[0].u_receive.slot_reads``
+     - 2
+     - +68.7
+   * - ``core_clk``
+     - ``u_shadow.g_channel[0].u_receive.slot_request``
+     - 16
+     - +68.4
 
 .. end generated schedule
 

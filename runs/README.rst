@@ -180,6 +180,16 @@ Area is the standard-cell area with taps.
      - 0
      - 4,461.8 (sign-off's cell area)
      - ``channel_route_2.rst``
+   * - channel-route-6 and channel-eco-9
+     - channel-route-5 and channel-eco-8's make targets from commit ``01e53f8`` on a new machine, from an empty build folder on eight threads
+     - GDS and views in 1 h 50 min; views byte for byte the committed ones; channel-signoff-11 gave SIGNOFF PASS (28 passed, ``--record``)
+     - +57.95 at SS
+     - 0
+     - +0.42 at FF
+     - 0 (global route)
+     - 11,874, 2,235, 1,630, 189, 35, 14, 8, 8 and 0; the ECO's route 576, 39, 24, 1, 1 and 0, pass for pass as before
+     - 4,461.8 (sign-off's cell area)
+     - ``tru_top_route_18.rst``
 
 After the die goal joined the locked limits and the partition's views were compared with the committed ones (``[[rebuilt]]``), channel-signoff-4 repeated the whole run on channel-eco-5 and gave SIGNOFF PASS (29 passed, ``die_area_um2`` 7,387.4 against 7,400), and channel-signoff-5 gave SIGNOFF PASS with ``--release`` (48 minutes at three jobs).
 

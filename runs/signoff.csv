@@ -20,16 +20,16 @@ tru_top,bench_power_from_ns,8995
 tru_top,bench_power_to_ns,10996
 tru_top,bench_shadow_writes_per_kcycle,4000
 tru_top,bench_trigger_latency_ps,12765
-tru_top,cell_area_um2,6885.06
+tru_top,cell_area_um2,6913.03
 tru_top,core_area_um2,65108.4
 tru_top,die_area_um2,65877.3
 tru_top,excepted_endpoints,490
 tru_top,exceptions,20
-tru_top,hold_slack_ns,-0.014961
+tru_top,hold_slack_ns,-0.020626
 tru_top,max_delays_ns,11
 tru_top,period_ns,1
-tru_top,power_mw,134.045
-tru_top,setup_slack_ns,0.005468
+tru_top,power_mw,151.52
+tru_top,setup_slack_ns,0.001989
 tru_top,synth_cells,34694
 tru_top,timed_endpoints,37982
-tru_top,wire_length_um,788409
+tru_top,wire_length_um,770904

@@ -480,6 +480,56 @@ Overflow is the global placer's final density overflow, and area is the standard
      - 780, 36, 11, 2, 2 and 0
      - 79 cells changed; 1, 1 and 4 slew pins
      - ``tru_top_route_17.rst``
+   * - top-route-18
+     - commit ``01e53f8``'s scripts (the partition's LEF, views and GDS from its build of channel-eco-8, the trim of ``core_clk``), from the placement of commit ``f0d078a`` (eight threads); its first tree step, with the trim ahead of the clock chains, was stopped at global route and run again
+     - detailed route, clean after twelve passes (1 h 9 min); fill and final report; lost with the machine
+     - +7.09 after the setup repair at global route
+     - 0.0 after the setup repair
+     - +0.225 after the global route's repair (920 endpoints, 200 delay cells)
+     - 0 (global route)
+     - 26,228, 7,729, 6,894, 771, 183, 56, 50, 49, 49, 1, 1 and 0
+     - ``core_clk`` registers from 450.9 to 529.3 ps in the tree step's SS estimate
+     - ``tru_top_route_18.rst``
+   * - top-eco-7
+     - routed ECO on top-route-18 with sign-off's extraction
+     - 1 setup and 6 hold misses before, 0 and 0 after the repair, 28 cells on 59 nets; lost with the machine during its route
+     - not judged
+     - not judged
+     - not judged
+     - not run (incremental)
+     - not finished
+     - not judged
+     - ``tru_top_route_18.rst``
+   * - top-route-19
+     - commit ``748d9f1``'s scripts on the partition's build of channel-eco-9, from an empty build folder (eight threads)
+     - detailed route, clean after twelve passes (1 h 14 min); fill and final report; as top-route-18 to the printed figure
+     - +7.09 after the setup repair at global route
+     - 0.0 after the setup repair
+     - +0.225 after the global route's repair (920 endpoints, 200 delay cells)
+     - 0 (global route)
+     - 26,228, 7,729, 6,894, 771, 183, 56, 50, 49, 49, 1, 1 and 0
+     - 34,710 cells after synthesis
+     - ``tru_top_route_18.rst``
+   * - top-eco-8
+     - routed functional ECO on top-route-19 with sign-off's extraction (``make top-eco-rc``, eight threads)
+     - one route round, clean after six passes; fill, final report and GDS
+     - 1 setup miss before the repair, 0 after in the ECO's own timing
+     - 0
+     - 6 hold misses before, 0 after in the ECO's own timing
+     - not run (incremental)
+     - 692, 30, 7, 2, 2 and 0
+     - 28 cells changed
+     - ``tru_top_route_18.rst``
+   * - top-eco-9
+     - scan-mode hold ECO on top-eco-8 with sign-off's extraction (``make top-eco-scan-rc``, eight threads)
+     - no cell changed; one route pass without a violation; fill, final report and GDS; database of record
+     - +2.0 at SS at sign-off (top-signoff-17)
+     - 0
+     - -20.6 at FF on one shift path, -11.0 in the scan mode at SS on one scan input
+     - not run (incremental)
+     - 0
+     - 2, 2 and 2 slew pins; ``macros``, ``lvs``, ``drc`` and ``levels`` pass
+     - ``tru_top_route_18.rst``
 
 Runs top-place-9 and top-place-10 place the top on the partition abstract with 14 scan pairs and stitch the top's own 15 chains after global placement.
 Top-place-10 has a 20 um band under the SRAM columns, which made the die 557.82 x 105.30 um, and it roughly halved the overflow of a trial global route (``tru_top_place_4.rst``).
