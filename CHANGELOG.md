@@ -38,6 +38,11 @@ Not signed off.
 - The partition's ECO routes in rounds past `DRT-1231` with the top's route script (now `flow/scripts/eco_route.tcl`) and sizes up the drivers of nets over the slew limit.
 - The partition was laid out again (channel-route-5, channel-eco-8) and passes sign-off (channel-signoff-10, SIGNOFF PASS); its views are committed.
 - The top was laid out again on the repaired RTL (top-route-16, top-eco-6, `runs/tru_top_route_17.rst`): setup and clock slew are met, and its sign-off fails where the partition's new views differ from the ones it was laid out on.
+- The top flow takes the partition's LEF, slow and fast views and GDS from the partition's build, the one that the partition's sign-off judges, in place of the committed copies of `flow/tru_top/channel_views`, which are removed; the floorplan records their SHA-256 sums and `make top-channel-check` fails every later top stage and the top's hand-off when the partition changed since.
+- The tree step trims the latest branches of `core_clk` after the clock chains are hung, hanging a clock gate one level higher or sizing a buffer up while no register gets later (`CLOCK_TAIL_CAP = 525`).
+- A scan-mode hold ECO (`make top-eco-scan-rc`) follows the functional one in `make signoff`.
+- The gate-level run of `core_reset_test_mode` in the command's `gatesim` fails on a Verilator fault, shown by `make gatesim-vif-probe` (`runs/tru_top_gatesim_2.rst`); the netlists compute the RTL's function.
+- The top was laid out again on the partition's build (channel-eco-9, which repeats channel-eco-8; top-route-19, top-eco-8, top-eco-9, `runs/tru_top_route_18.rst`): top-signoff-17 passes `macros`, `lvs`, `drc` and `levels`, and the `core_clk` insertion delay is 557.5 ps; hold misses by 20.6 ps at FF on one shift path and by 11.0 ps in the scan mode, and the setup margin, slew pins, hold cells and hierarchy skew are worse than on top-eco-6.
 
 ## 1.0
 
