@@ -78,7 +78,7 @@ TOP_ECO_ROUNDS ?= 7
 TOP_ECO_NETS = $(TOP_RESULTS)/6_0_eco_access_nets.txt
 TOP_ECO_MARK = $(TOP_RESULTS)/6_0_eco_access_mark.txt
 ECO_MODE ?= func
-TOP_ECO_STEM = 6_0_eco$(if $(filter scan,$(ECO_MODE)),_scan)
+TOP_ECO_STEM ?= 6_0_eco$(if $(filter scan,$(ECO_MODE)),_scan)
 top-eco:
 	$(TOP_FLOW) run RUN_LOG_NAME_STEM=$(TOP_ECO_STEM)_timing ECO_MODE=$(ECO_MODE) RUN_SCRIPT=$(CURDIR)/flow/tru_top/eco_timing.tcl
 	$(MAKE) --no-print-directory top-eco-route
@@ -86,14 +86,32 @@ top-eco:
 	$(MAKE) --no-print-directory top-channel-check
 
 # the routed ECO on sign-off's own SS and FF extractions of the routed top,
-# as make signoff runs it
+# as make signoff runs it: rounds of a functional and a scan-mode session and
+# one route, each judged by both modes' check sessions on sign-off's
+# extraction of its routed result (eco_rounds.sh), at most
+# TOP_ECO_REPAIR_ROUNDS rounds
 TOP_ECO_RC = $(CURDIR)/build/signoff_top_eco_rc
+TOP_LOGS = $(TOP_WORK)/logs/asap7/tru_top/base
+TOP_ECO_REPAIR_ROUNDS ?= 3
 top-eco-rc:
-	signoff run signoff/tru_top.toml --only parasitics -j $(TOP_THREADS) --out $(TOP_ECO_RC)
-	$(MAKE) --no-print-directory top-eco ECO_SPEF_DIR=$(TOP_ECO_RC)/parasitics
+	TOP_RESULTS=$(TOP_RESULTS) TOP_LOGS=$(TOP_LOGS) TOP_ECO_RC=$(TOP_ECO_RC) TOP_THREADS=$(TOP_THREADS) \
+	  TOP_ECO_REPAIR_ROUNDS=$(TOP_ECO_REPAIR_ROUNDS) flow/tru_top/eco_rounds.sh
+	$(MAKE) --no-print-directory top-channel-check
 
-# the scan mode's hold ECO on sign-off's extraction of the functional ECO's
-# final database
+# one ECO session (eco_timing.tcl) with the ECO_* settings of the command
+# line, and the final report and GDS of a routed ECO
+ECO_SESSION_STEM ?= $(TOP_ECO_STEM)_timing
+.PHONY: top-eco-session top-eco-final
+top-eco-session:
+	$(TOP_FLOW) run RUN_LOG_NAME_STEM=$(ECO_SESSION_STEM) ECO_MODE=$(ECO_MODE) RUN_SCRIPT=$(CURDIR)/flow/tru_top/eco_timing.tcl
+
+top-eco-final:
+	$(TOP_FLOW) do-6_report do-gds
+	$(MAKE) --no-print-directory top-channel-check
+
+# the scan mode's hold ECO alone on sign-off's extraction of the functional
+# ECO's final database, with its own route (top-eco-9, commit 748d9f1); the
+# rounds of top-eco-rc hold both modes, and make signoff no longer runs it
 TOP_ECO_SCAN_RC = $(CURDIR)/build/signoff_top_eco_scan_rc
 top-eco-scan-rc:
 	signoff run signoff/tru_top.toml --only parasitics -j $(TOP_THREADS) --out $(TOP_ECO_SCAN_RC)

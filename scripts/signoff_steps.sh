@@ -16,13 +16,12 @@ step channel-views make channel-abstract CHANNEL_THREADS="$threads"
 step channel-handoff make handoff-channel
 step channel-signoff signoff run signoff/tru_channel.toml -j "$threads"
 
-# top to GDS on the partition's views, its routed ECOs on sign-off's own
-# extraction (the functional mode, then hold in the scan mode), its hand-off
-# views, which sign-off
-# compares with the committed ones, and its sign-off
+# top to GDS on the partition's views, its routed ECO rounds on sign-off's
+# own extraction (both modes in each round, judged again on the extraction
+# of the routed result), its hand-off views, which sign-off compares with
+# the committed ones, and its sign-off
 step top-flow make top-final TOP_THREADS="$threads"
 step top-eco make top-eco-rc TOP_THREADS="$threads"
-step top-eco-scan make top-eco-scan-rc TOP_THREADS="$threads"
 step top-handoff make handoff-top
 step top-signoff signoff run signoff/tru_top.toml -j "$threads"
 

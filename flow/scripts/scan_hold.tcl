@@ -13,11 +13,23 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/4_1_cts.odb
 
 # read the scan constraints on the built tree
+# The SDC's port budgets take as reference pin the register nearest the mean
+# clock arrival (at_mean_arrival), chosen when the SDC is read, so the wires
+# are estimated first: read before them, the choice followed the arrivals
+# without wires. On the partition's tree database of commit 97569b3's
+# scripts, the two orders chose different registers for both clocks
+# (7 hold misses in the scan mode read with the earlier order, 11 with this
+# one, before the repair). The estimate is made again after the SDC.
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(TRU_SCAN_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+# time the registers behind the clock gates, whose test enable the SDC holds
+# at 1 (scan_gates.tcl)
+source [file join [file dirname [info script]] scan_gates.tcl]
+tru_time_gated_registers scan_hold
 puts "scan_hold: [sta::endpoint_violation_count min] hold misses in the scan mode"
 
 # repair hold in the scan mode

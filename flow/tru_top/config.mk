@@ -184,6 +184,12 @@ export ECO_CLOCK_SLEW = 55
 # late path: flat timing read one output's early path at 0.82 of its arc
 # (eco_timing.tcl).
 export ECO_PARTITION_EARLY_DERATE = 0.80
+# The functional ECO gives each partition whose registers stand more than
+# this many ps before the mean of the top's registers at SS, on sign-off's
+# extraction, more buffers at the end of its core_clk chain
+# (partition_clocks.tcl), as the tree step aims each chain within 15 ps of
+# that mean by its estimate.
+export ECO_PARTITION_CLOCK_TOLERANCE = 15
 export SETUP_SLACK_MARGIN = 0
 
 # routing

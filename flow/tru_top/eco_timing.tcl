@@ -8,45 +8,81 @@
 # locked, and routes the changed nets again.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
+# The functional ECO reads the final database. The scan-mode ECO of the same
+# round reads the database that the functional one placed, so that one route
+# takes the changes of both (ECO_INPUT_ODB, make top-eco-rc).
+set eco_input $::env(RESULTS_DIR)/6_final.odb
+if {[env_var_exists_and_non_empty ECO_INPUT_ODB]} {
+  set eco_input $::env(ECO_INPUT_ODB)
+}
+read_db $eco_input
+puts "eco: read $eco_input"
 
 # With ECO_MODE=scan the session reads the scan mode's constraints and
 # repairs hold alone. The functional SDC declares the scan inputs false paths,
 # so the functional ECO leaves the shift paths from the scan ports to the
 # scan mode; top-signoff-16 found one of them 5.4 ps short at SS on top-eco-6
 # (scan_in[8]). Port delays with a reference pin cannot be replaced within a
-# session (scan_hold.tcl), so the scan mode is an ECO of its own, on the
-# functional ECO's final database.
+# session (scan_hold.tcl), so the scan mode is a session of its own.
+# With ECO_CHECK set the session changes nothing: it counts the misses of its
+# mode at every corner that it holds, at zero margin, reports the partitions'
+# core_clk pins, and writes the counts to ECO_CHECK (make top-eco-rc).
 set ::clock_tree_built 1
 set eco_scan [expr {[env_var_exists_and_non_empty ECO_MODE] && $::env(ECO_MODE) eq "scan"}]
 if {[env_var_exists_and_non_empty ECO_MODE] && $::env(ECO_MODE) ni {func scan}} {
   error "eco: ECO_MODE is $::env(ECO_MODE), not func or scan"
 }
+set eco_check [env_var_exists_and_non_empty ECO_CHECK]
+puts "eco: [expr {$eco_scan ? {scan} : {functional}}] mode[expr {$eco_check ? {, check only} : {}}]"
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PRE_FINAL_REPORT_TCL)
+
+# read the parasitics, then the constraints
+# With ECO_SPEF_DIR set, each corner takes sign-off's own extraction of the
+# routed database (SS.spef and FF.spef), so that the repair sees the delays
+# that sign-off judges; otherwise both take the flow's one extraction.
+# The SDC's port budgets take as reference pin the register nearest the mean
+# clock arrival (at_mean_arrival), chosen when the SDC is read. Read before
+# the parasitics, as this session did for top-eco-8 and top-eco-9, the choice
+# followed the arrivals without wires, and the scan-mode ECO read the shift
+# paths from scan_in[1] and scan_in[2] with 5 ps or more of hold slack where
+# sign-off read -11.0 ps at SS. So the parasitics come first, as in the
+# project's timing reports (scripts/reports/timing_session.tcl), and are read
+# again after the SDC, whose set_load is timed only from the next reading
+# ('signoff help timing').
+proc tru_eco_read_parasitics {} {
+  if {[env_var_exists_and_non_empty ECO_SPEF_DIR]} {
+    foreach {corner name} {slow SS fast FF} {
+      set spef [file join $::env(ECO_SPEF_DIR) $name.spef]
+      if {![file readable $spef]} {
+        error "eco: cannot read $spef"
+      }
+      read_spef -corner $corner $spef
+    }
+  } else {
+    foreach corner {slow fast} {
+      read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+    }
+  }
+}
+tru_eco_read_parasitics
 if {$eco_scan} {
   read_sdc $::env(TRU_SCAN_SDC)
 } else {
   read_sdc $::env(TRU_FUNC_SDC)
 }
-puts "eco: [expr {$eco_scan ? {scan} : {functional}}] mode"
-source $::env(PLATFORM_DIR)/setRC.tcl
-source $::env(PRE_FINAL_REPORT_TCL)
 set_propagated_clock [all_clocks]
-# read the parasitics
-# With ECO_SPEF_DIR set, each corner takes sign-off's own extraction of the
-# routed database (SS.spef and FF.spef), so that the repair sees the delays
-# that sign-off judges; otherwise both take the flow's one extraction.
-if {[env_var_exists_and_non_empty ECO_SPEF_DIR]} {
-  foreach {corner name} {slow SS fast FF} {
-    set spef [file join $::env(ECO_SPEF_DIR) $name.spef]
-    if {![file readable $spef]} {
-      error "eco: cannot read $spef"
-    }
-    read_spef -corner $corner $spef
-  }
-} else {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-  }
+tru_eco_read_parasitics
+# In the scan mode, time the registers behind the clock gates, whose test
+# enable the SDC holds at 1 (scan_gates.tcl): left so, a scan-mode session
+# on a stand-in of the top gave a clock arrival to 1,967 of its 8,425
+# registers.
+if {$eco_scan} {
+  source [file join $::env(TRU_TOP_FLOW) .. scripts scan_gates.tcl]
+  tru_time_gated_registers eco
+}
+foreach {name pin} [array get ::clock_arrival::chosen] {
+  puts "eco: port budgets of [lindex [split $name ,] 0] count from [lindex [split $name ,] 1]"
 }
 # scale the partitions' early arcs
 # The partition's timing view has one arc an output, its late path, which
@@ -59,7 +95,8 @@ if {[env_var_exists_and_non_empty ECO_SPEF_DIR]} {
 # early cell delays take that factor in place of the SDC's, so that hold
 # repair sees their outputs no later than flat timing does. Setup and the
 # check arcs at the partitions' inputs are not changed.
-if {[env_var_exists_and_non_empty ECO_PARTITION_EARLY_DERATE]} {
+# The check leaves it out and judges the design as sign-off's SDC gives it.
+if {!$eco_check && [env_var_exists_and_non_empty ECO_PARTITION_EARLY_DERATE]} {
   set partitions [get_cells -filter "ref_name == tru_channel" *]
   if {![llength $partitions]} {
     error "eco: no tru_channel instance for ECO_PARTITION_EARLY_DERATE"
@@ -70,6 +107,27 @@ if {[env_var_exists_and_non_empty ECO_PARTITION_EARLY_DERATE]} {
 puts "eco: [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold misses before"
 report_worst_slack -max
 report_worst_slack -min
+
+# the partitions' core_clk pins against the top's registers
+source [file join $::env(TRU_TOP_FLOW) partition_clocks.tcl]
+set channel_latency [tru_pc_view_latency $::env(TRU_CHANNEL_SLOW_LIB) core_clk]
+tru_pc_report [ord::get_db_block] core_clk $channel_latency
+
+# the check: count the misses at zero margin and stop
+if {$eco_check} {
+  set setup_misses [sta::endpoint_violation_count max]
+  set hold_misses [sta::endpoint_violation_count min]
+  foreach corner {slow fast} {
+    puts "eco: check, corner $corner"
+    report_checks -path_delay min -scenes $corner -group_path_count 5 -format end
+    report_checks -path_delay max -scenes $corner -group_path_count 5 -format end
+  }
+  set handle [open $::env(ECO_CHECK) w]
+  puts $handle "setup $setup_misses hold $hold_misses"
+  close $handle
+  puts "eco: check [expr {$eco_scan ? {scan} : {functional}}] mode: $setup_misses setup and $hold_misses hold misses at zero margin, written to $::env(ECO_CHECK)"
+  exit 0
+}
 
 set block [ord::get_db_block]
 set masters {}
@@ -87,6 +145,20 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+
+# balance the partitions' core_clk pins on the routed top
+# In the functional ECO, each partition whose registers stand more than
+# ECO_PARTITION_CLOCK_TOLERANCE ps before the mean of the top's registers at
+# SS gets buffers at the end of its clock chain (partition_clocks.tcl), up to
+# four, before timing is repaired, so that the repair sees the new clock. The
+# new nets are not extracted in this session, so the route and the check
+# after it (make top-eco-rc) give their true arrival.
+if {!$eco_scan && [env_var_exists_and_non_empty ECO_PARTITION_CLOCK_TOLERANCE]} {
+  set added [tru_pc_balance $block core_clk $channel_latency [[ord::get_db] findMaster BUFx4_ASAP7_75t_$::env(PRIMARY_VT_TAG)] \
+    $::env(ECO_PARTITION_CLOCK_TOLERANCE) 4]
+  puts "eco: [llength $added] buffers added to the partitions' core_clk chains"
+  tru_pc_report $block core_clk $channel_latency
+}
 
 # split the clock leaves over the slew limit
 # Top-signoff-14 read up to 90.4 ps of clock slew at TT on 42 pins, on leaf
@@ -139,6 +211,13 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [dict size $changed] new or resized cells on [dict size $touched] nets"
+# A clock net that loses its wires is routed again, and its sinks' arrival
+# can move with the new route, so these are named.
+dict for {name net} $touched {
+  if {[$net getSigType] eq "CLOCK"} {
+    puts "eco: clock net $name routed again"
+  }
+}
 
 # legalize them with the other cells locked
 # A neighbour that moved would keep wires that no longer meet its pins. The
