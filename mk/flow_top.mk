@@ -3,10 +3,13 @@
 TOP_CONFIG = $(CURDIR)/flow/tru_top/config.mk
 TOP_WORK = $(CURDIR)/build/flow/tru_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/tru_top/base
-TOP_THREADS ?= 8
-# The detailed route runs on TOP_THREADS too, so that a rebuild at the pinned
-# count repeats the route of record pass for pass (top-route-14 ran on eight
-# threads; top-route-6 ran on fourteen).
+# The top's steps run on eleven threads, which leaves four for the
+# partition's sign-off beside them on a machine of fifteen cores. The
+# detailed route runs on TOP_THREADS too, so that a rebuild at the pinned
+# count repeats the route of record pass for pass (top-route-20 ran on
+# eleven threads, top-route-14 to top-route-19 on eight, top-route-6 on
+# fourteen).
+TOP_THREADS ?= 11
 TOP_ROUTE_THREADS ?= $(TOP_THREADS)
 
 # The platform sets its own DONT_USE_CELLS, so the list goes on the command

@@ -20,10 +20,13 @@ step channel-signoff signoff run signoff/tru_channel.toml -j "$threads"
 # own extraction (both modes in each round, judged again on the extraction
 # of the routed result), its hand-off views, which sign-off compares with
 # the committed ones, and its sign-off
-step top-flow make top-final TOP_THREADS="$threads"
-step top-eco make top-eco-rc TOP_THREADS="$threads"
+# The top runs on its pinned count of threads (mk/flow_top.mk) unless
+# SIGNOFF_THREADS is set.
+top_threads="${SIGNOFF_THREADS:-11}"
+step top-flow make top-final TOP_THREADS="$top_threads"
+step top-eco make top-eco-rc TOP_THREADS="$top_threads"
 step top-handoff make handoff-top
-step top-signoff signoff run signoff/tru_top.toml -j "$threads"
+step top-signoff signoff run signoff/tru_top.toml -j "$top_threads"
 
 # the project's own checks on the final databases
 for target in $SIGNOFF_OWN_CHECKS; do
