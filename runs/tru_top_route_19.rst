@@ -1,0 +1,65 @@
+Hold judged on sign-off's extraction of the routed result: the flow's changes, the partition laid out again, and top-route-20
+=============================================================================================================================
+
+Top-signoff-17 failed ``slack`` on top-eco-9: hold missed by 20.6 ps at FF and 3.9 ps at TT on one shift path in the functional mode, and by 11.0 ps at SS (4 endpoints at TT and FF) on ``scan_in[1]`` and ``scan_in[2]`` in the scan mode, where the functional ECO (top-eco-8) and the scan-mode ECO (top-eco-9) had read no miss at their 5 ps margin (``tru_top_route_18.rst``).
+This record gives the causes found, the changes to the flow, and the runs made with them.
+
+Why the ECOs passed what sign-off failed
+----------------------------------------
+
+Three causes were found, one in the functional mode and two in the scan-mode sessions.
+
+1. The functional ECO judged hold before its own route and nothing timed the routed result again.
+   Top-eco-8's route moved the capturing clock of ``skid_addr[26]`` 33.9 ps later at FF (``tru_top_route_18.rst``), after the repair had judged that path.
+   Which of the ECO's changes moved it was not traced; the ECO routes again every net whose cells it changes, clock nets among them, and the session now names each clock net that it routes again.
+2. The scan-mode sessions read the SDC before the parasitics.
+   The SDC's port budgets take as reference pin the register nearest the mean clock arrival (``at_mean_arrival``), and that register is chosen when the SDC is read, so the ECO's scan-mode session chose it from arrivals without wires, where sign-off and the project's timing reports (``scripts/reports/timing_session.tcl``) read the extraction first.
+   The tree step's scan-mode hold repair (``flow/scripts/scan_hold.tcl``) had the same order.
+   Measured on the partition's tree database of commit ``97569b3``'s scripts (an OpenROAD session with each order, scan SDC, placement-estimated wires): the SDC read first chose ``cap_addr[24]`` for ``ch_clk`` and ``u_bridge_core.u_ack_sync.stage1`` for ``core_clk``; the wires estimated first chose ``txn_addr[29]`` and ``u_beat_fifo.u_write_sync.stage1[1]``; the scan-mode hold misses before repair were 7 and 11.
+3. In the scan mode, the flow's sessions left every register behind a clock gate without a clock.
+   The scan SDC holds ``scan_en`` at 1, and ``scan_en`` is the test enable of every clock gate (``tru_clock_gate``, ICGx1); OpenSTA passes no rising edge through an ICG whose enable or test enable is held at 1, and sign-off times those registers ('signoff help closing', asap7).
+   On a stand-in of the top (below), 6,458 of 8,425 registers had no clock arrival in a scan-mode session, and 354 scan-mode hold misses (worst -77.3 ps) showed once they were timed, against 0 before; on the partition's tree database 6,408 registers had none.
+   So the scan-mode ECO and the tree step's scan-mode repair judged hold on the registers outside the clock gates alone.
+   Top-signoff-17's scan-mode misses lie on paths from ``scan_in[1]`` and ``scan_in[2]``, whose reference pin the second cause moved; whether the third cause also hid misses on top-eco-9 was not measured, since its database was lost with the previous machine.
+
+Changes
+-------
+
+- ``flow/tru_top/eco_rounds.sh`` (``make top-eco-rc``, which ``make signoff`` runs): rounds of a functional ECO session, a scan-mode ECO session on the database that the first placed, one route of both sessions' changes, the final report and GDS, then sign-off's extraction of the new final database (``signoff run --only parasitics``) and a check session of each mode on it.
+  The rounds end when neither mode has a setup or hold miss at zero margin at SS or FF; the stage fails after ``TOP_ECO_REPAIR_ROUNDS`` (3) rounds with misses left, or at a round that finds nothing to change.
+- ``flow/tru_top/eco_timing.tcl``: the check session (``ECO_CHECK``) counts the misses of its mode and writes them; every session reads the parasitics, then the SDC, then the parasitics again (the SDC's ``set_load`` is timed only from the next reading, 'signoff help timing'), and prints the reference pins that the SDC chose; the scan-mode sessions time the registers behind the clock gates.
+- ``flow/scripts/scan_gates.tcl``: the scan-mode sessions set the test enable of every clock gate to 0 by case analysis after the SDC, so that the clock passes the gate while its enable is free, as in the functional mode; the gate's rising arc from CLK to GCLK has no condition in the cell's Liberty, so the arrival behind the gate is that with the test enable at 1.
+  The gates' enable checks are then timed too, which the scan mode does not need, so these sessions may repair a little more than sign-off asks.
+  The SDC is not changed.
+- ``flow/scripts/scan_hold.tcl`` (partition and top): the wires are estimated before the scan SDC is read, and the registers behind the clock gates are timed.
+  This changes the partition's layout, which is therefore laid out and signed off again (channel-route-7).
+- ``flow/tru_top/partition_clocks.tcl``: the functional ECO measures each partition's ``core_clk`` pin on sign-off's extraction, adds the partition's latency from its slow view, and compares it with the mean arrival of the top's registers; a partition more than ``ECO_PARTITION_CLOCK_TOLERANCE`` (15 ps) early gets up to four BUFx4 at the end of its clock chain, beside its pin, before the timing repair.
+  A late partition is reported and not changed.
+- ``make top-eco-scan-rc`` (the scan-mode ECO of top-eco-9) stays in ``mk/flow_top.mk`` with the commit at which it ran (``748d9f1``); ``make signoff`` no longer runs it.
+- The top's steps are pinned at eleven threads (``TOP_THREADS``), which leaves four for the partition's sign-off beside them.
+
+The stand-in of the top
+-----------------------
+
+The ECO sessions were tried before the top was laid out again, on a stand-in made outside the repository: the top's flow to its tree database on four threads, with the committed partition views in place of the partition's build (a text file in place of its GDS), and per-corner SPEFs from ``estimate_parasitics -placement -spef_file`` in place of sign-off's extraction.
+Its figures are those of a placed database, not of a routed one, and serve only to show what the sessions do.
+
+.. code-block:: text
+
+   check, functional mode:  eco: check functional mode: 5 setup and 361 hold misses at zero margin, written to .../check_func.txt
+   check, scan mode (before scan_gates.tcl):  partition_clocks: 6377 registers on core_clk have no clock arrival in this session ...
+   functional ECO session:
+     partition_clocks: u_channel0 core_clk pin at  407.8 ps, ...  -54.9 ps from the mean of the top's registers ( 598.9 ps)
+     partition_clocks: u_channel1 core_clk pin at  379.4 ps, ...  -83.4 ps from the mean of the top's registers ( 598.9 ps)
+     partition_clocks: u_channel0: added eco_partition_clock_buffer_0, -54.9 to -30.8 ps
+     ...
+     eco: 5 buffers added to the partitions' core_clk chains
+     partition_clocks: u_channel0 core_clk pin at  457.3 ps, ...   -5.5 ps ...
+     partition_clocks: u_channel1 core_clk pin at  454.2 ps, ...   -8.6 ps ...
+     eco: 0 setup and 8 hold misses after the repair
+   scan-mode ECO session on the functional session's placed database:
+     eco: test enable of 188 clock gates set to 0 for timing; registers without a clock arrival: 6458 before, 0 after
+     eco: 0 setup and 2 hold misses before ... eco: 0 setup and 0 hold misses after the repair
+
+The check session counted the stand-in's misses and wrote them, which ``eco_rounds.sh`` reads as a failed round.
+The route, the final step and the extraction of a round were not tried on the stand-in.

@@ -4,6 +4,11 @@
 
 Not signed off.
 
+- The top's routed ECO (`make top-eco-rc`, `flow/tru_top/eco_rounds.sh`) runs in rounds: a functional and a scan-mode session on sign-off's extraction, one route of both, then sign-off's extraction of the routed result and a check session of each mode on it; the rounds end when neither mode has a miss at SS or FF, and the stage fails otherwise. The scan-mode ECO of top-eco-9 (`make top-eco-scan-rc`) is no longer part of `make signoff`.
+- The ECO's sessions and the tree step's scan-mode hold repair read the parasitics before the SDC, whose port budgets choose their reference register when read; the scan-mode sessions time the registers behind the clock gates, which OpenSTA leaves without a clock while the SDC holds their test enable at 1 (`flow/scripts/scan_gates.tcl`). The partition's layout changes with the second (`runs/tru_top_route_19.rst`).
+- The functional ECO lengthens the `core_clk` chain of each partition that stands more than 15 ps before the mean of the top's registers on sign-off's extraction (`flow/tru_top/partition_clocks.tcl`).
+- The top's steps run on eleven threads.
+
 - The top's tree step takes the partitions' `core_clk` pins off the clock net before the tree and hangs each on a chain of its own, timed so that the partition's registers stand at the mean of the top's; every clock chain, the SRAMs' too, gets a repeater every 50 um from its tap and is tapped again earlier when late (`flow/tru_top/pre_cts.tcl`, `flow/tru_top/post_cts.tcl`, design review row 35).
 - The global route step repairs slew and setup, then hold with a bound of four passes (`GRT_HOLD_MAX_PASSES = 4`), since its unbounded hold repair did not end (design review row 36).
 - The routed ECO (`make top-eco`) routes in sessions of their own (`flow/tru_top/eco_route.tcl`, `make top-eco-route`): a round that stops on `DRT-1231` names the pin's net, whose wires the next round destroys too, for at most seven rounds (`TOP_ECO_ROUNDS`, design review row 33).

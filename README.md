@@ -11,8 +11,12 @@ The top (`tru_top`) keeps a shadow copy of a 16 KB window of the prototype's mem
 ## Status
 
 The design is **not signed off**: the partition is, the top is not.
-Every figure below comes from commit `748d9f1`'s RTL and scripts (with this README's commit, which changes records, views and the pending list only), built from an empty build folder on this machine.
+Every figure below comes from commit `748d9f1`'s RTL and scripts, built from an empty build folder on the previous machine, and from the records of that build (commit `97569b3`).
 The partition's database of record is channel-eco-9, which repeats channel-eco-8 pass for pass with byte-equal views; the top's is top-eco-9, the functional and scan-mode ECOs of top-route-19, laid out on the partition's LEF, views and GDS from that one build (`runs/tru_top_route_18.rst`).
+
+The present scripts change how the top's routed ECO judges hold and how the scan-mode sessions time the design (`runs/tru_top_route_19.rst`): the ECO runs in rounds, each judged by check sessions of both modes on sign-off's extraction of its routed result; the sessions read the parasitics before the SDC, whose port budgets choose their reference register when read; the scan-mode sessions time the registers behind the clock gates, which OpenSTA left without a clock; and the functional ECO lengthens the `core_clk` chain of a partition that is early in the routed top.
+The tree step's scan-mode hold repair, which the partition shares, changed with them, so both levels are laid out again with these scripts: the partition as channel-route-7, then the top as top-route-20 with its ECO rounds.
+Neither layout has finished, so no figure below comes from the present scripts, and the hold misses and the hierarchy skew of top-eco-9 stand until top-route-20 is signed off.
 
 | level | database | sign-off | verdict |
 |---|---|---|---|
@@ -40,6 +44,7 @@ The open items, which are the rows of `signoff/pending`, in plain words:
 - The center region starts at 39.0% of its area against 52%, and the die misses its goal (`top_starting_utilization`, `tru_top:goals`).
 - The command's gate-level simulation fails on a simulator fault; the project's own run passes all of its runs (`tru_top:gatesim`).
 - `make signoff` has not been run from a clean checkout in one go; the levels were built from an empty build folder with the same make targets one after the other, and the top's `--release` run has not been made.
+- The layouts of the present scripts (channel-route-7, top-route-20 and its ECO rounds) have not finished (`runs/tru_top_route_19.rst`).
 
 ## Targets and measured results
 
@@ -97,14 +102,14 @@ Closed:
 - The project's own reports as make targets, each seen to fail on a bad input (`make reports-cases`); the hold-cell report counts delay cells by what they are and plain buffers that carry the hold resolver's name, so that the ECO's cells and the global route's are in it.
 
 Open:
-- The top's sign-off (top-signoff-17 on top-eco-9): `slack` (hold at FF on one shift path whose capturing clock came later after the ECO's own repair, and three scan inputs in the scan mode), `electrical` (2 pins at each corner on the `test_mode` net), `goals` and `gatesim`; the items are listed above. The next step is a hold ECO on top-eco-9 with sign-off's extraction in both modes, and a trace of which ECO change made the capturing clock later (`runs/tru_top_route_18.rst`).
-- The top's `core_clk` skew across the hierarchy (156.3 ps): the latest sinks are 62.6 ps earlier than on top-eco-6, but `u_channel0` and `u_channel1` are clocked about 47 ps before the other two partitions in the routed top, and their `csr_rdata` registers are the early end.
+- The top's sign-off (top-signoff-17 on top-eco-9): `slack` (hold at FF on one shift path whose capturing clock came later after the ECO's own repair, and three scan inputs in the scan mode), `electrical` (2 pins at each corner on the `test_mode` net), `goals` and `gatesim`; the items are listed above. The causes of the hold misses that the ECOs did not see are found and mended in the flow (`runs/tru_top_route_19.rst`); the layouts that carry the mending (channel-route-7, top-route-20 with its ECO rounds) have not finished, and the partition must be signed off again on them.
+- The top's `core_clk` skew across the hierarchy (156.3 ps): the latest sinks are 62.6 ps earlier than on top-eco-6, but `u_channel0` and `u_channel1` are clocked about 47 ps before the other two partitions in the routed top, and their `csr_rdata` registers are the early end. The functional ECO of the present scripts lengthens an early partition's chain on the routed top (`flow/tru_top/partition_clocks.tcl`); it has run only on a stand-in of the top.
 - Figures that top-eco-9 gives worse than top-eco-6: setup margin (+2.0 against +5.5 ps), slew pins (2, 2 and 2 against 1, 1 and 4), hold cells (7.16% against 6.05%) and the hierarchy skew (156.3 against 144.9 ps).
 - The flow's own hold repair at global route does not read the partitions' early arcs as the ECO does, so a rebuild depends on the ECO for the flat hold misses (`top_hold_repair`).
 - The top's starting utilization and die goal, with the three floorplans tried (review rows 25 and 34).
 - `make signoff` in one run from a clean checkout, and the top's `--release` run.
 - The bench's commit test sets the top bit of every watch's bounds one way only, and tests bit 2 of a bound (which picks the half of the bank row) for one stuck value in each half.
-- Own-check weaknesses: the flow buffers the partition's ports before its chains are stitched (the partition's ECO is the workaround); the flow's scan-mode hold step saw none of the 14 scan-input misses that sign-off found in the partition, and the top's scan-mode ECO read none of the scan-input misses that top-signoff-17 found; the partition's functional hold at FF has only 0.4 ps of margin; the pop-to-trigger measurement needs a probe build outside sign-off; the own gate-level run has cells without delays and depends on the bench interface's name for its Verilator setting.
+- Own-check weaknesses: the flow buffers the partition's ports before its chains are stitched (the partition's ECO is the workaround); the flow's scan-mode hold step saw none of the 14 scan-input misses that sign-off found in the partition, and the top's scan-mode ECO read none of the scan-input misses that top-signoff-17 found (two causes, the reference register chosen before the parasitics and the registers behind clock gates left untimed, are mended in the present scripts and not yet seen on a layout); the ECO's check sessions judge SS and FF, not TT; the scan-mode sessions also time the clock gates' enable checks, which the scan mode does not need; the partition's functional hold at FF has only 0.4 ps of margin; the pop-to-trigger measurement needs a probe build outside sign-off; the own gate-level run has cells without delays and depends on the bench interface's name for its Verilator setting.
 - Four mutants survive that the testbench cannot see at the ports (`runs/bench_1.rst`), and four channels writing at full rate to random banks lose events to head-of-line blocking (review row 16), a limit of the architecture.
 
 ## Using the repository
@@ -124,7 +129,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, 
 |---|---|
 | `make bench-top`, `make bench-channel` | `signoff` lock, design and bench checks |
 | `make channel-synth`, `channel-floorplan`, `channel-place`, `channel-cts`, `channel-grt`, `channel-route`, `channel-final`, `channel-eco`, `channel-abstract`, `channel-picture-routed` | the partition's flow stages to GDS, the ECO on its scan ports, its LEF and Liberty views from the routed database (one corner a session), and its routed picture |
-| `make top-synth`, `top-floorplan`, `top-place`, `top-trial-route`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-eco`, `top-eco-rc`, `top-eco-scan-rc`, `top-channel-check`, `top-timing`, `top-picture`, `top-ir-trial` | the top's flow stages (eight threads, the detailed route too) and reports, a trial global route of its placement, the ECO that sizes up drivers for slew and repairs setup and hold on its routed database (on sign-off's extraction with `-rc`), the scan mode's hold ECO after it, the check that the partition's LEF, views and GDS are the ones that the top's floorplan recorded, the placed picture (with a route's overflow, `PICTURE_CONGESTION`), and the project's own static IR analysis of a grid on the placed top |
+| `make top-synth`, `top-floorplan`, `top-place`, `top-trial-route`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-eco`, `top-eco-rc`, `top-eco-session`, `top-eco-final`, `top-eco-scan-rc`, `top-channel-check`, `top-timing`, `top-picture`, `top-ir-trial` | the top's flow stages (eleven threads, the detailed route too) and reports, a trial global route of its placement, the ECO that sizes up drivers for slew and repairs setup and hold on its routed database (`top-eco`), its rounds on sign-off's extraction with both modes and a check of each on the extraction of the routed result (`top-eco-rc`), one ECO or check session and the final step of a routed ECO, the scan mode's hold ECO of top-eco-9 (commit `748d9f1`, outside `make signoff`), the check that the partition's LEF, views and GDS are the ones that the top's floorplan recorded, the placed picture (with a route's overflow, `PICTURE_CONGESTION`), and the project's own static IR analysis of a grid on the placed top |
 | `make early-channel`, `make early-top` | `signoff run --early` on each level |
 | `make check-floorplan` | the floorplan, pin, layer and scan check |
 | `make channel-scan-shift`, `top-scan-shift`, `channel-scan-cases`, `top-scan-cases` | the shift simulation of every chain on the flow's netlists, and its planted faults |
