@@ -190,6 +190,16 @@ Area is the standard-cell area with taps.
      - 11,874, 2,235, 1,630, 189, 35, 14, 8, 8 and 0; the ECO's route 576, 39, 24, 1, 1 and 0, pass for pass as before
      - 4,461.8 (sign-off's cell area)
      - ``tru_top_route_18.rst``
+   * - channel-route-7 and channel-eco-10
+     - the present scripts (scan-mode hold repair with the wires estimated before the SDC and the registers behind clock gates timed) from an empty build folder on eight threads
+     - GDS and views; views committed; channel-signoff-12 gave SIGNOFF PASS (28 passed, ``--record``)
+     - +57.77 at SS
+     - 0
+     - +2.32 at FF
+     - 0 (global route)
+     - 13,273, 2,128, 1,681, 173, 34, 7, 3, 3 and 0 (3 h 31 min); the ECO's route stopped once on DRT-1231, then 620, 16, 6 and 0
+     - 4,476.8 (sign-off's cell area)
+     - ``tru_top_route_19.rst``
 
 After the die goal joined the locked limits and the partition's views were compared with the committed ones (``[[rebuilt]]``), channel-signoff-4 repeated the whole run on channel-eco-5 and gave SIGNOFF PASS (29 passed, ``die_area_um2`` 7,387.4 against 7,400), and channel-signoff-5 gave SIGNOFF PASS with ``--release`` (48 minutes at three jobs).
 

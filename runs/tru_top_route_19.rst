@@ -63,3 +63,41 @@ Its figures are those of a placed database, not of a routed one, and serve only 
 
 The check session counted the stand-in's misses and wrote them, which ``eco_rounds.sh`` reads as a failed round.
 The route, the final step and the extraction of a round were not tried on the stand-in.
+
+Channel-route-7 and channel-eco-10
+----------------------------------
+
+The partition was laid out again on this machine (2.0 GHz cores) from an empty build folder with the present scripts, on eight threads: ``make channel-final``, ``make channel-eco``, ``make channel-abstract``, ``make handoff-channel`` and ``make views VIEW_LEVELS=tru_channel``.
+Its synthesis, floorplan, placement and tree are those of channel-route-6; the tree step's scan-mode repair is the first step that differs.
+
+.. code-block:: text
+
+   scan_hold: test enable of 130 clock gates set to 0 for timing; registers without a clock arrival: 6408 before, 0 after
+   scan_hold: 52 hold misses in the scan mode          (7 with the earlier order and the gated registers untimed, by the probe above)
+   scan_hold: 0 hold misses left in the scan mode
+   detailed route: 13,273, 2,128, 1,681, 173, 34, 7, 3, 3 and 0 violations (3 h 31 min, peak 12.2 GB)
+   channel-eco-10: eco: buffered 28 scan ports; sized up 10 drivers
+                   round 1 stopped on DRT-1231 at cmp_value[35]/SE; round 2: 620, 16, 6 and 0 violations
+
+The hand-off's LEF differs from channel-eco-9's only in the obstruction rectangles of the Vt layers (0.085 um from the left edge in place of 0.175); the pins are unchanged, and the three timing views change with the layout.
+
+Channel-signoff-12 (every check, four jobs, ``--record``, default out folder, beside the top's floorplan, placement and tree step):
+
+.. code-block:: text
+
+   PASS  rebuilt, lvs, equiv, electrical, parasitics, slack, corners, crossings, routing, clocks, sdc, power, bench,
+         coverage, rtl, ir, drc, gatesim, mutants, goals and the rest
+   slack: setup/func/SS +57.8 ps (csr_req to _39044_/ENA); hold/func/FF and hold/scan/FF +2.3 ps (cap_data[59] to cap_data[62]/SI);
+          hold/func/SS and hold/scan/SS +16.8 ps; hold/func/TT and hold/scan/TT +8.3 ps
+   ir: 0.26% (VDD), 0.29% (VSS); mutants 30 of 30, control 18 of 20; coverage 99.4% of lines, 97.6% of branches
+   SIGNOFF PASS tru_channel: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+   figures: ... cell_area_um2=4476.8 setup_slack_ns=0.057773 hold_slack_ns=0.002322
+
+Against channel-signoff-11 on channel-eco-9, hold at FF rose from +0.4 to +2.3 ps, and the cell area from 4,461.8 to 4,476.8 um2.
+``make hold-buffers`` on channel-eco-10: ``report: ok hold buffers tru_channel 692, 70.61 um2, 1.57% of 4508.6 um2, target under 8%`` (535 cells, 1.21% on channel-eco-9); its top part failed, since the build holds no final database of the top.
+
+Top-route-20
+------------
+
+The top's flow started on channel-eco-10's build with the present scripts on eleven threads: floorplan, placement and the tree step ran (12:00 to 12:45 on this machine); its detailed route had not finished when this record was written, and its ECO rounds and sign-off were not run.
+So top-eco-9 (commit ``748d9f1``'s scripts, on channel-eco-9) stays the top's last finished layout, with top-signoff-17's figures.

@@ -530,6 +530,16 @@ Overflow is the global placer's final density overflow, and area is the standard
      - 0
      - 2, 2 and 2 slew pins; ``macros``, ``lvs``, ``drc`` and ``levels`` pass
      - ``tru_top_route_18.rst``
+   * - top-route-20
+     - the present scripts on the partition's build of channel-eco-10, from an empty build folder (eleven threads)
+     - floorplan, placement and tree step; detailed route not finished; no ECO round or sign-off
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - ``tru_top_route_19.rst``
 
 Runs top-place-9 and top-place-10 place the top on the partition abstract with 14 scan pairs and stitch the top's own 15 chains after global placement.
 Top-place-10 has a 20 um band under the SRAM columns, which made the die 557.82 x 105.30 um, and it roughly halved the overflow of a trial global route (``tru_top_place_4.rst``).

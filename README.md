@@ -11,16 +11,16 @@ The top (`tru_top`) keeps a shadow copy of a 16 KB window of the prototype's mem
 ## Status
 
 The design is **not signed off**: the partition is, the top is not.
-Every figure below comes from commit `748d9f1`'s RTL and scripts, built from an empty build folder on the previous machine, and from the records of that build (commit `97569b3`).
-The partition's database of record is channel-eco-9, which repeats channel-eco-8 pass for pass with byte-equal views; the top's is top-eco-9, the functional and scan-mode ECOs of top-route-19, laid out on the partition's LEF, views and GDS from that one build (`runs/tru_top_route_18.rst`).
+The partition's figures come from the present scripts (commit `23f0353`, with the records of this README's commit): its database of record is channel-eco-10, built from an empty build folder on this machine and signed off as channel-signoff-12, and its committed views are that build's (`runs/tru_top_route_19.rst`).
+The top's figures come from commit `748d9f1`'s RTL and scripts, built from an empty build folder on the previous machine (records of commit `97569b3`): its database of record is top-eco-9, the functional and scan-mode ECOs of top-route-19, laid out on the LEF, views and GDS of channel-eco-9, the partition of those scripts (`runs/tru_top_route_18.rst`).
 
 The present scripts change how the top's routed ECO judges hold and how the scan-mode sessions time the design (`runs/tru_top_route_19.rst`): the ECO runs in rounds, each judged by check sessions of both modes on sign-off's extraction of its routed result; the sessions read the parasitics before the SDC, whose port budgets choose their reference register when read; the scan-mode sessions time the registers behind the clock gates, which OpenSTA left without a clock; and the functional ECO lengthens the `core_clk` chain of a partition that is early in the routed top.
-The tree step's scan-mode hold repair, which the partition shares, changed with them, so both levels are laid out again with these scripts: the partition as channel-route-7, then the top as top-route-20 with its ECO rounds.
-Neither layout has finished, so no figure below comes from the present scripts, and the hold misses and the hierarchy skew of top-eco-9 stand until top-route-20 is signed off.
+The tree step's scan-mode hold repair, which the partition shares, changed with them, so both levels are laid out again with these scripts: the partition as channel-route-7 and channel-eco-10 (signed off), then the top as top-route-20 with its ECO rounds, which has not finished.
+So the top's hold misses and hierarchy skew below are top-eco-9's, and they stand until top-route-20 is signed off.
 
 | level | database | sign-off | verdict |
 |---|---|---|---|
-| `tru_channel` | channel-route-6 and its ECO channel-eco-9 | channel-signoff-11, every check in one run on four jobs with `--record`, `rebuilt` among them | SIGNOFF PASS, 28 passed |
+| `tru_channel` | channel-route-7 and its ECO channel-eco-10 | channel-signoff-12, every check in one run on four jobs with `--record`, `rebuilt` among them | SIGNOFF PASS, 28 passed |
 | `tru_top` | top-eco-9, routed clean | top-signoff-17, every check in one run on eight jobs with `--record` | not signed off; the open checks are listed below |
 
 Top-signoff-17 passes `macros`, `lvs`, `drc`, `levels`, `clocks` and `ir`; its run printed FAIL for the first four only on their pending rows, which are removed.
@@ -44,7 +44,7 @@ The open items, which are the rows of `signoff/pending`, in plain words:
 - The center region starts at 39.0% of its area against 52%, and the die misses its goal (`top_starting_utilization`, `tru_top:goals`).
 - The command's gate-level simulation fails on a simulator fault; the project's own run passes all of its runs (`tru_top:gatesim`).
 - `make signoff` has not been run from a clean checkout in one go; the levels were built from an empty build folder with the same make targets one after the other, and the top's `--release` run has not been made.
-- The layouts of the present scripts (channel-route-7, top-route-20 and its ECO rounds) have not finished (`runs/tru_top_route_19.rst`).
+- The top's layout of the present scripts (top-route-20 and its ECO rounds) has not finished (`runs/tru_top_route_19.rst`).
 
 ## Targets and measured results
 
@@ -56,30 +56,30 @@ Setup is at the slow corner (SS) and hold at the fast corner (FF), with 5% OCV a
 | top cells | about 18,000 | 34,694 after synthesis in sign-off (34,710 in the flow); the top has no sizing parameter (`doc/plan.rst`, `make top-cells`) | top-signoff-17 |
 | partition starting utilization | 58% | 57.7% (86.04 x 85.86 um die), 64.0% routed after the ECO | `make utilization` on channel-eco-8 |
 | top starting utilization (center region, plan's definition) | 52% | 39.0% on top-route-19's floorplan, 46.5% routed (missed: the row of twelve SRAMs and its logic channels set the center's width, and the bank pairs that start at 52% overflow, review row 25, `runs/tru_top_place_8.rst`) | `make utilization` on top-eco-9 |
-| die area goal | at most 7,400 um2 (partition), 60,200 um2 (top) | 7,387.4 um2 (passes); 65,877.8 um2 at the top (missed, review row 34) | channel-signoff-11, top-signoff-17 (`goals`) |
+| die area goal | at most 7,400 um2 (partition), 60,200 um2 (top) | 7,387.4 um2 (passes); 65,877.8 um2 at the top (missed, review row 34) | channel-signoff-12, top-signoff-17 (`goals`) |
 | strip outline | about 5 : 1 | 603.94 x 109.08 um, 5.5 : 1 | top-route-19 (the outline of top-route-14) |
 | channels between partitions | at most 12 um | 5.98 um | `make channel-widths` on top-eco-9 |
 | scan chains | about 500 flops, per domain | 489 or 490 (partition `ch_clk`), 386 (partition `core_clk`), 489 or 490 in 17 chains (top `core_clk`), 89 (`cfg_clk`); all chains flushed through the final netlists | `make channel-scan-shift` on channel-eco-8, `make top-scan-shift` on top-eco-9 |
 | fixed latency, FIFO pop to `trig_out`, no contention | at most 8 core cycles | 7 cycles on every channel, with the hits now released with the grant | `make bench-latency`, in CI |
-| partition setup and hold | met in both modes at SS, TT, FF | met: setup +58.0 ps (SS), hold +0.4 ps (FF) | channel-signoff-11 on channel-eco-9 |
+| partition setup and hold | met in both modes at SS, TT, FF | met: setup +57.8 ps (SS), hold +2.3 ps (FF) | channel-signoff-12 on channel-eco-10 |
 | top setup and hold | met in both modes at SS, TT, FF | setup met, +2.0 ps (SS); hold -20.6 ps at FF on one shift path, -11.0 ps at SS on one scan input in the scan mode (missed) | top-signoff-17 on top-eco-9 |
-| detailed route | no violation | partition 0 after nine passes (channel-route-5), 0 after its ECO's route; top 0 after twelve passes (26,228, 7,729, 6,894, 771, 183, 56, 50, 49, 49, 1, 1, 0), and 0 after the ECOs' routes (692, 30, 7, 2, 2, 0; then one pass with none) | channel-route-6, top-route-19, top-eco-8, top-eco-9 |
+| detailed route | no violation | partition 0 after nine passes (channel-route-7), 0 after its ECO's route; top 0 after twelve passes (26,228, 7,729, 6,894, 771, 183, 56, 50, 49, 49, 1, 1, 0), and 0 after the ECOs' routes (692, 30, 7, 2, 2, 0; then one pass with none) | channel-route-7, channel-eco-10, top-route-19, top-eco-8, top-eco-9 |
 | partition `ch_clk` insertion and skew | 350 ps, 80 ps | 260.7 ps, 54.6 ps (SS, worst copy) | `make clock-report` on top-eco-9 |
 | partition `core_clk` skew | 80 ps | 23.2 ps (SS) | `make clock-report` on top-eco-9 |
 | `core_clk` insertion, any sink | 600 ps | 557.5 ps at SS, at a head-slot flag of channel 1's receive stage | `make clock-report` on top-eco-9 |
 | `core_clk` skew across the hierarchy | 100 ps | 156.3 ps at SS over 9,948 registers (missed; 144.9 ps on top-eco-6) | `make clock-report` on top-eco-9 |
 | scheduled offsets (SRAM clocks, 60 ps early planned) | at most 150 ps | 51.6 ps (bank 2) to 120.9 ps (ring 0) early, all within 150 | `make skew-schedule` on top-eco-9 |
-| clock slew | at most 60 ps at TT | met on every clock pin of both levels | top-signoff-17, channel-signoff-11 (`clocks`) |
-| hold buffers, partition | under 8% of cell area | 535 cells each copy, 54.59 um2, 1.21%, the ECO's delay cells included | `make hold-buffers` on channel-eco-9 |
+| clock slew | at most 60 ps at TT | met on every clock pin of both levels | top-signoff-17, channel-signoff-12 (`clocks`) |
+| hold buffers, partition | under 8% of cell area | 692 cells each copy, 70.61 um2, 1.57%, the ECO's delay cells included (1.21% on channel-eco-9) | `make hold-buffers` on channel-eco-10 (its top part failed: no top database of the present scripts) |
 | hold buffers, top | under 10% of cell area | 5,069 cells, 510.40 um2, 7.16% of the cell area, the routed ECO's included (6.05% on top-eco-6) | `make hold-buffers` on top-eco-9 |
 | flat timing across the hierarchy | met | setup met (+25.5 ps flat on `core_clk` at SS); hold -20.6 ps at FF on the top's shift path above (missed), +0.4 ps inside the partitions | `make flat-timing` on top-eco-9 and channel-eco-9 |
 | SLVT share | at most 35% of cells | 0.6% (partition), 0.8% (top) | `make slvt-share` on top-eco-9 |
-| static IR drop | 2% top, 1% partition | 0.29% partition; 1.83% at the top, on 151.5 mW | channel-signoff-11, top-signoff-17 |
+| static IR drop | 2% top, 1% partition | 0.29% partition; 1.83% at the top, on 151.5 mW | channel-signoff-12, top-signoff-17 |
 | scan-mode port budgets | 0 to 4 ns | met at three corners | top-signoff-17 (`sdc`) |
 | shadow writes per 1,000 core cycles | at least 4,000 | 4,000 | `signoff --only bench`, `test=workload` |
 | testbench runs | all pass | all 12 runs pass on RTL; on both netlists in the project's own gate-level run (16 runs on the final netlist) | `signoff --only lock,design,bench`, in CI; `make gatesim-top-final` on top-eco-9 |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (top); 30 of 30, 18 of 20 (partition) | top-signoff-17, channel-signoff-11 |
-| coverage | 90% of lines and of branches | 99.2% and 98.8% (top); 99.4% and 97.6% (partition) | top-signoff-17, channel-signoff-11 |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (top); 30 of 30, 18 of 20 (partition) | top-signoff-17, channel-signoff-12 |
+| coverage | 90% of lines and of branches | 99.2% and 98.8% (top); 99.4% and 97.6% (partition) | top-signoff-17, channel-signoff-12 |
 
 The own reports of the table ran on the final databases (channel-eco-9 and top-eco-9) in this form, and so did `make top-scan-shift` and `make gatesim-top-final` (16 of 16 runs pass); `make channel-scan-shift` ran on channel-eco-8, whose layout channel-eco-9 repeats. `make clock-report` fails on the hierarchy skew, `make flat-timing` on the hold miss, and `make utilization` on the starting utilization, as the rows above say.
 
@@ -89,7 +89,7 @@ Closed:
 - The specification (`doc/interface.rst`), the plan with its derived sizes and margins and the top's measured size (`doc/plan.rst`), the review table (`doc/design_review.rst`), the integration notes with the hand-off views (`doc/integration.rst`) and the skew schedule with its generated table (`doc/skew_schedule.rst`, `make skew-schedule`).
 - The RTL of both levels at full size, with the self-checking testbench, its reference model, mutants and coverage in CI, and the pop-to-trigger latency in core cycles with a planted fault (`make bench-latency`).
 - The two Murphi models of the shadow memory's ordering (`make model`, outside CI).
-- The partition, signed off (channel-signoff-11 on channel-eco-9 and channel-signoff-10 on channel-eco-8, its layout for the sampled core reset; channel-signoff-4 to -8 on the earlier layout, and channel-signoff-5 with `--release`), with its GDS, LEF, Liberty views (one corner a session), netlist and SPEF, and its committed views equal to the ones just built (`rebuilt`).
+- The partition, signed off (channel-signoff-12 on channel-eco-10, its layout of the present scripts; channel-signoff-11 on channel-eco-9 and channel-signoff-10 on channel-eco-8, its layout for the sampled core reset; channel-signoff-4 to -8 on the earlier layout, and channel-signoff-5 with `--release`), with its GDS, LEF, Liberty views (one corner a session), netlist and SPEF, and its committed views equal to the ones just built (`rebuilt`).
 - The hand-off: `make handoff` writes GDS, DEF, netlist, LEF, Liberty and SPEF at SS, TT and FF, the SDC of each mode and the scan chains of both levels with a manifest, and fails on a missing or empty file (planted fault `handoff_missing_view`).
 - The top's one-row floorplan, with three floorplans for 52% on record (`runs/tru_top_place_7.rst`, `runs/tru_top_place_8.rst`), and the midline's congestion, which the east copy of the watch settings removed (`runs/tru_top_place_9.rst`).
 - The top's partition inputs: the top flow takes the partition's LEF, slow and fast views and GDS from the partition's build, and `make top-channel-check` fails every top stage after the floorplan and the top's hand-off if they changed since the floorplan; top-signoff-17 passes `macros`, `lvs`, `drc` and `levels` on top-eco-9.
@@ -109,7 +109,7 @@ Open:
 - The top's starting utilization and die goal, with the three floorplans tried (review rows 25 and 34).
 - `make signoff` in one run from a clean checkout, and the top's `--release` run.
 - The bench's commit test sets the top bit of every watch's bounds one way only, and tests bit 2 of a bound (which picks the half of the bank row) for one stuck value in each half.
-- Own-check weaknesses: the flow buffers the partition's ports before its chains are stitched (the partition's ECO is the workaround); the flow's scan-mode hold step saw none of the 14 scan-input misses that sign-off found in the partition, and the top's scan-mode ECO read none of the scan-input misses that top-signoff-17 found (two causes, the reference register chosen before the parasitics and the registers behind clock gates left untimed, are mended in the present scripts and not yet seen on a layout); the ECO's check sessions judge SS and FF, not TT; the scan-mode sessions also time the clock gates' enable checks, which the scan mode does not need; the partition's functional hold at FF has only 0.4 ps of margin; the pop-to-trigger measurement needs a probe build outside sign-off; the own gate-level run has cells without delays and depends on the bench interface's name for its Verilator setting.
+- Own-check weaknesses: the flow buffers the partition's ports before its chains are stitched (the partition's ECO is the workaround); the flow's scan-mode hold step saw none of the 14 scan-input misses that sign-off found in the partition, and the top's scan-mode ECO read none of the scan-input misses that top-signoff-17 found (two causes, the reference register chosen before the parasitics and the registers behind clock gates left untimed, are mended in the present scripts and not yet seen on a layout); the ECO's check sessions judge SS and FF, not TT; the scan-mode sessions also time the clock gates' enable checks, which the scan mode does not need; the partition's hold at FF has only 2.3 ps of margin (channel-signoff-12); the pop-to-trigger measurement needs a probe build outside sign-off; the own gate-level run has cells without delays and depends on the bench interface's name for its Verilator setting.
 - Four mutants survive that the testbench cannot see at the ports (`runs/bench_1.rst`), and four channels writing at full rate to random banks lose events to head-of-line blocking (review row 16), a limit of the architecture.
 
 ## Using the repository
