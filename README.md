@@ -4,7 +4,7 @@ Kepel-TRU is the memory trigger-and-rebuild unit of an FPGA prototyping debug ch
 Four channel partitions (`tru_channel`, hardened once and placed four times) each take one memory-port transaction per 800 MHz `ch_clk` cycle, compare and compress it, and pass events and trace beats to the 1 GHz `core_clk` through asynchronous FIFOs.
 The top (`tru_top`) keeps a shadow copy of a 16 KB window of the prototype's memory in eight SRAM banks, checks four content watches on every merged word, runs the trigger sequencer, and records each channel's trace in an SRAM ring that is frozen around the trigger and drained over the trace port.
 
-![Routed partition: M2 blue, M3 red, M4 green, M5 orange](runs/tru_channel_routed.png)
+![Routed partition (channel-eco-10): M2 blue, M3 red, M4 green, M5 orange](runs/tru_channel_routed.png)
 
 ![Routed top (top-eco-9): M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 teal](runs/tru_top_routed.png)
 
