@@ -99,5 +99,23 @@ Against channel-signoff-11 on channel-eco-9, hold at FF rose from +0.4 to +2.3 p
 Top-route-20
 ------------
 
-The top's flow started on channel-eco-10's build with the present scripts on eleven threads: floorplan, placement and the tree step ran (12:00 to 12:45 on this machine); its detailed route had not finished when this record was written, and its ECO rounds and sign-off were not run.
+The top's flow started on channel-eco-10's build with the present scripts on eleven threads: floorplan, placement and the tree step ran (12:00 to 12:45 on this machine), and its global route had started when this record was written; its detailed route, ECO rounds and sign-off were not run.
 So top-eco-9 (commit ``748d9f1``'s scripts, on channel-eco-9) stays the top's last finished layout, with top-signoff-17's figures.
+
+The partition's new views changed the top's placement, and with it the tree: the tree step's estimate at SS, against top-route-19's (``tru_top_route_18.rst``):
+
+.. code-block:: text
+
+   post_cts: u_regfile.stage_watch_sel[7]$_SDFF_PN0_ at 571.3 ps, no change on its way helps
+   post_cts: 7 changes in 35 tries on core_clk, registers from 471.8 to 571.3 ps       (top-route-19: 449.8 to 529.3 ps)
+   post_cts: core_clk registers clocked from  472.7 to  571.3 ps, mean  489.7 ps          (top-route-19: mean 461.0 ps)
+   post_cts: u_channel0 .. u_channel3 core_clk pins at 348.6, 358.9, 356.0 and 352.5 ps
+   functional repair of the tree step: 2,395 hold endpoints, 3,343 delay cells, worst hold +2.4 ps against its 10 ps margin
+   scan_hold: test enable of 188 clock gates set to 0 for timing; registers without a clock arrival: 6458 before, 0 after
+   scan_hold: 773 hold misses in the scan mode   (top-route-19: 276, with the gated registers untimed)
+   scan_hold: 1,647 endpoints under its 10 ps margin, 1,726 delay cells, 0 misses left (worst +9.75 ps)
+
+Two risks follow for the targets that top-eco-9 meets.
+The trim stopped 46.3 ps above its 525 ps cap, where top-route-19's stopped 4.3 ps above, and top-route-19's routed top read 28.2 ps more than its estimate at the latest sink (557.5 against 529.3 ps), so the 600 ps insertion target is at risk on this tree.
+The scan-mode repair added 1,726 delay cells to the tree step's 3,343; which paths the 773 scan-mode misses lie on (they are not misses in the functional mode, whose repair left none) and whether sign-off judges them so was not traced, and the hold-cell share of 10% is at risk.
+Both are to be read on this build before its route is judged.

@@ -44,7 +44,7 @@ The open items, which are the rows of `signoff/pending`, in plain words:
 - The center region starts at 39.0% of its area against 52%, and the die misses its goal (`top_starting_utilization`, `tru_top:goals`).
 - The command's gate-level simulation fails on a simulator fault; the project's own run passes all of its runs (`tru_top:gatesim`).
 - `make signoff` has not been run from a clean checkout in one go; the levels were built from an empty build folder with the same make targets one after the other, and the top's `--release` run has not been made.
-- The top's layout of the present scripts (top-route-20 and its ECO rounds) has not finished (`runs/tru_top_route_19.rst`).
+- The top's layout of the present scripts (top-route-20 and its ECO rounds) has not finished (`runs/tru_top_route_19.rst`). Its tree step's estimate puts the latest `core_clk` register at 571.3 ps at SS (529.3 on top-route-19), which puts the 600 ps insertion target at risk, and its scan-mode hold repair, now timing the registers behind clock gates, added 1,726 delay cells for 773 misses that the functional mode does not have, which puts the 10% hold-cell target at risk; neither was traced further.
 
 ## Targets and measured results
 
