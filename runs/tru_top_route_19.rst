@@ -99,7 +99,7 @@ Against channel-signoff-11 on channel-eco-9, hold at FF rose from +0.4 to +2.3 p
 Top-route-20
 ------------
 
-The top's flow started on channel-eco-10's build with the present scripts on eleven threads: floorplan, placement and the tree step ran (12:00 to 12:45 on this machine), and its global route had started when this record was written; its detailed route, ECO rounds and sign-off were not run.
+The top's flow started on channel-eco-10's build with the present scripts on eleven threads: floorplan, placement and the tree step ran (12:00 to 12:45 on this machine), and its global route ran; it was stopped in its detailed route (below), and its ECO rounds and sign-off were not run.
 So top-eco-9 (commit ``748d9f1``'s scripts, on channel-eco-9) stays the top's last finished layout, with top-signoff-17's figures.
 
 The partition's new views changed the top's placement, and with it the tree: the tree step's estimate at SS, against top-route-19's (``tru_top_route_18.rst``):
@@ -115,7 +115,13 @@ The partition's new views changed the top's placement, and with it the tree: the
    scan_hold: 773 hold misses in the scan mode   (top-route-19: 276, with the gated registers untimed)
    scan_hold: 1,647 endpoints under its 10 ps margin, 1,726 delay cells, 0 misses left (worst +9.75 ps)
 
+The scan-mode repair's figures come from a session that estimates the clock wires differently from the tree step.
+The tree step estimates them with M5's resistance and capacitance (``flow/scripts/pre_cts.tcl``, ``set_wire_rc -clock -layer M5``), and that setting lasts through its session; ``scan_hold.tcl`` runs in a session of its own and sources only the platform's ``setRC.tcl``, whose clock wires have nearly three times M5's resistance.
+Two OpenROAD sessions on top-route-20's tree database with the platform's setting (``setRC.tcl``, wires estimated before the SDC) read 775 hold misses with the functional SDC, where the tree step's own repair had ended at +2.4 ps, and 773 with the scan SDC; the worst of both is the same path, ``u_channel1/beat_data[92]`` to ``u_ring1.capture_data[92]/D``, -87.3 ps at FF, whose capture clock spends 112.8 ps in one leaf buffer (``clkbuf_leaf_32_core_clk_regs``).
+So the 773 scan-mode misses and most of the 1,726 delay cells follow from the clock-wire estimate, not from the scan mode; with the gated registers untimed, as before, that estimate showed on fewer registers (276 misses on top-route-19).
+The partition's ``scan_hold.tcl`` session has the same difference (channel-route-7's 52 misses were read with it).
+The mending, ``set_wire_rc -clock -layer M5`` in ``scan_hold.tcl`` after ``setRC.tcl``, changes the partition's layout again and was not made here; top-route-20 was stopped in its detailed route, since its tree step's delay cells came from that estimate.
+
 Two risks follow for the targets that top-eco-9 meets.
 The trim stopped 46.3 ps above its 525 ps cap, where top-route-19's stopped 4.3 ps above, and top-route-19's routed top read 28.2 ps more than its estimate at the latest sink (557.5 against 529.3 ps), so the 600 ps insertion target is at risk on this tree.
-The scan-mode repair added 1,726 delay cells to the tree step's 3,343; which paths the 773 scan-mode misses lie on (they are not misses in the functional mode, whose repair left none) and whether sign-off judges them so was not traced, and the hold-cell share of 10% is at risk.
-Both are to be read on this build before its route is judged.
+The scan-mode repair added 1,726 delay cells to the tree step's 3,343, most of them against the platform's clock-wire estimate, and the hold-cell share of 10% is at risk until ``scan_hold.tcl`` estimates the clock wires as the tree step does.

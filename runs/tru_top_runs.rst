@@ -532,7 +532,7 @@ Overflow is the global placer's final density overflow, and area is the standard
      - ``tru_top_route_18.rst``
    * - top-route-20
      - the present scripts on the partition's build of channel-eco-10, from an empty build folder (eleven threads)
-     - floorplan, placement and tree step; detailed route not finished; no ECO round or sign-off
+     - floorplan, placement, tree step and global route; stopped in its detailed route, since the tree step's scan-mode repair had worked on the platform's clock-wire estimate; no ECO round or sign-off
      - not judged
      - not judged
      - not judged

@@ -16,7 +16,7 @@ The top's figures come from commit `748d9f1`'s RTL and scripts, built from an em
 
 The present scripts change how the top's routed ECO judges hold and how the scan-mode sessions time the design (`runs/tru_top_route_19.rst`): the ECO runs in rounds, each judged by check sessions of both modes on sign-off's extraction of its routed result; the sessions read the parasitics before the SDC, whose port budgets choose their reference register when read; the scan-mode sessions time the registers behind the clock gates, which OpenSTA left without a clock; and the functional ECO lengthens the `core_clk` chain of a partition that is early in the routed top.
 The tree step's scan-mode hold repair, which the partition shares, changed with them, so both levels are laid out again with these scripts: the partition as channel-route-7 and channel-eco-10 (signed off), then the top as top-route-20 with its ECO rounds, which has not finished.
-So the top's hold misses and hierarchy skew below are top-eco-9's, and they stand until top-route-20 is signed off.
+So the top's hold misses and hierarchy skew below are top-eco-9's, and they stand until a top layout of the present scripts is signed off.
 
 | level | database | sign-off | verdict |
 |---|---|---|---|
@@ -44,7 +44,7 @@ The open items, which are the rows of `signoff/pending`, in plain words:
 - The center region starts at 39.0% of its area against 52%, and the die misses its goal (`top_starting_utilization`, `tru_top:goals`).
 - The command's gate-level simulation fails on a simulator fault; the project's own run passes all of its runs (`tru_top:gatesim`).
 - `make signoff` has not been run from a clean checkout in one go; the levels were built from an empty build folder with the same make targets one after the other, and the top's `--release` run has not been made.
-- The top's layout of the present scripts (top-route-20 and its ECO rounds) has not finished (`runs/tru_top_route_19.rst`). Its tree step's estimate puts the latest `core_clk` register at 571.3 ps at SS (529.3 on top-route-19), which puts the 600 ps insertion target at risk, and its scan-mode hold repair, now timing the registers behind clock gates, added 1,726 delay cells for 773 misses that the functional mode does not have, which puts the 10% hold-cell target at risk; neither was traced further.
+- The top's layout of the present scripts (top-route-20 and its ECO rounds) has not finished; it was stopped in its detailed route (`runs/tru_top_route_19.rst`). Its tree step's estimate puts the latest `core_clk` register at 571.3 ps at SS (529.3 on top-route-19), which puts the 600 ps insertion target at risk, and its scan-mode hold repair added 1,726 delay cells for 773 misses, which puts the 10% hold-cell target at risk. Those misses follow from the clock-wire estimate of `scan_hold.tcl`, a session of its own that takes the platform's clock wires, with nearly three times the resistance of the M5 estimate that the tree step uses (the same session with the functional SDC reads 775 misses where the tree step's repair left none); the mending changes the partition's layout again and is not made, and top-route-20 was stopped in its detailed route.
 
 ## Targets and measured results
 
