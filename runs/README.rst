@@ -191,7 +191,7 @@ Area is the standard-cell area with taps.
      - 4,461.8 (sign-off's cell area)
      - ``tru_top_route_18.rst``
    * - channel-route-7 and channel-eco-10
-     - the present scripts (scan-mode hold repair with the wires estimated before the SDC and the registers behind clock gates timed) from an empty build folder on eight threads
+     - commit ``23f0353``'s scripts (scan-mode hold repair with the wires estimated before the SDC and the registers behind clock gates timed) from an empty build folder on eight threads
      - GDS and views; views committed; channel-signoff-12 gave SIGNOFF PASS (28 passed, ``--record``)
      - +57.77 at SS
      - 0

@@ -67,7 +67,7 @@ The route, the final step and the extraction of a round were not tried on the st
 Channel-route-7 and channel-eco-10
 ----------------------------------
 
-The partition was laid out again on this machine (2.0 GHz cores) from an empty build folder with the present scripts, on eight threads: ``make channel-final``, ``make channel-eco``, ``make channel-abstract``, ``make handoff-channel`` and ``make views VIEW_LEVELS=tru_channel``.
+The partition was laid out again on this machine (2.0 GHz cores) from an empty build folder with commit ``23f0353``'s scripts, on eight threads: ``make channel-final``, ``make channel-eco``, ``make channel-abstract``, ``make handoff-channel`` and ``make views VIEW_LEVELS=tru_channel``.
 Its synthesis, floorplan, placement and tree are those of channel-route-6; the tree step's scan-mode repair is the first step that differs.
 
 .. code-block:: text
@@ -99,7 +99,7 @@ Against channel-signoff-11 on channel-eco-9, hold at FF rose from +0.4 to +2.3 p
 Top-route-20
 ------------
 
-The top's flow started on channel-eco-10's build with the present scripts on eleven threads: floorplan, placement and the tree step ran (12:00 to 12:45 on this machine), and its global route ran; it was stopped in its detailed route (below), and its ECO rounds and sign-off were not run.
+The top's flow started on channel-eco-10's build with commit ``23f0353``'s scripts on eleven threads: floorplan, placement and the tree step ran (12:00 to 12:45 on this machine), and its global route ran; it was stopped in its detailed route (below), and its ECO rounds and sign-off were not run.
 So top-eco-9 (commit ``748d9f1``'s scripts, on channel-eco-9) stays the top's last finished layout, with top-signoff-17's figures.
 
 The partition's new views changed the top's placement, and with it the tree: the tree step's estimate at SS, against top-route-19's (``tru_top_route_18.rst``):
@@ -120,8 +120,9 @@ The tree step estimates them with M5's resistance and capacitance (``flow/script
 Two OpenROAD sessions on top-route-20's tree database with the platform's setting (``setRC.tcl``, wires estimated before the SDC) read 775 hold misses with the functional SDC, where the tree step's own repair had ended at +2.4 ps, and 773 with the scan SDC; the worst of both is the same path, ``u_channel1/beat_data[92]`` to ``u_ring1.capture_data[92]/D``, -87.3 ps at FF, whose capture clock spends 112.8 ps in one leaf buffer (``clkbuf_leaf_32_core_clk_regs``).
 So the 773 scan-mode misses and most of the 1,726 delay cells follow from the clock-wire estimate, not from the scan mode; with the gated registers untimed, as before, that estimate showed on fewer registers (276 misses on top-route-19).
 The partition's ``scan_hold.tcl`` session has the same difference (channel-route-7's 52 misses were read with it).
-The mending, ``set_wire_rc -clock -layer M5`` in ``scan_hold.tcl`` after ``setRC.tcl``, changes the partition's layout again and was not made here; top-route-20 was stopped in its detailed route, since its tree step's delay cells came from that estimate.
+The same session with the scan SDC and ``set_wire_rc -clock -layer M5`` after ``setRC.tcl`` read 0 hold misses on that database, all 8,425 registers clocked (worst path +9.0 ps at FF on ``u_ring1.capture_data[92]``).
+Top-route-20 was stopped in its detailed route, since its tree step's delay cells came from the platform's estimate, and in the present scripts ``scan_hold.tcl`` takes the tree step's setting; with it the partition's layout changes again, so both levels are to be laid out again, and channel-eco-10 is the partition of commit ``23f0353``'s scripts.
 
 Two risks follow for the targets that top-eco-9 meets.
 The trim stopped 46.3 ps above its 525 ps cap, where top-route-19's stopped 4.3 ps above, and top-route-19's routed top read 28.2 ps more than its estimate at the latest sink (557.5 against 529.3 ps), so the 600 ps insertion target is at risk on this tree.
-The scan-mode repair added 1,726 delay cells to the tree step's 3,343, most of them against the platform's clock-wire estimate, and the hold-cell share of 10% is at risk until ``scan_hold.tcl`` estimates the clock wires as the tree step does.
+The scan-mode repair added 1,726 delay cells to the tree step's 3,343, most of them against the platform's clock-wire estimate, and the hold-cell share of 10% was at risk with that estimate.

@@ -531,7 +531,7 @@ Overflow is the global placer's final density overflow, and area is the standard
      - 2, 2 and 2 slew pins; ``macros``, ``lvs``, ``drc`` and ``levels`` pass
      - ``tru_top_route_18.rst``
    * - top-route-20
-     - the present scripts on the partition's build of channel-eco-10, from an empty build folder (eleven threads)
+     - commit ``23f0353``'s scripts on the partition's build of channel-eco-10, from an empty build folder (eleven threads)
      - floorplan, placement, tree step and global route; stopped in its detailed route, since the tree step's scan-mode repair had worked on the platform's clock-wire estimate; no ECO round or sign-off
      - not judged
      - not judged

@@ -20,7 +20,13 @@ read_db $::env(RESULTS_DIR)/4_1_cts.odb
 # scripts, the two orders chose different registers for both clocks
 # (7 hold misses in the scan mode read with the earlier order, 11 with this
 # one, before the repair). The estimate is made again after the SDC.
+# The clock wires are estimated as in the tree step (pre_cts.tcl), whose
+# setting does not reach this session: with the platform's clock average,
+# top-route-20's tree database read 775 hold misses with the functional SDC
+# where the tree step's repair had left none, and 773 with the scan SDC,
+# against 0 with the scan SDC and this setting (runs/tru_top_route_19.rst).
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(TRU_SCAN_SDC)

@@ -6,6 +6,7 @@ Not signed off.
 
 - The top's routed ECO (`make top-eco-rc`, `flow/tru_top/eco_rounds.sh`) runs in rounds: a functional and a scan-mode session on sign-off's extraction, one route of both, then sign-off's extraction of the routed result and a check session of each mode on it; the rounds end when neither mode has a miss at SS or FF, and the stage fails otherwise. The scan-mode ECO of top-eco-9 (`make top-eco-scan-rc`) is no longer part of `make signoff`.
 - The ECO's sessions and the tree step's scan-mode hold repair read the parasitics before the SDC, whose port budgets choose their reference register when read; the scan-mode sessions time the registers behind the clock gates, which OpenSTA leaves without a clock while the SDC holds their test enable at 1 (`flow/scripts/scan_gates.tcl`). The partition's layout changes with the second (`runs/tru_top_route_19.rst`).
+- The tree step's scan-mode hold repair estimates the clock wires with M5's resistance and capacitance, as the tree step does; with the platform's setting it had put 1,726 delay cells into top-route-20 for misses that the tree step's estimate does not have.
 - The functional ECO lengthens the `core_clk` chain of each partition that stands more than 15 ps before the mean of the top's registers on sign-off's extraction (`flow/tru_top/partition_clocks.tcl`).
 - The top's steps run on eleven threads.
 

@@ -11,11 +11,12 @@ The top (`tru_top`) keeps a shadow copy of a 16 KB window of the prototype's mem
 ## Status
 
 The design is **not signed off**: the partition is, the top is not.
-The partition's figures come from the present scripts (commit `23f0353`, with the records of this README's commit): its database of record is channel-eco-10, built from an empty build folder on this machine and signed off as channel-signoff-12, and its committed views are that build's (`runs/tru_top_route_19.rst`).
+The partition's figures come from commit `23f0353`'s scripts (with the records of the commits after it): its database of record is channel-eco-10, built from an empty build folder on this machine and signed off as channel-signoff-12, and its committed views are that build's (`runs/tru_top_route_19.rst`).
 The top's figures come from commit `748d9f1`'s RTL and scripts, built from an empty build folder on the previous machine (records of commit `97569b3`): its database of record is top-eco-9, the functional and scan-mode ECOs of top-route-19, laid out on the LEF, views and GDS of channel-eco-9, the partition of those scripts (`runs/tru_top_route_18.rst`).
 
 The present scripts change how the top's routed ECO judges hold and how the scan-mode sessions time the design (`runs/tru_top_route_19.rst`): the ECO runs in rounds, each judged by check sessions of both modes on sign-off's extraction of its routed result; the sessions read the parasitics before the SDC, whose port budgets choose their reference register when read; the scan-mode sessions time the registers behind the clock gates, which OpenSTA left without a clock; and the functional ECO lengthens the `core_clk` chain of a partition that is early in the routed top.
-The tree step's scan-mode hold repair, which the partition shares, changed with them, so both levels are laid out again with these scripts: the partition as channel-route-7 and channel-eco-10 (signed off), then the top as top-route-20 with its ECO rounds, which has not finished.
+The tree step's scan-mode hold repair, which the partition shares, changed with them, and the partition was laid out again and signed off on commit `23f0353`'s scripts (channel-route-7 and channel-eco-10); the top's layout on them (top-route-20) was stopped in its detailed route, since that repair still estimated the clock wires with the platform's setting and not the tree step's.
+The present scripts mend that estimate (`flow/scripts/scan_hold.tcl`), so both levels are to be laid out again with them; neither has been.
 So the top's hold misses and hierarchy skew below are top-eco-9's, and they stand until a top layout of the present scripts is signed off.
 
 | level | database | sign-off | verdict |
@@ -44,7 +45,7 @@ The open items, which are the rows of `signoff/pending`, in plain words:
 - The center region starts at 39.0% of its area against 52%, and the die misses its goal (`top_starting_utilization`, `tru_top:goals`).
 - The command's gate-level simulation fails on a simulator fault; the project's own run passes all of its runs (`tru_top:gatesim`).
 - `make signoff` has not been run from a clean checkout in one go; the levels were built from an empty build folder with the same make targets one after the other, and the top's `--release` run has not been made.
-- The top's layout of the present scripts (top-route-20 and its ECO rounds) has not finished; it was stopped in its detailed route (`runs/tru_top_route_19.rst`). Its tree step's estimate puts the latest `core_clk` register at 571.3 ps at SS (529.3 on top-route-19), which puts the 600 ps insertion target at risk, and its scan-mode hold repair added 1,726 delay cells for 773 misses, which puts the 10% hold-cell target at risk. Those misses follow from the clock-wire estimate of `scan_hold.tcl`, a session of its own that takes the platform's clock wires, with nearly three times the resistance of the M5 estimate that the tree step uses (the same session with the functional SDC reads 775 misses where the tree step's repair left none); the mending changes the partition's layout again and is not made, and top-route-20 was stopped in its detailed route.
+- The layouts of the present scripts, whose scan-mode repair estimates the clock wires as the tree step does, have not been made for either level; top-route-20, on commit `23f0353`'s scripts, was stopped in its detailed route (`runs/tru_top_route_19.rst`). Its tree step's estimate puts the latest `core_clk` register at 571.3 ps at SS (529.3 on top-route-19), which puts the 600 ps insertion target at risk, and its scan-mode hold repair added 1,726 delay cells for 773 misses, which puts the 10% hold-cell target at risk. Those misses follow from the clock-wire estimate of `scan_hold.tcl`, a session of its own that takes the platform's clock wires, with nearly three times the resistance of the M5 estimate that the tree step uses (the same session with the functional SDC reads 775 misses where the tree step's repair left none); the present scripts mend it (0 scan-mode misses on the same tree database with the tree step's estimate), and the partition and the top are to be laid out again with it.
 
 ## Targets and measured results
 
@@ -89,7 +90,7 @@ Closed:
 - The specification (`doc/interface.rst`), the plan with its derived sizes and margins and the top's measured size (`doc/plan.rst`), the review table (`doc/design_review.rst`), the integration notes with the hand-off views (`doc/integration.rst`) and the skew schedule with its generated table (`doc/skew_schedule.rst`, `make skew-schedule`).
 - The RTL of both levels at full size, with the self-checking testbench, its reference model, mutants and coverage in CI, and the pop-to-trigger latency in core cycles with a planted fault (`make bench-latency`).
 - The two Murphi models of the shadow memory's ordering (`make model`, outside CI).
-- The partition, signed off (channel-signoff-12 on channel-eco-10, its layout of the present scripts; channel-signoff-11 on channel-eco-9 and channel-signoff-10 on channel-eco-8, its layout for the sampled core reset; channel-signoff-4 to -8 on the earlier layout, and channel-signoff-5 with `--release`), with its GDS, LEF, Liberty views (one corner a session), netlist and SPEF, and its committed views equal to the ones just built (`rebuilt`).
+- The partition, signed off (channel-signoff-12 on channel-eco-10, its layout of commit `23f0353`'s scripts; channel-signoff-11 on channel-eco-9 and channel-signoff-10 on channel-eco-8, its layout for the sampled core reset; channel-signoff-4 to -8 on the earlier layout, and channel-signoff-5 with `--release`), with its GDS, LEF, Liberty views (one corner a session), netlist and SPEF, and its committed views equal to the ones just built (`rebuilt`).
 - The hand-off: `make handoff` writes GDS, DEF, netlist, LEF, Liberty and SPEF at SS, TT and FF, the SDC of each mode and the scan chains of both levels with a manifest, and fails on a missing or empty file (planted fault `handoff_missing_view`).
 - The top's one-row floorplan, with three floorplans for 52% on record (`runs/tru_top_place_7.rst`, `runs/tru_top_place_8.rst`), and the midline's congestion, which the east copy of the watch settings removed (`runs/tru_top_place_9.rst`).
 - The top's partition inputs: the top flow takes the partition's LEF, slow and fast views and GDS from the partition's build, and `make top-channel-check` fails every top stage after the floorplan and the top's hand-off if they changed since the floorplan; top-signoff-17 passes `macros`, `lvs`, `drc` and `levels` on top-eco-9.
