@@ -123,7 +123,7 @@ The test command is
     make ci
 
 which `.ci/run` calls with an empty home.
-CI passed on the landing of commit `3eff286` in 1,569 s. A local run of `.ci/run` in a clean clone with an empty environment passed all 13 steps on commit `76ffc69` in 1,817 s, on this machine's 2.0 GHz cores beside a detailed route of eight threads; the commits after it change records and this file only.
+CI passed on the landing of commit `3eff286` in 1,569 s. A local run of `.ci/run` in a clean clone with an empty environment passed all 13 steps on commit `e87bd3e` in 1,868 s, on this machine's 2.0 GHz cores beside the top's flow on eleven threads; the commits after it change records, this file and the tree step's scan-mode session (`flow/scripts/scan_hold.tcl`), which CI does not run.
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the pop-to-trigger latency with its planted fault, the register port's answer to a core reset that splits its state with its planted fault, the partition's flow through global placement with the flow's own checks, `signoff run --early` on the placed partition and on the synthesized top, the floorplan and scan check with its planted faults, the four-state reset check with its planted fault, and the sample of the core reset in the register port and on the partition's channel side with their planted faults.
 
 | target | does |
