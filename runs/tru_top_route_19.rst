@@ -122,6 +122,7 @@ So the 773 scan-mode misses and most of the 1,726 delay cells follow from the cl
 The partition's ``scan_hold.tcl`` session has the same difference (channel-route-7's 52 misses were read with it).
 The same session with the scan SDC and ``set_wire_rc -clock -layer M5`` after ``setRC.tcl`` read 0 hold misses on that database, all 8,425 registers clocked (worst path +9.0 ps at FF on ``u_ring1.capture_data[92]``).
 Top-route-20 was stopped in its detailed route, since its tree step's delay cells came from the platform's estimate, and in the present scripts ``scan_hold.tcl`` takes the tree step's setting; with it the partition's layout changes again, so both levels are to be laid out again, and channel-eco-10 is the partition of commit ``23f0353``'s scripts.
+The present ``scan_hold.tcl`` on the partition's tree database (the same as channel-route-7's) read ``scan_hold: 16 hold misses in the scan mode`` and left 0, where channel-route-7's read 52 with the platform's setting; the partition's layout from there on was not run.
 
 Two risks follow for the targets that top-eco-9 meets.
 The trim stopped 46.3 ps above its 525 ps cap, where top-route-19's stopped 4.3 ps above, and top-route-19's routed top read 28.2 ps more than its estimate at the latest sink (557.5 against 529.3 ps), so the 600 ps insertion target is at risk on this tree.
